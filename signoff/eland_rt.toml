@@ -1,0 +1,2 @@
+include = "signoff/eland_rt.limits.toml"
+design = "design.json"
