@@ -135,7 +135,8 @@ Resets
 ``rst_n`` must stay low for at least 8 ``clk`` cycles, ``presetn`` for at
 least 4 ``pclk`` cycles, and ``clk`` and ``pclk`` run while they are low.
 ``por_n`` is low at power-on, together with ``rst_n``, for at least 8 ``clk``
-cycles. ``por_n`` only sets ``pwr_req`` low. ``rst_n`` and ``presetn`` each
+cycles, and is released no later than ``rst_n``. ``por_n`` only sets
+``pwr_req`` low. ``rst_n`` and ``presetn`` each
 pass an asynchronous-clear synchroniser of two stages and then two ordinary
 registers, so both assertion and release reach the logic aligned to the
 clock.
@@ -168,16 +169,16 @@ bits: bit 3 enables the slot and bits 2:0 give the input index.
 
 Slot phase. At a tile, the slot of a word presented at any stream input in
 cycle c is ``P(c) = chain_in_count(c - 1) + tile_id + 1`` (mod 16). At the
-slice, a word presented at a block-column input in the cycle in which
-``slot_sync`` is high, and every 16 cycles after it, is in slot 0. A
-``slot_sync`` pulse sets the phase 16 cycles ahead: a pulse in cycle c makes
+slice, the phase is set by ``slot_sync``: a pulse in cycle c makes
 ``P(c + 16) = 0``, and words presented in cycles ``c + 1`` to ``c + 15`` may
 be switched by either the old or the new phase. A pulse that agrees with the
-phase changes nothing. With ``slot_sync`` low, the count runs from the reset:
-``P = 0`` in the first cycle in which the nodes are out of reset, and every
-tile has the same phase from 9 cycles later. A word on ``s_in_*`` or
-``n_in_*`` of the slice in cycle c reaches the end tile in cycle c+1 and is
-in slot ``P(c + 1)``.
+phase changes nothing, so with pulses every 16 cycles the word presented at a
+block-column input in each pulse cycle is in slot 0. A pulse during a core
+reset is lost, so a pulse is needed after every reset. With ``slot_sync``
+low, the count runs from the reset: ``P = 0`` in the first cycle in which the
+nodes are out of reset, and every tile has the same phase from 9 cycles
+later. A word on ``s_in_*`` or ``n_in_*`` of the slice in cycle c reaches the
+end tile in cycle c+1 and is in slot ``P(c + 1)``.
 
 A word presented at input ``j`` in cycle c leaves output ``o`` in cycle
 ``c + 3`` if entry ``P(c)`` of output ``o``'s table is enabled with source
@@ -325,7 +326,7 @@ UP_RESET     3    1         on         1         closed   16 cycles: to UP_RELEA
 UP_RELEASE   4    1         on         0         closed,  reset released, 16 cycles, clamps open,
                                                  opening  16 cycles: to ON
 ON           5    1         on         0         open     power down: to DOWN
-DOWN         6    1         on, off    1         closed   clamps close, 16 cycles, XB reset, 16 cycles,
+DOWN         6    1         on, off    0, 1      closed   clamps close, 16 cycles, XB reset, 16 cycles,
                                                           clock off, 16 cycles, ``pwr_req`` low: to
                                                           WAIT_DOWN
 WAIT_DOWN    7    0         off        1         closed   ``pwr_ack`` low: to OFF
@@ -342,7 +343,13 @@ after the reset the sequencer starts from the pair (``pwr_req``, synchronised
 (0, 1) WAIT_DOWN. A handshake in progress when the reset came is so finished
 before any command is accepted. While ``test_mode`` is high the ``pwr_req``
 port is held high, so a scan shift cannot request power-down. Shifting starts
-only once ``pwr_ack`` is high.
+only once ``pwr_ack`` is high. After shifting, the ``pwr_req`` register holds
+test data, so ``por_n`` and ``rst_n`` are held low for 16 cycles with
+``test_mode`` still high before ``test_mode`` falls.
+
+A COMMAND write in flight during a core reset is performed again after the
+reset (see Resets), and the repeat can end in PSLVERR although the first
+took effect. Software reads STATUS after a COMMAND error.
 
 Slot-table accesses are refused while a tile's domain is in reset or clamped,
 which includes every state but ON and the last 16 cycles of UP_RELEASE.

@@ -1,0 +1,794 @@
+Eland-RT specification
+======================
+
+Eland-RT is one routing slice of a datacenter FPGA. It is a column of eight
+identical routing tiles with shared logic at both ends, built on ASAP7 for
+1.06 GHz at the slow corner (SS, 0.63 V, 100 C). Each tile switches eight
+valid-qualified 64-bit streams through a time-slotted crossbar and carries a
+fallback network of single-driver segments. The crossbars sit on their own
+0.7 V rail, VDD_XB, which the device's power manager switches off at the board
+regulator when a design leaves the hard buses unused. Everything else,
+including the fallback network and all configuration, stays on VDD.
+
+What is seen at the ports and registers is specified in the Eland-RT interface
+document, which is the contract for both levels. This specification describes
+how the slice is built to meet it, and derives the sizes, budgets and margins
+of the implementation.
+
+Levels and units
+----------------
+
+The tile is hardened once and placed eight times. The slice is the top level.
+
+============ ============== ============ =============== ======================
+level        module         hardened as  planned cells   instances
+============ ============== ============ =============== ======================
+tile         ``eland_tile``  partition    22,000          ``u_tile0`` (bottom)
+                                                          to ``u_tile7`` (top)
+slice        ``eland_rt``    top          10,000 own      1
+============ ============== ============ =============== ======================
+
+The slice places about 186,000 cells in all and has no macros besides the
+tiles. The sizing parameter is ``SEGMENTS``, the fallback segments per tile
+(192 to 320, a multiple of 16). It is a package constant, because the tile is
+instantiated without parameter overrides, and it is set once after the first
+synthesis to the value whose tile cell count is nearest 22,000. The planned
+value is 256, which gives ``Q = 64`` segments on each side.
+
+A tile contains five units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - unit
+     - domain
+     - contents
+   * - crossbar (``eland_xbar``)
+     - VDD_XB
+     - 8 input port registers, 8 select registers, 8 select muxes (8:1 of 65 bits), 8 crossbar registers, 8 output port registers
+   * - slot tables (``eland_slot_table``)
+     - VDD_XB
+     - 8 tables of 16 entries of 4 bits (512 flops), with readback
+   * - fallback network (``eland_fallback``)
+     - VDD
+     - ``SEGMENTS`` segments, each a 16:1 mux with a 4-bit select and an edge register, with readback
+   * - chain node (``eland_slot_seq``)
+     - VDD
+     - the tile's stage of the control and response chains, the reset delay, the slot index and the registered power controls
+   * - isolation clamps (``eland_iso_clamp``)
+     - VDD
+     - one AND gate on each of the 520 stream output bits, the 32 readback bits and the 2 VDD_XB scan chain exits
+
+The shared logic sits in a south region below tile 0 and a north region above
+tile 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 13 45
+
+   * - unit
+     - region
+     - clock
+     - job
+   * - APB3 slave (``eland_apb``)
+     - south
+     - ``pclk``
+     - 32-bit APB3 with PREADY and PSLVERR
+   * - clock crossing (``eland_apb_cdc``)
+     - south
+     - ``pclk``, ``clk``
+     - four-phase request and acknowledge with held data, both directions
+   * - configuration master (``eland_cfg_master``)
+     - south
+     - ``clk``
+     - one request in flight, drives the control chain and serves nodes 9 and 10
+   * - slot counter (``eland_slot_counter``)
+     - south
+     - ``clk``
+     - 4-bit count, set by ``slot_sync``
+   * - power sequencer (``eland_power_seq``)
+     - south
+     - ``clk``
+     - ``pwr_req`` and ``pwr_ack``, XB clock, XB reset and clamp controls
+   * - column-end units (``eland_col_end``)
+     - south and north
+     - ``clk``
+     - link and segment retiming, two FIFOs and a weighted arbiter for the outgoing link
+   * - reset synchronisers
+     - south
+     - ``clk``, ``pclk``
+     - ``rst_n`` and ``presetn`` synchronisers with their retiming registers, ``por_n`` and ``pwr_ack`` synchronisers
+
+Kit cells that must survive synthesis stand behind one-cell wrappers:
+``eland_iso_clamp`` (AND2x2), ``eland_clock_gate`` (ICGx1 with its test
+enable), ``eland_sync`` (two DFFHQNx1) and ``eland_reset_sync`` (two
+DFFASRHQNx1). All other logic is inferred.
+
+Crossbar
+--------
+
+A stream crosses a tile in exactly three cycles for every port pair, which is
+the figure that the FPGA compiler schedules against. The input port register
+captures a word presented in cycle c. In cycle c+1 the select mux of each
+output picks one of the eight input registers under its select register, and
+the crossbar register captures the result. In cycle c+2 the output port
+register captures the crossbar register, and in cycle c+3 it drives the clamp
+and the port. The crossbar register sits near the middle of the fence, so it
+halves the longest wire, which runs from a west input register to an east
+output register.
+
+The select register of each output holds the slot-table entry for the slot of
+the words that the input registers are loading. The entry is read in the same
+cycle as the word is presented, with the slot index already registered in the
+chain node, so the table read is not on the data path. A disabled entry loads
+a clear valid bit and zero data into the crossbar register. Each tile moves 512
+bits per cycle when every output is valid, and the slice 4,096.
+
+The data registers of the crossbar have no reset. The valid bits, the select
+registers and the slot tables reset to 0 under the VDD_XB reset, which is
+synchronous and acts only while the VDD_XB clock runs. Power-up runs the clock
+for at least 16 cycles with the reset asserted before the clamps open, which
+flushes the three register stages with known values, so no unknown left by the
+dark rail can reach a clamp while it is open.
+
+Slot tables and slot phase
+--------------------------
+
+Each output has a table of 16 entries. An entry holds an enable bit and a
+3-bit input index, and the tables are written and read back as 16 words per
+tile, as the Eland-RT interface document gives in its section Register map.
+
+The slot count is the same in every tile in every cycle, but it is not
+broadcast. The slot counter in the south region drives the count field of the
+control chain, which reaches tile k after k register stages, so the count that
+tile k receives is k cycles old. The chain node adds ``tile_id + 1`` to the
+received count and registers the sum, which is the slot index of the words
+presented in the next cycle. The slot of a word presented at any stream input
+of a tile in cycle c is therefore ``P(c) = chain_in_count(c - 1) + tile_id +
+1`` (mod 16), the same in every tile.
+
+The counter increments every cycle. It resets to 15, which makes ``P = 0`` in
+the first cycle in which the chain nodes are out of reset, and every tile
+follows the common phase from 9 cycles after that. The crossbar is dark for far
+longer after any core reset, because the VDD_XB domain is held in reset until
+software completes a power-up.
+
+The ``slot_sync`` input aligns the phase to the device's schedule. It is
+registered in the south region, and the counter then loads the value that
+makes ``P(c + 16) = 0`` for a pulse in cycle c. Tiles switch to the new phase
+in consecutive cycles as the load travels up the chain, so words presented in
+cycles c+1 to c+15 may be switched by either phase. A pulse that agrees with
+the current phase changes nothing. A pulse that arrives while the core logic is
+in reset is lost, and the phase then runs from the reset until the next pulse.
+
+The slot of a word at each port of the slice is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - word
+     - slot
+   * - on ``w_in_*`` or ``e_in_*`` of the slice in cycle c
+     - ``P(c)``
+   * - on ``s_in_*`` or ``n_in_*`` of the slice in cycle c
+     - ``P(c + 1)``, because the column-end unit registers it
+   * - on a tile's ``n_in_*`` or ``s_in_*`` in cycle c
+     - ``P(c)``
+   * - leaving any output in cycle c + 3
+     - ``P(c)``, the slot of the input word
+
+Once a ``slot_sync`` pulse has taken effect, a word presented at a
+block-column input 16n cycles after the pulse is in slot 0.
+
+Fallback network
+----------------
+
+Each outgoing segment is driven by a 16:1 mux whose candidates are four
+incoming segments from each of the four sides. Candidate v of the segment at
+position p is incoming segment ``(p + (v mod 4) Q/4) mod Q`` of side ``v / 4``
+(0 west, 1 east, 2 north, 3 south), so each incoming segment feeds sixteen
+outgoing segments, four on each side. The mux output is registered next to
+its output pin. No combinational path crosses a tile and no configuration can
+form a timing loop, however the selects are set.
+
+The 4-bit selects are written and read back as words of eight selects. Because
+the select words lie all round the tile edge, readback goes through a
+registered block of eight words and then a final 8:1 choice, which keeps the
+readback within the response latency. Selects and segment registers reset to
+0 under the core reset. The network is on VDD and works while VDD_XB is off.
+
+Control chain
+-------------
+
+Every tile contains one node of the control chain. The chain carries the slot
+count, the core reset, the three VDD_XB controls (reset, clock enable and
+clamp open) and configuration requests up the column, one register per tile.
+A response chain carries answers down. The chain registers have no reset,
+because they carry the reset and the count themselves, and they pass every
+field on unchanged in every cycle.
+
+The core reset travels up the chain one cycle per tile, so tile k receives it
+k cycles late. Tile k delays ``chain_in_reset`` by ``9 - k`` cycles, the north
+column-end unit (node 8) delays the reset it receives from tile 7 by one, and
+the south region delays the synchroniser's output by nine, so all nine nodes
+and the south logic enter and leave reset in the same cycle.
+The configuration master accepts no request before that cycle.
+
+Each node uses its own registered copy of the VDD_XB controls, which takes the
+reset values (reset asserted, clock off, clamps closed) under the node's local
+reset. A control change made by the power sequencer reaches tile k up to nine
+cycles later, and the sequencer waits at least 16 cycles between steps, so
+none of these controls needs to reach the tiles in one cycle.
+
+Configuration and readback
+--------------------------
+
+Software reaches every configuration bit over APB. The APB slave captures an
+access in the setup phase and hands it to the clock crossing, which holds the
+request fields stable and raises a request that ``clk`` synchronises with two
+flops. The configuration master sends a request up the chain (valid, write,
+node index, word index, 32 data bits), or serves it locally for nodes 9 and
+10. The node whose index matches answers three cycles after the request
+reaches its ``chain_in``, and the answer comes down the response chain to the
+master. The response returns through the crossing with a synchronised
+acknowledge, and the slave raises ``pready`` with ``prdata`` and ``pslverr``.
+Only one request is in flight, so a node's answer never meets another on the
+response chain.
+
+A slot-table access is refused, with an error response and no change, unless
+the tile's node sees its VDD_XB domain out of reset with its clamps open. The
+slave then returns PSLVERR. Fallback selects and column-end registers can be
+accessed in every power state. Node numbers, word layout and refusal rules are
+given in the Eland-RT interface document, section Register map.
+
+Column ends
+-----------
+
+Each column end has one incoming and one outgoing stream link and ``Q``
+segments in each direction. The incoming link and incoming segments are
+registered once before the end tile, and the end tile's segment outputs are
+registered once before the slice port, so every column-end port is driven by or
+feeds a register in the column-end unit.
+
+The outgoing link has two requesters, the end tile's vertical output and a
+turn-back copy of the registered incoming link, enabled by software. Each
+requester has a 4-entry FIFO. A word that finds its FIFO full is dropped and
+counted in a saturating 16-bit counter. A weighted round-robin arbiter with a
+4-bit weight per requester grants one word a cycle, and the granted word is
+registered before the port. The order of each requester's words is kept. The
+arbitration rule, the drop rule and the latencies are given in the Eland-RT
+interface document, section Column-end units. The north unit is node 8 on the
+control chain. The south unit is node 9 and is served directly by the
+configuration master.
+
+Power sequencer
+---------------
+
+The sequencer holds the VDD_XB rail through a four-phase handshake with the
+power manager. ``pwr_req`` rises and the manager answers with ``pwr_ack``
+high once the rail is up. ``pwr_req`` falls and the manager answers with
+``pwr_ack`` low once the rail is off. ``pwr_ack`` is asynchronous. It passes a
+two-flop synchroniser that is never reset. A step timer spaces the controls 16
+cycles apart.
+
+Power-up is accepted only in OFF, where ``pwr_req`` and the synchronised
+``pwr_ack`` are both low, or in POWERED, where the rail is up and the crossbar
+is held in reset. From OFF it raises ``pwr_req`` and waits for ``pwr_ack``.
+It then runs the XB clock with the XB reset asserted for 16 cycles, releases
+the reset, and opens the clamps 16 cycles later. ON follows after 16 more
+cycles. Power-down closes the clamps, asserts the XB reset 16 cycles
+later, stops the XB clock after 16 more, lowers ``pwr_req`` after 16 more, and
+reaches OFF only when ``pwr_ack`` is low again. A power-up requested while a
+stale ``pwr_ack`` is still high is refused until OFF is reached. The states
+and their codes are given in the Eland-RT interface document, section Power
+sequencer.
+
+The request register is cleared only by the power-on reset ``por_n``. A core
+reset never changes ``pwr_req``, so it never removes the rail. While the core
+reset is asserted the sequencer's outputs to the chain take their reset values
+(XB reset asserted, clock off, clamps closed). When the reset ends, the
+sequencer starts from the state that the pair (``pwr_req``, synchronised
+``pwr_ack``) decodes to: (0, 0) OFF, (1, 1) POWERED, (1, 0) WAIT_UP and then
+POWERED, (0, 1) WAIT_DOWN. A handshake that was in progress when the reset came
+is therefore finished before any command is accepted, and the clamps stay
+closed until software completes a power-up.
+
+The ``pwr_req`` port is the OR of the request register and ``test_mode``.
+While ``test_mode`` is 1 the port is held high, so a scan shift, which fills
+the request register with test data, can never ask the power manager to remove
+VDD_XB.
+
+Clocks
+------
+
+============ ======== ====================== ============================
+clock        port     period                 modes
+============ ======== ====================== ============================
+``clk``      ``clk``  0.943 ns (1.0604 GHz)  ``func``, ``func_xboff``
+``clk``      ``clk``  10 ns                  ``shift``
+``pclk``     ``pclk`` 10 ns, asynchronous    all
+                      to ``clk``
+============ ======== ====================== ============================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. The only
+paths between ``clk`` and ``pclk`` are those of the clock crossing, whose
+request and acknowledge pass two-flop synchronisers and whose data are held
+stable for at least one full cycle of the receiving clock before they are
+sampled. Every path across the crossing, and every path from an asynchronous
+input (``rst_n``, ``por_n``, ``presetn``, ``pwr_ack``) to its first flop, is
+bounded by a maximum delay of 0.943 ns without clock latency and has no hold
+check. ``slot_sync`` is timed to ``clk`` with an input delay of 472 ps, the
+column-end figure, because it enters on the south edge beside the column-end
+link.
+
+The VDD_XB clock of each tile comes from one ``eland_clock_gate`` in the ring,
+enabled by the node's registered ``xb_clock_on``, with ``test_mode`` as its
+test enable. Clock gates that synthesis infers for shared register enables
+have ``scan_en`` as their test enable.
+
+Resets
+------
+
+``rst_n`` resets the core domain, ``presetn`` the APB domain, and ``por_n``
+the power request alone. All three are asynchronous and active low, and the
+clocks run while they are low.
+
+``rst_n`` and ``presetn`` each pass an asynchronous-clear synchroniser of two
+DFFASRHQNx1 stages and then two ordinary flops. The synchroniser clears at
+once on assertion and releases two edges after the input rises. The two
+ordinary flops that follow align the assertion to the clock as well. The first
+of them can go metastable when the clear arrives between edges, and the second
+gives it a cycle to settle. The reset that reaches the logic therefore changes
+only on a clock edge, every reset net is an ordinary timed register-to-register
+path, and every other flop of the design resets synchronously. ``por_n`` acts
+on one register only, so it passes an ordinary two-flop synchroniser
+(``eland_sync``), which aligns both its edges.
+
+The four DFFASRHQNx1 stages are the only flops outside the scan chains.
+ASAP7 has no scan flop with an asynchronous reset, and a synchroniser rebuilt
+from a scan flop would lose the asynchronous clear, which catches a reset
+pulse of any length and timing and holds it until the release is
+synchronised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset alone
+     - effect
+   * - ``rst_n`` (at least 8 ``clk`` cycles)
+     - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls. The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset.
+   * - ``presetn`` (at least 4 ``pclk`` cycles)
+     - The APB side of an access in flight ends without a response. A write whose request had already reached the core domain completes there. Core state is unchanged.
+   * - ``por_n`` (with ``rst_n``, at least 8 ``clk`` cycles)
+     - ``pwr_req`` is cleared. Nothing else changes.
+
+No port accepts a transfer while the logic behind it is in reset. Words on the
+stream inputs during a core reset are discarded, because the crossbar is held
+in reset behind closed clamps. Words on the column-end inputs are neither
+stored nor counted as drops. The segment registers are held at 0, so segment
+inputs reach no output.
+
+Modes and scan
+--------------
+
+======================= ===================================== ==========================================
+mode                    state                                 held by case analysis
+======================= ===================================== ==========================================
+``func``                VDD_XB on, clamps open                ``scan_en`` 0, ``test_mode`` 0
+``func_xboff``          VDD_XB off, clamps closed, XB clock   as ``func``, and in every tile the
+                        stopped                               registered ``clamp_open`` and
+                                                              ``xb_clock_on`` at 0
+``shift``               scan shift at 100 MHz on both clocks  ``scan_en`` 1, ``test_mode`` 1
+======================= ===================================== ==========================================
+
+Scan is full. Flops are muxed scan flops (SDFHx1), whose QN output inverts the
+data along a chain. No chain crosses a clock or power domain, and every chain
+of ``clk`` runs through all eight tiles from the south edge to the north edge.
+
+======= ======== ========= ===========================================================
+chain   clock    domain    route
+======= ======== ========= ===========================================================
+0, 1    ``clk``  VDD_XB    south edge, the fence of each tile from tile 0 to tile 7,
+                           north edge
+2, 3    ``clk``  VDD       south edge, the south region's ``clk`` flops, the ring of
+                           each tile from tile 0 to tile 7, the north unit, north edge
+4       ``pclk`` VDD       the south region's ``pclk`` flops, in and out on the south
+                           edge
+======= ======== ========= ===========================================================
+
+Shift runs with VDD_XB on. Each VDD_XB chain leaves its fence through a clamp
+whose enable is ``clamp_open`` or ``test_mode``, because the clamp control
+register is itself on a chain and would cut the chain while shifting. The XB
+clock gate's test enable is ``test_mode``, so the VDD_XB flops are clocked
+during shift and capture. While ``test_mode`` is 1 the ``pwr_req`` port is
+held high, and shifting starts only once ``pwr_ack`` is high. No chain ends on
+the first stage of a synchroniser.
+
+Power intent
+------------
+
+The UPF has two domains. ``PD_AON`` (VDD, VSS) holds the slice and each tile
+except its fence. ``PD_XB`` (VDD_XB, VSS) is the fenced region of each tile,
+with the crossbar, the slot tables and the clock buffers below the XB clock
+gate. There is no switch cell, because VDD_XB is switched at the board
+regulator, and no level shifter, because both rails are nominally 0.7 V.
+
+Isolation is done by the RTL clamps. The UPF states the isolation strategy
+for every output of ``PD_XB`` (clamp value 0, control ``clamp_open`` active
+low, located in ``PD_AON``) and names the ``eland_iso_clamp`` instances that
+implement it, so no tool inserts cells. With the rail off, a tile shows
+invalid streams with zero data and reads back zeros. Signals into ``PD_XB``
+need no cell.
+
+Tile floorplan and clocking
+---------------------------
+
+The tile core is square and sized for 52% utilisation. The VDD_XB fence is a
+central square. An always-on ring surrounds it and holds the clamps, the
+fallback muxes and segment registers, the chain node and the XB clock gate.
+Fence and ring are sized separately from the synthesised VDD_XB and VDD cell
+areas, each at 52%, so that neither crowds the other once repair adds cells.
+The derivation is under Sizes and margins.
+
+The input and output port registers sit at the fence edge on the side of
+their pins, and each clamp sits in the ring between its output register and
+its pin. Fallback wiring crosses the fence on M4 to M6. The fence has its own
+M1 and M2 rails and M5 and M6 straps on VDD_XB and VSS, and the ring has its
+own on VDD and VSS. No VDD strap runs over the fence. The tile's power pins
+are its M6 straps of VDD, VDD_XB and VSS, and it routes signals on M1 to M6.
+
+=============== ====== =========================================================
+edge            layer  pins
+=============== ====== =========================================================
+west, east      M4     stream and segment ports of that side, each bus together
+north           M5     ``n_*``, ``chain_out_*``, ``resp_in_*``, ``scan_out``
+south           M5     ``s_*``, ``chain_in_*``, ``resp_out_*``, ``scan_in``,
+                       ``tile_id``, ``scan_en``, ``test_mode``, ``clk`` at the
+                       middle
+=============== ====== =========================================================
+
+The north and south pin orders mirror each other exactly. Bit i of a north pin
+lies at the same x as bit i of the south pin that it meets in the tile above
+or below, as the Eland-RT interface document lists in its section Tile ports.
+Every tile-to-tile bus then runs straight across the channel, all bits along
+one trajectory and with the same length, which is the bundled routing of links
+with matched pin orders at both ends described in "Process variation
+tolerance in networks-on-chip", section 3.5.
+
+The tile clock tree starts at the ``clk`` pin in the middle of the south edge.
+It has at most 250 ps of insertion from the pin to any flop and at most 50 ps
+of skew inside the tile at the slow corner. The XB clock gate sits in the ring
+at the south edge of the fence, and every clock buffer below it is placed in
+the fence and belongs to ``PD_XB``.
+
+Slice floorplan and clocking
+----------------------------
+
+The slice stacks the eight tiles in one column, all in orientation R0, with
+horizontal channels of about 4 um between them and side channels of about
+6 um on the west and east edges. The tile pitch is rounded up so that every
+tile pin lands on a slice routing track, and each north pin of tile k meets
+the matching south pin of tile k+1 in a straight M5 wire. The south region
+holds the shared logic and the clock entry, and the north region holds the
+north column-end unit. Both are as wide as the slice and as tall as their
+synthesised cell area needs at 50%, and at least 8 um.
+
+Block-column ports are placed on the long edges at the height of the tile pin
+that they feed, each with one buffer in the side channel. Column-end ports lie
+on the north and south edges above and below the matching pins of the end
+tile. ``pclk``, APB, the power handshake, the resets, ``slot_sync``, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out[4]`` are on the south edge.
+``scan_out[3:0]`` is on the north edge, where chains 0 to 3 end. The slice
+routes signals up to M7 and keeps M8 and M9 for power.
+
+``clk`` enters at the south end of the west edge. The slice clock is a
+balanced binary trunk, not a spine. It runs from the entry to the middle of
+the column and splits in three levels to the eight tile clock pins. Each split
+lies midway between its two branches, so the wire from the entry to every tile
+pin has the same length and passes the same buffers. The vertical wires run on
+M7 over the tiles, and the buffers sit in the horizontal channels. Where a
+channel is not exactly midway, the shorter branch of the split takes the
+difference as extra M7 wire.
+
+The branches to the two end regions are balanced to the tile flops, not to
+the tile pins. Each adds the tile's pin-to-flop insertion, taken from the
+tile's abstract, so every ``clk`` flop of the slice sees the same insertion.
+``pclk`` has a local tree in the south region.
+
+The slice power grid has M8 horizontal and M9 vertical straps fed at the
+bumps, and M7 straps over the column that carry all three supplies and drop
+onto the tiles' M6 power pins and onto the end regions' grids.
+
+Sizes and margins
+-----------------
+
+Tile size and the fence/ring split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is sized from its synthesised netlist with the scan flops in place,
+as the floorplan step reads it. ``A_X`` is the cell area of the ``PD_XB``
+cells (crossbar and slot tables) and ``A_A`` the cell area of the ``PD_AON``
+cells (fallback network, chain node, clamps, clock gate). At a utilisation
+``u = 0.52``:
+
+* fence side ``f = sqrt(A_X / u)``
+* core side ``s = sqrt((A_X + A_A) / u)``
+* ring width ``w = (s - f) / 2``
+
+The ring area ``s^2 - f^2`` is then exactly ``A_A / u``, so ring and fence
+start at the same utilisation. Both sides are rounded up to the row height
+(0.27 um) and the fence is centred. At the planned size (22,000 cells, about
+2,480 um2 of cells, split nearly evenly) this gives ``s`` of about 69 um,
+``f`` of about 49 um and a ring about 10 um wide. Taps, repair buffers and the
+clock tree add 7 to 10 points of utilisation after placement, which the
+equal start spreads evenly between fence and ring.
+
+The values below are filled from the first synthesis of the tile and cite its
+run record. **Pending: the tile has not been synthesised yet.**
+
+========================================== ============ ============== ==========
+quantity                                   symbol       value          run
+========================================== ============ ============== ==========
+fallback segments per tile                 ``SEGMENTS`` 256 (planned)  pending
+synthesised cells of the tile                           pending        pending
+``PD_XB`` cell area (um2)                  ``A_X``      pending        pending
+``PD_AON`` cell area (um2)                 ``A_A``      pending        pending
+fence side (um)                            ``f``        pending        pending
+core side (um)                             ``s``        pending        pending
+ring width (um)                            ``w``        pending        pending
+========================================== ============ ============== ==========
+
+Channels
+~~~~~~~~
+
+The horizontal channels carry the tile-to-tile buses as straight M5 wires,
+which need no routing room beyond the channel's own length. About 4 um leaves
+about ten rows between the row halos of the two tiles, which hold the trunk
+buffers and the hold buffers of the boundary paths. The side channels hold one buffer per
+block-column port bit, at the height of its pin. A tile side has 390 stream
+bits and ``2Q`` segment bits (518 at ``Q = 64``) over 69 um, and where a bus
+is packed on consecutive M4 tracks (48 nm apart) about six pins share one row,
+so up to six buffers sit side by side, at most 2.3 um. About 6 um holds them
+with the row halo and their M5 hook-ups. Both stay well inside the 10 um limit
+on a plain channel, and the floorplan check holds every channel to it.
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is closed on its own against port budgets, so the slice can be timed
+with its abstract. For every path between two registers in different tiles, or
+between a tile and a column-end unit or the south region, the two halves add
+up to the period less the setup uncertainty and a skew budget of 50 ps between
+the two registers: ``943 - 28 - 50 = 865`` ps. The skew budget covers the trunk
+mismatch between two tile clock pins (30 ps) and 20 ps of further spread
+between the two ends' trees. Budgets count from the mean clock arrival at the
+tile's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - tile ports
+     - input delay
+     - output delay
+     - inside, in
+     - inside, out
+   * - ``n_*``, ``s_*``
+     - 480 ps
+     - 485 ps
+     - 435 ps
+     - 430 ps
+   * - ``chain_in_*``, ``chain_out_*``, ``resp_*``, ``tile_id``
+     - 480 ps
+     - 485 ps
+     - 435 ps
+     - 430 ps
+   * - ``w_*``, ``e_*``
+     - 450 ps
+     - 450 ps
+     - 465 ps
+     - 465 ps
+
+The inside figures are ``943 - 28`` less the port delay. A tile output half of
+430 ps and the next tile's input half of 435 ps add to 865 ps. The same split
+binds the end regions. A south or north register that drives tile 0's or tile
+7's ``s_in_*``, ``n_in_*``, segments or ``chain_in_*`` must reach the tile pin
+within 430 ps of the mean arrival, and one that captures from the tile must
+accept 435 ps from the tile pin to its setup.
+
+The west and east ports face the slice's block-column ports, whose budget is
+377 ps. That leaves ``943 - 28 - 377 = 538`` ps from the slice port to the
+capturing register, of which the tile takes 465 ps, so the side-channel buffer
+and its wires may take 73 ps. A tile whose clock arrives earlier than the
+slice's mean arrival loses that difference from the 73 ps, at most the trunk
+mismatch of 30 ps. Outputs split the same way.
+
+In ``shift`` the scan ports take the ``n_*`` figures against the 10 ns period.
+``scan_en`` and ``test_mode`` are held by case analysis. Minimum delays are 0
+at every tile port. Hold across a tile boundary is closed at the slice, where
+the tiles' Liberty views give the real clock-to-output and hold arcs and the
+horizontal channels have rows for hold buffers, and the flat timing confirms
+it.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ========= ==========================================
+item                                        budget    split
+=========================================== ========= ==========================================
+insertion, ``clk`` entry to any flop, SS    595 ps    trunk 300 ps, tile 250 ps, margin 45 ps
+skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, inside a tile 50 ps,
+                                                      end regions against tiles 20 ps
+=========================================== ========= ==========================================
+
+The trunk runs about 0.6 mm of M7 from the entry to each tile pin. The margin
+of 45 ps covers the 5% late derate on the other 550 ps (28 ps) and the
+difference between the tile's abstract and its final layout. Two flops in
+different tiles can differ by the trunk mismatch and the spread inside a
+tile, 80 ps. An end-region flop can differ from those by the 20 ps left for
+matching its branch to the tile's insertion, which is taken from the abstract
+and so drifts a little between corners.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The requirement allows 3% on each rail at 1.25 times the peak load. Static
+drop scales with current, so the allowance at peak load is ``3 / 1.25 =
+2.4`` %. The drops of the two levels add along the path from a bump to a cell,
+so the allowance is shared.
+
+============================================ ======= ================================================
+level                                        drop    reason
+============================================ ======= ================================================
+tile, each of VDD and VDD_XB, at peak load   0.6%    short, dense grid from the M6 pins to the rails
+slice, each rail, at peak load               1.8%    the thin M9 and M8 straps and the via stacks
+                                                     down to the tiles carry every tile's current
+============================================ ======= ================================================
+
+The sign-off IR analysis runs at the power of each bench's workload run, which
+is the peak load: every crossbar output valid every cycle with random data,
+and every fallback segment toggling every cycle. The limits above are
+therefore held directly against the workload's power.
+
+SLVT share
+~~~~~~~~~~
+
+At most 25% of the cells may be SLVT, counted for the whole slice with each
+tile counted eight times. The tiles make up about 95% of the cells, so the tile
+keeps its own share at 25% or less, and the slice's own cells do the same,
+which guarantees the total. Fill, tap and decap cells are not counted.
+
+Port drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======================= ====== ===================================================
+ports               driving cell            load   reason
+=================== ======================= ====== ===================================================
+slice ports         ``BUFx4_ASAP7_75t_R``   5 fF   the device's neighbour block drives and loads each
+                                                   port through a few um of wire
+tile ports          ``BUFx2_ASAP7_75t_R``   3 fF   the partner is the next tile's port buffer across
+                                                   a 4 um channel (0.7 fF of wire and 0.5 fF of pin),
+                                                   or a side-channel buffer within 6 um
+=================== ======================= ====== ===================================================
+
+Every switching port of both levels has a buffer of its own.
+
+Bump map
+~~~~~~~~
+
+Bumps sit on a 40 um array over the whole slice outline. For an outline W by
+H um there are ``floor(W / 40)`` columns and ``floor(H / 40)`` rows, centred on
+the outline, so every bump centre is at least 20 um inside the edge. Column i
+counts from the west and row j from the south, both from 0.
+
+====================================== ==========
+bump (i, j)                            supply
+====================================== ==========
+``i + j`` even                         VSS
+``(i - j) mod 4 = 1`` (mod in 0 to 3)  VDD
+``(i - j) mod 4 = 3``                  VDD_XB
+====================================== ==========
+
+Every other bump is VSS, and VDD and VDD_XB alternate along every row and
+column. The bump map is a delivered file, and its bumps are the feed points of
+the IR analysis.
+
+Verification
+------------
+
+Both benches are self-checking Verilator benches written from the Eland-RT
+interface document against the reference model ``tb/eland_model_pkg.sv``,
+which predicts every port cycle by cycle. Each has a watchdog, at most twelve
+runs, and all runs of a level together under 40 s. The runs are listed in
+``designs/eland_tile.json`` (``tb/eland_tile_tb.sv``) and ``design.json``
+(``tb/eland_rt_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - case
+     - level
+   * - peak workload, printing ``tile_crossing_cycles`` (3) and ``tile_bits_per_cycle`` (512)
+     - tile
+   * - every port pair in three cycles, slot phase for every ``tile_id``, slot-table and select write timing, chain pass-through and answer timing
+     - tile
+   * - local reset ``9 - tile_id`` cycles after ``chain_in_reset``, slot-table refusal while clamped or in reset, clamped outputs
+     - tile
+   * - peak workload, printing ``slice_bits_per_cycle`` (4,096)
+     - slice
+   * - core reset in mid-traffic with every output dropping in the same cycle, then a stream on every tile and an APB access to tile 7 and node 8 in the first cycle after the reset
+     - slice
+   * - APB reset alone in mid-access, and an access in the first cycle after it
+     - slice
+   * - every register of nodes 8 to 10 and one word of every tile, written and read back
+     - slice
+   * - every sequencer state, power-up requested with a stale ``pwr_ack`` and a slow manager, slot-table access in every state and in the first cycle of ON
+     - slice
+   * - core reset in each handshake phase, with ``pwr_req`` unchanged and the handshake finished before a command is accepted
+     - slice
+   * - ``pwr_req`` held high while ``test_mode`` is 1
+     - slice
+   * - ``slot_sync`` setting and keeping the phase, and realigning it after a core reset
+     - slice
+   * - arbiter weights, drops, turn-back and order at both column ends, fallback candidate pattern
+     - slice
+
+``signoff`` runs the benches on RTL and netlists, coverage, mutants,
+equivalence, crossings, timing in every mode at both corners, layout, the
+power grid, IR drop, DRC and LVS for each level, the tile first. The project's
+own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - script
+     - passes when
+   * - scan shift simulation
+     - In ``shift`` on the final netlists, with ``pwr_ack`` high, a pattern shifted through each of the five chains comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, and ``pwr_req`` stays high throughout.
+   * - four-state reset simulation
+     - In Icarus on the RTL, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` at their shortest pulses and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset.
+   * - flat timing
+     - In OpenSTA on both levels' final netlists with each tile's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
+   * - SLVT share
+     - SLVT cells are at most 25% of the slice's cells, each tile counted eight times.
+   * - tile utilisation and channel widths
+     - The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
+   * - bump map rule
+     - Every site of the array is present at a 40 um pitch with the supply that the rule gives, and the IR analysis is fed from exactly those bumps.
+   * - power-down simulation
+     - On the final netlists, with VDD_XB off and every ``PD_XB`` cell output forced unknown, no unknown reaches a slice port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and APB accesses run. After power-up and a reload of the slot tables, the crossbar passes traffic as the model predicts.
+
+Integration notes
+-----------------
+
+* Each tile's ``tile_id`` is tied at the slice to its position (``u_tile0``
+  to 0, up to ``u_tile7`` to 7). It sets both the slot offset and the reset
+  delay of the tile, so a wrong value shifts that tile's slot phase and its
+  reset cycle.
+* Drive ``slot_sync`` high for one cycle in the cycle in which the device's
+  schedule has slot 0 at the block-column inputs. A pulse every 16 cycles is
+  simplest. A pulse during a core reset is lost, so at least one pulse must
+  follow every release of ``rst_n``, before traffic is switched.
+* At power-on, hold ``por_n`` and ``rst_n`` low together with ``clk`` and
+  ``pclk`` running for at least 8 ``clk`` cycles. ``pwr_req`` is unknown until
+  the power-on reset has acted, so the power manager should ignore it while
+  ``por_n`` is low. Release ``por_n`` no later than ``rst_n``. A power-up
+  command accepted while ``por_n`` is still low would leave the sequencer
+  waiting in WAIT_UP with ``pwr_req`` low until the next core reset.
+* After a core reset, software reads STATUS, completes a power-up if it reads
+  POWERED, and reloads the slot tables once STATUS reads ON. A COMMAND write
+  that was in flight during the reset can be performed again after it, so
+  software reads STATUS after a COMMAND that ends in PSLVERR.
+* For scan, set ``test_mode`` first. ``pwr_req`` then goes high, and shifting
+  starts only once ``pwr_ack`` is high, so the crossbar rail is up for the
+  whole test.
+* Scan leaves the sequencer's registers with test data. End a test with
+  ``test_mode`` still high by asserting ``por_n`` and ``rst_n`` for at least
+  16 ``clk`` cycles with ``scan_en`` low, so that the clamps close and the
+  request register clears before ``test_mode`` falls and releases
+  ``pwr_req``.
