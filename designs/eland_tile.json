@@ -20,7 +20,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=pairs +seed=1",
+      "+test=slot_change +seed=2",
+      "+test=readback +seed=3",
+      "+test=errors +seed=4",
+      "+test=power +seed=5",
+      "+test=reset +seed=6",
+      "+test=fallback +seed=14",
+      "+test=workload",
+      "+test=random +seed=15",
+      "+test=random +seed=21",
+      "+test=random +seed=8"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/eland_model_pkg.sv",

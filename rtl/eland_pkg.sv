@@ -11,6 +11,16 @@ package eland_pkg;
   localparam int SLOTS = 16;
   localparam int TILES = 8;
 
+  // control chain fields
+  localparam int SLOT_WIDTH = 4;
+  localparam int NODE_WIDTH = 4;
+  localparam int WORD_INDEX_WIDTH = 6;
+  localparam int WORD_WIDTH = 32;
+
+  // slot table entry (enable and source) and segment select
+  localparam int ENTRY_WIDTH = 4;
+  localparam int SELECT_WIDTH = 4;
+
   // configuration words of a tile
   localparam int SLOT_WORDS = 16;
   localparam int SELECT_WORDS = SEGMENTS / 8;

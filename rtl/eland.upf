@@ -1,0 +1,25 @@
+# Power intent of eland_rt. Written with the commands that OpenROAD's
+# read_upf accepts, which have no supply nets: PD_AON is on VDD and VSS,
+# PD_XB on VDD_XB and VSS, and the power grid scripts connect them.
+
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+
+# always-on domain: shared logic, fallback network, chain nodes and clamps
+create_power_domain PD_AON
+
+# VDD_XB is switched at the board regulator, so the domain has no switch
+set xb_elements {}
+foreach tile $tiles {
+  lappend xb_elements $tile/u_xbar $tile/u_slot_table $tile/u_xb_clock_gate
+}
+create_power_domain PD_XB -elements $xb_elements
+
+# The clamps already stand in the RTL (eland_iso_clamp, one AND2 per output on
+# the always-on side), so these strategies name them and no cell is inserted.
+# The scan chain exits use the same clamps, held open by test_mode.
+foreach tile $tiles {
+  set_isolation iso_$tile -domain PD_XB -applies_to outputs -clamp_value 0 \
+    -isolation_signal $tile/clamp_open -isolation_sense low -location parent
+  use_interface_cell eland_iso_clamp_$tile -domain PD_XB -strategy iso_$tile \
+    -lib_cells AND2x2_ASAP7_75t_R
+}
