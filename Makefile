@@ -1,0 +1,171 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES := 8
+OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M kB' openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: all ci FORCE
+all: tile-place
+
+# tile
+TILE_BUILD := build/tile
+TILE_RESULTS := $(TILE_BUILD)/results
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_STAMPS := $(TILE_BUILD)/stamps
+
+TILE_RTL := $(addprefix rtl/, \
+  eland_pkg.sv \
+  eland_iso_clamp.sv \
+  eland_clock_gate.sv \
+  eland_sync.sv \
+  eland_xbar.sv \
+  eland_slot_table.sv \
+  eland_fallback.sv \
+  eland_slot_seq.sv \
+  eland_tile.sv)
+
+TILE_SDC := constraints/eland_tile_func.sdc
+
+# threshold voltages: the first gives the flops and clock buffers
+TILE_VT ?= RVT LVT
+TILE_LIBS := $(foreach vt,$(TILE_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+# the platform's list plus DFFHQx4, which has no scan twin; set here because
+# the platform overwrites a design's list
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/tile/config.mk \
+  WORK_HOME=$(TILE_BUILD) \
+  RESULTS_DIR=$(abspath $(TILE_RESULTS)) \
+  REPORTS_DIR=$(abspath $(TILE_REPORTS)) \
+  LOG_DIR=$(abspath $(TILE_LOGS)) \
+  OBJECTS_DIR=$(abspath $(TILE_BUILD)/objects) \
+  TILE_SDC=$(abspath $(TILE_SDC)) \
+  ASAP7_USE_VT="$(TILE_VT)" \
+  DONT_USE_CELLS="$(TILE_DONT_USE)" \
+  NUM_CORES=$(NUM_CORES)
+
+# routing layers of the tile (M1 to M6 allowed)
+TILE_SIGNAL_LAYERS := M2-M6
+TILE_CLOCK_LAYERS := M4-M6
+
+TILE_ENV := TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
+  TILE_RESULTS=$(TILE_RESULTS) TILE_REPORTS=$(TILE_REPORTS) \
+  TILE_SDC=$(TILE_SDC) TILE_LIBS="$(TILE_LIBS)" TILE_DONT_USE="$(TILE_DONT_USE)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_VT="$(TILE_VT)"
+
+# A stage runs again when the content of its inputs or its settings change,
+# not their dates: each stamp is rewritten only when its hash changes.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# an openroad stage: script, log name, extra environment
+define run_stage
+	@mkdir -p $(TILE_LOGS)
+	@echo "openroad $(1) > $(TILE_LOGS)/$(2).log"
+	@$(TILE_ENV) $(3) $(OPENROAD) $(1) > $(TILE_LOGS)/$(2).log 2>&1 || { tail -n 20 $(TILE_LOGS)/$(2).log; exit 1; }
+	@tail -n 1 $(TILE_LOGS)/$(2).log
+endef
+
+$(TILE_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(TILE_RTL) $(TILE_SDC) flow/tile/config.mk flow/tile/synth.tcl,$(TILE_VT) $(TILE_DONT_USE))
+
+$(TILE_RESULTS)/1_synth.v: $(TILE_STAMPS)/synth
+	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/mem*.json $(TILE_RESULTS)/clock_period.txt
+	mkdir -p $(TILE_LOGS)
+	@echo "ORFS synth > $(TILE_LOGS)/1_synth_make.log"
+	@/usr/bin/time -f 'elapsed %e s, peak memory %M kB' $(TILE_ORFS) synth > $(TILE_LOGS)/1_synth_make.log 2>&1 || { tail -n 20 $(TILE_LOGS)/1_synth_make.log; exit 1; }
+	@tail -n 1 $(TILE_LOGS)/1_synth_make.log
+	cp $(TILE_RESULTS)/1_2_yosys.v $@
+
+$(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.v FORCE
+	$(call stamp,$@,$< $(TILE_RESULTS)/1_synth.odb flow/scripts/tile_load.tcl flow/scripts/tile_floorplan.tcl,$(TILE_VT))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
+	$(call run_stage,flow/scripts/tile_floorplan.tcl,2_floorplan)
+
+$(TILE_STAMPS)/pdn: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< flow/scripts/tile_load.tcl flow/scripts/tile_pdn.tcl,)
+
+$(TILE_RESULTS)/2_pdn.odb: $(TILE_STAMPS)/pdn
+	$(call run_stage,flow/scripts/tile_pdn.tcl,2_pdn)
+
+$(TILE_STAMPS)/scan: $(TILE_RESULTS)/2_pdn.odb FORCE
+	$(call stamp,$@,$< flow/scripts/tile_load.tcl flow/scripts/scan_swap.tcl,)
+
+$(TILE_RESULTS)/3_1_scan.odb: $(TILE_STAMPS)/scan
+	$(call run_stage,flow/scripts/scan_swap.tcl,3_1_scan)
+
+$(TILE_STAMPS)/global_place: $(TILE_RESULTS)/3_1_scan.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl flow/scripts/tile_global_place.tcl,$(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
+
+$(TILE_RESULTS)/3_2_global_place.odb: $(TILE_STAMPS)/global_place
+	$(call run_stage,flow/scripts/tile_global_place.tcl,3_2_global_place)
+
+$(TILE_STAMPS)/place: $(TILE_RESULTS)/3_2_global_place.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl flow/scripts/tile_place.tcl,)
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place
+	$(call run_stage,flow/scripts/tile_place.tcl,3_place)
+
+$(TILE_STAMPS)/reports: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) flow/scripts/tile_load.tcl flow/scripts/reports.tcl flow/scripts/tile_picture.py,)
+
+$(TILE_REPORTS)/3_place_timing.rpt: $(TILE_STAMPS)/reports
+	mkdir -p $(TILE_REPORTS)
+	$(call run_stage,flow/scripts/reports.tcl,3_place_reports,TILE_STAGE=3_place)
+	@$(TILE_ENV) $(PYTHON_EXE) flow/scripts/tile_picture.py $(TILE_RESULTS)/3_place.def $(TILE_REPORTS)/3_place.png \
+	  > $(TILE_LOGS)/3_place_picture.log 2>&1 || { grep -v Warning $(TILE_LOGS)/3_place_picture.log | tail -n 20; exit 1; }
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-global-place tile-place tile-check tile-check-case
+tile-synth: $(TILE_RESULTS)/1_synth.v
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-pdn: $(TILE_RESULTS)/2_pdn.odb
+tile-scan: $(TILE_RESULTS)/3_1_scan.odb
+tile-global-place: $(TILE_RESULTS)/3_2_global_place.odb
+tile-place: $(TILE_RESULTS)/3_place.odb $(TILE_REPORTS)/3_place_timing.rpt
+
+# placed tile and flow settings against the floorplan and scan targets
+TILE_CHECK_ODB ?= $(TILE_RESULTS)/3_place.odb
+tile-check: $(TILE_CHECK_ODB)
+	@$(TILE_ENV) TILE_CHECK_ODB=$(TILE_CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the same check on a damaged copy of the placed tile must fail
+tile-check-case: $(TILE_RESULTS)/3_place.odb
+	@! $(TILE_ENV) TILE_CHECK_ODB=$< TILE_CHECK_CASE=tests/cases/tile_floorplan_damaged.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+-include flow/slice/slice.mk
+
+# continuous integration: every step runs, prints 'ci step NAME: passed' or
+# 'failed', and a failed step fails make at the end
+CI_OUT := build/ci
+CI_TILE_SIGNOFF = signoff run signoff/eland_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/eland_tile
+CI_SLICE_SIGNOFF = signoff run signoff/eland_rt.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/eland_rt
+CI_TILE_EARLY = signoff run signoff/eland_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/eland_tile.early
+CI_SLICE_EARLY = signoff run signoff/eland_rt.toml --early $(SLICE_BUILD)/1_synth.v -j $(NUM_CORES) --out $(CI_OUT)/eland_rt.early
+
+define ci_step
+	@echo "ci step $(1): started"
+	@if $(2); then echo "ci step $(1): passed"; else echo "ci step $(1): failed"; touch $(CI_OUT)/failed; fi
+endef
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/failed
+	$(call ci_step,tile-signoff,$(CI_TILE_SIGNOFF))
+	$(call ci_step,slice-signoff,$(CI_SLICE_SIGNOFF))
+	$(call ci_step,tile-place,$(MAKE) --no-print-directory tile-place)
+	$(call ci_step,tile-early,$(MAKE) --no-print-directory tile-place && $(CI_TILE_EARLY))
+	$(call ci_step,tile-check,$(MAKE) --no-print-directory tile-check)
+	$(call ci_step,slice-synth,$(MAKE) --no-print-directory slice-synth)
+	$(call ci_step,slice-early,$(MAKE) --no-print-directory slice-synth && $(CI_SLICE_EARLY))
+	@test ! -e $(CI_OUT)/failed
