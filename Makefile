@@ -143,7 +143,89 @@ tile-check-case: $(TILE_RESULTS)/3_place.odb
 	@! $(TILE_ENV) TILE_CHECK_ODB=$< TILE_CHECK_CASE=tests/cases/tile_floorplan_damaged.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+# back end: scan chains, clock tree, routing, fill and GDS, views. From the
+# clock tree on, the stages time and repair the slow and the fast corner.
+TILE_FAST_LIBS := $(foreach vt,$(TILE_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
+TILE_CLOCK_VT := L
+TILE_BACKEND_ENV := TILE_FAST_LIBS="$(TILE_FAST_LIBS)" TILE_CLOCK_VT=$(TILE_CLOCK_VT)
+TILE_BACKEND_TCL := flow/scripts/tile_load.tcl flow/scripts/tile_backend.tcl
+
+$(TILE_STAMPS)/scan_stitch: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) flow/scripts/tile_load.tcl flow/scripts/tile_scan_stitch.tcl,)
+
+$(TILE_RESULTS)/3_3_scan_stitch.odb: $(TILE_STAMPS)/scan_stitch
+	$(call run_stage,flow/scripts/tile_scan_stitch.tcl,3_3_scan_stitch)
+
+$(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_3_scan_stitch.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_cts.tcl,$(TILE_CLOCK_VT))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts
+	$(call run_stage,flow/scripts/tile_cts.tcl,4_cts,$(TILE_BACKEND_ENV))
+
+$(TILE_STAMPS)/route: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_route.tcl,$(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
+	$(call run_stage,flow/scripts/tile_route.tcl,5_route,$(TILE_BACKEND_ENV))
+
+# fill, final database, DEF and netlist; the GDS is streamed from the DEF by
+# KLayout with a run-time copy of the platform's .lyt whose LEF paths count
+# from the results folder, where the DEF is
+TILE_LYT := $(TILE_BUILD)/objects/klayout.lyt
+TILE_GDS_VT := $(foreach vt,$(TILE_VT),$(vt:VT=))
+TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# the routed database that the final stage fills: the router's, or an ECO's
+TILE_ROUTED ?= 5_route
+
+$(TILE_STAMPS)/final: $(TILE_RESULTS)/$(TILE_ROUTED).odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/tile_picture.py,$(TILE_VT) $(TILE_ROUTED))
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
+	$(call run_stage,flow/scripts/tile_finish.tcl,6_final,$(TILE_BACKEND_ENV) TILE_ROUTED=$(TILE_ROUTED))
+	@mkdir -p $(dir $(TILE_LYT))
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TILE_LYT) \
+	  --reference-dir $(TILE_RESULTS) --lef-files $(TILE_LEFS)
+	@echo "klayout def2stream > $(TILE_LOGS)/6_gds.log"
+	@klayout -zz -rd design_name=eland_tile -rd in_def=$(TILE_RESULTS)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd out_file=$(TILE_RESULTS)/6_final.gds \
+	  -rd tech_file=$(TILE_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TILE_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(TILE_LOGS)/6_gds.log; exit 1; }
+	@! grep -q ERROR $(TILE_LOGS)/6_gds.log || { grep ERROR $(TILE_LOGS)/6_gds.log | head; exit 1; }
+	@$(TILE_ENV) $(PYTHON_EXE) flow/scripts/tile_picture.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/6_final.png \
+	  > $(TILE_LOGS)/6_final_picture.log 2>&1 || { grep -v Warning $(TILE_LOGS)/6_final_picture.log | tail -n 20; exit 1; }
+
+# Liberty views of the routed tile, one session a corner, and its abstract
+TILE_VIEWS := build/slice/views
+TILE_VIEW_ENV := TILE_VIEW_DIR=$(TILE_BUILD)/views
+$(TILE_STAMPS)/views: $(TILE_RESULTS)/6_final.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) flow/scripts/tile_views.tcl,$(TILE_VT))
+
+$(TILE_BUILD)/views/eland_tile_SS.lib: $(TILE_STAMPS)/views
+	@mkdir -p $(TILE_BUILD)/views $(TILE_VIEWS)
+	$(call run_stage,flow/scripts/tile_views.tcl,6_views_SS,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=SS)
+	$(call run_stage,flow/scripts/tile_views.tcl,6_views_TT,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=TT)
+	$(call run_stage,flow/scripts/tile_views.tcl,6_views_FF,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=FF)
+	cp $(TILE_BUILD)/views/eland_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/eland_tile_$(corner).lib) $(TILE_VIEWS)/
+
+.PHONY: tile-scan-stitch tile-cts tile-route tile-final tile-views tile-signoff
+tile-scan-stitch: $(TILE_RESULTS)/3_3_scan_stitch.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
+tile-views: $(TILE_BUILD)/views/eland_tile_SS.lib
+
+# the tile's whole sign-off; it takes about an hour
+TILE_SIGNOFF_OUT ?= $(TILE_BUILD)/signoff
+tile-signoff: tile-final
+	signoff run signoff/eland_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT)
+
 -include flow/slice/slice.mk
+-include flow/checks.mk
+-include flow/static.mk
 
 # continuous integration: every step runs, prints 'ci step NAME: passed' or
 # 'failed', and a failed step fails make at the end

@@ -92,3 +92,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow after synthesis"
+
+# feed points of the delivered bump map, as written by scripts/bump_map.py
+[power]
+sources.VDD = [
+  ["M9", 62.540, 35.455],
+  ["M9", 26.540, 155.455],
+  ["M9", 62.540, 195.455],
+  ["M9", 26.540, 315.455],
+  ["M9", 62.540, 355.455],
+  ["M9", 26.540, 475.455],
+  ["M9", 62.540, 515.455],
+  ["M9", 26.540, 635.455],
+  ["M9", 62.540, 675.455],
+]
+sources.VDD_XB = [
+  ["M9", 22.540, 75.455],
+  ["M9", 70.540, 115.455],
+  ["M9", 22.540, 235.455],
+  ["M9", 70.540, 275.455],
+  ["M9", 22.540, 395.455],
+  ["M9", 70.540, 435.455],
+  ["M9", 22.540, 555.455],
+  ["M9", 70.540, 595.455],
+]
+sources.VSS = [
+  ["M9", 30.540, 35.455],
+  ["M9", 66.540, 75.455],
+  ["M9", 30.540, 115.455],
+  ["M9", 66.540, 155.455],
+  ["M9", 30.540, 195.455],
+  ["M9", 66.540, 235.455],
+  ["M9", 30.540, 275.455],
+  ["M9", 66.540, 315.455],
+  ["M9", 30.540, 355.455],
+  ["M9", 66.540, 395.455],
+  ["M9", 30.540, 435.455],
+  ["M9", 66.540, 475.455],
+  ["M9", 30.540, 515.455],
+  ["M9", 66.540, 555.455],
+  ["M9", 30.540, 595.455],
+  ["M9", 66.540, 635.455],
+  ["M9", 30.540, 675.455],
+]

@@ -1,0 +1,142 @@
+# own static checks: bump map, SLVT share, tile utilisation and slice
+# channels, flat timing of the slice with its eight tiles
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+STATIC_OUT := build/checks_static
+STATIC_THREADS := 2
+STATIC_OPENROAD := openroad -no_init -exit -threads $(STATIC_THREADS)
+STATIC_ODB_PYTHON := openroad -python -no_init -exit -threads $(STATIC_THREADS)
+STATIC_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+STATIC_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# the latest database of each level
+STATIC_TILE_ODB ?= $(firstword $(wildcard build/tile/results/6_final.odb build/tile/results/3_place.odb))
+STATIC_TILE_START_ODB ?= build/tile/results/3_2_global_place.odb
+STATIC_TILE_PLACED_ODB ?= build/tile/results/3_place.odb
+STATIC_SLICE_ODB ?= $(firstword $(wildcard build/slice/results/6_final.odb build/slice/results/3_place.odb))
+STATIC_FLOORPLAN ?= $(firstword $(wildcard build/slice/floorplan.txt build/slice/reports/2_floorplan.rpt))
+
+# Netlists are the flow's final ones, or else written from the latest
+# database without tap, fill and decap cells.
+STATIC_TILE_NETLIST ?= $(firstword $(wildcard build/tile/results/6_final.v) $(STATIC_OUT)/netlists/eland_tile.v)
+STATIC_SLICE_NETLIST ?= $(firstword $(wildcard build/slice/results/6_final.v) $(STATIC_OUT)/netlists/eland_rt.v)
+
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF
+# unless they are given apart
+STATIC_TILE_SPEF ?= $(wildcard build/tile/results/6_final.spef)
+STATIC_SLICE_SPEF ?= $(wildcard build/slice/results/6_final.spef)
+STATIC_TILE_SPEF_SS ?= $(STATIC_TILE_SPEF)
+STATIC_TILE_SPEF_FF ?= $(STATIC_TILE_SPEF)
+STATIC_SLICE_SPEF_SS ?= $(STATIC_SLICE_SPEF)
+STATIC_SLICE_SPEF_FF ?= $(STATIC_SLICE_SPEF)
+
+# the clock tree exists only in the final databases
+STATIC_CLOCK_TREE ?= $(if $(and $(filter %6_final.odb,$(STATIC_TILE_ODB)),$(filter %6_final.odb,$(STATIC_SLICE_ODB))),1,0)
+
+STATIC_MODES := func func_xboff shift
+STATIC_CORNERS := SS FF
+
+# A written netlist is refreshed when its database is newer. The databases
+# are not prerequisites, so that no check starts a flow stage.
+define static_netlist
+	@if [ "$(1)" = "$(STATIC_OUT)/netlists/$(3).v" ]; then \
+	  test -n "$(2)" || { echo "no $(3) database to write a netlist from"; exit 1; }; \
+	  mkdir -p $(STATIC_OUT)/netlists; \
+	  if [ ! -e $(1) -o $(2) -nt $(1) ]; then \
+	    echo "openroad scripts/write_netlist.tcl > $(1).log"; \
+	    NETLIST_ODB=$(2) NETLIST_OUT=$(1) $(STATIC_OPENROAD) scripts/write_netlist.tcl > $(1).log 2>&1 \
+	      || { tail -n 20 $(1).log; exit 1; }; \
+	  fi; \
+	  tail -n 1 $(1).log; \
+	else \
+	  echo "netlist $(1) from the flow"; \
+	fi
+endef
+
+.PHONY: static-netlists
+static-netlists:
+	$(call static_netlist,$(STATIC_TILE_NETLIST),$(STATIC_TILE_ODB),eland_tile)
+	$(call static_netlist,$(STATIC_SLICE_NETLIST),$(STATIC_SLICE_ODB),eland_rt)
+
+.PHONY: bump-map bump-check bump-check-case slvt-check slvt-check-case channel-check channel-check-case
+.PHONY: flat-timing flat-timing-case static-check static-check-case
+
+# bump map and the IR analysis feed points, both committed under views/
+bump-map:
+	@test -n "$(STATIC_FLOORPLAN)" -a -n "$(STATIC_SLICE_ODB)" || { echo "no slice floorplan report or database"; exit 1; }
+	$(STATIC_ODB_PYTHON) scripts/bump_map.py --floorplan $(STATIC_FLOORPLAN) --map views/eland_rt_bumps.csv \
+	  --odb $(STATIC_SLICE_ODB) --sources views/eland_rt_power_sources.toml
+
+bump-check:
+	@mkdir -p $(STATIC_OUT)
+	$(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map views/eland_rt_bumps.csv \
+	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff signoff/eland_rt.toml
+
+bump-check-case:
+	@mkdir -p $(STATIC_OUT)
+	$(PYTHON_EXE) tests/cases/bump_map_swapped.py views/eland_rt_bumps.csv $(STATIC_OUT)/bumps_swapped.csv
+	@! $(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map $(STATIC_OUT)/bumps_swapped.csv \
+	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff signoff/eland_rt.toml \
+	  > $(STATIC_OUT)/bump_case.log 2>&1
+	@grep "FAIL: every bump on the supply of its rule" $(STATIC_OUT)/bump_case.log
+
+slvt-check: static-netlists
+	$(PYTHON_EXE) scripts/slvt_share.py --tile $(STATIC_TILE_NETLIST) --slice $(STATIC_SLICE_NETLIST) --lef-dir $(STATIC_LEF_DIR)
+
+slvt-check-case: static-netlists
+	sed -f tests/cases/slvt_swapped.sed $(STATIC_TILE_NETLIST) > $(STATIC_OUT)/eland_tile_slvt.v
+	@! $(PYTHON_EXE) scripts/slvt_share.py --tile $(STATIC_OUT)/eland_tile_slvt.v --slice $(STATIC_SLICE_NETLIST) \
+	  --lef-dir $(STATIC_LEF_DIR) > $(STATIC_OUT)/slvt_case.log 2>&1
+	@grep "FAIL: SLVT share" $(STATIC_OUT)/slvt_case.log
+
+channel-check:
+	$(STATIC_ODB_PYTHON) scripts/check_channels.py --tile-start $(STATIC_TILE_START_ODB) \
+	  --tile-end $(STATIC_TILE_PLACED_ODB) --slice $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb)
+
+channel-check-case:
+	@mkdir -p $(STATIC_OUT)
+	@! $(STATIC_ODB_PYTHON) scripts/check_channels.py --tile-start $(STATIC_TILE_START_ODB) \
+	  --tile-end $(STATIC_TILE_PLACED_ODB) --slice $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) \
+	  --case tests/cases/slice_channel_widened.py > $(STATIC_OUT)/channel_case.log 2>&1
+	@grep "FAIL: every channel at most 10 um" $(STATIC_OUT)/channel_case.log
+
+# one OpenSTA session for each mode and corner: $(1) mode, $(2) corner, $(3) log, $(4) damage
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_SLICE_NETLIST=$(STATIC_SLICE_NETLIST) \
+	  FLAT_TILE_SPEF=$(STATIC_TILE_SPEF_$(2)) FLAT_SLICE_SPEF=$(STATIC_SLICE_SPEF_$(2)) FLAT_LIB_DIR=$(STATIC_LIB_DIR) \
+	  FLAT_CLOCK_TREE=$(STATIC_CLOCK_TREE) FLAT_CASE=$(4) \
+	  sta -no_init -exit -threads $(STATIC_THREADS) scripts/flat_timing.tcl > $(3) 2>&1
+endef
+
+flat-timing: static-netlists
+	@mkdir -p $(STATIC_OUT)/flat_timing
+	@rm -f $(STATIC_OUT)/flat_timing/failed
+	@$(foreach mode,$(STATIC_MODES),$(foreach corner,$(STATIC_CORNERS), \
+	  echo "sta scripts/flat_timing.tcl $(mode) $(corner) > $(STATIC_OUT)/flat_timing/$(mode)_$(corner).log"; \
+	  $(call flat_session,$(mode),$(corner),$(STATIC_OUT)/flat_timing/$(mode)_$(corner).log,) \
+	    || touch $(STATIC_OUT)/flat_timing/failed; \
+	  grep -E "^(pass|FAIL|not done): |^tile hold|^flops|^clock arrival|^insertion|^skew|^trunk|^end-region|^flat timing $(mode)" \
+	    $(STATIC_OUT)/flat_timing/$(mode)_$(corner).log || touch $(STATIC_OUT)/flat_timing/failed;))
+	@test ! -e $(STATIC_OUT)/flat_timing/failed
+
+flat-timing-case: static-netlists
+	@mkdir -p $(STATIC_OUT)/flat_timing
+	@! $(call flat_session,func,SS,$(STATIC_OUT)/flat_timing/case.log,tests/cases/flat_timing_slow_boundary.tcl)
+	@grep "FAIL: setup WNS" $(STATIC_OUT)/flat_timing/case.log
+	@grep -c "damaged_delay_.*/Y" $(STATIC_OUT)/flat_timing/case.log | sed 's/^/damaged buffers on the reported path: /'
+
+static-check:
+	@mkdir -p $(STATIC_OUT)
+	@rm -f $(STATIC_OUT)/failed
+	@for target in bump-check slvt-check channel-check flat-timing; do \
+	  echo "static check $$target: started"; \
+	  if $(MAKE) --no-print-directory $$target; then echo "static check $$target: passed"; \
+	  else echo "static check $$target: failed"; touch $(STATIC_OUT)/failed; fi; \
+	done
+	@test ! -e $(STATIC_OUT)/failed
+
+static-check-case:
+	@for target in bump-check-case slvt-check-case channel-check-case flat-timing-case; do \
+	  $(MAKE) --no-print-directory $$target || exit 1; \
+	  echo "static case $$target: the check failed as it must"; \
+	done
