@@ -31,11 +31,23 @@
   ],
   "bench": {
     "top": "eland_rt_tb",
-    "files": ["tb/eland_model_pkg.sv", "tb/eland_rt_tb.sv"],
+    "files": ["tb/eland_model_pkg.sv", "tb/eland_slice_model_pkg.sv", "tb/eland_rt_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=routes",
+      "+test=slot_change",
+      "+test=registers",
+      "+test=arbiter",
+      "+test=power",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_power",
+      "+test=phase",
+      "+test=routes +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/eland_model_pkg.sv",

@@ -142,7 +142,10 @@ registers, so both assertion and release reach the logic aligned to the
 clock.
 
 Every control chain node (tiles 0 to 7 and the north unit as node 8) and all
-core logic of the south region enter and leave reset in the same cycle. A
+core logic of the south region enter and leave reset in the same cycle. If
+``rst_n`` is first sampled low at rising edge t, the first cycle in reset is
+the one that ends with edge t+11. If ``rst_n`` is first sampled high at edge
+t, the first cycle out of reset is the one that ends with edge t+13. A
 tile delays ``chain_in_reset`` by ``9 - tile_id`` cycles: its local reset in
 cycle c is ``chain_in_reset`` in cycle ``c - 9 + tile_id``.
 

@@ -3,7 +3,10 @@ module eland_apb (
   input  logic        reset,
 
   input  logic        psel,
+  // penable only marks the access phase, which the slave does not need
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        penable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pwrite,
   // byte address bits are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -26,8 +29,10 @@ module eland_apb (
 
   logic busy;
 
-  // setup phase of a new transfer
-  assign request_start = psel & ~penable & ~busy & ~reset;
+  // A transfer starts in its setup phase, or in its access phase when the
+  // setup phase fell in the last cycles of the APB reset. The cycle with
+  // pready high ends the transfer and starts nothing.
+  assign request_start = psel & ~busy & ~pready & ~reset;
   assign request_write = pwrite;
   assign request_node = paddr[11:8];
   assign request_word = paddr[7:2];

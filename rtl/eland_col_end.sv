@@ -147,8 +147,11 @@ module eland_col_end
       end
     end
 
+    // The free entry at the write pointer takes the link's data in every
+    // cycle, valid or not, so the incoming valid bit only moves the pointer
+    // and does not fan out to the 65 data enables of each entry.
     always_ff @(posedge clk) begin
-      if (fifo_write[r]) begin
+      if (~fifo_full[r]) begin
         entry[write_pointer] <= write_data[r];
       end
     end
