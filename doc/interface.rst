@@ -134,8 +134,11 @@ Resets
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles, ``presetn`` for at
 least 4 ``pclk`` cycles, and ``clk`` and ``pclk`` run while they are low.
-``por_n`` is low at power-on, together with ``rst_n``, for at least 8 ``clk``
-cycles, and is released no later than ``rst_n``. ``por_n`` only sets
+At power-on, ``rst_n``, ``por_n`` and ``presetn`` are low together for at
+least 8 ``pclk`` cycles (80 ns), so that every reset has reached its logic
+before any is released, and ``por_n`` is released no later than ``rst_n``.
+With shorter pulses the APB side can still hold an unknown request when the
+core leaves reset, and ``pwr_req`` can load an unknown value. ``por_n`` only sets
 ``pwr_req`` low. ``rst_n`` and ``presetn`` each
 pass an asynchronous-clear synchroniser of two stages and then two ordinary
 registers, so both assertion and release reach the logic aligned to the

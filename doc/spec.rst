@@ -362,7 +362,7 @@ synchronised.
      - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls. The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset.
    * - ``presetn`` (at least 4 ``pclk`` cycles)
      - The APB side of an access in flight ends without a response. A write whose request had already reached the core domain completes there. Core state is unchanged.
-   * - ``por_n`` (with ``rst_n``, at least 8 ``clk`` cycles)
+   * - ``por_n`` (at power-on, with ``rst_n`` and ``presetn``, at least 8 ``pclk`` cycles)
      - ``pwr_req`` is cleared. Nothing else changes.
 
 No port accepts a transfer while the logic behind it is in reset. Words on the
@@ -751,7 +751,7 @@ own scripts cover the rest.
    * - scan shift simulation
      - In ``shift`` on the final netlists, with ``pwr_ack`` high, a pattern shifted through each of the five chains comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, and ``pwr_req`` stays high throughout.
    * - four-state reset simulation
-     - In Icarus on the RTL, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` at their shortest pulses and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset.
+     - In Icarus on the RTL, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` at their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset.
    * - flat timing
      - In OpenSTA on both levels' final netlists with each tile's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
    * - SLVT share
@@ -774,8 +774,8 @@ Integration notes
   schedule has slot 0 at the block-column inputs. A pulse every 16 cycles is
   simplest. A pulse during a core reset is lost, so at least one pulse must
   follow every release of ``rst_n``, before traffic is switched.
-* At power-on, hold ``por_n`` and ``rst_n`` low together with ``clk`` and
-  ``pclk`` running for at least 8 ``clk`` cycles. ``pwr_req`` is unknown until
+* At power-on, hold ``por_n``, ``rst_n`` and ``presetn`` low together with
+  ``clk`` and ``pclk`` running for at least 8 ``pclk`` cycles (80 ns). ``pwr_req`` is unknown until
   the power-on reset has acted, so the power manager should ignore it while
   ``por_n`` is low. Release ``por_n`` no later than ``rst_n``. A power-up
   command accepted while ``por_n`` is still low would leave the sequencer
