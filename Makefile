@@ -168,6 +168,19 @@ $(TILE_STAMPS)/route: $(TILE_RESULTS)/4_cts.odb FORCE
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 	$(call run_stage,flow/scripts/tile_route.tcl,5_route,$(TILE_BACKEND_ENV))
 
+# ECO on the routed tile: threshold voltage swaps found on extracted wires
+# in each functional mode, then applied to the router's database
+$(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) constraints/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl,)
+
+$(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
+	rm -f $(TILE_REPORTS)/5_eco_swaps_*.txt
+	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco_func,$(TILE_BACKEND_ENV) TILE_ECO_MODE=func TILE_ECO_SWAPS=)
+	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco_func_xboff,$(TILE_BACKEND_ENV) TILE_ECO_MODE=func_xboff \
+	  TILE_ECO_SWAPS=5_eco_swaps_func.txt)
+	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco,$(TILE_BACKEND_ENV) TILE_ECO_MODE=apply \
+	  TILE_ECO_SWAPS="5_eco_swaps_func.txt 5_eco_swaps_func_xboff.txt")
+
 # fill, final database, DEF and netlist; the GDS is streamed from the DEF by
 # KLayout with a run-time copy of the platform's .lyt whose LEF paths count
 # from the results folder, where the DEF is
@@ -177,11 +190,11 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS := $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# the routed database that the final stage fills: the router's, or an ECO's
-TILE_ROUTED ?= 5_route
+# the routed database that the final stage fills: the ECO's
+TILE_ROUTED ?= 5_eco
 
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/$(TILE_ROUTED).odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/tile_picture.py,$(TILE_VT) $(TILE_ROUTED))
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/tile_final_picture.py,$(TILE_VT) $(TILE_ROUTED))
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
 	$(call run_stage,flow/scripts/tile_finish.tcl,6_final,$(TILE_BACKEND_ENV) TILE_ROUTED=$(TILE_ROUTED))
@@ -195,30 +208,22 @@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
 	  -rd tech_file=$(TILE_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(TILE_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(TILE_LOGS)/6_gds.log; exit 1; }
 	@! grep -q ERROR $(TILE_LOGS)/6_gds.log || { grep ERROR $(TILE_LOGS)/6_gds.log | head; exit 1; }
-	@$(TILE_ENV) $(PYTHON_EXE) flow/scripts/tile_picture.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/6_final.png \
+	@$(TILE_ENV) $(PYTHON_EXE) flow/scripts/tile_final_picture.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/6_final.png \
 	  > $(TILE_LOGS)/6_final_picture.log 2>&1 || { grep -v Warning $(TILE_LOGS)/6_final_picture.log | tail -n 20; exit 1; }
 
-# Liberty views of the routed tile, one session a corner, and its abstract
-TILE_VIEWS := build/slice/views
-TILE_VIEW_ENV := TILE_VIEW_DIR=$(TILE_BUILD)/views
-$(TILE_STAMPS)/views: $(TILE_RESULTS)/6_final.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) flow/scripts/tile_views.tcl,$(TILE_VT))
-
-$(TILE_BUILD)/views/eland_tile_SS.lib: $(TILE_STAMPS)/views
-	@mkdir -p $(TILE_BUILD)/views $(TILE_VIEWS)
-	$(call run_stage,flow/scripts/tile_views.tcl,6_views_SS,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=SS)
-	$(call run_stage,flow/scripts/tile_views.tcl,6_views_TT,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=TT)
-	$(call run_stage,flow/scripts/tile_views.tcl,6_views_FF,$(TILE_VIEW_ENV) TILE_VIEW_CORNER=FF)
-	cp $(TILE_BUILD)/views/eland_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/eland_tile_$(corner).lib) $(TILE_VIEWS)/
-
-.PHONY: tile-scan-stitch tile-cts tile-route tile-final tile-views tile-signoff
+# The views of the routed tile (LEF abstract and Liberty at SS, TT and FF,
+# one session a corner) are written by the slice's view rules, here pointed
+# at the final database.
+.PHONY: tile-scan-stitch tile-cts tile-route tile-eco tile-final tile-views tile-signoff
 tile-scan-stitch: $(TILE_RESULTS)/3_3_scan_stitch.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
+tile-eco: $(TILE_RESULTS)/5_eco.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
-tile-views: $(TILE_BUILD)/views/eland_tile_SS.lib
+tile-views: $(TILE_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory slice-views TILE_VIEW_ODB=$(TILE_RESULTS)/6_final.odb
 
-# the tile's whole sign-off; it takes about an hour
+# the tile's whole sign-off, about a quarter of an hour on 8 threads
 TILE_SIGNOFF_OUT ?= $(TILE_BUILD)/signoff
 tile-signoff: tile-final
 	signoff run signoff/eland_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT)

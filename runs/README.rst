@@ -12,9 +12,17 @@ run      commit  level stage         WNS ps TNS ps hold   GR ovfl. DRC   area um
 T1       (a)     tile  placement     -41.5  -325.3 -5.5   n/a      n/a   n/a      tile_place_01.rst
 T2       ac3a4bd tile  placement     +7.4   0.0    +19.5  n/a      n/a   3,152    tile_place_01.rst
 S1       6ae0399 slice placement     -1.2   -2.7   +6.6   n/a      n/a   1,790    slice_place_01.rst
+T3       (b)     tile  clock tree    -5.2   -7.1   +11.4  n/a      n/a   3,391    tile_cts_structure.rst
+T4       (b)     tile  route, final  -24.4  -128.9 -5.3   0        0     3,391    tile_route_01.rst
+T5       (b)     tile  route, ECO    -0.7   -0.7   -4.1   0        0     3,391    tile_route_02.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
 cell area of the level's own cells (tile: report_design_area, taps included).
 (a) T1 ran on the first RTL, before the tile_id register that landed with
 7c5f04a; that RTL was not committed.
+(b) T3 to T5 ran on the back-end scripts (scan stitching, clock tree,
+routing, ECO, fill and GDS) of the working tree on top of febdae5, before
+they were committed. From T3 on, area is the cell area without taps and
+fill, and T4 and T5 are timed on extracted wires; T4's and T5's figures are
+sign-off's (hold at FF).

@@ -30,4 +30,39 @@ foreach {grid domain} {ring CORE fence XB} {
 }
 pdngen
 
+# pdngen keeps the two grids apart, and the ground is shared, so each fence
+# VSS rail on M1 and M2 is joined across the gap to the ring's rail in line
+# with it on either side.
+set ground [$block findNet VSS]
+set fence [lindex [[$block findRegion XB] getBoundaries] 0]
+set bridge [odb::dbSWire_create $ground ROUTED]
+set rails [dict create]
+foreach wire [$ground getSWires] {
+  foreach shape [$wire getWires] {
+    if {![$shape isVia] && [$shape getWireShapeType] eq "FOLLOWPIN"} {
+      dict lappend rails [list [[$shape getTechLayer] getName] [$shape yMin] [$shape yMax]] \
+        [list [$shape xMin] [$shape xMax] [$shape getTechLayer]]
+    }
+  }
+}
+set bridges 0
+dict for {key spans} $rails {
+  lassign $key layer y0 y1
+  set inner [lsearch -inline -index 0 $spans [$fence xMin]]
+  if {$inner eq ""} {
+    continue
+  }
+  foreach span $spans {
+    lassign $span x0 x1 tech_layer
+    if {$x1 < [$fence xMin]} {
+      odb::dbSBox_create $bridge $tech_layer $x1 $y0 [$fence xMin] $y1 FOLLOWPIN
+      incr bridges
+    } elseif {$x0 > [$fence xMax]} {
+      odb::dbSBox_create $bridge $tech_layer [$fence xMax] $y0 $x0 $y1 FOLLOWPIN
+      incr bridges
+    }
+  }
+}
+puts "ground rails joined across the gap: $bridges"
+
 write_db $results/2_pdn.odb
