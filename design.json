@@ -46,7 +46,8 @@
       "+test=apb_reset",
       "+test=reset_power",
       "+test=phase",
-      "+test=routes +seed=2"
+      "+test=routes +seed=2",
+      "+test=power +seed=2 +core_period_ns=20"
     ]
   },
   "spec": "doc/spec.rst",
