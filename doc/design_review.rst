@@ -11,8 +11,9 @@ interface document.
 
 The last column names the bench run that covers a fault, as listed in
 ``designs/eland_tile.json`` for the tile bench (``tb/eland_tile_tb.sv``) and in
-``design.json`` for the slice bench (``tb/eland_rt_tb.sv``), or the project's
-own script. Where that test does not exist yet, the entry says so.
+``design.json`` for the slice bench (``tb/eland_rt_tb.sv``), or the make target
+of the project's own check. Where part of a case is not covered, the entry
+says so.
 
 Review of the plan
 ------------------
@@ -36,10 +37,15 @@ Review of the plan
        by one and the south logic by nine (``eland_slot_seq``,
        ``eland_rt``), so all nine nodes enter and leave reset in one cycle.
        The configuration master is reset with them.
-     - Tile bench ``+test=reset`` (local reset for every ``tile_id``). The
-       slice run with a core reset in mid-traffic and an access to tile 7
-       and node 8 in the first cycle after it is not written yet, because
-       the slice bench does not exist yet.
+     - Tile bench ``+test=reset`` (local reset ``9 - tile_id`` cycles after
+       ``chain_in_reset`` for every ``tile_id``, with a select write in the
+       last cycle of the local reset and one in the first cycle after it).
+       Slice bench ``+test=core_reset``. A core reset meets full column-end
+       FIFOs in mid-traffic, and a write to tile 7 that starts during the
+       reset or in the first ``pclk`` cycle after ``rst_n`` rises is held
+       until the nodes leave reset, followed by a write to node 8. In every
+       slice run, every core reset must clear the segment outputs of all
+       eight tiles in one cycle and release them in one cycle.
    * - 2
      - Nine chain nodes share a 3-bit node index with eight codes. The north
        column-end unit's weights, turn-back enable and drop counters are
@@ -49,9 +55,11 @@ Review of the plan
        the north unit, 9 the south unit and 10 the power sequencer, and 11
        to 15 end in PSLVERR (``eland_cfg_master``).
      - Tile bench ``+test=errors`` (requests for other nodes pass
-       unanswered) and ``+test=readback``. The slice run that writes and
-       reads back every register of nodes 8 to 10 and one word of every
-       tile is not written yet.
+       unanswered) and ``+test=readback``. Slice bench ``+test=registers``
+       (reset values of nodes 8 and 9, every slot-table and select word of
+       every tile, and CONTROL and DROPS of nodes 8 and 9 written and read
+       back, STATUS and COMMAND of node 10, and PSLVERR for unlisted words
+       and for nodes 11 to 15).
    * - 3
      - End-region flops balanced to the tile clock pins get the clock one
        tile insertion (150 to 250 ps) before the tile flops. That breaks the
@@ -60,10 +68,15 @@ Review of the plan
      - serious
      - The trunk's branches to the end regions add the tile's pin-to-flop
        insertion from its abstract. Skew is split 30 ps trunk, 50 ps tile and
-       20 ps end regions. Not built yet: the slice clock tree script does not
-       exist yet.
-     - Flat timing script (insertion and skew over every flop of the slice at
-       both corners): not written yet.
+       20 ps end regions. The slice clock tree hangs each end region off the
+       last trunk split next to it through a delay line of BUFx2 steps.
+     - Flat timing, ``make flat-timing`` within ``make static-check``
+       (insertion and skew over every flop of the slice at both corners).
+       It has not run on routed slice data yet. The first slice clock tree,
+       with placement parasitics and the tile's Liberty view, put the end
+       regions +5 ps (SS) and +6 ps (FF) from the tile mean against 20 ps,
+       and the skew at 61 ps and 37 ps against 100 ps (run record Slice
+       clock trunk and end-region branches).
    * - 4
      - The VDD_XB scan chains leave each fence unclamped, so with the rail
        off and the domain forced unknown, ``scan_out`` of the slice goes
@@ -72,10 +85,14 @@ Review of the plan
      - serious
      - Each VDD_XB chain exit passes an ``eland_iso_clamp`` enabled by
        ``clamp_open`` or ``test_mode`` (``eland_tile``), and shift runs with
-       VDD_XB on. The chains themselves are stitched by the scan stage,
-       which is not built yet.
-     - Power-down simulation (``scan_out`` checked) and scan shift
-       simulation: neither is written yet.
+       VDD_XB on. The scan stages of both levels stitch the chains.
+     - ``make checks-power-down`` (the routed tile with every VDD_XB cell
+       output forced unknown, ``scan_out`` among the ports checked), and
+       ``make checks-scan-tile`` and ``make checks-scan-slice-flush`` (every
+       chain shifted through the clamps with ``test_mode`` high). Every slice
+       run requires ``scan_out[1:0]`` to be 0 while the crossbar is clamped
+       and ``test_mode`` is low. The power-down simulation of the slice with
+       all eight tiles dark is not written.
    * - 5
      - After a power-down lowers ``pwr_req``, a power-up requested at once
        finds the old ``pwr_ack`` still high, takes it as the acknowledge and
@@ -84,8 +101,13 @@ Review of the plan
      - Four-phase handshake. OFF is reached only once the synchronised
        ``pwr_ack`` is low, and power-up is accepted only in OFF or POWERED,
        otherwise it ends in PSLVERR (``eland_power_seq``).
-     - Slice run with a power-up requested while ``pwr_ack`` is still high
-       and a slow power manager model: not written yet.
+     - Slice bench ``+test=power``. After a power-down with a manager that
+       answers in 700 to 800 cycles, power-up is requested until accepted.
+       At least one request must be refused while ``pwr_ack`` is still high,
+       and none may be accepted while ``pwr_req`` or ``pwr_ack`` is high. In
+       every slice run, ``pwr_req`` rising while ``pwr_ack`` is high is a
+       failure. The twelfth run repeats ``+test=power`` with ``clk`` at
+       20 ns.
    * - 6
      - A core reset alone resets the power sequencer, which lowers
        ``pwr_req`` at once, while tile 7's clamps close up to nine cycles
@@ -94,8 +116,12 @@ Review of the plan
      - A core reset never changes ``pwr_req``. It closes every tile's clamps
        and holds the crossbar in reset, and the sequencer resumes from the
        handshake it finds (second review, case 1).
-     - Slice run with a core reset while the rail is on and traffic flows,
-       ``pwr_req`` steady and no unknown at a port: not written yet.
+     - Slice bench ``+test=core_reset`` (core reset with the rail on and
+       traffic flowing, STATUS reads POWERED after it) and ``+test=power``.
+       In every slice run, a change of ``pwr_req`` during a core reset is a
+       failure. The bench is two-state, so no unknown at a port is checked
+       after a core reset, and ``make checks-four-state`` covers only the
+       power-on reset.
    * - 7
      - With the rail off or coming up, slot-table writes complete without
        error and are lost, and reads return zero. A write-and-verify reload
@@ -105,10 +131,16 @@ Review of the plan
      - The chain node refuses a slot-table access unless its registered
        ``xb_reset`` is 0 and ``clamp_open`` is 1, and APB returns PSLVERR
        (``eland_slot_seq``). STATUS gives the sequencer state.
-     - Tile bench ``+test=errors`` (domain off, clamped, clock stopped,
-       clamps opening and closing) and ``+test=power``. The slice run with a
-       slot-table access in every sequencer state and in the first cycle of
-       ON is not written yet.
+     - Tile bench ``+test=errors`` (domain off, clamped, clock stopped, in
+       reset with the clamps open, and the first cycle after the clamps open
+       or close) and ``+test=power``. Slice bench ``+test=power`` requires a
+       slot-table access within each of OFF, WAIT_UP, POWERED, ON and
+       WAIT_DOWN with the outcome the state gives, and a write refused right
+       after a power-down command. In the twelfth run, with ``clk`` slower
+       than ``pclk``, that write reaches each tile in turn after its clamps
+       close and before its XB reset, so the refusal rests on the clamp
+       alone. UP_RESET, UP_RELEASE and DOWN are tried on the way but not
+       required, and the first cycle of ON is checked at the tile only.
    * - 8
      - ASAP7 has no scan flop with an asynchronous reset, so every
        asynchronously reset flop (1,024 fallback selects per tile among them)
@@ -117,20 +149,31 @@ Review of the plan
      - Every flop resets synchronously with the clock running. Only the four
        DFFASRHQNx1 stages of the ``rst_n`` and ``presetn`` synchronisers
        (``eland_reset_sync``) are asynchronous and unscanned, with the
-       reason in the specification. Scan insertion is not built yet.
-     - Scan shift simulation (every flop but those four on a chain) and
-       four-state reset simulation: neither is written yet.
+       reason in the specification.
+     - ``make tile-check`` (every tile flop a scan flop),
+       ``make checks-scan-tile`` (no tile flop off a chain),
+       ``make checks-scan-slice`` (only the four DFFASRHQNx1 stages off a
+       chain), and ``make checks-four-state`` and
+       ``make checks-four-state-netlist`` (no output but ``scan_out``
+       unknown after the shortest power-on reset from all flops unknown).
+       The slice's chains are traced from its netlist only, because no check
+       holds them to the slice flow's scan report yet.
    * - 9
      - A ring 8 um wide holds about 1,130 to 1,400 um2 of VDD cells and
        runs at 60 to 69% while the fence runs at 41 to 46%, and repair adds
        most of its cells in the ring.
      - serious
      - Fence and ring are sized separately from the synthesised VDD_XB and
-       VDD cell areas, each at 52%, which gives a ring of about 10 um at the
-       planned size. Not built yet: the tile floorplan script does not exist
-       yet, and the sizes wait for the first synthesis.
-     - Tile utilisation and channel width script (fence and ring after
-       placement) and the tile's global-route overflow: not written yet.
+       VDD cell areas (1,472 um2 and 1,766 um2), each at 52%. This gives a
+       fence of 53.244 x 53.460 um and a ring 13.23 um wide (run T2).
+     - ``make tile-check`` (core, fence and ring within 52 +- 5% after
+       placement), ``make channel-check`` (within 52 +- 1% for the core and
+       52 +- 2% for fence and ring at the start, and within five points of
+       each other after placement), and the tile's global-route overflow.
+       Run T2 placed the core at 49.5%, the fence at 48.9% and the ring at
+       51.6%, and runs T4 and T5 routed with no overflow. The start misses
+       the channel check (core 48.7%, fence 48.9%) and stays a listed
+       miss.
 
 Review of the revised plan
 --------------------------
@@ -160,8 +203,13 @@ after each reset synchroniser, and reviewed again in the same way.
        synchronised ``pwr_ack`` ((0, 0) OFF, (1, 1) POWERED, (1, 0) WAIT_UP
        then POWERED, (0, 1) WAIT_DOWN) and finishes the handshake before it
        accepts a command (``eland_power_seq``).
-     - Slice run with a core reset in each phase of the handshake: not
-       written yet.
+     - Slice bench ``+test=reset_power``. A core reset comes in WAIT_UP,
+       right after a power-down command (DOWN or WAIT_DOWN), in WAIT_DOWN
+       with ``pwr_ack`` still high and in UP_RESET or UP_RELEASE, and a
+       power-on reset comes with the rail on. Each must leave the state that
+       the pair decodes to and finish the handshake before a command is
+       accepted. In every slice run, a change of ``pwr_req`` during a core
+       reset is a failure.
    * - 2
      - During scan shift the request register carries test data, so
        ``pwr_req`` toggles at the port and the power manager can switch
@@ -171,8 +219,10 @@ after each reset synchroniser, and reviewed again in the same way.
        ``test_mode``, so it stays high while ``test_mode`` is 1
        (``eland_power_seq``). Shifting starts only once ``pwr_ack`` is high,
        as the integration notes of the specification require.
-     - Scan shift simulation (``pwr_req`` stays high throughout) and a slice
-       run with ``test_mode`` high: neither is written yet.
+     - Slice bench ``+test=power`` (``test_mode`` raised in OFF holds
+       ``pwr_req`` high while the state stays OFF, and ``pwr_req`` falls
+       again once ``test_mode`` is low) and ``make checks-scan-slice``
+       (``pwr_req`` high throughout the shift).
    * - 3
      - The slot count runs from the core reset, so the slot phase at the
        ports is unknown outside the slice and moves after every core reset.
@@ -183,9 +233,12 @@ after each reset synchroniser, and reviewed again in the same way.
        (``eland_slot_counter``), and the slot of a word at each port is
        specified.
      - Tile bench ``+test=pairs`` and ``+test=slot_change`` (slot phase from
-       ``chain_in_count`` and ``tile_id``). The slice run that sets the phase
-       with ``slot_sync`` and realigns it after a core reset is not written
-       yet.
+       ``chain_in_count`` and ``tile_id``). Slice bench ``+test=phase``
+       (misaligned pulses move the phase and aligned ones change nothing,
+       periodic pulses on one phase and then another, and the phase from a
+       core reset without a pulse). The other slice runs keep periodic
+       pulses through their core resets, so the realignment by the first
+       pulse after a reset is checked there.
    * - 4
      - The asynchronous-clear synchroniser asserts its output at any time,
        and that output feeds the synchronous reset logic of every flop. The
@@ -196,6 +249,61 @@ after each reset synchroniser, and reviewed again in the same way.
      - Two ordinary flops follow each asynchronous-clear synchroniser
        (``eland_rt``), so assertion and release both reach the logic on a
        clock edge, and every reset path is an ordinary timed path.
-     - Sign-off timing in every mode, with no exception on a reset path, and the slice run with a core reset in mid-traffic in
-       which every output drops in the same cycle: the run is not written
-       yet.
+     - The sign-off crossings check, in which ``rst_n`` and ``presetn`` are
+       declared only as resets into a two-stage synchroniser. In every slice
+       run, every core reset is held to the exact latency of the interface,
+       with every tile's segment outputs clearing in the same cycle and the
+       column-end ports one cycle later, and the ``rst_n`` edges come in
+       turn at six phases of the ``clk`` period. Sign-off timing of the
+       slice and the flat timing on routed slice data have not run yet.
+
+Mutants that the benches do not catch
+-------------------------------------
+
+At commit 46c7b91 the benches catch 29 of the 30 mutants drawn from the
+whole tile and 20 of the 20 drawn from its control logic, and 27 of 30 and 19
+of 20 in the slice. Line and branch coverage is 100% at both levels with no
+exclusion. The survivors cannot be shown by a bench that keeps to the
+Eland-RT interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - change
+     - reason
+   * - tile 5, slice 15
+     - ``test_mode`` term of the scan-exit clamp (``clamp_open | test_mode``)
+       inverted
+     - The RTL ties the VDD_XB scan exits to 0 before scan insertion, so the
+       clamp's output is always 0 and the mutant is equivalent at RTL. The
+       term is exercised by the scan shift simulations on the stitched
+       netlists.
+   * - slice 20
+     - first stage of the ``pwr_ack`` synchroniser on the wrong clock edge
+     - It only shortens the ``pwr_ack`` latency by a cycle. The interface
+       leaves that latency open, and no port answers ``pwr_ack`` within a
+       fixed number of cycles.
+   * - slice 25
+     - count of a north FIFO without reset
+     - The FIFO drains during any reset of legal length, so the count is 0
+       when the reset ends.
+   * - slice 97
+     - reset value of ``cross_valid_q`` inverted
+     - The value is always overwritten while the clamps are still closed.
+
+A stage of the ``presetn`` synchroniser on the wrong edge would survive as
+well, because the interface specifies no ``presetn`` latency. The same fault
+in the ``rst_n`` synchroniser is caught, because every slice run holds the
+exact core reset latency at six phases of the ``rst_n`` edges.
+
+The fallback network of the slice has 32,768 segment-and-candidate pairs
+(eight tiles of 256 segments with 16 candidates each), and the slice runs
+exercise only part of them. The tile's ``+test=fallback`` run checks all
+4,096 pairs of one tile.
+
+The twelfth slice run (``+test=power +seed=2 +core_period_ns=20``) runs
+``clk`` at 20 ns against the 10 ns ``pclk``. The contract is given in cycles
+of each clock, so a slow core clock is legal, and this run is the only one
+that shows two mutants of the APB clock crossing.

@@ -32,8 +32,9 @@ The slice places about 186,000 cells in all and has no macros besides the
 tiles. The sizing parameter is ``SEGMENTS``, the fallback segments per tile
 (192 to 320, a multiple of 16). It is a package constant, because the tile is
 instantiated without parameter overrides, and it is set once after the first
-synthesis to the value whose tile cell count is nearest 22,000. The planned
-value is 256, which gives ``Q = 64`` segments on each side.
+synthesis to the value whose tile cell count is nearest 22,000. That value is
+256 (21,860 cells at commit ac3a4bd), which gives ``Q = 64`` segments on each
+side.
 
 A tile contains five units.
 
@@ -508,38 +509,51 @@ Sizes and margins
 Tile size and the fence/ring split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile is sized from its synthesised netlist with the scan flops in place,
-as the floorplan step reads it. ``A_X`` is the cell area of the ``PD_XB``
-cells (crossbar and slot tables) and ``A_A`` the cell area of the ``PD_AON``
-cells (fallback network, chain node, clamps, clock gate). At a utilisation
-``u = 0.52``:
+The tile is sized from its synthesised netlist, with every flop counted at
+the area of its scan twin because the scan stage swaps them, as the floorplan
+step reads it. ``A_X`` is the cell area of the ``PD_XB`` cells (crossbar and
+slot tables) and ``A_A`` the cell area of the ``PD_AON`` cells (fallback
+network, chain node, clamps, clock gate) with a BUFx2 for every port but
+``clk``, which is added before placement. The fence is kept apart from the
+ring by a gap ``g`` of two rows (0.54 um) on every side, which separates their
+rails and wells and holds no cells. At a utilisation ``u = 0.52``:
 
 * fence side ``f = sqrt(A_X / u)``
-* core side ``s = sqrt((A_X + A_A) / u)``
-* ring width ``w = (s - f) / 2``
+* core side ``s = sqrt(A_A / u + (f + 2g)^2)``
+* ring width ``w = (s - f) / 2``, the gap included
 
-The ring area ``s^2 - f^2`` is then exactly ``A_A / u``, so ring and fence
-start at the same utilisation. Both sides are rounded up to the row height
-(0.27 um) and the fence is centred. At the planned size (22,000 cells, about
-2,480 um2 of cells, split nearly evenly) this gives ``s`` of about 69 um,
-``f`` of about 49 um and a ring about 10 um wide. Taps, repair buffers and the
-clock tree add 7 to 10 points of utilisation after placement, which the
-equal start spreads evenly between fence and ring.
+The ring area outside the gap is then exactly ``A_A / u``, so ring and fence
+start at the same utilisation, and the core as a whole starts a little lower
+because of the gap. Each side is rounded to two sites (0.108 um) across and
+two rows (0.54 um) up, the fence is centred, and the die adds four rows on
+every side of the core.
 
-The values below are filled from the first synthesis of the tile and cite its
-run record. **Pending: the tile has not been synthesised yet.**
+The figures below are those of the first synthesis at commit ac3a4bd and of
+the tile floorplan and placement of run T2. The start utilisation is that of
+``make channel-check`` at commit febdae5.
 
-========================================== ============ ============== ==========
-quantity                                   symbol       value          run
-========================================== ============ ============== ==========
-fallback segments per tile                 ``SEGMENTS`` 256 (planned)  pending
-synthesised cells of the tile                           pending        pending
-``PD_XB`` cell area (um2)                  ``A_X``      pending        pending
-``PD_AON`` cell area (um2)                 ``A_A``      pending        pending
-fence side (um)                            ``f``        pending        pending
-core side (um)                             ``s``        pending        pending
-ring width (um)                            ``w``        pending        pending
-========================================== ============ ============== ==========
+================================================ ============ ======================== ==========
+quantity                                         symbol       value                    source
+================================================ ============ ======================== ==========
+fallback segments per tile                       ``SEGMENTS`` 256                      ac3a4bd
+synthesised cells of the tile                                 21,860                   ac3a4bd
+``PD_XB`` cell area, scan flops (um2)            ``A_X``      1,472                    T2
+``PD_AON`` cell area, scan flops (um2)           ``A_A``      1,766                    T2
+fence (um)                                       ``f``        53.244 x 53.460          T2
+core (um)                                        ``s``        79.704 x 79.920          T2
+die (um)                                                      81.864 x 82.080          T2
+ring width, gap included (um)                    ``w``        13.23                    T2
+placed utilisation, core / fence / ring                       49.5% / 48.9% / 51.6%    T2
+start utilisation, core / fence / ring                        48.7% / 48.9% / 50.1%    febdae5
+================================================ ============ ======================== ==========
+
+The start misses its target of 52%. ``make channel-check`` fails on the core
+(52 +- 1%) and on the fence (52 +- 2%), and both stay listed misses. The core
+includes the gap, which holds no cells, and the cells at the start of
+placement take less area than the scan-flop estimate that the floorplan is
+sized from (about 3,100 um2 against 3,238 um2). After placement the fence and
+the ring are within three points of each other, well inside the five points
+that the check allows.
 
 Channels
 ~~~~~~~~
@@ -549,11 +563,22 @@ which need no routing room beyond the channel's own length. About 4 um leaves
 about ten rows between the row halos of the two tiles, which hold the trunk
 buffers and the hold buffers of the boundary paths. The side channels hold one buffer per
 block-column port bit, at the height of its pin. A tile side has 390 stream
-bits and ``2Q`` segment bits (518 at ``Q = 64``) over 69 um, and where a bus
+bits and ``2Q`` segment bits (518 at ``Q = 64``) over about 80 um, and where a bus
 is packed on consecutive M4 tracks (48 nm apart) about six pins share one row,
 so up to six buffers sit side by side, at most 2.3 um. About 6 um holds them
 with the row halo and their M5 hook-ups. Both stay well inside the 10 um limit
 on a plain channel, and the floorplan check holds every channel to it.
+
+The slice placement of run S1 has the following outline and channels, as
+``make channel-check`` measured them at commit febdae5.
+
+=========================================== =====================
+item                                        value
+=========================================== =====================
+slice outline                               94.536 x 710.910 um
+horizontal channels, between tiles          4.128 um
+side channels, west and east                6.336 um
+=========================================== =====================
 
 Port budgets of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -700,68 +725,127 @@ Verification
 ------------
 
 Both benches are self-checking Verilator benches written from the Eland-RT
-interface document against the reference model ``tb/eland_model_pkg.sv``,
-which predicts every port cycle by cycle. Each has a watchdog, at most twelve
-runs, and all runs of a level together under 40 s. The runs are listed in
-``designs/eland_tile.json`` (``tb/eland_tile_tb.sv``) and ``design.json``
-(``tb/eland_rt_tb.sv``).
+interface document. The tile bench (``tb/eland_tile_tb.sv``) checks every
+output in every cycle against the reference model ``tb/eland_model_pkg.sv``,
+and the slice bench (``tb/eland_rt_tb.sv``) builds on it with
+``tb/eland_slice_model_pkg.sv``. Each has a watchdog and at most twelve runs,
+and at commit 46c7b91 the slice's runs take 29.5 s of simulation together and
+the tile's 0.7 s. The runs are listed in ``designs/eland_tile.json`` and
+``design.json``.
+
+In the tile bench, ``tile_id`` is the seed modulo 8 unless a run sets it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 85 15
+   :widths: 30 70
 
-   * - case
-     - level
-   * - peak workload, printing ``tile_crossing_cycles`` (3) and ``tile_bits_per_cycle`` (512)
-     - tile
-   * - every port pair in three cycles, slot phase for every ``tile_id``, slot-table and select write timing, chain pass-through and answer timing
-     - tile
-   * - local reset ``9 - tile_id`` cycles after ``chain_in_reset``, slot-table refusal while clamped or in reset, clamped outputs
-     - tile
-   * - peak workload, printing ``slice_bits_per_cycle`` (4,096)
-     - slice
-   * - core reset in mid-traffic with every output dropping in the same cycle, then a stream on every tile and an APB access to tile 7 and node 8 in the first cycle after the reset
-     - slice
-   * - APB reset alone in mid-access, and an access in the first cycle after it
-     - slice
-   * - every register of nodes 8 to 10 and one word of every tile, written and read back
-     - slice
-   * - every sequencer state, power-up requested with a stale ``pwr_ack`` and a slow manager, slot-table access in every state and in the first cycle of ON
-     - slice
-   * - core reset in each handshake phase, with ``pwr_req`` unchanged and the handshake finished before a command is accepted
-     - slice
-   * - ``pwr_req`` held high while ``test_mode`` is 1
-     - slice
-   * - ``slot_sync`` setting and keeping the phase, and realigning it after a core reset
-     - slice
-   * - arbiter weights, drops, turn-back and order at both column ends, fallback candidate pattern
-     - slice
+   * - tile run
+     - checks
+   * - ``+test=pairs +seed=1``
+     - every input to every output in every slot, in exactly three cycles, with mixed slots and partly disabled tables
+   * - ``+test=slot_change +seed=2``
+     - slot-table writes in mid-traffic to the slot in use, the old entry for the words of the cycle after the request and the new one from the cycle after that, with the count held, running and random
+   * - ``+test=readback +seed=3``
+     - every slot-table and select word written and read back with four patterns
+   * - ``+test=errors +seed=4``
+     - slot-table accesses refused with the domain off, clamped, clock stopped and in reset with the clamps open, the first cycle after the clamps open or close, unlisted words, and requests for other nodes or without their valid bit left unanswered
+   * - ``+test=power +seed=5``
+     - four power cycles on the chain fields with traffic and a reload, tables at 0 after each power-up, VDD_XB reset pulses of one and two cycles with the clamps open, retention while the XB clock is stopped, and the XB clock run by ``test_mode``
+   * - ``+test=reset +seed=6``
+     - for every ``tile_id``, the local reset ``9 - tile_id`` cycles after ``chain_in_reset``, a select write in the last cycle of the local reset (dropped) or the first after it (performed), every output cleared from the first cycle of the local reset, and a read that reaches ``chain_in`` two cycles before the local reset answered
+   * - ``+test=fallback +seed=14``
+     - every candidate of every segment (4,096 pairs), random select changes under traffic, and selects kept across power-up and power-down
+   * - ``+test=workload``
+     - peak workload, every output valid and every segment toggling in every cycle, printing ``tile_bits_per_cycle`` (512) and ``tile_crossing_cycles`` (3)
+   * - ``+test=random +seed=15``
+     - random mix of accesses, traffic, power steps and local resets, ``tile_id`` 7
+   * - ``+test=random +seed=21``
+     - the same, ``tile_id`` 5
+   * - ``+test=random +seed=8``
+     - the same, ``tile_id`` 0, with the chain fields left random during a local reset instead of the values that a slice drives
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - slice run
+     - checks
+   * - ``+test=workload``
+     - peak workload, every crossbar output valid and every segment toggling in every cycle, printing ``slice_bits_per_cycle``, which must be 4,096
+   * - ``+test=routes``
+     - words between the block-column ports of every tile, from every tile to its neighbours, from tile 0 to tile 7 and back, and between the column-end links and the block columns, with turn-back on at both ends
+   * - ``+test=slot_change``
+     - slot-table and select writes to random tiles in mid-traffic, with reads
+   * - ``+test=registers``
+     - reset values of nodes 8 and 9, every slot-table and select word of every tile, CONTROL and DROPS of nodes 8 and 9 written and read back, STATUS and COMMAND of node 10, and PSLVERR for unlisted words and for nodes 11 to 15
+   * - ``+test=arbiter``
+     - one requester at full rate, the turn-back alone, both requesters under several weights with full FIFOs, drop counters to saturation and cleared, and the column-long fallback routes, on which a segment entering at ``s_seg_in`` leaves ``n_seg_out`` at the same position 10 cycles later through every tile, and ``n_seg_in`` reaches ``s_seg_out`` the same way, at each of the four quarter rotations
+   * - ``+test=power``
+     - slot-table accesses within OFF, WAIT_UP, POWERED, ON and WAIT_DOWN, ``pwr_req`` held high by ``test_mode`` in OFF, a slow power-up, a power-down in mid-traffic, power-up refused while a stale ``pwr_ack`` is high, POWERED after a core reset with the rail on, and power-down and power-up from POWERED
+   * - ``+test=core_reset``
+     - core reset in mid-traffic with full column-end FIFOs, a write to tile 7 started during the reset or in the first ``pclk`` cycle after ``rst_n`` rises and held until the nodes leave reset, then a write to node 8, with STATUS reading POWERED and the south CONTROL its reset value after the reset
+   * - ``+test=apb_reset``
+     - eight APB resets of 4 to 6 ``pclk`` cycles in the middle of a select write, a slot-table read or write or a column-end write, each followed at once by an access to another register
+   * - ``+test=reset_power``
+     - core reset in WAIT_UP, right after a power-down command, in WAIT_DOWN with ``pwr_ack`` high and in UP_RESET or UP_RELEASE, and a power-on reset with the rail on, each leaving the state that the handshake decodes to
+   * - ``+test=phase``
+     - misaligned ``slot_sync`` pulses move the phase and aligned ones change nothing, periodic pulses on one phase and then another, and the phase from a core reset without a pulse
+   * - ``+test=routes +seed=2``
+     - as ``+test=routes``, with other traffic and weights
+   * - ``+test=power +seed=2 +core_period_ns=20``
+     - as ``+test=power`` with ``clk`` at 20 ns against the 10 ns ``pclk``, and a slot-table write right after a power-down command that reaches each tile in turn after its clamps close and before its XB reset, so the refusal rests on the clamp alone
+
+Every slice run also checks the following in every cycle. Every stream,
+segment and column-end port matches the model. Every core reset, and the
+release of the power-on reset, meets the exact latency given in the Eland-RT
+interface document, section Resets, in every tile at once and one cycle later
+at the column-end ports. ``rst_n`` and ``por_n`` change at six phases of the
+``clk`` period in turn, from 0.09 to 0.93 of it, so a synchroniser stage on
+the wrong edge moves the reset window. ``pwr_req`` never changes during a
+core reset, rises only after an accepted power-up with ``pwr_ack`` low, falls
+only after an accepted power-down, and stays high while ``test_mode`` is 1.
+``scan_out[1:0]`` is 0 while the crossbar is clamped and ``test_mode`` is 0.
 
 ``signoff`` runs the benches on RTL and netlists, coverage, mutants,
 equivalence, crossings, timing in every mode at both corners, layout, the
-power grid, IR drop, DRC and LVS for each level, the tile first. The project's
-own scripts cover the rest.
+power grid, IR drop, DRC and LVS for each level, the tile first. At commit
+46c7b91 line and branch coverage is 100% at both levels with no exclusion.
+The benches catch 29 of 30 mutants of the tile and 20 of 20 in its control
+logic, and 27 of 30 and 19 of 20 of the slice. The survivors are listed in the
+Eland-RT design review, section Mutants that the benches do not catch.
+
+The project's own checks cover the rest. Each has a ``-case`` target that
+plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
+``make static-check-case`` and ``make tile-check-case``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 48 30
 
-   * - script
+   * - check
      - passes when
-   * - scan shift simulation
-     - In ``shift`` on the final netlists, with ``pwr_ack`` high, a pattern shifted through each of the five chains comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, and ``pwr_req`` stays high throughout.
-   * - four-state reset simulation
-     - In Icarus on the RTL, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` at their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset.
-   * - flat timing
-     - In OpenSTA on both levels' final netlists with each tile's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
-   * - SLVT share
+     - state
+   * - scan shift, ``make checks-scan-tile``, ``make checks-scan-slice``, ``make checks-scan-slice-flush``
+     - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
+     - At commit dccb159 the tile's four chains shift 1,068, 1,068, 799 and 798 flops and the slice's five 8,544, 8,544, 7,369, 7,359 and 83. The slice's chains are traced from its netlist only and not held to the slice flow's scan report. The slice flush takes about 30 minutes.
+   * - four-state reset, ``make checks-four-state``, ``make checks-four-state-netlist``
+     - In Icarus, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` low together for their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset, through a STATUS read, a power-up and a slot-table write and read.
+     - Passes on the RTL and on the synthesised netlists at commit dccb159. Only the power-on reset is simulated in four states.
+   * - flat timing, ``make flat-timing``
+     - In OpenSTA on both levels' final netlists with each level's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
+     - Not yet run on routed slice data. On the placed netlists it runs only as a smoke test without parasitics or a clock tree, and fails for that reason.
+   * - SLVT share, ``make slvt-check``
      - SLVT cells are at most 25% of the slice's cells, each tile counted eight times.
-   * - tile utilisation and channel widths
-     - The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
-   * - bump map rule
+     - 0% of 198,007 cells on the placed data at commit febdae5.
+   * - tile floorplan and channel widths, ``make tile-check``, ``make channel-check``
+     - The placed tile has a square outline, a central exclusive fence, its supplies, pins and scan flops as specified, and core, fence and ring within 52 +- 5%. The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
+     - The start misses (core 48.7%, fence 48.9%) at commit febdae5 are listed under Sizes and margins. Every channel is within the limit.
+   * - bump map rule, ``make bump-check``
      - Every site of the array is present at a 40 um pitch with the supply that the rule gives, and the IR analysis is fed from exactly those bumps.
-   * - power-down simulation
-     - On the final netlists, with VDD_XB off and every ``PD_XB`` cell output forced unknown, no unknown reaches a slice port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and APB accesses run. After power-up and a reload of the slot tables, the crossbar passes traffic as the model predicts.
+     - The map is generated from the outline of run S1.
+   * - power-down, ``make checks-power-down``
+     - On the final tile netlist, with every ``PD_XB`` cell output forced unknown and every ``PD_XB`` flop given an unknown state, no unknown reaches a tile port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and configuration requests run. Selects are served and slot-table words refused while dark. After power-up and a reload of the slot tables, the crossbar passes traffic as expected.
+     - Passes on the routed tile at commit dccb159. The slice simulation with all eight tiles dark is not written.
 
 Integration notes
 -----------------
