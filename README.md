@@ -16,7 +16,34 @@ clamps. The specification is `doc/spec.rst`, the ports and registers are in
 The design is not signed off. Every figure below names the commit and run
 that made it (runs are recorded in `runs/README.rst`).
 
-TABLE
+| target | limit | result | commit, run |
+| --- | --- | --- | --- |
+| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | 46c7b91, tile bench `+test=workload` |
+| tile throughput | 512 bits a cycle | 512 | 46c7b91, tile bench `+test=workload` |
+| slice throughput | 4,096 bits a cycle | 4,096 | 46c7b91, slice bench `+test=workload` |
+| benches | every run passes | tile 11 of 11, slice 12 of 12 | 46c7b91, `signoff run --only design,bench` |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%, slice 90.0% and 95.0% | 46c7b91, `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 46c7b91, `signoff run --only coverage` |
+| SEGMENTS | 192 to 320, nearest 22,000 cells | 256 (21,860 cells) | ac3a4bd, `runs/segments.rst` |
+| tile setup at SS, 0.943 ns | WNS >= 0 | func met; -0.7 ps in `func_xboff` (2 endpoints) | scripts of d09aa91, run T5 |
+| tile hold at FF | WNS >= 0 | -4.1 ps (1 endpoint) | scripts of d09aa91, run T5 |
+| tile placed WNS at SS | >= -47 ps | +7.4 ps | ac3a4bd, run T2 |
+| slice placed WNS at SS | >= -47 ps | -1.2 ps (estimate: pre-tree tile view) | 6ae0399, run S1 |
+| tile clock insertion and skew at SS | 250 ps and 50 ps (tile budget) | 218 to 254 ps, skew 37 ps | scripts of d09aa91, run T3 |
+| slice clock insertion and skew | 595 ps and 100 ps | not measured yet (slice tree not signed off) | none |
+| tile utilisation, start | 52% | core 48.7%, fence 48.9% (miss) | febdae5, `make channel-check` |
+| tile utilisation, placed | about 52% | core 49.5%, fence 48.9%, ring 51.6% | ac3a4bd, run T2 |
+| channels | at most 10 um | 4.128 um between tiles, 6.336 um at the sides | 6ae0399, run S1 |
+| SLVT share | at most 25% of cells | 0% of 198,007 cells | febdae5, `make slvt-check` |
+| tile IR drop | 0.6% a rail | VDD 0.46%, VDD_XB 0.54%, VSS 0.49% | scripts of d09aa91, run T5 |
+| slice IR drop | 1.8% a rail | not measured yet | none |
+| tile DRC and LVS | clean | pass | scripts of d09aa91, run T5 |
+| scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/7369/7359/83 | dccb159, `make checks-scan-tile checks-scan-slice` |
+| four-state reset | no unknown output after reset | pass on RTL and synthesised netlists | dccb159, `make checks-four-state checks-four-state-netlist` |
+| power-down | no unknown at a port or always-on flop | pass on the routed tile; slice level not written | dccb159, `make checks-power-down` |
+| bump map | the rule of the specification | pass | febdae5, `make bump-check` |
+| tile sign-off | SIGNOFF PASS | FAIL: slack and rtl (listed in `signoff/pending`) | scripts of d09aa91, run T5 |
+| slice sign-off | SIGNOFF PASS | not run yet | none |
 
 ## Use
 
