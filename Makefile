@@ -238,7 +238,7 @@ CI_OUT := build/ci
 CI_TILE_SIGNOFF = signoff run signoff/eland_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/eland_tile
 CI_SLICE_SIGNOFF = signoff run signoff/eland_rt.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/eland_rt
 CI_TILE_EARLY = signoff run signoff/eland_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/eland_tile.early
-CI_SLICE_EARLY = signoff run signoff/eland_rt.toml --early $(SLICE_BUILD)/1_synth.v -j $(NUM_CORES) --out $(CI_OUT)/eland_rt.early
+CI_SLICE_EARLY = signoff run signoff/eland_rt.toml --early $(SLICE_BUILD)/results/1_synth.v -j $(NUM_CORES) --out $(CI_OUT)/eland_rt.early
 
 define ci_step
 	@echo "ci step $(1): started"
