@@ -15,6 +15,8 @@ S1       6ae0399 slice placement     -1.2   -2.7   +6.6   n/a      n/a   1,790  
 T3       (b)     tile  clock tree    -5.2   -7.1   +11.4  n/a      n/a   3,391    tile_cts_structure.rst
 T4       (b)     tile  route, final  -24.4  -128.9 -5.3   0        0     3,391    tile_route_01.rst
 T5       (b)     tile  route, ECO    -0.7   -0.7   -4.1   0        0     3,391    tile_route_02.rst
+S2       (c)     slice placement     +95.7  0.0    +16.6  n/a      n/a   1,972    slice_cts_01.rst
+S3       (c)     slice global route  +20.8  0.0    +8.1   0        n/a   2,151    slice_route_01.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -26,3 +28,7 @@ routing, ECO, fill and GDS) of the working tree on top of febdae5, before
 they were committed. From T3 on, area is the cell area without taps and
 fill, and T4 and T5 are timed on extracted wires; T4's and T5's figures are
 sign-off's (hold at FF).
+(c) S2 and S3 ran on the slice back-end scripts committed with the bump map
+of the 711.450 um outline, on tile views written from the routed tile (T5).
+S3's hold is at FF; its clock insertion reaches 609.5 ps at SS against 595,
+with a skew of 92.7 ps over every clk register (slice_cts_01.rst).

@@ -31,32 +31,54 @@ foreach line [split $text "\n"] {
   }
 }
 close $filtered
-read_sdc $view_dir/eland_tile_views.sdc
 
-# placed cells get wire estimates; a floorplan has none yet
+# what the database holds: placed cells, a clock tree, routed wires
+set block [ord::get_db_block]
 set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
     set placed 1
     break
   }
 }
-
-# Without a clock tree the view is written for an ideal clock. Its
-# clock_tree_path would still be the delay through the unbuffered clock
-# gates, several nanoseconds, which the slice then takes off every
-# clock-to-output arc, so it is set to zero below.
 set tree_built 0
-foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {[regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
     set tree_built 1
     break
   }
 }
-if {$placed} {
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Routed wires are extracted; placed cells get estimates, with clock wires
+# on M5 as the tile's flow sets them.
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$placed} {
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# With the tree built, the port budgets count from the mean arrival at the
+# registers. scan_en and test_mode are left free, so that the view keeps
+# the scan arcs for the slice's shift mode.
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_dir/eland_tile_views.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Without a clock tree the view is written for an ideal clock. Its
+# clock_tree_path would still be the delay through the unbuffered clock
+# gates, several nanoseconds, which the slice then takes off every
+# clock-to-output arc, so it is set to zero below.
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -80,4 +102,4 @@ if {!$tree_built} {
 if {$::env(TILE_VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEW_LEF)
 }
-puts "tile views from [file tail $::env(TILE_VIEW_ODB)], placed cells: $placed, clock tree: $tree_built"
+puts "tile views from [file tail $::env(TILE_VIEW_ODB)], placed cells: $placed, clock tree: $tree_built, routed: $routed"

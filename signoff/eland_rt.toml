@@ -1,6 +1,9 @@
 include = "signoff/eland_rt.limits.toml"
 design = "design.json"
 
+# eight tiles and 18,000 own cells: drc and the flat checks run long
+patience = 4
+
 [files]
 synth = "build/slice/results/1_synth.v"
 odb = "build/slice/results/6_final.odb"
@@ -23,6 +26,7 @@ name = "eland_tile"
 lef = "build/slice/views/eland_tile.lef"
 gds = "build/tile/results/6_final.gds"
 lib = { slow = "build/slice/views/eland_tile_SS.lib", typical = "build/slice/views/eland_tile_TT.lib", fast = "build/slice/views/eland_tile_FF.lib" }
+report = "build/tile/signoff/report.json"
 
 # slot_sync is distributed down the block column with the column-end links
 [[timing.port]]
@@ -96,42 +100,42 @@ reason = "scan chains are stitched in the layout flow after synthesis"
 # feed points of the delivered bump map, as written by scripts/bump_map.py
 [power]
 sources.VDD = [
-  ["M9", 62.540, 35.455],
-  ["M9", 26.540, 155.455],
-  ["M9", 62.540, 195.455],
-  ["M9", 26.540, 315.455],
-  ["M9", 62.540, 355.455],
-  ["M9", 26.540, 475.455],
-  ["M9", 62.540, 515.455],
-  ["M9", 26.540, 635.455],
-  ["M9", 62.540, 675.455],
+  ["M9", 62.540, 35.725],
+  ["M9", 26.540, 155.725],
+  ["M9", 62.540, 195.725],
+  ["M9", 26.540, 315.725],
+  ["M9", 62.540, 355.725],
+  ["M9", 26.540, 475.725],
+  ["M9", 62.540, 515.725],
+  ["M9", 26.540, 635.725],
+  ["M9", 62.540, 675.725],
 ]
 sources.VDD_XB = [
-  ["M9", 22.540, 75.455],
-  ["M9", 70.540, 115.455],
-  ["M9", 22.540, 235.455],
-  ["M9", 70.540, 275.455],
-  ["M9", 22.540, 395.455],
-  ["M9", 70.540, 435.455],
-  ["M9", 22.540, 555.455],
-  ["M9", 70.540, 595.455],
+  ["M9", 22.540, 75.725],
+  ["M9", 70.540, 115.725],
+  ["M9", 22.540, 235.725],
+  ["M9", 70.540, 275.725],
+  ["M9", 22.540, 395.725],
+  ["M9", 70.540, 435.725],
+  ["M9", 22.540, 555.725],
+  ["M9", 70.540, 595.725],
 ]
 sources.VSS = [
-  ["M9", 30.540, 35.455],
-  ["M9", 66.540, 75.455],
-  ["M9", 30.540, 115.455],
-  ["M9", 66.540, 155.455],
-  ["M9", 30.540, 195.455],
-  ["M9", 66.540, 235.455],
-  ["M9", 30.540, 275.455],
-  ["M9", 66.540, 315.455],
-  ["M9", 30.540, 355.455],
-  ["M9", 66.540, 395.455],
-  ["M9", 30.540, 435.455],
-  ["M9", 66.540, 475.455],
-  ["M9", 30.540, 515.455],
-  ["M9", 66.540, 555.455],
-  ["M9", 30.540, 595.455],
-  ["M9", 66.540, 635.455],
-  ["M9", 30.540, 675.455],
+  ["M9", 30.540, 35.725],
+  ["M9", 66.540, 75.725],
+  ["M9", 30.540, 115.725],
+  ["M9", 66.540, 155.725],
+  ["M9", 30.540, 195.725],
+  ["M9", 66.540, 235.725],
+  ["M9", 30.540, 275.725],
+  ["M9", 66.540, 315.725],
+  ["M9", 30.540, 355.725],
+  ["M9", 66.540, 395.725],
+  ["M9", 30.540, 435.725],
+  ["M9", 66.540, 475.725],
+  ["M9", 30.540, 515.725],
+  ["M9", 66.540, 555.725],
+  ["M9", 30.540, 595.725],
+  ["M9", 66.540, 635.725],
+  ["M9", 30.540, 675.725],
 ]

@@ -4,15 +4,18 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: slice_image.py DEF PNG WIDTH_PX [window=X0,Y0,X1,Y1] LEF...
+# usage: slice_image.py DEF PNG WIDTH_PX [window=X0,Y0,X1,Y1] [routes=M7,...] LEF...
 # The slice is drawn lying down, south at the left, because it is more than
 # seven times as tall as it is wide.
 def_file, png_file, width_px = sys.argv[1], sys.argv[2], int(sys.argv[3])
 window = None
+routes = []
 lef_files = []
 for argument in sys.argv[4:]:
     if argument.startswith("window="):
         window = db.DBox(*[float(value) for value in argument[7:].split(",")])
+    elif argument.startswith("routes="):
+        routes = argument[7:].split(",")
     else:
         lef_files.append(argument)
 
@@ -26,6 +29,9 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_obstructions = False
 config.produce_blockages = False
 config.produce_labels = False
+config.produce_routing = bool(routes)
+config.produce_special_routing = False
+config.produce_via_geometry = False
 options.lefdef_config = config
 
 layout = db.Layout()
@@ -56,7 +62,7 @@ drawing.dbu = layout.dbu
 picture = drawing.create_cell("picture")
 lying = db.Trans(db.Trans.R270)
 layers = {name: drawing.layer(db.LayerInfo(number, 0, name)) for number, name in
-          enumerate(["DIE", "TILE", "CELL", "M4.PIN", "M5.PIN"], start=1)}
+          enumerate(["DIE", "TILE", "CELL", "M4.PIN", "M5.PIN"] + routes, start=1)}
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("eland_tile"):
@@ -85,6 +91,9 @@ colours = {
     "M4.PIN": ("#20a020", 0),
     "M5.PIN": ("#e08020", 0),
 }
+# signal routes on the named layers, the clock trunk among them
+for name in routes:
+    colours[name] = ("#d02020", 0)
 view.clear_layers()
 for name, layer_index in layers.items():
     info = drawing.get_info(layer_index)

@@ -1,24 +1,14 @@
 source $::env(SLICE_SCRIPTS)/slice_setup.tcl
 
-read_db $results/2_pdn.odb
+read_db $results/3_3_scan_stitch.odb
 read_sdc $::env(SLICE_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set_routing_layers -signal $::env(SLICE_SIGNAL_LAYERS) -clock $::env(SLICE_CLOCK_LAYERS)
 
-# signals up to M7; M8 and M9 carry only the supplies
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# one tie cell beside each constant pin, so tile_id stays local to its tile
-foreach {cell port} [list TIELOx1_ASAP7_75t_$primary_tag L TIEHIx1_ASAP7_75t_$primary_tag H] {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 0.5 $library/$cell/$port
-}
-
-# The end regions are sized for about half their area. A bin density of 0.75
-# keeps their logic out of the side channels, where a lower target pushes it.
-global_placement -density $::env(SLICE_PLACE_DENSITY) -timing_driven -routability_driven -skip_io
+# shift paths are repaired too, so scan_en and test_mode are left free
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set slack_global_place [sta::worst_slack_cmd max]
 

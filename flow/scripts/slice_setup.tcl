@@ -15,15 +15,26 @@ foreach tag $vt_tags {
 }
 read_lef $::env(TILE_LEF)
 
-# slow corner only: the tile's view is written for one corner a session
-foreach tag $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
+# The slow corner alone up to placement. From the clock tree on, the fast
+# corner is read beside it. Each tile view holds one corner, written in a
+# session of its own.
+if {[info exists ::env(TILE_LIB_FAST)]} {
+  define_corners slow fast
+  set corner_views [list slow SS $::env(TILE_LIB) fast FF $::env(TILE_LIB_FAST)]
+} else {
+  set corner_views [list {} SS $::env(TILE_LIB)]
+}
+foreach {corner kit_corner tile_view} $corner_views {
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach tag $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${kit_corner}_nldm_2\[12\]*.lib*] {
+        read_liberty {*}$corner_option $lib
+      }
     }
   }
+  read_liberty {*}$corner_option $tile_view
 }
-read_liberty $::env(TILE_LIB)
 
 set primary_tag [lindex $vt_tags 0]
 set dont_use_cells $::env(DONT_USE_CELLS)

@@ -5,24 +5,8 @@ export DESIGN_NICKNAME = eland_rt
 export PLATFORM = asap7
 
 # synthesis; the tile is hardened, so its RTL gives only the ports
-export VERILOG_FILES = $(addprefix $(SLICE_ROOT)/rtl/, \
-  eland_pkg.sv \
-  eland_iso_clamp.sv \
-  eland_clock_gate.sv \
-  eland_sync.sv \
-  eland_reset_sync.sv \
-  eland_xbar.sv \
-  eland_slot_table.sv \
-  eland_fallback.sv \
-  eland_slot_seq.sv \
-  eland_tile.sv \
-  eland_apb.sv \
-  eland_apb_cdc.sv \
-  eland_cfg_master.sv \
-  eland_slot_counter.sv \
-  eland_power_seq.sv \
-  eland_col_end.sv \
-  eland_rt.sv)
+include $(SLICE_ROOT)/flow/slice/rtl.mk
+export VERILOG_FILES = $(addprefix $(SLICE_ROOT)/rtl/,$(SLICE_RTL_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = eland_tile
 export SYNTH_CANONICALIZE_TCL = $(SLICE_ROOT)/flow/scripts/slice_synth_blackbox.tcl
@@ -60,5 +44,11 @@ export SLICE_M89_PITCH ?= 12.0
 
 # placement
 export SLICE_PLACE_DENSITY ?= 0.75
+
+# clock tree: threshold voltage of the trunk and tree buffers
+export SLICE_CTS_CLOCK_VT ?= L
+
+# routing: setup WNS in ps below which detailed routing does not start
+export SLICE_ROUTE_WNS_FLOOR ?= -30
 
 export NUM_CORES = 4

@@ -8,38 +8,29 @@ SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_THREADS := 4
 SLICE_OPENROAD := openroad -no_init -exit -threads $(SLICE_THREADS)
 
-SLICE_RTL := $(addprefix rtl/, \
-  eland_pkg.sv \
-  eland_iso_clamp.sv \
-  eland_clock_gate.sv \
-  eland_sync.sv \
-  eland_reset_sync.sv \
-  eland_xbar.sv \
-  eland_slot_table.sv \
-  eland_fallback.sv \
-  eland_slot_seq.sv \
-  eland_tile.sv \
-  eland_apb.sv \
-  eland_apb_cdc.sv \
-  eland_cfg_master.sv \
-  eland_slot_counter.sv \
-  eland_power_seq.sv \
-  eland_col_end.sv \
-  eland_rt.sv)
+include flow/slice/rtl.mk
+SLICE_RTL := $(addprefix rtl/,$(SLICE_RTL_FILES))
 
 SLICE_SDC := constraints/eland_rt_func.sdc
 SLICE_VT ?= RVT LVT
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Tile views come from the tile's placed database, or its floorplan until
-# placement exists. Each corner is written in a session of its own, from
+# routing layers of the slice: signals up to M7, M8 and M9 for the grid;
+# clock nets on M6 and M7, the only layer free over the tiles
+SLICE_SIGNAL_LAYERS := M2-M7
+SLICE_CLOCK_LAYERS := M6-M7
+
+# Tile views come from the tile's final database, or from the latest earlier
+# one until it exists. Each corner is written in a session of its own, from
 # constraints without a driving cell, because write_timing_model adds the
 # driver into every arc.
-TILE_VIEW_ODB ?= $(firstword $(wildcard build/tile/results/3_place.odb build/tile/results/2_floorplan.odb))
+TILE_VIEW_ODB ?= $(firstword $(wildcard $(addprefix build/tile/results/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 TILE_VIEW_SDC ?= constraints/eland_tile_func.sdc
 TILE_VIEW_VT ?= RVT LVT SLVT
 SLICE_TILE_LEF ?= $(SLICE_VIEWS)/eland_tile.lef
 SLICE_TILE_LIB ?= $(SLICE_VIEWS)/eland_tile_SS.lib
+SLICE_TILE_LIB_FAST ?= $(SLICE_VIEWS)/eland_tile_FF.lib
+SLICE_TILE_GDS ?= build/tile/results/6_final.gds
 
 SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/slice/config.mk \
@@ -58,7 +49,9 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SETTINGS = $(shell sed -n 's/^export \(SLICE_[A-Z0-9_]*\) ?= \(.*\)/\1=\2/p' flow/slice/config.mk)
 SLICE_PDN_SETTINGS = $(filter SLICE_M%,$(SLICE_SETTINGS))
 SLICE_PLACE_SETTINGS = $(filter SLICE_PLACE_%,$(SLICE_SETTINGS))
-SLICE_FLOORPLAN_SETTINGS = $(filter-out $(SLICE_PDN_SETTINGS) $(SLICE_PLACE_SETTINGS),$(SLICE_SETTINGS))
+SLICE_CTS_SETTINGS = $(filter SLICE_CTS_%,$(SLICE_SETTINGS))
+SLICE_ROUTE_SETTINGS = $(filter SLICE_ROUTE_%,$(SLICE_SETTINGS))
+SLICE_FLOORPLAN_SETTINGS = $(filter-out $(SLICE_PDN_SETTINGS) $(SLICE_PLACE_SETTINGS) $(SLICE_CTS_SETTINGS) $(SLICE_ROUTE_SETTINGS),$(SLICE_SETTINGS))
 
 SLICE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_RESULTS=$(SLICE_RESULTS) \
@@ -66,6 +59,8 @@ SLICE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   SLICE_SCRIPTS=flow/scripts \
   SLICE_NETLIST=$(SLICE_RESULTS)/1_synth.v \
   SLICE_SDC=$(SLICE_SDC) \
+  SLICE_SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) \
+  SLICE_CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS) \
   TILE_LEF=$(SLICE_TILE_LEF) \
   TILE_LIB=$(SLICE_TILE_LIB) \
   ASAP7_USE_VT="$(SLICE_VT)" \
@@ -73,8 +68,21 @@ SLICE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   NUM_CORES=$(SLICE_THREADS) \
   $(SLICE_SETTINGS)
 
+# from the clock tree on, the slow and the fast corner are timed together
+SLICE_BACKEND_ENV = TILE_LIB_FAST=$(SLICE_TILE_LIB_FAST)
+
 SLICE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+SLICE_KIT_GDS = $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+# an openroad stage of the slice: script, log name, extra environment
+define slice_stage
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	@echo "openroad $(1) > $(SLICE_LOGS)/$(2).log"
+	@$(SLICE_ENV) $(3) /usr/bin/time -f 'elapsed %e s, peak memory %M kB' $(SLICE_OPENROAD) $(1) \
+	  > $(SLICE_LOGS)/$(2).log 2>&1 || { tail -n 20 $(SLICE_LOGS)/$(2).log; exit 1; }
+	@tail -n 1 $(SLICE_LOGS)/$(2).log
+endef
 
 # tile abstract: $(1) corner, $(2) LEF to write or empty
 define slice_tile_view
@@ -82,12 +90,14 @@ define slice_tile_view
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_VIEW_ODB=$(TILE_VIEW_ODB) \
 	  TILE_VIEW_SDC=$(TILE_VIEW_SDC) TILE_VIEW_VT="$(TILE_VIEW_VT)" TILE_VIEW_CORNER=$(1) \
 	  TILE_VIEW_DIR=$(SLICE_VIEWS) TILE_VIEW_LEF=$(2) \
-	  $(SLICE_OPENROAD) scripts/tile_abstract.tcl 2>&1 > $(SLICE_LOGS)/tile_views_$(1).log
+	  $(SLICE_OPENROAD) scripts/tile_abstract.tcl > $(SLICE_LOGS)/tile_views_$(1).log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/tile_views_$(1).log; exit 1; }
+	@tail -n 1 $(SLICE_LOGS)/tile_views_$(1).log
 endef
 
 $(SLICE_STAMPS)/tile_views: FORCE
 	@test -n "$(TILE_VIEW_ODB)" || { echo "no tile database: make tile-floorplan or tile-place first"; exit 1; }
-	$(call stamp,$@,$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) scripts/tile_abstract.tcl,$(TILE_VIEW_VT))
+	$(call stamp,$@,$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) scripts/tile_abstract.tcl,$(TILE_VIEW_VT) $(TILE_VIEW_ODB))
 
 $(SLICE_VIEWS)/eland_tile.lef $(SLICE_VIEWS)/eland_tile_SS.lib &: $(SLICE_STAMPS)/tile_views
 	$(call slice_tile_view,SS,$(SLICE_VIEWS)/eland_tile.lef)
@@ -100,7 +110,7 @@ $(SLICE_VIEWS)/eland_tile_FF.lib: $(SLICE_STAMPS)/tile_views
 
 # synthesis, with the tile as a black box
 $(SLICE_STAMPS)/synth: FORCE
-	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC) flow/slice/config.mk flow/scripts/slice_synth_blackbox.tcl,$(SLICE_VT) $(SLICE_DONT_USE))
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC) flow/slice/rtl.mk flow/slice/config.mk flow/scripts/slice_synth_blackbox.tcl,$(SLICE_VT) $(SLICE_DONT_USE))
 
 $(SLICE_RESULTS)/1_synth.v: $(SLICE_STAMPS)/synth
 	rm -f $(SLICE_RESULTS)/1_* $(SLICE_RESULTS)/mem*.json $(SLICE_RESULTS)/clock_period.txt
@@ -113,28 +123,104 @@ $(SLICE_STAMPS)/floorplan: $(SLICE_RESULTS)/1_synth.v $(SLICE_TILE_LEF) $(SLICE_
 	$(call stamp,$@,$(SLICE_RESULTS)/1_synth.v $(SLICE_TILE_LEF) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_floorplan.tcl,$(SLICE_VT) $(SLICE_DONT_USE) $(SLICE_FLOORPLAN_SETTINGS))
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan
-	mkdir -p $(SLICE_REPORTS)
-	$(SLICE_ENV) $(SLICE_OPENROAD) flow/scripts/slice_floorplan.tcl 2>&1 > $(SLICE_LOGS)/2_floorplan.log
+	$(call slice_stage,flow/scripts/slice_floorplan.tcl,2_floorplan)
 
 # power grid
 $(SLICE_STAMPS)/pdn: $(SLICE_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/scripts/slice_setup.tcl flow/scripts/slice_pdn.tcl,$(SLICE_PDN_SETTINGS))
 
 $(SLICE_RESULTS)/2_pdn.odb: $(SLICE_STAMPS)/pdn
-	$(SLICE_ENV) $(SLICE_OPENROAD) flow/scripts/slice_pdn.tcl 2>&1 > $(SLICE_LOGS)/2_pdn.log
+	$(call slice_stage,flow/scripts/slice_pdn.tcl,2_pdn)
 
-# placement of the slice's own logic, timing at SS and a picture
-$(SLICE_STAMPS)/place: $(SLICE_RESULTS)/2_pdn.odb FORCE
-	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_place.tcl flow/scripts/slice_image.py,$(SLICE_PLACE_SETTINGS))
+# scan flops in place of the plain ones
+$(SLICE_STAMPS)/scan: $(SLICE_RESULTS)/2_pdn.odb FORCE
+	$(call stamp,$@,$< flow/scripts/slice_setup.tcl flow/scripts/slice_scan_swap.tcl,)
+
+$(SLICE_RESULTS)/3_1_scan.odb: $(SLICE_STAMPS)/scan
+	$(call slice_stage,flow/scripts/slice_scan_swap.tcl,3_1_scan)
+
+# global placement of the slice's own logic
+$(SLICE_STAMPS)/global_place: $(SLICE_RESULTS)/3_1_scan.odb FORCE
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_global_place.tcl,$(SLICE_PLACE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
+
+$(SLICE_RESULTS)/3_2_global_place.odb: $(SLICE_STAMPS)/global_place
+	$(call slice_stage,flow/scripts/slice_global_place.tcl,3_2_global_place)
+
+# scan chains stitched by location
+$(SLICE_STAMPS)/scan_stitch: $(SLICE_RESULTS)/3_2_global_place.odb FORCE
+	$(call stamp,$@,$< flow/scripts/slice_setup.tcl flow/scripts/slice_scan_stitch.tcl,)
+
+$(SLICE_RESULTS)/3_3_scan_stitch.odb: $(SLICE_STAMPS)/scan_stitch
+	$(call slice_stage,flow/scripts/slice_scan_stitch.tcl,3_3_scan_stitch)
+
+# repair, detailed placement, timing at SS and a picture
+$(SLICE_STAMPS)/place: $(SLICE_RESULTS)/3_3_scan_stitch.odb FORCE
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_place.tcl flow/scripts/slice_image.py,$(SLICE_PLACE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place
-	$(SLICE_ENV) $(SLICE_OPENROAD) flow/scripts/slice_place.tcl 2>&1 > $(SLICE_LOGS)/3_place.log
+	$(call slice_stage,flow/scripts/slice_place.tcl,3_place)
 	$(PYTHON_EXE) flow/scripts/slice_image.py $(SLICE_RESULTS)/3_place.def $(SLICE_REPORTS)/3_place.png 1600 \
 	  $(SLICE_KIT_LEFS) $(SLICE_TILE_LEF) > $(SLICE_LOGS)/3_place_image.log 2>&1
 
-.PHONY: slice-views slice-synth slice-floorplan slice-pdn slice-place
+# clock trunk to the tiles and the end regions, the end regions' trees and
+# the pclk tree, then setup and hold repair at both corners
+SLICE_BACKEND_TCL := flow/scripts/slice_setup.tcl flow/scripts/slice_backend.tcl
+
+$(SLICE_STAMPS)/cts: $(SLICE_RESULTS)/3_place.odb $(SLICE_TILE_LIB_FAST) FORCE
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_TILE_LIB_FAST) $(SLICE_SDC) $(SLICE_BACKEND_TCL) flow/scripts/slice_cts.tcl,$(SLICE_CTS_SETTINGS))
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
+	$(call slice_stage,flow/scripts/slice_cts.tcl,4_cts,$(SLICE_BACKEND_ENV))
+
+# global route, repair on its wires, detailed route
+$(SLICE_STAMPS)/route: $(SLICE_RESULTS)/4_cts.odb $(SLICE_TILE_LIB_FAST) FORCE
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_TILE_LIB_FAST) $(SLICE_SDC) $(SLICE_BACKEND_TCL) flow/scripts/slice_route.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
+	$(call slice_stage,flow/scripts/slice_route.tcl,5_route,$(SLICE_BACKEND_ENV))
+
+# Fill, final database, DEF, netlist and parasitics. The GDS is streamed from
+# the DEF by KLayout with the kit's cells and the tile's GDS, through a
+# run-time copy of the platform's .lyt whose LEF paths count from the
+# results folder, where the DEF is.
+SLICE_ROUTED ?= 5_route
+SLICE_LYT := $(SLICE_BUILD)/objects/klayout.lyt
+
+$(SLICE_STAMPS)/final: $(SLICE_RESULTS)/$(SLICE_ROUTED).odb $(SLICE_TILE_LIB_FAST) FORCE
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_TILE_LIB_FAST) $(SLICE_TILE_GDS) $(SLICE_SDC) $(SLICE_BACKEND_TCL) flow/scripts/slice_finish.tcl flow/scripts/slice_image.py,$(SLICE_ROUTED))
+
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds &: $(SLICE_STAMPS)/final
+	@test -e $(SLICE_TILE_GDS) || { echo "no tile GDS $(SLICE_TILE_GDS): make tile-final first"; exit 1; }
+	$(call slice_stage,flow/scripts/slice_finish.tcl,6_final,$(SLICE_BACKEND_ENV) SLICE_ROUTED=$(SLICE_ROUTED))
+	@mkdir -p $(dir $(SLICE_LYT))
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE_LYT) \
+	  --reference-dir $(SLICE_RESULTS) --lef-files $(SLICE_KIT_LEFS) $(SLICE_TILE_LEF)
+	@echo "klayout def2stream > $(SLICE_LOGS)/6_gds.log"
+	@klayout -zz -rd design_name=eland_rt -rd in_def=$(SLICE_RESULTS)/6_final.def \
+	  -rd in_files="$(SLICE_KIT_GDS) $(SLICE_TILE_GDS)" -rd seal_file= -rd out_file=$(SLICE_RESULTS)/6_final.gds \
+	  -rd tech_file=$(SLICE_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(SLICE_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(SLICE_LOGS)/6_gds.log; exit 1; }
+	@! grep -q ERROR $(SLICE_LOGS)/6_gds.log || { grep ERROR $(SLICE_LOGS)/6_gds.log | head; exit 1; }
+	$(PYTHON_EXE) flow/scripts/slice_image.py $(SLICE_RESULTS)/6_final.def $(SLICE_REPORTS)/6_final.png 1600 routes=M7 \
+	  $(SLICE_KIT_LEFS) $(SLICE_TILE_LEF) > $(SLICE_LOGS)/6_final_image.log 2>&1
+
+.PHONY: slice-views slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-scan-stitch \
+  slice-place slice-cts slice-route slice-final slice-signoff
 slice-views: $(SLICE_VIEWS)/eland_tile.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eland_tile_$(corner).lib)
 slice-synth: $(SLICE_RESULTS)/1_synth.v
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-pdn: $(SLICE_RESULTS)/2_pdn.odb
+slice-scan: $(SLICE_RESULTS)/3_1_scan.odb
+slice-global-place: $(SLICE_RESULTS)/3_2_global_place.odb
+slice-scan-stitch: $(SLICE_RESULTS)/3_3_scan_stitch.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
+
+# The slice's whole sign-off. drc takes most of it at this size, so the
+# tools' time-outs are stretched.
+SLICE_SIGNOFF_OUT ?= $(SLICE_BUILD)/signoff
+slice-signoff: slice-final
+	signoff run signoff/eland_rt.toml -j $(SLICE_THREADS) --out $(SLICE_SIGNOFF_OUT)

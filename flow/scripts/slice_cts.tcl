@@ -1,0 +1,303 @@
+source $::env(SLICE_SCRIPTS)/slice_backend.tcl
+load_stage 3_place.odb
+set_wire_rc -clock -layer M7
+read_sdc $::env(SLICE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_vt $::env(SLICE_CTS_CLOCK_VT)
+set tiles [tile_instances]
+set core [$block getCoreArea]
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Heights of the places that hold trunk buffers: the middle of each
+# horizontal channel (channel k lies between tile k and tile k+1), of the
+# south region and of the north region. The trunk runs up the column at the
+# x of the tiles' clock pins, the middle of their south edge.
+set channel {}
+foreach lower [lrange $tiles 0 end-1] upper [lrange $tiles 1 end] {
+  lappend channel [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+}
+set south_y [expr {([$core yMin] + [[[lindex $tiles 0] getBBox] yMin]) / 2}]
+lassign [centre [[[lindex $tiles 0] findITerm clk] getBBox]] trunk_x
+
+# the row nearest a height, at the trunk's x
+proc row_at {y} {
+  global block trunk_x
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $trunk_x || [$box xMax] < $trunk_x} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc clock_buffer {name master input y {x ""}} {
+  global block db trunk_x
+  if {$x eq ""} {
+    set x $trunk_x
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  set row [row_at $y]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# The trunk: one buffer at the column's foot in the south region, one in
+# channel 1 on the way up, the first split in channel 3 at the middle of
+# the column, the second in channels 1 and 5, the third in channels 0, 2, 4
+# and 6, each of which drives the clock pins of the tile above and below
+# it. Every tile pin is reached through the same five buffers over the same
+# wire up to the last split; there, the lower tile's branch is one tile
+# pitch longer than the upper tile's.
+set trunk_master BUFx16f_ASAP7_75t_$clock_vt
+set clk [[$block findBTerm clk] getNet]
+set trunk_nets {}
+lappend trunk_nets [clock_buffer clock_root $trunk_master $clk $south_y]
+lappend trunk_nets [clock_buffer clock_riser $trunk_master [$block findNet clock_root] [lindex $channel 1]]
+lappend trunk_nets [clock_buffer clock_middle $trunk_master [$block findNet clock_riser] [lindex $channel 3]]
+foreach half {lower upper} index {1 5} {
+  lappend trunk_nets [clock_buffer clock_$half $trunk_master [$block findNet clock_middle] [lindex $channel $index]]
+}
+foreach pair {0 1 2 3} index {0 2 4 6} half {lower lower upper upper} {
+  set net [clock_buffer clock_pair$pair $trunk_master [$block findNet clock_$half] [lindex $channel $index]]
+  lappend trunk_nets $net
+  foreach tile [lrange $tiles [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    [$tile findITerm clk] connect $net
+  }
+}
+
+# Each end region's branch leaves the last split next to it and runs past
+# the end tile's pin into the region, as long as the lower tile's branch of
+# that split: the south one from the split of tiles 0 and 1, the north one
+# from the split of tiles 6 and 7. Each then passes a delay line to its
+# region's tree, so that the region's registers see the clock with the tile
+# registers. Wire and buffers like the tiles' own keep the two in step at
+# both corners, where a longer line of plain buffers from the column's foot
+# drifted by a tenth of the tile insertion.
+set south_entry_y [expr {[[[lindex $tiles 0] getBBox] yMin] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set north_entry_y [expr {[[[lindex $tiles end] getBBox] yMax] + 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+lappend trunk_nets [clock_buffer clock_south_entry $trunk_master [$block findNet clock_pair0] $south_entry_y]
+lappend trunk_nets [clock_buffer clock_north_entry $trunk_master [$block findNet clock_pair3] $north_entry_y]
+
+# the end regions' clk registers go to their region's branch
+set middle [expr {([[[lindex $tiles 0] getBBox] yMin] + [[[lindex $tiles end] getBBox] yMax]) / 2}]
+set sinks [dict create south {} north {}]
+foreach iterm [$clk getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "BLOCK" || [string match clock_* [$inst getName]]} {
+    continue
+  }
+  lassign [centre [$inst getBBox]] x y
+  dict lappend sinks [expr {$y < $middle ? "south" : "north"}] $iterm
+}
+set region_master BUFx16f_ASAP7_75t_$clock_vt
+set step_master [$db findMaster BUFx2_ASAP7_75t_$clock_vt]
+set branches {}
+foreach region {south north} start {clock_south_entry clock_north_entry} {
+  set xs {}
+  set ys {}
+  foreach iterm [dict get $sinks $region] {
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set net [clock_buffer clock_$region $region_master [$block findNet $start] [mean $ys] [mean $xs]]
+  foreach iterm [dict get $sinks $region] {
+    $iterm connect $net
+  }
+  lappend branches clock_$region
+  puts "$region region: [llength [dict get $sinks $region]] clk registers"
+}
+
+# The trunk's long vertical wires run at 0.16 um on M7, the narrowest width
+# above the minimum that the kit's width table allows there (double width
+# breaks it), which cuts their resistance by five. The same rule on M6 as
+# well stopped the global router (GRT-0228, an edge usage of 65,447).
+create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# trunk buffers are legalised once and then held
+detailed_placement
+foreach net $trunk_nets {
+  [[$net getFirstOutput] getInst] setPlacementStatus FIRM
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A delay line of plain buffers stands in front of each region's root; the
+# loop below sets its length after the trees are built.
+proc delay_line {region} {
+  global block
+  set line {}
+  set root [[[$block findNet clock_$region] getFirstOutput] getInst]
+  set net [[$root findITerm A] getNet]
+  while {[string match clock_${region}_delay* [$net getName]]} {
+    set inst [[$net getFirstOutput] getInst]
+    set line [linsert $line 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $line
+}
+
+proc set_delay_line {region count} {
+  global block step_master
+  set root [[[$block findNet clock_$region] getFirstOutput] getInst]
+  set line [delay_line $region]
+  set changed [expr {$count - [llength $line]}]
+  while {[llength $line] < $count} {
+    set index [llength $line]
+    set input [[$root findITerm A] getNet]
+    set inst [odb::dbInst_create $block $step_master clock_${region}_step$index]
+    set net [odb::dbNet_create $block clock_${region}_delay$index]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    [$root findITerm A] connect $net
+    $inst setLocation {*}[$root getLocation]
+    $inst setPlacementStatus PLACED
+    lappend line $inst
+  }
+  while {[llength $line] > $count} {
+    set inst [lindex $line end]
+    set line [lrange $line 0 end-1]
+    set output [[$inst findITerm Y] getNet]
+    [$root findITerm A] connect [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return $changed
+}
+
+# The target for every end-region register is the mean tile pin arrival
+# plus the middle of the tile's insertion range, at the slow corner.
+proc region_target {} {
+  set insertion [tile_insertion]
+  set pins [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] slow}]
+  return [expr {[mean $pins] + ([dict get $insertion slow min] + [dict get $insertion slow max]) / 2}]
+}
+
+proc region_mean {region} {
+  return [mean [dict get [register_arrivals] "clk $region slow"]]
+}
+
+# first guess: 20 ps a step, 100 ps of region tree
+set step 20.0
+set target [region_target]
+foreach region {south north} {
+  set root [[[$block findNet clock_$region] getFirstOutput] getInst]
+  set start [dict get [pin_arrival [$root getName]/A] slow]
+  set count [expr {max(0, int(($target - $start - 100.0) / $step + 0.5))}]
+  set_delay_line $region $count
+  puts [format "%s region: root input at %.1f ps, target %.1f ps, %d delay steps" $region $start $target $count]
+}
+
+# The region trees and the pclk tree. The tree builder moves the driver of
+# each net that it builds to the middle of its sinks unless it is firm.
+set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_vt}]
+foreach name $branches {
+  [[[$block findNet $name] getFirstOutput] getInst] setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $branches [[[$block findBTerm pclk] getNet] getName]] \
+  -sink_clustering_enable -dont_use_dummy_load -sink_clustering_size 24 \
+  -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_$clock_vt
+foreach name $branches {
+  [[[$block findNet $name] getFirstOutput] getInst] setPlacementStatus PLACED
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each region's delay line is set until its registers' mean is within half
+# a step of the target. The step is measured from the last two lengths
+# tried, and a length tried before ends the search at the best one.
+set tried [dict create south {} north {}]
+set done {}
+for {set round 0} {$round < 6 && [llength $done] < 2} {incr round} {
+  set target [region_target]
+  set changed 0
+  foreach region {south north} {
+    if {$region in $done} {
+      continue
+    }
+    set count [llength [delay_line $region]]
+    set mean [region_mean $region]
+    dict set tried $region $count [expr {$target - $mean}]
+    set counts [lsort -integer [dict keys [dict get $tried $region]]]
+    if {[llength $counts] >= 2} {
+      set errors [lmap known $counts {dict get $tried $region $known}]
+      set step [expr {max(5.0, ([lindex $errors 0] - [lindex $errors end]) / ([lindex $counts end] - [lindex $counts 0]))}]
+    }
+    set next [expr {max(0, $count + int(round(($target - $mean) / $step)))}]
+    puts [format "round %d %s region: %d steps, mean %.1f ps, target %.1f ps, step %.1f ps, next %d" \
+      $round $region $count $mean $target $step $next]
+    if {abs($target - $mean) <= $step / 2 || $next == $count} {
+      lappend done $region
+      continue
+    }
+    if {[dict exists $tried $region $next]} {
+      set best $count
+      foreach known $counts {
+        if {abs([dict get $tried $region $known]) < abs([dict get $tried $region $best])} {
+          set best $known
+        }
+      }
+      set next $best
+      lappend done $region
+    }
+    incr changed [expr {abs([set_delay_line $region $next])}]
+  }
+  if {$changed > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+clock_report $reports/4_1_cts_tree.txt
+write_db $results/4_1_cts_tree.odb
+
+# Port budgets follow the tree: the constraints are read again with the tree
+# built, and setup and hold are repaired at both corners. Hold keeps a
+# margin for the difference between estimated and extracted wires.
+read_built_sdc placement
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Every input port's budget counts from the early arrival at the mean end
+# register, and its capture from the late arrival at a register as deep in
+# the tree, so each input needs about a tenth of the insertion as hold
+# delay. The kit's hold buffers, which the platform keeps from the placer,
+# give that in one or two cells where plain buffers took four or more.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 12 -setup_margin 0 -max_buffer_percent 60
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+stage_summary 4_cts $reports/4_cts_summary.txt
+clock_report $reports/4_cts_clock_tree.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/4_cts_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $reports/4_cts_timing.rpt
+
+write_db $results/4_cts.odb
