@@ -247,9 +247,9 @@ node    word                 acc.  contents (reset value)                       
 0 - 7   0 - 15 SLOT          RW    output ``w/2``, slots ``8(w mod 2)`` to       the tile's VDD_XB domain is in reset
                                    ``8(w mod 2)+7``, slot s at bits              or clamped (the node's registered
                                    ``4(s mod 8)+3:4(s mod 8)`` (0)               ``xb_reset`` is 1 or ``clamp_open`` 0)
-0 - 7   16 to 16 +               RW    selects of segments ``8(w-16)`` to
-        SEGMENTS/8 - 1                 ``8(w-16)+7``, segment ``8(w-16)+r`` at
-        SELECT                         bits ``4r+3:4r`` (0)
+0 - 7   16 to 16 +           RW    selects of segments ``8(w-16)`` to
+        SEGMENTS/8 - 1             ``8(w-16)+7``, segment ``8(w-16)+r`` at
+        SELECT                     bits ``4r+3:4r`` (0)
 8, 9    0 CONTROL            RW    bit 0 turn-back enable (0), bits 7:4
                                    weight of requester 0 (1), bits 11:8
                                    weight of requester 1 (1)
