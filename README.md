@@ -28,9 +28,10 @@ that made it (runs are recorded in `runs/README.rst`).
 | tile setup at SS, 0.943 ns | WNS >= 0 | func met; -0.7 ps in `func_xboff` (2 endpoints) | scripts of d09aa91, run T5 |
 | tile hold at FF | WNS >= 0 | -4.1 ps (1 endpoint) | scripts of d09aa91, run T5 |
 | tile placed WNS at SS | >= -47 ps | +7.4 ps | ac3a4bd, run T2 |
-| slice placed WNS at SS | >= -47 ps | -1.2 ps (estimate: pre-tree tile view) | 6ae0399, run S1 |
+| slice placed WNS at SS | >= -47 ps | +95.7 ps on the routed tile's views (run S1 gave -1.2 ps on a pre-tree view) | 80adf4c, run S2 |
+| slice timing at global route | WNS >= 0 | setup +20.8 ps at SS, hold +8.1 ps at FF, no overflow | 80adf4c, run S3 |
 | tile clock insertion and skew at SS | 250 ps and 50 ps (tile budget) | 218 to 254 ps, skew 37 ps | scripts of d09aa91, run T3 |
-| slice clock insertion and skew | 595 ps and 100 ps | not measured yet (slice tree not signed off) | none |
+| slice clock insertion and skew | 595 ps and 100 ps | up to 609.5 ps at SS (miss), skew 92.7 ps, at global route | 80adf4c, run S3 |
 | tile utilisation, start | 52% | core 48.7%, fence 48.9% (miss) | febdae5, `make channel-check` |
 | tile utilisation, placed | about 52% | core 49.5%, fence 48.9%, ring 51.6% | ac3a4bd, run T2 |
 | channels | at most 10 um | 4.128 um between tiles, 6.336 um at the sides | 6ae0399, run S1 |
@@ -41,9 +42,14 @@ that made it (runs are recorded in `runs/README.rst`).
 | scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/7369/7359/83 | dccb159, `make checks-scan-tile checks-scan-slice` |
 | four-state reset | no unknown output after reset | pass on RTL and synthesised netlists | dccb159, `make checks-four-state checks-four-state-netlist` |
 | power-down | no unknown at a port or always-on flop | pass on the routed tile; slice level not written | dccb159, `make checks-power-down` |
-| bump map | the rule of the specification | pass | febdae5, `make bump-check` |
+| bump map | the rule of the specification | pass (34 bumps on 94.536 x 711.450 um) | 80adf4c, `make bump-check` |
 | tile sign-off | SIGNOFF PASS | FAIL: slack and rtl (listed in `signoff/pending`) | scripts of d09aa91, run T5 |
 | slice sign-off | SIGNOFF PASS | not run yet | none |
+
+RTL freeze has not been declared. The open items are listed in
+`signoff/pending`; the slice's detailed routing, GDS and sign-off, flat
+timing on routed data and the slice-level power-down simulation have not
+run yet.
 
 ## Use
 
