@@ -220,7 +220,7 @@ proc clone_clock_gates {xb_gate} {
 
 # Clock arrival at every register, midway between early and late, by domain
 # and kind (gated straight from a clock gate or from a buffer), at each
-# corner in ps. The figures come from the helper that the constraints source
+# corner in ps. The figures come from the procedure that the constraints source
 # for their port budgets.
 proc clock_summary {file} {
   set block [ord::get_db_block]
