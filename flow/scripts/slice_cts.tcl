@@ -62,11 +62,14 @@ proc clock_buffer {name master input y {x ""}} {
 # The trunk: one buffer at the column's foot in the south region, one in
 # channel 1 on the way up, the first split in channel 3 at the middle of
 # the column, the second in channels 1 and 5, the third in channels 0, 2, 4
-# and 6, each of which drives the clock pins of the tile above and below
-# it. Every tile pin is reached through the same five buffers over the same
-# wire up to the last split; there, the lower tile's branch is one tile
-# pitch longer than the upper tile's.
+# and 6, each of which drives a leaf buffer just below the clock pin of the
+# tile above it and of the tile below it. Every tile pin is reached through
+# the same six buffers over the same wire up to the last split; there, the
+# lower tile's branch is one tile pitch longer than the upper tile's. The
+# leaves keep the tile pins off the split nets, which the global router
+# otherwise took round the side channels on M2 to M4.
 set trunk_master BUFx16f_ASAP7_75t_$clock_vt
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set clk [[$block findBTerm clk] getNet]
 set trunk_nets {}
 lappend trunk_nets [clock_buffer clock_root $trunk_master $clk $south_y]
@@ -79,7 +82,10 @@ foreach pair {0 1 2 3} index {0 2 4 6} half {lower lower upper upper} {
   set net [clock_buffer clock_pair$pair $trunk_master [$block findNet clock_$half] [lindex $channel $index]]
   lappend trunk_nets $net
   foreach tile [lrange $tiles [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    [$tile findITerm clk] connect $net
+    set leaf_y [expr {[[$tile getBBox] yMin] - 4 * $row_height}]
+    set leaf [clock_buffer clock_[$tile getName] $trunk_master $net $leaf_y]
+    [$tile findITerm clk] connect $leaf
+    lappend trunk_nets $leaf
   }
 }
 
@@ -91,8 +97,8 @@ foreach pair {0 1 2 3} index {0 2 4 6} half {lower lower upper upper} {
 # registers. Wire and buffers like the tiles' own keep the two in step at
 # both corners, where a longer line of plain buffers from the column's foot
 # drifted by a tenth of the tile insertion.
-set south_entry_y [expr {[[[lindex $tiles 0] getBBox] yMin] - 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set north_entry_y [expr {[[[lindex $tiles end] getBBox] yMax] + 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set south_entry_y [expr {[[[lindex $tiles 0] getBBox] yMin] - 8 * $row_height}]
+set north_entry_y [expr {[[[lindex $tiles end] getBBox] yMax] + 4 * $row_height}]
 lappend trunk_nets [clock_buffer clock_south_entry $trunk_master [$block findNet clock_pair0] $south_entry_y]
 lappend trunk_nets [clock_buffer clock_north_entry $trunk_master [$block findNet clock_pair3] $north_entry_y]
 
@@ -124,15 +130,6 @@ foreach region {south north} start {clock_south_entry clock_north_entry} {
   }
   lappend branches clock_$region
   puts "$region region: [llength [dict get $sinks $region]] clk registers"
-}
-
-# The trunk's long vertical wires run at 0.16 um on M7, the narrowest width
-# above the minimum that the kit's width table allows there (double width
-# breaks it), which cuts their resistance by five. The same rule on M6 as
-# well stopped the global router (GRT-0228, an edge usage of 65,447).
-create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # trunk buffers are legalised once and then held

@@ -5,7 +5,7 @@ SLICE_REPORTS := $(SLICE_BUILD)/reports
 SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_VIEWS := $(SLICE_BUILD)/views
-SLICE_THREADS := 4
+SLICE_THREADS := 8
 SLICE_OPENROAD := openroad -no_init -exit -threads $(SLICE_THREADS)
 
 include flow/slice/rtl.mk
