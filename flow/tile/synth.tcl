@@ -28,8 +28,11 @@ if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
 # clockgate skips a register whose synchronous reset overrides its enable, so
 # such registers are first turned into ones enabled by (enable or reset).
 # The test enable is tied low here and driven from scan_en by the scan stage.
-dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_SDFF_PP0_ 01 \
-  -cell \$_SDFFCE_PP0P_ 01
+# Set as well as reset values are allowed: with reset ones alone, a register
+# that resets to 1 was stored inverted, which sign-off's rtl check pairs
+# with the RTL register of its name as a mismatch.
+dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_SDFF_PP?_ 01 \
+  -cell \$_SDFFCE_PP?P_ 01
 opt_merge
 opt_clean
 clockgate -pos ICGx1_ASAP7_75t_$::env(PRIMARY_VT_TAG) ENA:CLK:GCLK -tie_lo SE \
