@@ -4,38 +4,161 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set mode $::env(TILE_ECO_MODE)
 
-# Swaps found in earlier modes, each line an instance and its new master
-proc apply_swaps {file} {
+# Targets in ps at SS (setup) and FF (hold). The tile keeps 3 ps of setup and
+# 5 ps of hold slack at sign-off, since hold inside the tile reads 4 to 6 ps
+# worse in the top's flat timing. This session, which loads both corners,
+# read port paths up to 2 ps away from sign-off's sessions of one corner
+# each, so 2 ps more is asked on both.
+set setup_target 5.0
+set hold_target 7.0
+
+# The edits of one mode, each line a threshold voltage swap (instance and new
+# master) or a buffer (cell, location in um and the pins that it drives)
+set edits {}
+
+proc swap_vt {inst from to} {
+  global db edits
+  set name [[$inst getMaster] getName]
+  if {![regexp "^(.*)_ASAP7_75t_$from\$" $name -> function]} {
+    return 0
+  }
+  set master [$db findMaster ${function}_ASAP7_75t_$to]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+    return 0
+  }
+  $inst swapMaster $master
+  lappend edits [list swap [$inst getName] [$master getName]]
+  return 1
+}
+
+# In the sessions that time the tile, the two nets at a new buffer get wires
+# estimated from placement in place of their extracted ones. This is done net
+# by net, because estimate_parasitics on the whole tile would replace the
+# extracted parasitics, and after it any swap ahead of insert_buffer stopped
+# the resizer with EST-0104.
+proc insert_eco_buffer {cell x y loads} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
+    -buffer_name eco_buffer -net_name eco_net
+  if {$::mode ne "apply"} {
+    set output [get_nets -of_objects [lindex [get_pins $loads] 0]]
+    set buffer [[get_pins -of_objects $output -filter "direction == output"] instance]
+    est::estimate_parasitic_net $output
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  }
+}
+
+proc add_buffer {cell x y loads} {
+  global edits
+  insert_eco_buffer $cell $x $y $loads
+  lappend edits [list buffer $cell $x $y {*}$loads]
+}
+
+proc apply_edits {file} {
   global block db
   set count 0
   set source [open $file]
   foreach line [split [read $source] "\n"] {
-    if {[llength $line] == 2} {
-      [$block findInst [lindex $line 0]] swapMaster [$db findMaster [lindex $line 1]]
-      incr count
+    switch [lindex $line 0] {
+      swap {
+        [$block findInst [lindex $line 1]] swapMaster [$db findMaster [lindex $line 2]]
+        incr count
+      }
+      buffer {
+        insert_eco_buffer {*}[lrange $line 1 3] [lrange $line 4 end]
+        incr count
+      }
     }
   }
   close $source
   return $count
 }
-set swap_files [lmap name $::env(TILE_ECO_SWAPS) {expr {[file exists $reports/$name] ? "$reports/$name" : [continue]}}]
-foreach file $swap_files {
-  puts "swaps applied from [file tail $file]: [apply_swaps $file]"
+
+proc write_edits {file} {
+  global edits
+  set out [open $file w]
+  foreach edit $edits {
+    puts $out $edit
+  }
+  close $out
 }
 
-# The last session writes the database. Extraction drops the router's
-# patches from the database, so it runs only in the sessions that find the
-# swaps and write no database.
+set edit_files [lmap name $::env(TILE_ECO_SWAPS) {expr {[file exists $reports/$name] ? "$reports/$name" : [continue]}}]
+
+# The last session applies the edits to the router's database and routes
+# again. New buffers are legalised with every other cell locked, and the old
+# wire of each net that a new buffer cuts is removed. The detailed route then
+# runs over the whole tile (about 25 minutes on 4 threads) and may move wires
+# of nets that the ECO did not touch. Extraction drops the router's patches
+# from the database, so it runs only after the database is written.
 if {$mode eq "apply"} {
+  global_route -start_incremental
+  set old_insts [$block getInsts]
+  set old_nets [$block getNets]
+  foreach file $edit_files {
+    puts "edits applied from [file tail $file]: [apply_edits $file]"
+  }
+  set new_insts [lmap inst [$block getInsts] {expr {$inst in $old_insts ? [continue] : $inst}}]
+  puts "buffers added: [llength $new_insts]"
+  puts "buffers joined to the fence: [join_fence_group]"
+
+  set locked {}
+  foreach inst $old_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  puts "fence cells on VDD_XB: [connect_fence_supply]"
   check_placement -verbose
+  check_clock_domains
+
+  set cut 0
+  foreach inst $new_insts {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net in $old_nets && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cut
+      }
+    }
+  }
+  puts "wires removed: $cut"
+  global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+  if {[file size $reports/5_eco_drc.rpt] > 0} {
+    error "detailed routing left violations, listed in $reports/5_eco_drc.rpt"
+  }
+  check_antennas -report_file $reports/5_eco_antennas.rpt
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
   write_db $results/5_eco.odb
+
+  # timing of the written database on extracted wires, for the record
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/5_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_eco.spef
+  }
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  stage_summary 5_eco $reports/5_eco_summary.txt
   exit
 }
 
 # Parasitics of the routed tile from the platform's extraction rules, the
-# same that sign-off uses (its slack equalled this extraction's to 0.1 ps),
-# and the constraints of one mode: each mode's constraints count their port
-# budgets from the mean arrival of the registers that its clock reaches.
+# same that sign-off uses, and the constraints of one mode: each mode's
+# constraints count their port budgets from the mean arrival of the registers
+# that its clock reaches.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_eco_$mode.spef
 read_spef -corner slow $results/5_eco_$mode.spef
@@ -47,52 +170,80 @@ if {$mode ne "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set_propagated_clock [all_clocks]
+foreach file $edit_files {
+  puts "edits applied from [file tail $file]: [apply_edits $file]"
+}
 stage_summary 5_eco_${mode}_before $reports/5_eco_${mode}_before.txt
 
-# The ECO changes threshold voltages only. The kit's RVT and LVT cells of
-# one function and size share their outline and pins, so the routed wires
-# stay as they are and no cell moves. An incremental route after timing
-# repair broke the connectivity of untouched nets in the router, and the
-# resizer crashed in its buffering moves on extracted wires.
-# Cells on setup paths within 3 ps of a miss at SS go from RVT to LVT, the
-# margin covering the difference between this session, which loads both
-# corners, and sign-off's sessions of one corner each (0.6 ps was seen).
-# Cells on hold paths that miss at FF go from LVT to RVT where their setup
-# slack allows.
-proc data_cells {path_end} {
-  set cells {}
+proc path_pins {path_end} {
+  set pins {}
   foreach pin [[$path_end path] pins] {
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# cells of a path but its registers, each with its pins on the path
+proc data_cells {path_end} {
+  set cells [dict create]
+  foreach pin [path_pins $path_end] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
-      dict set cells [$inst getName] $inst
+      dict lappend cells $inst $pin
     }
   }
-  return [dict values $cells]
+  return $cells
 }
 
-set swaps [dict create]
-proc swap_vt {inst from to} {
-  global db swaps
-  set name [[$inst getMaster] getName]
-  if {![regexp "^(.*)_ASAP7_75t_$from\$" $name -> function]} {
-    return 0
-  }
-  set master [$db findMaster ${function}_ASAP7_75t_$to]
-  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-    return 0
-  }
-  $inst swapMaster $master
-  dict set swaps [$inst getName] [$master getName]
-  return 1
+proc micron {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# port buffers
+# Timing repair before routing removed the input buffers of some ports, which
+# then drive a long wire to a buffer far inside. Such a port on a setup path
+# short of the target gets a buffer at its pin, just inside the core.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffered {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {![$start is_top_level_port] || [get_full_name $start] in $buffered} {
+    continue
+  }
+  set port [$block findBTerm [get_full_name $start]]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $row_height), [$core xMax] - $row_height)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $row_height), [$core yMax] - $row_height)}]
+  set loads {}
+  set distance 0
+  foreach pin [get_pins -of_objects [get_nets [get_full_name $start]] -filter "direction == input"] {
+    set load_box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set distance [expr {max($distance, abs([$load_box xMin] - $x) + abs([$load_box yMin] - $y))}]
+    lappend loads [get_full_name $pin]
+  }
+  if {[micron $distance] < 20} {
+    continue
+  }
+  add_buffer BUFx4f_ASAP7_75t_L [micron $x] [micron $y] $loads
+  lappend buffered [get_full_name $start]
+}
+puts "ports buffered: [llength $buffered]"
+
+# threshold voltage swaps
+# The kit's RVT and LVT cells of one function and size share their outline
+# and pins, so a swap moves no cell and keeps the routed wires. Cells on
+# setup paths short of the target go from RVT to LVT. Cells on hold paths
+# short of the target go from LVT to RVT, unless that takes a path through
+# them below the setup target.
 set wrappers [wrapper_cells]
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
   set count 0
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 3.0 \
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
       -group_path_count 200 -endpoint_path_count 1] {
-    foreach inst [data_cells $path_end] {
+    foreach inst [dict keys [data_cells $path_end]] {
       if {$inst ni $wrappers} {
         incr count [swap_vt $inst R L]
       }
@@ -104,14 +255,20 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+proc setup_slack {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+}
+
 for {set round 0} {$round < 4} {incr round} {
   set count 0
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max -0.0 \
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
       -group_path_count 200 -endpoint_path_count 1] {
-    foreach inst [data_cells $path_end] {
+    dict for {inst pins} [data_cells $path_end] {
       if {$inst ni $wrappers && [swap_vt $inst L R]} {
-        if {[worst_slack -max -scene slow] < 0} {
+        if {[setup_slack $pins] < $setup_target} {
           swap_vt $inst R L
+          set edits [lrange $edits 0 end-2]
         } else {
           incr count
         }
@@ -125,9 +282,32 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "cells swapped: $swapped"
-stage_summary 5_eco_$mode $reports/5_eco_$mode.txt
-set out [open $reports/5_eco_swaps_$mode.txt w]
-dict for {name master} $swaps {
-  puts $out [list $name $master]
+
+# hold buffers
+# An endpoint still short of the hold target gets RVT buffers in front of it,
+# at its pin, one at a time while its setup slack allows. A buffer there
+# takes about 25 ps at SS.
+set delayed 0
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set end [$path_end pin]
+  set name [get_full_name $end]
+  set inst [sta::sta_to_db_inst [$end instance]]
+  set box [$inst getBBox]
+  for {set count 0} {$count < 4} {incr count} {
+    if {[get_property $end slack_min] >= $hold_target
+        || [get_property $end slack_max] < $setup_target + 25} {
+      break
+    }
+    add_buffer BUFx2_ASAP7_75t_R [micron [$box xMin]] [micron [$box yMin]] [list $name]
+    incr delayed
+  }
+  puts [format "%s: %d hold buffers, hold slack %.1f ps, setup slack %.1f ps" $name $count \
+    [get_property $end slack_min] [get_property $end slack_max]]
 }
-close $out
+puts "hold buffers: $delayed"
+
+stage_summary 5_eco_$mode $reports/5_eco_$mode.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+write_edits $reports/5_eco_swaps_$mode.txt
