@@ -18,7 +18,7 @@ checks_slice_netlist = $(if $(CHECKS_SLICE_NETLIST),--slice-netlist $(CHECKS_SLI
 .PHONY: checks-sim checks-sim-cases
 .PHONY: checks-four-state checks-four-state-netlist checks-four-state-case
 .PHONY: checks-scan-tile checks-scan-tile-case checks-scan-slice checks-scan-slice-flush
-.PHONY: checks-power-down checks-power-down-case
+.PHONY: checks-power-down checks-power-down-case checks-power-down-slice checks-power-down-slice-case
 
 # every check, then every bad input, each run to its end before make fails
 checks-sim:
@@ -33,7 +33,8 @@ checks-sim:
 checks-sim-cases:
 	@mkdir -p $(CHECKS_SIM)
 	@rm -f $(CHECKS_SIM)/failed_cases
-	@for target in checks-four-state-case checks-scan-tile-case checks-power-down-case; do \
+	@for target in checks-four-state-case checks-scan-tile-case checks-power-down-case \
+	    checks-power-down-slice-case; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "case $$target: failed"; touch $(CHECKS_SIM)/failed_cases; }; \
 	done
 	@test ! -e $(CHECKS_SIM)/failed_cases
@@ -80,3 +81,16 @@ checks-power-down:
 checks-power-down-case:
 	$(CHECKS_PYTHON) scripts/power_down_sim.py --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) --case tests/cases/power_down_clamp_removed.txt
+
+# Power-down of VDD_XB in all eight tiles of the slice, sequenced through the
+# slice's ports. The tile is read from its final database and the slice from
+# its final netlist, or from its synthesised one until the slice flow ends.
+checks-power-down-slice:
+	$(CHECKS_PYTHON) scripts/power_down_sim.py --level slice --work $(CHECKS_SIM)/power_down \
+	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist)
+
+# one clamp of one tile bypassed in a copy of the slice netlist
+checks-power-down-slice-case:
+	$(CHECKS_PYTHON) scripts/power_down_sim.py --level slice --work $(CHECKS_SIM)/power_down \
+	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist) \
+	  --case tests/cases/power_down_slice_clamp_removed.txt
