@@ -97,6 +97,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "every register is a 32-bit word, so the byte address bits are not decoded; the slave starts a transfer in its setup phase and ends it with pready, so it needs no penable"
+
 # feed points of the delivered bump map, as written by scripts/bump_map.py
 [power]
 sources.VDD = [

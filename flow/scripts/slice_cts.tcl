@@ -13,24 +13,19 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Heights of the places that hold trunk buffers: the middle of each
-# horizontal channel (channel k lies between tile k and tile k+1), of the
-# south region and of the north region. The trunk runs up the column at the
-# x of the tiles' clock pins, the middle of their south edge.
-set channel {}
-foreach lower [lrange $tiles 0 end-1] upper [lrange $tiles 1 end] {
-  lappend channel [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
-}
-set south_y [expr {([$core yMin] + [[[lindex $tiles 0] getBBox] yMin]) / 2}]
-lassign [centre [[[lindex $tiles 0] findITerm clk] getBBox]] trunk_x
+# The trunk runs up the middle of the west side channel, where the clock
+# enters. Placed over the tiles, each trunk net was taken by the global
+# router up a side channel on M7 all the same, with about 40 um of M6 at
+# both ends.
+set trunk_x [expr {([$core xMin] + [[[lindex $tiles 0] getBBox] xMin]) / 2}]
 
 # the row nearest a height, at the trunk's x
-proc row_at {y} {
-  global block trunk_x
+proc row_at {y x} {
+  global block
   set best ""
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] > $trunk_x || [$box xMax] < $trunk_x} {
+    if {[$box xMin] > $x || [$box xMax] < $x} {
       continue
     }
     set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
@@ -52,34 +47,54 @@ proc clock_buffer {name master input y {x ""}} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  set row [row_at $y]
+  set row [row_at $y $x]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [[$row getBBox] yMin]
   $inst setPlacementStatus PLACED
   return $net
 }
 
-# The trunk: one buffer at the column's foot in the south region, one in
-# channel 1 on the way up, the first split in channel 3 at the middle of
-# the column, the second in channels 1 and 5, the third in channels 0, 2, 4
-# and 6, each of which drives a leaf buffer just below the clock pin of the
-# tile above it and of the tile below it. Every tile pin is reached through
-# the same six buffers over the same wire up to the last split; there, the
-# lower tile's branch is one tile pitch longer than the upper tile's. The
-# leaves keep the tile pins off the split nets, which the global router
-# otherwise took round the side channels on M2 to M4.
+# A binary tree along the trunk's line. Tile k's clock pin is at height
+# y(k), one tile pitch p apart. Its leaf buffer sits in the side channel
+# just below y(k) and drives the pin over the channel below the tile. The
+# splits sit at the midpoints of what they feed: the pair splits at
+# y(2j) + p/2, the quad splits at y(1) + p/2 and y(5) + p/2, the middle at
+# y(3) + p/2, with a repeater halfway along each half. The riser from the
+# column's foot to the middle has a repeater every 90 um or less, because
+# the kit's extraction gives every M7 wire the resistance of the minimum
+# width. Every tile pin is so reached through the same buffers over the
+# same length of wire.
 set trunk_master BUFx16f_ASAP7_75t_$clock_vt
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_y [lmap tile $tiles {[$tile getBBox] yMin}]
+set pitch [expr {([lindex $pin_y end] - [lindex $pin_y 0]) / ([llength $tiles] - 1)}]
+set half_pitch [expr {$pitch / 2}]
+set south_y [expr {([$core yMin] + [lindex $pin_y 0]) / 2}]
+set middle_y [expr {[lindex $pin_y 3] + $half_pitch}]
+set repeater_spacing [expr {90 * [$block getDbUnitsPerMicron]}]
+
 set clk [[$block findBTerm clk] getNet]
 set trunk_nets {}
-lappend trunk_nets [clock_buffer clock_root $trunk_master $clk $south_y]
-lappend trunk_nets [clock_buffer clock_riser $trunk_master [$block findNet clock_root] [lindex $channel 1]]
-lappend trunk_nets [clock_buffer clock_middle $trunk_master [$block findNet clock_riser] [lindex $channel 3]]
-foreach half {lower upper} index {1 5} {
-  lappend trunk_nets [clock_buffer clock_$half $trunk_master [$block findNet clock_middle] [lindex $channel $index]]
+set net [clock_buffer clock_root $trunk_master $clk $south_y]
+lappend trunk_nets $net
+set repeaters [expr {int(ceil(($middle_y - $south_y) / double($repeater_spacing))) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set y [expr {$south_y + ($middle_y - $south_y) * $index / ($repeaters + 1)}]
+  set net [clock_buffer clock_riser$index $trunk_master $net $y]
+  lappend trunk_nets $net
 }
-foreach pair {0 1 2 3} index {0 2 4 6} half {lower lower upper upper} {
-  set net [clock_buffer clock_pair$pair $trunk_master [$block findNet clock_$half] [lindex $channel $index]]
+set net [clock_buffer clock_middle $trunk_master $net $middle_y]
+lappend trunk_nets $net
+foreach half {lower upper} sign {-1 1} quad_tile {1 5} {
+  set y [expr {$middle_y + $sign * $pitch}]
+  set net [clock_buffer clock_${half}_repeater $trunk_master [$block findNet clock_middle] $y]
+  lappend trunk_nets $net
+  set y [expr {[lindex $pin_y $quad_tile] + $half_pitch}]
+  lappend trunk_nets [clock_buffer clock_$half $trunk_master $net $y]
+}
+foreach pair {0 1 2 3} half {lower lower upper upper} {
+  set y [expr {[lindex $pin_y [expr {2 * $pair}]] + $half_pitch}]
+  set net [clock_buffer clock_pair$pair $trunk_master [$block findNet clock_$half] $y]
   lappend trunk_nets $net
   foreach tile [lrange $tiles [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     set leaf_y [expr {[[$tile getBBox] yMin] - 4 * $row_height}]
@@ -89,18 +104,15 @@ foreach pair {0 1 2 3} index {0 2 4 6} half {lower lower upper upper} {
   }
 }
 
-# Each end region's branch leaves the last split next to it and runs past
-# the end tile's pin into the region, as long as the lower tile's branch of
-# that split: the south one from the split of tiles 0 and 1, the north one
-# from the split of tiles 6 and 7. Each then passes a delay line to its
-# region's tree, so that the region's registers see the clock with the tile
-# registers. Wire and buffers like the tiles' own keep the two in step at
-# both corners, where a longer line of plain buffers from the column's foot
-# drifted by a tenth of the tile insertion.
-set south_entry_y [expr {[[[lindex $tiles 0] getBBox] yMin] - 8 * $row_height}]
-set north_entry_y [expr {[[[lindex $tiles end] getBBox] yMax] + 4 * $row_height}]
-lappend trunk_nets [clock_buffer clock_south_entry $trunk_master [$block findNet clock_pair0] $south_entry_y]
-lappend trunk_nets [clock_buffer clock_north_entry $trunk_master [$block findNet clock_pair3] $north_entry_y]
+# Each end region's branch taps the last split next to it, beside the end
+# tile's leaf, through a small buffer that adds little load to that split.
+# Each then passes a delay line to its region's tree, so that the region's
+# registers see the clock with the tile registers.
+set tap_master BUFx4_ASAP7_75t_$clock_vt
+set south_entry_y [expr {[lindex $pin_y 0] - 8 * $row_height}]
+set north_entry_y [expr {[lindex $pin_y end] - 8 * $row_height}]
+lappend trunk_nets [clock_buffer clock_south_entry $tap_master [$block findNet clock_pair0] $south_entry_y]
+lappend trunk_nets [clock_buffer clock_north_entry $tap_master [$block findNet clock_pair3] $north_entry_y]
 
 # the end regions' clk registers go to their region's branch
 set middle [expr {([[[lindex $tiles 0] getBBox] yMin] + [[[lindex $tiles end] getBBox] yMax]) / 2}]

@@ -2,8 +2,12 @@ source $::env(SLICE_SCRIPTS)/slice_backend.tcl
 load_stage $::env(SLICE_ROUTED).odb
 set block [ord::get_db_block]
 
-# every row filled
-filler_placement [list FILLER_ASAP7_75t_$primary_tag FILLERxp5_ASAP7_75t_$primary_tag]
+# every row filled, with fill of each threshold flavour in use
+set fill {}
+foreach vt $::env(ASAP7_USE_VT) {
+  lappend fill FILLER_ASAP7_75t_[string index $vt 0] FILLERxp5_ASAP7_75t_[string index $vt 0]
+}
+filler_placement $fill
 global_connect
 check_placement -verbose
 

@@ -45,18 +45,6 @@ if {[worst_slack -max -scene slow] < $floor} {
     [worst_slack -max -scene slow] $floor]
 }
 
-# The trunk nets are drawn at 0.16 um on M6 and M7, the narrowest width
-# above the minimum that the kit's width table allows there (double width
-# breaks it), which cuts their resistance by five. The global router takes
-# each trunk net up a side channel on M7 and reaches it over about 40 um of
-# M6 in the channels at both ends. The rule is given only now: any wide
-# rule on these nets stopped the global router (GRT-0228, an edge usage of
-# 65,447).
-create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
-foreach name {clock_root clock_riser clock_middle clock_lower clock_upper clock_pair0 clock_pair1 clock_pair2 clock_pair3} {
-  assign_ndr -ndr clock_trunk -net $name
-}
-
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $results/5_route_maze.log -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so the check is run for the

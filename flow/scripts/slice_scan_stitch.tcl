@@ -146,8 +146,7 @@ foreach region {south north} {
   lassign [split_west_east [dict get $domains clk_$region]] west east
   set chains [lsort -command {apply {{a b} {expr {[port_x scan_in\[$a\]] - [port_x scan_in\[$b\]]}}}} {2 3}]
   foreach part [list $west $east] chain $chains {
-    set entry_x [port_x [expr {$region eq "south" ? "scan_in\[$chain\]" : "scan_out\[$chain\]"}]]
-    lappend segments [list $chain $region [serpentine $part $entry_x]]
+    lappend segments [list $chain $region [serpentine $part [port_x scan_out\[$chain\]]]]
   }
 }
 
@@ -161,9 +160,11 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
+# Buffer names leave out the port's brackets: sign-off's parasitics did not
+# reach the pins of an instance named like a bus bit.
 proc port_buffer {name input output} {
   global block buffer_master core
-  set inst [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set inst [odb::dbInst_create $block $buffer_master [string map {[ "" ] ""} $name]_buffer]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   set box [[$block findBTerm $name] getBBox]
@@ -185,7 +186,7 @@ proc stitch {first_net flops} {
 # open and ties scan_out[4] low, so both ports get a buffer here.
 lassign [lindex $segments 0] chain region flops
 set scan_in [[$block findBTerm scan_in\[4\]] getNet]
-set entry_net [odb::dbNet_create $block scan_in_buffered\[4\]]
+set entry_net [odb::dbNet_create $block scan_in4_buffered]
 port_buffer scan_in\[4\] $scan_in $entry_net
 set scan_out [[$block findBTerm scan_out\[4\]] getNet]
 foreach iterm [$scan_out getITerms] {
@@ -197,29 +198,28 @@ foreach iterm [$scan_out getITerms] {
 }
 port_buffer scan_out\[4\] [stitch $entry_net $flops] $scan_out
 
-# Chains 2 and 3 take the south region's clk flops between their port
-# buffer and tile 0, and the north region's between tile 7 and their port
-# buffer.
+# Chains 2 and 3 take the north region's clk flops and then the south
+# region's between tile 7 and their port buffer. Tile 0's scan inputs stay
+# on their port buffers as in the RTL, so that no input of a tile is
+# rewired in functional mode.
+set region_flops [dict create]
 foreach segment [lrange $segments 1 end] {
   lassign $segment chain region flops
-  if {$region eq "south"} {
-    set tile_pin [$bottom_tile findITerm scan_in\[$chain\]]
-    set entry_net [$tile_pin getNet]
-    $tile_pin disconnect
-    $tile_pin connect [stitch $entry_net $flops]
-  } else {
-    set tile_net [[$top_tile findITerm scan_out\[$chain\]] getNet]
-    set exit_buffer ""
-    foreach iterm [$tile_net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set exit_buffer [$iterm getInst]
-      }
+  dict set region_flops $chain $region $flops
+}
+foreach chain {2 3} {
+  set tile_net [[$top_tile findITerm scan_out\[$chain\]] getNet]
+  set exit_buffer ""
+  foreach iterm [$tile_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set exit_buffer [$iterm getInst]
     }
-    if {$exit_buffer eq "" || [llength [[[$exit_buffer findITerm Y] getNet] getBTerms]] == 0} {
-      utl::error FLW 43 "tile 7's scan_out\[$chain\] does not reach its port buffer"
-    }
-    [$exit_buffer findITerm A] connect [stitch $tile_net $flops]
   }
+  if {$exit_buffer eq "" || [llength [[[$exit_buffer findITerm Y] getNet] getBTerms]] == 0} {
+    utl::error FLW 43 "tile 7's scan_out\[$chain\] does not reach its port buffer"
+  }
+  set flops [concat [dict get $region_flops $chain north] [dict get $region_flops $chain south]]
+  [$exit_buffer findITerm A] connect [stitch $tile_net $flops]
 }
 
 # Each segment is traced back from its end through the SI pins, as a shift
@@ -245,19 +245,19 @@ foreach segment $segments {
   lassign $segment chain region flops
   switch "$chain $region" {
     "4 south" {
-      set end_net [[[$block findInst scan_out\[4\]_buffer] findITerm A] getNet]
+      set end_net [[[$block findInst scan_out4_buffer] findITerm A] getNet]
       set from scan_in\[4\]
       set to scan_out\[4\]
     }
-    "2 south" - "3 south" {
-      set end_net [[$bottom_tile findITerm scan_in\[$chain\]] getNet]
-      set from scan_in\[$chain\]
-      set to [$bottom_tile getName]/scan_in\[$chain\]
+    "2 north" - "3 north" {
+      set end_net [[[lindex [dict get $region_flops $chain south] 0] findITerm SI] getNet]
+      set from [$top_tile getName]/scan_out\[$chain\]
+      set to "south region"
     }
     default {
       set exit_buffer [[[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput] getInst]
       set end_net [[$exit_buffer findITerm A] getNet]
-      set from [$top_tile getName]/scan_out\[$chain\]
+      set from "north region"
       set to scan_out\[$chain\]
     }
   }
