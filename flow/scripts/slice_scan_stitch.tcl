@@ -146,7 +146,8 @@ foreach region {south north} {
   lassign [split_west_east [dict get $domains clk_$region]] west east
   set chains [lsort -command {apply {{a b} {expr {[port_x scan_in\[$a\]] - [port_x scan_in\[$b\]]}}}} {2 3}]
   foreach part [list $west $east] chain $chains {
-    lappend segments [list $chain $region [serpentine $part [port_x scan_out\[$chain\]]]]
+    set entry_x [port_x [expr {$region eq "south" ? "scan_in\[$chain\]" : "scan_out\[$chain\]"}]]
+    lappend segments [list $chain $region [serpentine $part $entry_x]]
   }
 }
 
@@ -198,28 +199,30 @@ foreach iterm [$scan_out getITerms] {
 }
 port_buffer scan_out\[4\] [stitch $entry_net $flops] $scan_out
 
-# Chains 2 and 3 take the north region's clk flops and then the south
-# region's between tile 7 and their port buffer. Tile 0's scan inputs stay
-# on their port buffers as in the RTL, so that no input of a tile is
-# rewired in functional mode.
-set region_flops [dict create]
+# Chains 2 and 3 take the south region's clk flops between their port
+# buffer and tile 0, and the north region's between tile 7 and their port
+# buffer. Ending them in the south region instead put 700 um between the
+# last flop and scan_out, against the port's 472 ps in functional mode.
 foreach segment [lrange $segments 1 end] {
   lassign $segment chain region flops
-  dict set region_flops $chain $region $flops
-}
-foreach chain {2 3} {
-  set tile_net [[$top_tile findITerm scan_out\[$chain\]] getNet]
-  set exit_buffer ""
-  foreach iterm [$tile_net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set exit_buffer [$iterm getInst]
+  if {$region eq "south"} {
+    set tile_pin [$bottom_tile findITerm scan_in\[$chain\]]
+    set entry_net [$tile_pin getNet]
+    $tile_pin disconnect
+    $tile_pin connect [stitch $entry_net $flops]
+  } else {
+    set tile_net [[$top_tile findITerm scan_out\[$chain\]] getNet]
+    set exit_buffer ""
+    foreach iterm [$tile_net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set exit_buffer [$iterm getInst]
+      }
     }
+    if {$exit_buffer eq "" || [llength [[[$exit_buffer findITerm Y] getNet] getBTerms]] == 0} {
+      utl::error FLW 43 "tile 7's scan_out\[$chain\] does not reach its port buffer"
+    }
+    [$exit_buffer findITerm A] connect [stitch $tile_net $flops]
   }
-  if {$exit_buffer eq "" || [llength [[[$exit_buffer findITerm Y] getNet] getBTerms]] == 0} {
-    utl::error FLW 43 "tile 7's scan_out\[$chain\] does not reach its port buffer"
-  }
-  set flops [concat [dict get $region_flops $chain north] [dict get $region_flops $chain south]]
-  [$exit_buffer findITerm A] connect [stitch $tile_net $flops]
 }
 
 # Each segment is traced back from its end through the SI pins, as a shift
@@ -249,15 +252,15 @@ foreach segment $segments {
       set from scan_in\[4\]
       set to scan_out\[4\]
     }
-    "2 north" - "3 north" {
-      set end_net [[[lindex [dict get $region_flops $chain south] 0] findITerm SI] getNet]
-      set from [$top_tile getName]/scan_out\[$chain\]
-      set to "south region"
+    "2 south" - "3 south" {
+      set end_net [[$bottom_tile findITerm scan_in\[$chain\]] getNet]
+      set from scan_in\[$chain\]
+      set to [$bottom_tile getName]/scan_in\[$chain\]
     }
     default {
       set exit_buffer [[[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput] getInst]
       set end_net [[$exit_buffer findITerm A] getNet]
-      set from "north region"
+      set from [$top_tile getName]/scan_out\[$chain\]
       set to scan_out\[$chain\]
     }
   }
