@@ -226,11 +226,12 @@ tile-views: $(TILE_RESULTS)/6_final.gds
 # the tile's whole sign-off, about a quarter of an hour on 8 threads
 TILE_SIGNOFF_OUT ?= $(TILE_BUILD)/signoff
 tile-signoff: tile-final
-	signoff run signoff/eland_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT)
+	signoff run signoff/eland_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 -include flow/slice/slice.mk
 -include flow/checks.mk
 -include flow/static.mk
+-include flow/handoff.mk
 
 # continuous integration: every step runs, prints 'ci step NAME: passed' or
 # 'failed', and a failed step fails make at the end
@@ -256,3 +257,25 @@ ci:
 	$(call ci_step,slice-synth,$(MAKE) --no-print-directory slice-synth)
 	$(call ci_step,slice-early,$(MAKE) --no-print-directory slice-synth && $(CI_SLICE_EARLY))
 	@test ! -e $(CI_OUT)/failed
+
+# Every level to GDS with its ECO, both whole sign-off runs, the own checks
+# and the hand-off views. Each step runs to its end; a failed one fails make
+# at the end. It takes hours and runs outside CI.
+SIGNOFF_ALL_OUT := build/signoff_all
+
+define signoff_step
+	@echo "signoff step $(1): started"
+	@if $(MAKE) --no-print-directory $(1); then echo "signoff step $(1): passed"; \
+	  else echo "signoff step $(1): failed"; touch $(SIGNOFF_ALL_OUT)/failed; fi
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_ALL_OUT)
+	@rm -f $(SIGNOFF_ALL_OUT)/failed
+	$(call signoff_step,tile-signoff)
+	$(call signoff_step,slice-signoff)
+	$(call signoff_step,checks-sim)
+	$(call signoff_step,static-check)
+	$(call signoff_step,handoff)
+	@test ! -e $(SIGNOFF_ALL_OUT)/failed

@@ -487,12 +487,20 @@ routes signals up to M7 and keeps M8 and M9 for power.
 
 ``clk`` enters at the south end of the west edge. The slice clock is a
 balanced binary trunk, not a spine. It runs from the entry to the middle of
-the column and splits in three levels to the eight tile clock pins. Each split
-lies midway between its two branches, so the wire from the entry to every tile
-pin has the same length and passes the same buffers. The vertical wires run on
-M7 over the tiles, and the buffers sit in the horizontal channels. Where a
-channel is not exactly midway, the shorter branch of the split takes the
-difference as extra M7 wire.
+the column and splits in three levels to the eight tile clock pins. The trunk
+lies on one vertical line in the middle of the west side channel, with its
+wires on M7 and its buffers in the side channel's rows. Each split lies midway
+between the two points that it feeds, and each tile pin has a leaf buffer in
+the side channel just below the tile, which drives the pin across the
+horizontal channel under the tile. The wire from the entry to every tile pin
+therefore has the same length and passes the same buffers. The riser from the
+entry to the middle and each half of the first split carry repeaters at most
+90 um apart, because the kit's extraction gives every M7 wire the resistance
+of the minimum width, whatever its drawn width.
+
+The trunk was first placed over the tiles, with its buffers in the horizontal
+channels. The router took each trunk net up a side channel all the same, with
+about 40 um of M6 at each end, and the tile pins then spread by 96 ps.
 
 The branches to the two end regions are balanced to the tile flops, not to
 the tile pins. Each adds the tile's pin-to-flop insertion, taken from the
@@ -560,9 +568,10 @@ Channels
 
 The horizontal channels carry the tile-to-tile buses as straight M5 wires,
 which need no routing room beyond the channel's own length. About 4 um leaves
-about ten rows between the row halos of the two tiles, which hold the trunk
-buffers and the hold buffers of the boundary paths. The side channels hold one buffer per
-block-column port bit, at the height of its pin. A tile side has 390 stream
+about ten rows between the row halos of the two tiles, which hold the hold
+buffers of the boundary paths. The side channels hold one buffer per
+block-column port bit, at the height of its pin, and the west one holds the
+clock trunk. A tile side has 390 stream
 bits and ``2Q`` segment bits (518 at ``Q = 64``) over about 80 um, and where a bus
 is packed on consecutive M4 tracks (48 nm apart) about six pins share one row,
 so up to six buffers sit side by side, at most 2.3 um. About 6 um holds them

@@ -17,6 +17,8 @@ T4       (b)     tile  route, final  -24.4  -128.9 -5.3   0        0     3,391  
 T5       (b)     tile  route, ECO    -0.7   -0.7   -4.1   0        0     3,391    tile_route_02.rst
 S2       (c)     slice placement     +95.7  0.0    +16.6  n/a      n/a   1,972    slice_cts_01.rst
 S3       (c)     slice global route  +20.8  0.0    +8.1   0        n/a   2,151    slice_route_01.rst
+S4       79d4947 slice route, final  -46.5  -383.9 -12.2  0        0     2,339    slice_route_02.rst
+T6       cf47f2b tile  route, ECO    +4.6   0.0    +8.2   0        0     3,392    tile_route_03.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -32,3 +34,8 @@ sign-off's (hold at FF).
 of the 711.450 um outline, on tile views written from the routed tile (T5).
 S3's hold is at FF; its clock insertion reaches 609.5 ps at SS against 595,
 with a skew of 92.7 ps over every clk register (slice_cts_01.rst).
+S4 ran on the scripts of 79d4947 with the final stage's filler list of
+d8a389e; its figures are the final stage's own extraction (OpenRCX, slow and
+fast corners in one session). T6's are sign-off's, on the tile rebuilt from
+synthesis with the rtl fix (a7f4ebf) and the new ECO (cf47f2b); its area is
+sign-off's cell area.

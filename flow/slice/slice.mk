@@ -223,4 +223,4 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 # tools' time-outs are stretched.
 SLICE_SIGNOFF_OUT ?= $(SLICE_BUILD)/signoff
 slice-signoff: slice-final
-	signoff run signoff/eland_rt.toml -j $(SLICE_THREADS) --out $(SLICE_SIGNOFF_OUT)
+	signoff run signoff/eland_rt.toml -j $(SLICE_THREADS) --out $(SLICE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
