@@ -257,6 +257,62 @@ after each reset synchroniser, and reviewed again in the same way.
        turn at six phases of the ``clk`` period. Sign-off timing of the
        slice and the flat timing on routed slice data have not run yet.
 
+Review of the slice clock trunk
+-------------------------------
+
+The slice clock trunk was moved from over the tiles into the west side
+channel (run record Slice detailed route and the trunk over the tiles), and
+the change was reviewed in the same way on the global route of its first
+build, before run S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 31 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix as built
+     - covered by
+   * - 1
+     - Measured as the flat timing script measures it (late arrival with the
+       5% derate, plus the tile view's latest register), the latest ``clk``
+       flop is at 617 ps at SS on global-route wires, over the 595 ps limit.
+       The stage report showed 582 ps, because it adds the midpoint arrival
+       at the tile pin to the view's figure.
+     - serious
+     - The trunk is moved onto M7 (no. 2), which the estimate of about
+       40 ps puts under the limit. The limit is judged by the flat timing
+       script alone.
+     - Flat timing, ``make flat-timing``, on the routed slice (run S5).
+   * - 2
+     - Every trunk net ran on M5 (19.3 ohm/um and 0.172 fF/um against
+       M7's 12.5 and 0.147), because the first global route runs before
+       the clocks are known. Tile pins came out at 391 ps against 336 ps
+       in the tree's M7 estimate, and the south region drifted to +15 ps
+       from the tile mean.
+     - serious
+     - M3 and M5 capacity is all but removed for the global router along
+       the west side channel, so the trunk takes M7 (``slice_route.tcl``).
+       In a global route of that database every trunk net lay on M7 with
+       at most 12 um of M6.
+     - The clock report of the route stage and flat timing (run S5).
+   * - 3
+     - The specification still described the trunk's wires over the tiles
+       and its 300 ps share of the insertion budget, and no run record
+       covered the new trunk.
+     - minor
+     - The specification's slice clocking section and the run record
+       were rewritten from the routed figures.
+     - This document and run record Slice detailed route and the trunk
+       over the tiles.
+
+The review found no fault in the segment loads and slews, the leaves' run
+across the channel under each tile, the crowding of the west side channel,
+the M7 straps there, the end-region taps and delay lines, the common-path
+credit between trunk and tiles, the skew, or hold at FF on global-route
+wires.
+
 Mutants that the benches do not catch
 -------------------------------------
 

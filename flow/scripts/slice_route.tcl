@@ -11,6 +11,17 @@ set block [ord::get_db_block]
 # did not converge in 120 iterations; without them it converged in ten.
 puts "signal nets that pass a tile: [mark_column_nets]"
 set_global_routing_layer_adjustment $::env(SLICE_SIGNAL_LAYERS) 0.25
+
+# The clock trunk runs up the west side channel. Without this, the global
+# router took it on M5, at 19 ohm/um against M7's 12.5, which cost about 40
+# ps of insertion. M3 and M5 are all but closed along the side channel,
+# where nothing else runs far vertically, so the trunk takes M7.
+set core [$block getCoreArea]
+set trunk_strip [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [[[lindex [tile_instances] 0] getBBox] xMin]] [ord::dbu_to_microns [$core yMax]]]
+foreach layer {M3 M5} {
+  set_global_routing_region_adjustment $trunk_strip -layer $layer -adjustment 0.99
+}
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
