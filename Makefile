@@ -236,8 +236,8 @@ tile-signoff: tile-final
 # continuous integration: every step runs, prints 'ci step NAME: passed' or
 # 'failed', and a failed step fails make at the end
 CI_OUT := build/ci
-CI_TILE_SIGNOFF = signoff run signoff/eland_tile.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/eland_tile
-CI_SLICE_SIGNOFF = signoff run signoff/eland_rt.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/eland_rt
+CI_TILE_SIGNOFF = signoff run signoff/eland_tile.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/eland_tile
+CI_SLICE_SIGNOFF = signoff run signoff/eland_rt.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/eland_rt
 CI_TILE_EARLY = signoff run signoff/eland_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/eland_tile.early
 CI_SLICE_EARLY = signoff run signoff/eland_rt.toml --early $(SLICE_BUILD)/results/1_synth.v -j $(NUM_CORES) --out $(CI_OUT)/eland_rt.early
 

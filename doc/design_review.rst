@@ -72,11 +72,12 @@ Review of the plan
        last trunk split next to it through a delay line of BUFx2 steps.
      - Flat timing, ``make flat-timing`` within ``make static-check``
        (insertion and skew over every flop of the slice at both corners).
-       It has not run on routed slice data yet. The first slice clock tree,
-       with placement parasitics and the tile's Liberty view, put the end
-       regions +5 ps (SS) and +6 ps (FF) from the tile mean against 20 ps,
-       and the skew at 61 ps and 37 ps against 100 ps (run record Slice
-       clock trunk and end-region branches).
+       On the routed slice of run S5 it puts the end regions 67 ps (SS)
+       and 45 ps (FF) before the tile mean against 20 ps, and the skew at
+       140.4 ps and 102.7 ps against 100 ps, because the delay lines were
+       set against the tile view's pin-to-register insertion, which is
+       about 50 ps short of the tile's own. This is an open item
+       (``slice_clock_skew``).
    * - 4
      - The VDD_XB scan chains leave each fence unclamped, so with the rail
        off and the domain forced unknown, ``scan_out`` of the slice goes
@@ -91,8 +92,9 @@ Review of the plan
        ``make checks-scan-tile`` and ``make checks-scan-slice-flush`` (every
        chain shifted through the clamps with ``test_mode`` high). Every slice
        run requires ``scan_out[1:0]`` to be 0 while the crossbar is clamped
-       and ``test_mode`` is low. The power-down simulation of the slice with
-       all eight tiles dark is not written.
+       and ``test_mode`` is low. ``make checks-power-down-slice`` checks the
+       slice's ports, ``scan_out`` among them, with all eight tiles dark on
+       the final netlists (runs T6 and S5).
    * - 5
      - After a power-down lowers ``pwr_req``, a power-up requested at once
        finds the old ``pwr_ack`` still high, takes it as the acknowledge and
@@ -254,8 +256,8 @@ after each reset synchroniser, and reviewed again in the same way.
        run, every core reset is held to the exact latency of the interface,
        with every tile's segment outputs clearing in the same cycle and the
        column-end ports one cycle later, and the ``rst_n`` edges come in
-       turn at six phases of the ``clk`` period. Sign-off timing of the
-       slice and the flat timing on routed slice data have not run yet.
+       turn at six phases of the ``clk`` period. On the routed slice
+       (run S5) sign-off's crossings and constrained checks pass.
 
 Review of the slice clock trunk
 -------------------------------

@@ -842,19 +842,19 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - Passes on the RTL and on the synthesised netlists at commit dccb159. Only the power-on reset is simulated in four states.
    * - flat timing, ``make flat-timing``
      - In OpenSTA on both levels' final netlists with each level's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
-     - Not yet run on routed slice data. On the placed netlists it runs only as a smoke test without parasitics or a clock tree, and fails for that reason.
+     - Fails on the routed data of runs T6 and S5: setup -89.7 ps at SS, hold -14.0 ps at FF, insertion 714.4 ps, skew 140.4 ps at SS and 102.7 ps at FF, trunk mismatch 41 ps and end regions 67 ps before the tile mean (open items ``slice_flat_timing``, ``slice_clock_insertion`` and ``slice_clock_skew``).
    * - SLVT share, ``make slvt-check``
      - SLVT cells are at most 25% of the slice's cells, each tile counted eight times.
-     - 0% of 198,007 cells on the placed data at commit febdae5.
+     - 0% of 221,087 cells on the final netlists of runs T6 and S5.
    * - tile floorplan and channel widths, ``make tile-check``, ``make channel-check``
      - The placed tile has a square outline, a central exclusive fence, its supplies, pins and scan flops as specified, and core, fence and ring within 52 +- 5%. The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
-     - The start misses (core 48.7%, fence 48.9%) at commit febdae5 are listed under Sizes and margins. Every channel is within the limit.
+     - The start misses (core 48.7%, fence 48.9%, run T6) are listed under Sizes and margins. Every channel is within the limit (run S5).
    * - bump map rule, ``make bump-check``
      - Every site of the array is present at a 40 um pitch with the supply that the rule gives, and the IR analysis is fed from exactly those bumps.
      - The map is generated from the outline of run S1.
-   * - power-down, ``make checks-power-down``
+   * - power-down, ``make checks-power-down``, ``make checks-power-down-slice``
      - On the final tile netlist, with every ``PD_XB`` cell output forced unknown and every ``PD_XB`` flop given an unknown state, no unknown reaches a tile port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and configuration requests run. Selects are served and slot-table words refused while dark. After power-up and a reload of the slot tables, the crossbar passes traffic as expected.
-     - Passes on the routed tile at commit dccb159. The slice simulation with all eight tiles dark is not written.
+     - Passes on the routed tile at commit dccb159, and on the final netlists of runs T6 and S5 with all eight tiles dark (``make checks-power-down-slice``: 2,954 cycles, 64,348 always-on flop and clock gate inputs checked in each of 2,006 cycles, 79 words checked after power-up). Unreset FIFO entries and crossing registers hold unknowns until first written, so the always-on flops are checked from just before the power-down, and the ports from the end of reset.
 
 Integration notes
 -----------------

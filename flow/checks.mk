@@ -25,7 +25,7 @@ checks-sim:
 	@mkdir -p $(CHECKS_SIM)
 	@rm -f $(CHECKS_SIM)/failed
 	@for target in checks-four-state checks-four-state-netlist checks-scan-tile checks-scan-slice \
-	    checks-power-down; do \
+	    checks-scan-slice-flush checks-power-down checks-power-down-slice; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { echo "check $$target: failed"; touch $(CHECKS_SIM)/failed; }; \
 	done
 	@test ! -e $(CHECKS_SIM)/failed

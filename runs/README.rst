@@ -19,6 +19,7 @@ S2       (c)     slice placement     +95.7  0.0    +16.6  n/a      n/a   1,972  
 S3       (c)     slice global route  +20.8  0.0    +8.1   0        n/a   2,151    slice_route_01.rst
 S4       79d4947 slice route, final  -46.5  -383.9 -12.2  0        0     2,339    slice_route_02.rst
 T6       cf47f2b tile  route, ECO    +4.6   0.0    +8.2   0        0     3,392    tile_route_03.rst
+S5       93cbd4e slice route, final  +18.7  0.0    -9.8   0        0     2,398    slice_route_03.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -39,3 +40,5 @@ d8a389e; its figures are the final stage's own extraction (OpenRCX, slow and
 fast corners in one session). T6's are sign-off's, on the tile rebuilt from
 synthesis with the rtl fix (a7f4ebf) and the new ECO (cf47f2b); its area is
 sign-off's cell area.
+S5's figures are sign-off's, on the tile views of run T6; flat timing of
+both netlists gave setup -89.7 ps and hold -14.0 ps (slice_route_03.rst).
