@@ -61,3 +61,24 @@ unit (``u_fallback/_22019_/SE`` and ``_22021_/SE``) see 321.5 and 321.1 ps
 of slew at FF against the Liberty's 320 ps. They hang at the end of the
 ``scan_en`` buffer tree that timing repair built; the ECO does not yet mend
 slew. The three rows stand in ``signoff/pending``.
+
+After the run
+-------------
+
+The ECO's apply session has since gained a slew step: pins over 95% of
+their Liberty limit at SS or FF are mended by a larger driver or by moving
+the far loads to a new buffer, with a setup and hold guard. On a copy of
+run T6's routed tile it moved 25 of the 43 scan enable loads of
+``u_fallback/net4446`` (a BUFx24 over about 75 um of wire) to a BUFx4f, and
+sign-off's electrical, slack, routing, placement and LVS checks on that
+copy gave:
+
+.. code-block:: text
+
+   slew at FF, every mode       282.7 ps (88% of 320), was 321.5 ps
+   setup at SS, func            +3.8 ps, func_xboff +4.6 ps
+   hold at FF, every mode       +8.2 ps or more
+   routing, lvs, placement      pass
+
+That step is not yet in a full build of the tile, so the three slew rows
+stay in ``signoff/pending`` until one has run.

@@ -31,20 +31,18 @@ proc swap_vt {inst from to} {
   return 1
 }
 
-# In the sessions that time the tile, the two nets at a new buffer get wires
-# estimated from placement in place of their extracted ones. This is done net
-# by net, because estimate_parasitics on the whole tile would replace the
-# extracted parasitics, and after it any swap ahead of insert_buffer stopped
-# the resizer with EST-0104.
+# The two nets at a new buffer get wires estimated from placement in place of
+# their extracted ones. This is done net by net, because estimate_parasitics
+# on the whole tile would replace the extracted parasitics, and after it any
+# swap ahead of insert_buffer stopped the resizer with EST-0104.
 proc insert_eco_buffer {cell x y loads} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [list $x $y] \
     -buffer_name eco_buffer -net_name eco_net
-  if {$::mode ne "apply"} {
-    set output [get_nets -of_objects [lindex [get_pins $loads] 0]]
-    set buffer [[get_pins -of_objects $output -filter "direction == output"] instance]
-    est::estimate_parasitic_net $output
-    est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
-  }
+  set output [get_nets -of_objects [lindex [get_pins $loads] 0]]
+  set buffer [[get_pins -of_objects $output -filter "direction == output"] instance]
+  est::estimate_parasitic_net $output
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  return $buffer
 }
 
 proc add_buffer {cell x y loads} {
@@ -82,28 +80,286 @@ proc write_edits {file} {
   close $out
 }
 
+# slew repair
+# Sign-off holds every pin to its Liberty slew limit at each corner of each
+# mode. The modes differ only in clock period and case analysis, and case
+# analysis only takes arcs away, so the flow's constraints, with scan_en and
+# test_mode free, bound the slews of all three. The typical corner, which
+# this session does not load, has lain between the slow and the fast one.
+# A pin above 95% of its limit at either corner is mended on its net: the
+# driver is upsized if a larger cell of its function brings every pin of the
+# net under that target, or else the loads nearer to the pins over it than to
+# the driver move to a new buffer at their middle. An edit that takes a pin of
+# the net below the setup or hold target, or further below it, is undone.
+set slew_margin 0.95
+
+proc slew_rows {args} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -digits 3 -no_line_splits {*}$args
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit slew]} {
+      lappend rows [list $pin $limit $slew]
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|)$} [string trim $line]]} {
+      error "unexpected line in the slew report: $line"
+    }
+  }
+  return $rows
+}
+
+proc slew_pins {scene} {
+  set count 100
+  while {1} {
+    set rows [slew_rows -scenes $scene -max_count $count]
+    set pins [lmap row $rows {
+      lassign $row pin limit slew
+      expr {$slew >= $::slew_margin * $limit ? $pin : [continue]}
+    }]
+    if {[llength $pins] < [llength $rows] || [llength $rows] < $count} {
+      return $pins
+    }
+    set count [expr {$count * 10}]
+  }
+}
+
+# room under the target at the worst pin of a net, in ps, over both corners
+proc slew_room {net} {
+  set room 1e30
+  foreach scene {slow fast} {
+    foreach row [slew_rows -net $net -scenes $scene -max_count 10000] {
+      lassign $row pin limit slew
+      set room [expr {min($room, $::slew_margin * $limit - $slew)}]
+    }
+  }
+  return $room
+}
+
+proc net_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach pin [get_pins -of_objects $net] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst_slacks {pins} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin $pins {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  return [list $setup $hold]
+}
+
+proc timing_kept {before pins} {
+  lassign $before setup hold
+  lassign [worst_slacks $pins] new_setup new_hold
+  return [expr {$new_setup >= min($setup, $::setup_target) && $new_hold >= min($hold, $::hold_target)}]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc larger_masters {master} {
+  if {[$master isSequential] || ![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> function vt]} {
+    return {}
+  }
+  set candidates {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {$candidate eq $master || [$candidate getWidth] < [$master getWidth]
+          || ![regexp "^${function}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]
+          || [llength [get_lib_cells -quiet */$name]] == 0} {
+        continue
+      }
+      if {[llength [lmap pattern $::env(TILE_DONT_USE) {expr {[string match $pattern $name] ? 1 : [continue]}}]] == 0} {
+        lappend candidates [list [$candidate getWidth] $name $candidate]
+      }
+    }
+  }
+  return [lmap entry [lsort -index 0 -integer $candidates] {lindex $entry 2}]
+}
+
+proc split_cells {} {
+  return [lmap size {4f 6f 8 12f 16f 24} {expr {"BUFx${size}_ASAP7_75t_R"}}]
+}
+
+proc mend_slew {net over resized_name} {
+  upvar $resized_name resized
+  set block [ord::get_db_block]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  set before [worst_slacks [net_pins $net]]
+
+  # upsizing
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set candidates [expr {$inst in $::wrappers ? {} : [larger_masters $master]}]
+    set driver_nets [lmap pin [$inst getITerms] {
+      expr {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial] ? [get_nets [[$pin getNet] getName]] : [continue]}
+    }]
+    set driver_before [worst_slacks [net_pins $driver_nets]]
+    foreach candidate $candidates {
+      $inst swapMaster $candidate
+      if {[slew_room $net] >= 0 && [timing_kept $driver_before [net_pins $driver_nets]]} {
+        lappend resized $inst
+        return "[$inst getName] from [$master getName] to [$candidate getName]"
+      }
+    }
+    $inst swapMaster $master
+    set source [centre [$inst getBBox]]
+  } elseif {[$db_net getBTermCount] > 0} {
+    set source [centre [[lindex [$db_net getBTerms] 0] getBBox]]
+  } else {
+    return "left, the net has no driver"
+  }
+
+  # splitting
+  set points {}
+  foreach pin $over {
+    set load [sta::sta_to_db_pin $pin]
+    if {$load ne "NULL" && [$load isInputSignal]} {
+      lappend points [centre [[$load getInst] getBBox]]
+    }
+  }
+  if {[llength $points] == 0} {
+    return "left, no load over the target"
+  }
+  set middle [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  set cluster {}
+  set x 0
+  set y 0
+  foreach load [$db_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set point [centre [[$load getInst] getBBox]]
+    if {[distance $point $middle] < [distance $point $source]} {
+      lappend cluster "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+  }
+  if {[llength $cluster] == 0} {
+    return "left, no load near the pins over the target"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$x / [llength $cluster] / double($dbu)}]
+  set y [expr {$y / [llength $cluster] / double($dbu)}]
+  set buffer [insert_eco_buffer [lindex [split_cells] 0] $x $y $cluster]
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  set output [get_nets [[[lindex [lmap pin [$db_buffer getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet] getName]]
+  set best {}
+  foreach cell [split_cells] {
+    $db_buffer swapMaster [[ord::get_db] findMaster $cell]
+    set room [expr {min([slew_room $net], [slew_room $output])}]
+    if {$best eq {} || $room > [lindex $best 1]} {
+      set best [list $cell $room]
+    }
+    if {$room >= 0} {
+      break
+    }
+  }
+  lassign $best cell room
+  $db_buffer swapMaster [[ord::get_db] findMaster $cell]
+  if {![timing_kept $before [net_pins [list $net $output]]]} {
+    set db_output [sta::sta_to_db_net $output]
+    foreach load [$db_output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $db_net
+      }
+    }
+    odb::dbInst_destroy $db_buffer
+    odb::dbNet_destroy $db_output
+    est::estimate_parasitic_net $net
+    return "left, a buffer would cost setup or hold"
+  }
+  return [format "%d loads to %s at (%.2f, %.2f), %.1f ps under the target" [llength $cluster] $cell $x $y $room]
+}
+
+proc repair_slew {} {
+  set ::wrappers [wrapper_cells]
+  set resized {}
+  for {set round 0} {$round < 3} {incr round} {
+    set nets [dict create]
+    set over [dict create]
+    foreach scene {slow fast} {
+      foreach name [slew_pins $scene] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+          set pin [get_ports $name]
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+        if {![dict exists $over [get_full_name $net]] || $pin ni [dict get $over [get_full_name $net]]} {
+          dict lappend over [get_full_name $net] $pin
+        }
+      }
+    }
+    puts "slew round $round: [dict size $nets] nets with pins above [expr {round(100 * $::slew_margin)}]% of the limit"
+    if {[dict size $nets] == 0} {
+      break
+    }
+    dict for {name net} $nets {
+      puts "$name: [mend_slew $net [dict get $over $name] resized]"
+    }
+  }
+  foreach scene {slow fast} {
+    lassign [lindex [slew_rows -scenes $scene -max_count 1] 0] pin limit slew
+    puts [format "worst slew at %s: %s %.1f ps, %.1f%% of its limit" $scene $pin $slew [expr {100 * $slew / $limit}]]
+    if {$slew > $limit} {
+      error "slew repair left $pin over its limit"
+    }
+  }
+  return $resized
+}
+
 set edit_files [lmap name $::env(TILE_ECO_SWAPS) {expr {[file exists $reports/$name] ? "$reports/$name" : [continue]}}]
 
-# The last session applies the edits to the router's database and routes
-# again. New buffers are legalised with every other cell locked, and the old
-# wire of each net that a new buffer cuts is removed. The detailed route then
-# runs over the whole tile (about 25 minutes on 4 threads) and may move wires
-# of nets that the ECO did not touch. Extraction drops the router's patches
-# from the database, so it runs only after the database is written.
+# The last session applies the edits to the router's database, mends slews
+# and routes again. New buffers and resized cells are legalised with every
+# other cell locked, and the old wire of each net that they touch is removed.
+# The detailed route then runs over the whole tile (about 25 minutes on 4
+# threads) and may move wires of nets that the ECO did not touch. Extraction
+# drops the router's patches from the database, so it runs only after the
+# database is written, and this session is timed on the func session's
+# extraction of the routed tile.
 if {$mode eq "apply"} {
+  read_spef -corner slow $results/5_eco_func.spef
+  read_spef -corner fast $results/5_eco_func.spef
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+
   global_route -start_incremental
   set old_insts [$block getInsts]
   set old_nets [$block getNets]
   foreach file $edit_files {
     puts "edits applied from [file tail $file]: [apply_edits $file]"
   }
+  set resized [repair_slew]
   set new_insts [lmap inst [$block getInsts] {expr {$inst in $old_insts ? [continue] : $inst}}]
   puts "buffers added: [llength $new_insts]"
   puts "buffers joined to the fence: [join_fence_group]"
 
   set locked {}
   foreach inst $old_insts {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -119,7 +375,7 @@ if {$mode eq "apply"} {
   check_clock_domains
 
   set cut 0
-  foreach inst $new_insts {
+  foreach inst [concat $new_insts $resized] {
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && ![$net isSpecial] && $net in $old_nets && [$net getWire] ne "NULL"} {
