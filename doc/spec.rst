@@ -836,7 +836,7 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - state
    * - scan shift, ``make checks-scan-tile``, ``make checks-scan-slice``, ``make checks-scan-slice-flush``
      - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
-     - At commit dccb159 the tile's four chains shift 1,068, 1,068, 799 and 798 flops and the slice's five 8,544, 8,544, 7,369, 7,359 and 83. The slice's chains are traced from its netlist only and not held to the slice flow's scan report. The slice flush takes about 30 minutes.
+     - On the final netlists of runs T6 and S5 the tile's four chains shift 1,068, 1,068, 799 and 798 flops and the slice's five 8,544, 8,544, 7,369, 7,359 and 83, flushed in full (the slice's flush took 30 minutes). The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
    * - four-state reset, ``make checks-four-state``, ``make checks-four-state-netlist``
      - In Icarus, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` low together for their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset, through a STATUS read, a power-up and a slot-table write and read.
      - Passes on the RTL and on the synthesised netlists at commit dccb159. Only the power-on reset is simulated in four states.

@@ -9,47 +9,56 @@ segments. The crossbars sit on their own switchable rail, VDD_XB, behind RTL
 clamps. The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![placed tile](runs/tile_place.png)
+![routed slice, south end at the left; M7 wires in red](runs/slice_final.png)
 
 ## Targets and results
 
-The design is not signed off. Every figure below names the commit and run
-that made it (runs are recorded in `runs/README.rst`).
+The design is not signed off. Every figure below names the commit of the
+scripts and the run that made it (runs are recorded in `runs/README.rst`).
+Tile run T6 and slice run S5 are the latest builds.
 
 | target | limit | result | commit, run |
 | --- | --- | --- | --- |
-| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | 46c7b91, tile bench `+test=workload` |
-| tile throughput | 512 bits a cycle | 512 | 46c7b91, tile bench `+test=workload` |
-| slice throughput | 4,096 bits a cycle | 4,096 | 46c7b91, slice bench `+test=workload` |
-| benches | every run passes | tile 11 of 11, slice 12 of 12 | 46c7b91, `signoff run --only design,bench` |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%, slice 90.0% and 95.0% | 46c7b91, `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 46c7b91, `signoff run --only coverage` |
-| SEGMENTS | 192 to 320, nearest 22,000 cells | 256 (21,860 cells) | ac3a4bd, `runs/segments.rst` |
-| tile setup at SS, 0.943 ns | WNS >= 0 | func met; -0.7 ps in `func_xboff` (2 endpoints) | scripts of d09aa91, run T5 |
-| tile hold at FF | WNS >= 0 | -4.1 ps (1 endpoint) | scripts of d09aa91, run T5 |
-| tile placed WNS at SS | >= -47 ps | +7.4 ps | ac3a4bd, run T2 |
-| slice placed WNS at SS | >= -47 ps | +95.7 ps on the routed tile's views (run S1 gave -1.2 ps on a pre-tree view) | 80adf4c, run S2 |
-| slice timing at global route | WNS >= 0 | setup +20.8 ps at SS, hold +8.1 ps at FF, no overflow | 80adf4c, run S3 |
-| tile clock insertion and skew at SS | 250 ps and 50 ps (tile budget) | 218 to 254 ps, skew 37 ps | scripts of d09aa91, run T3 |
-| slice clock insertion and skew | 595 ps and 100 ps | up to 609.5 ps at SS (miss), skew 92.7 ps, at global route | 80adf4c, run S3 |
-| tile utilisation, start | 52% | core 48.7%, fence 48.9% (miss) | febdae5, `make channel-check` |
-| tile utilisation, placed | about 52% | core 49.5%, fence 48.9%, ring 51.6% | ac3a4bd, run T2 |
-| channels | at most 10 um | 4.128 um between tiles, 6.336 um at the sides | 6ae0399, run S1 |
-| SLVT share | at most 25% of cells | 0% of 198,007 cells | febdae5, `make slvt-check` |
-| tile IR drop | 0.6% a rail | VDD 0.46%, VDD_XB 0.54%, VSS 0.49% | scripts of d09aa91, run T5 |
-| slice IR drop | 1.8% a rail | not measured yet | none |
-| tile DRC and LVS | clean | pass | scripts of d09aa91, run T5 |
-| scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/7369/7359/83 | dccb159, `make checks-scan-tile checks-scan-slice` |
-| four-state reset | no unknown output after reset | pass on RTL and synthesised netlists | dccb159, `make checks-four-state checks-four-state-netlist` |
-| power-down | no unknown at a port or always-on flop | pass on the routed tile; slice level not written | dccb159, `make checks-power-down` |
-| bump map | the rule of the specification | pass (34 bumps on 94.536 x 711.450 um) | 80adf4c, `make bump-check` |
-| tile sign-off | SIGNOFF PASS | FAIL: slack and rtl (listed in `signoff/pending`) | scripts of d09aa91, run T5 |
-| slice sign-off | SIGNOFF PASS | not run yet | none |
+| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | cf47f2b, run T6 sign-off |
+| tile throughput | 512 bits a cycle | 512 | cf47f2b, run T6 sign-off |
+| slice throughput | 4,096 bits a cycle | 4,096 | 93cbd4e, run S5 sign-off |
+| benches | every run passes | tile 11 of 11, slice 12 of 12, and on both netlists of each level | cf47f2b run T6, 93cbd4e run S5 |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%, slice 90.0% and 95.0% | cf47f2b run T6, 93cbd4e run S5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | cf47f2b run T6, 93cbd4e run S5 |
+| SEGMENTS | 192 to 320, nearest 22,000 cells | 256 (21,861 cells) | cf47f2b, run T6 |
+| tile setup at SS, 0.943 ns | WNS >= 0 | +5.9 ps `func`, +4.6 ps `func_xboff` | cf47f2b, run T6 |
+| tile hold | WNS >= 0 | +8.2 ps at FF | cf47f2b, run T6 |
+| tile slew, capacitance, fanout | Liberty limits | 2 pins at 321.5 ps slew against 320 ps at FF (miss) | cf47f2b, run T6 |
+| tile clock insertion and skew at SS | 250 ps and 50 ps (tile budget) | 236 ps, skew 38 ps | cf47f2b, run T6 |
+| slice setup at SS (tile views) | WNS >= 0 | met in every mode | 93cbd4e, run S5 |
+| slice hold (tile views) | WNS >= 0 | -9.8 ps at FF on 81 endpoints, -1.5 ps at TT (miss) | 93cbd4e, run S5 |
+| flat timing, both netlists | WNS >= 0 | setup -89.7 ps at SS, hold -14.0 ps at FF (miss) | 93cbd4e, run S5, `make flat-timing` |
+| slice clock insertion at SS | 595 ps | 714.4 ps, flat (miss) | 93cbd4e, run S5, `make flat-timing` |
+| slice clock skew | 100 ps | 140.4 ps at SS, 102.7 ps at FF, flat (miss) | 93cbd4e, run S5, `make flat-timing` |
+| tile utilisation, start | 52% | core 48.7%, fence 48.9% (miss) | cf47f2b, run T6, `make channel-check` |
+| channels | at most 10 um | 4.128 um between tiles, 6.336 um at the sides | 93cbd4e, run S5, `make channel-check` |
+| SLVT share | at most 25% of cells | 0% of 221,087 cells | 93cbd4e, run S5, `make slvt-check` |
+| tile IR drop | 0.6% a rail | VDD 0.46%, VDD_XB 0.53%, VSS 0.48% | cf47f2b, run T6 |
+| slice IR drop | 1.8% a rail | VDD 5.53%, VDD_XB 9.21%, VSS 3.43% (miss) | 93cbd4e, run S5 |
+| tile DRC, LVS, routing | clean | pass | cf47f2b, run T6 |
+| slice LVS, routing | clean | pass | 93cbd4e, run S5 |
+| slice DRC | clean | pass (0 violations beyond a stock block's) | 93cbd4e, run S5 |
+| scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/7369/7359/83 traced | 93cbd4e, run S5, `make checks-scan-slice` |
+| scan shift through every chain | each chain shifts | pass: the tile's 4 chains (run T6) and the slice's 5 through all eight tiles (run S5, 30 minutes in Icarus) | 93cbd4e, `make checks-scan-tile checks-scan-slice-flush` |
+| four-state reset | no unknown output after reset | pass on RTL (dccb159) and on the synthesised netlists of runs T6 and S5 | 93cbd4e, `make checks-four-state-netlist` |
+| power-down | no unknown at a port or always-on flop; traffic after power-up | pass on both final netlists: 2,954 cycles, 64,348 always-on inputs checked in 2,006 cycles, 79 words after power-up | 93cbd4e, run S5, `make checks-power-down-slice` |
+| bump map | the rule of the specification | pass (34 bumps on 94.536 x 711.450 um) | 93cbd4e, run S5, `make bump-check` |
+| tile sign-off | SIGNOFF PASS | OPEN: electrical (slew, listed in `signoff/pending`) | cf47f2b, run T6 |
+| slice sign-off | SIGNOFF PASS | FAIL: ir and slack (now listed); open: equiv and rtl (`tool:` rows), levels (the tile is open) | 93cbd4e, run S5 |
 
-RTL freeze has not been declared. The open items are listed in
-`signoff/pending`; the slice's detailed routing, GDS and sign-off, flat
-timing on routed data and the slice-level power-down simulation have not
-run yet.
+RTL freeze is declared at commit 53b5f06, the last change to `rtl/`. The
+RTL of both levels is the one built and checked in runs T6 and S5, and later
+changes to it come as ECOs. The open items, each with its figure, are listed in
+`signoff/pending`. Where the sign-off command cannot serve the design, the
+row's reason starts with `tool:` and the check that stands in is named
+there. Since run T6 the tile's ECO also mends slew (1e41f1b); that step has
+run only on a copy of T6's routed tile (`runs/tile_route_03.rst`), so the
+next build of both levels is the first to include it.
 
 ## Use
 
@@ -57,6 +66,11 @@ run yet.
     make tile-place      # tile: synthesis, floorplan, power grid, scan flops, placement
     make slice-place     # slice: synthesis with the tile as a block, floorplan, grid, placement
     make tile-check      # floorplan and scan targets of the placed tile
+    make tile-final      # tile to GDS, with its ECO (about 45 minutes on 8 threads)
+    make slice-final     # slice to GDS with the tile's views and GDS (about 45 minutes)
+    make signoff         # both levels to GDS, both sign-off runs, the own checks, hand-off
+    make handoff         # GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, bump map, pin orders
+    make checks-sim static-check   # the own simulation and static checks
 
 `make` rebuilds every result from committed files into `build/`. A stage
 runs again when the content of its inputs changes.
