@@ -20,6 +20,7 @@ S3       (c)     slice global route  +20.8  0.0    +8.1   0        n/a   2,151  
 S4       79d4947 slice route, final  -46.5  -383.9 -12.2  0        0     2,339    slice_route_02.rst
 T6       cf47f2b tile  route, ECO    +4.6   0.0    +8.2   0        0     3,392    tile_route_03.rst
 S5       93cbd4e slice route, final  +18.7  0.0    -9.8   0        0     2,398    slice_route_03.rst
+T7       1e41f1b tile  route, ECO    +3.8   0.0    +8.2   0        0     3,392    tile_route_03.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -42,3 +43,5 @@ synthesis with the rtl fix (a7f4ebf) and the new ECO (cf47f2b); its area is
 sign-off's cell area.
 S5's figures are sign-off's, on the tile views of run T6; flat timing of
 both netlists gave setup -89.7 ps and hold -14.0 ps (slice_route_03.rst).
+T7 reran the ECO with its slew step and the final stage on T6's routed tile,
+and its whole sign-off passed. S5 was built on the tile of run T6.

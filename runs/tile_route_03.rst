@@ -62,23 +62,36 @@ of slew at FF against the Liberty's 320 ps. They hang at the end of the
 ``scan_en`` buffer tree that timing repair built; the ECO does not yet mend
 slew. The three rows stand in ``signoff/pending``.
 
-After the run
--------------
+Run T7: slew step in the ECO
+----------------------------
 
-The ECO's apply session has since gained a slew step: pins over 95% of
-their Liberty limit at SS or FF are mended by a larger driver or by moving
-the far loads to a new buffer, with a setup and hold guard. On a copy of
-run T6's routed tile it moved 25 of the 43 scan enable loads of
-``u_fallback/net4446`` (a BUFx24 over about 75 um of wire) to a BUFx4f, and
-sign-off's electrical, slack, routing, placement and LVS checks on that
-copy gave:
+The ECO's apply session then gained a slew step (1e41f1b): pins over 95%
+of their Liberty limit at SS or FF are mended by a larger driver or by
+moving the far loads to a new buffer, with a setup and hold guard. Run T7
+reran the ECO and the final stage on T6's routed tile and the whole
+sign-off. The step found one net, ``u_fallback/net4446``, a BUFx24 driving
+43 scan enable loads over about 75 um of wire, and moved 25 of the loads
+to a BUFx4f:
 
 .. code-block:: text
 
-   slew at FF, every mode       282.7 ps (88% of 320), was 321.5 ps
-   setup at SS, func            +3.8 ps, func_xboff +4.6 ps
-   hold at FF, every mode       +8.2 ps or more
-   routing, lvs, placement      pass
+   slew round 0: 1 nets with pins above 95% of the limit
+   slew round 1: 0 nets with pins above 95% of the limit
+   worst slew at fast: u_fallback/_22039_/SE 284.3 ps, 88.8% of its limit
+   [INFO DRT-0199]   Number of violations = 0.
+   SIGNOFF PASS eland_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-That step is not yet in a full build of the tile, so the three slew rows
-stay in ``signoff/pending`` until one has run.
+======================================= =========== ===========
+figure (sign-off)                       run T6      run T7
+======================================= =========== ===========
+setup WNS at SS, ``func``               +5.9 ps     +3.8 ps
+setup WNS at SS, ``func_xboff``         +4.6 ps     +4.6 ps
+hold WNS at FF, every mode              +8.2 ps     +8.2 ps
+max slew at FF                          321.5 ps    282.7 ps (limit 320)
+verdict                                 OPEN        PASS
+======================================= =========== ===========
+
+``func`` setup fell by 2.1 ps with the data arrival of its path unchanged
+(708.7 ps in a scratch run of the same ECO). Its port budget counts from
+the register nearest the mean clock arrival, and in that scratch run two
+registers 0.005 ps apart swapped places after the reroute.

@@ -13,23 +13,25 @@ clamps. The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Targets and results
 
-The design is not signed off. Every figure below names the commit of the
-scripts and the run that made it (runs are recorded in `runs/README.rst`).
-Tile run T6 and slice run S5 are the latest builds.
+The tile is signed off (run T7); the slice is not. Every figure below
+names the commit of the scripts and the run that made it (runs are
+recorded in `runs/README.rst`). Tile run T7 and slice run S5 are the latest
+builds; S5 was built on the tile of run T6, which differs from T7 by one
+buffer on a scan enable net and by the ECO's reroute.
 
 | target | limit | result | commit, run |
 | --- | --- | --- | --- |
-| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | cf47f2b, run T6 sign-off |
-| tile throughput | 512 bits a cycle | 512 | cf47f2b, run T6 sign-off |
+| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | 1e41f1b, run T7 sign-off |
+| tile throughput | 512 bits a cycle | 512 | 1e41f1b, run T7 sign-off |
 | slice throughput | 4,096 bits a cycle | 4,096 | 93cbd4e, run S5 sign-off |
-| benches | every run passes | tile 11 of 11, slice 12 of 12, and on both netlists of each level | cf47f2b run T6, 93cbd4e run S5 |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%, slice 90.0% and 95.0% | cf47f2b run T6, 93cbd4e run S5 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | cf47f2b run T6, 93cbd4e run S5 |
+| benches | every run passes | tile 11 of 11, slice 12 of 12, and on both netlists of each level | 1e41f1b run T7, 93cbd4e run S5 |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%, slice 90.0% and 95.0% | 1e41f1b run T7, 93cbd4e run S5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 1e41f1b run T7, 93cbd4e run S5 |
 | SEGMENTS | 192 to 320, nearest 22,000 cells | 256 (21,861 cells) | cf47f2b, run T6 |
-| tile setup at SS, 0.943 ns | WNS >= 0 | +5.9 ps `func`, +4.6 ps `func_xboff` | cf47f2b, run T6 |
-| tile hold | WNS >= 0 | +8.2 ps at FF | cf47f2b, run T6 |
-| tile slew, capacitance, fanout | Liberty limits | 2 pins at 321.5 ps slew against 320 ps at FF (miss) | cf47f2b, run T6 |
-| tile clock insertion and skew at SS | 250 ps and 50 ps (tile budget) | 236 ps, skew 38 ps | cf47f2b, run T6 |
+| tile setup at SS, 0.943 ns | WNS >= 0 | +3.8 ps `func`, +4.6 ps `func_xboff` | 1e41f1b, run T7 |
+| tile hold | WNS >= 0 | +8.2 ps at FF | 1e41f1b, run T7 |
+| tile slew, capacitance, fanout | Liberty limits | pass, worst slew 282.7 ps against 320 ps at FF (run T6: 321.5 ps) | 1e41f1b, run T7 |
+| tile clock insertion and skew at SS | 250 ps and 50 ps (tile budget) | 236 ps, skew 38 ps | 1e41f1b, run T7 |
 | slice setup at SS (tile views) | WNS >= 0 | met in every mode | 93cbd4e, run S5 |
 | slice hold (tile views) | WNS >= 0 | -9.8 ps at FF on 81 endpoints, -1.5 ps at TT (miss) | 93cbd4e, run S5 |
 | flat timing, both netlists | WNS >= 0 | setup -89.7 ps at SS, hold -14.0 ps at FF (miss) | 93cbd4e, run S5, `make flat-timing` |
@@ -38,9 +40,9 @@ Tile run T6 and slice run S5 are the latest builds.
 | tile utilisation, start | 52% | core 48.7%, fence 48.9% (miss) | cf47f2b, run T6, `make channel-check` |
 | channels | at most 10 um | 4.128 um between tiles, 6.336 um at the sides | 93cbd4e, run S5, `make channel-check` |
 | SLVT share | at most 25% of cells | 0% of 221,087 cells | 93cbd4e, run S5, `make slvt-check` |
-| tile IR drop | 0.6% a rail | VDD 0.46%, VDD_XB 0.53%, VSS 0.48% | cf47f2b, run T6 |
+| tile IR drop | 0.6% a rail | VDD 0.46%, VDD_XB 0.53%, VSS 0.48% | 1e41f1b, run T7 |
 | slice IR drop | 1.8% a rail | VDD 5.53%, VDD_XB 9.21%, VSS 3.43% (miss) | 93cbd4e, run S5 |
-| tile DRC, LVS, routing | clean | pass | cf47f2b, run T6 |
+| tile DRC, LVS, routing | clean | pass | 1e41f1b, run T7 |
 | slice LVS, routing | clean | pass | 93cbd4e, run S5 |
 | slice DRC | clean | pass (0 violations beyond a stock block's) | 93cbd4e, run S5 |
 | scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/7369/7359/83 traced | 93cbd4e, run S5, `make checks-scan-slice` |
@@ -48,17 +50,15 @@ Tile run T6 and slice run S5 are the latest builds.
 | four-state reset | no unknown output after reset | pass on RTL (dccb159) and on the synthesised netlists of runs T6 and S5 | 93cbd4e, `make checks-four-state-netlist` |
 | power-down | no unknown at a port or always-on flop; traffic after power-up | pass on both final netlists: 2,954 cycles, 64,348 always-on inputs checked in 2,006 cycles, 79 words after power-up | 93cbd4e, run S5, `make checks-power-down-slice` |
 | bump map | the rule of the specification | pass (34 bumps on 94.536 x 711.450 um) | 93cbd4e, run S5, `make bump-check` |
-| tile sign-off | SIGNOFF PASS | OPEN: electrical (slew, listed in `signoff/pending`) | cf47f2b, run T6 |
-| slice sign-off | SIGNOFF PASS | FAIL: ir and slack (now listed); open: equiv and rtl (`tool:` rows), levels (the tile is open) | 93cbd4e, run S5 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed) | 1e41f1b, run T7 |
+| slice sign-off | SIGNOFF PASS | FAIL: ir and slack (now listed); open: equiv and rtl (`tool:` rows), levels (the tile of run T6 was open) | 93cbd4e, run S5 |
 
 RTL freeze is declared at commit 53b5f06, the last change to `rtl/`. The
-RTL of both levels is the one built and checked in runs T6 and S5, and later
+RTL of both levels is the one built and checked in runs T7 and S5, and later
 changes to it come as ECOs. The open items, each with its figure, are listed in
 `signoff/pending`. Where the sign-off command cannot serve the design, the
 row's reason starts with `tool:` and the check that stands in is named
-there. Since run T6 the tile's ECO also mends slew (1e41f1b); that step has
-run only on a copy of T6's routed tile (`runs/tile_route_03.rst`), so the
-next build of both levels is the first to include it.
+there.
 
 ## Use
 
