@@ -30,13 +30,18 @@ TILE_RTL := $(addprefix rtl/, \
 
 TILE_SDC := constraints/eland_tile_func.sdc
 
-# threshold voltages: the first gives the flops and clock buffers
+# threshold voltages of synthesis: the first gives the flops
 TILE_VT ?= RVT LVT
-TILE_LIBS := $(foreach vt,$(TILE_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+# Layout adds SLVT for the clock cells alone: the placer and repair must not
+# take it for logic.
+TILE_LAYOUT_VT := $(TILE_VT) SLVT
+TILE_LIBS := $(foreach vt,$(TILE_LAYOUT_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 
 # the platform's list plus DFFHQx4, which has no scan twin; set here because
 # the platform overwrites a design's list
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TILE_LAYOUT_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
 
 TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk \
@@ -56,7 +61,7 @@ TILE_CLOCK_LAYERS := M4-M6
 
 TILE_ENV := TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
   TILE_RESULTS=$(TILE_RESULTS) TILE_REPORTS=$(TILE_REPORTS) \
-  TILE_SDC=$(TILE_SDC) TILE_LIBS="$(TILE_LIBS)" TILE_DONT_USE="$(TILE_DONT_USE)" \
+  TILE_SDC=$(TILE_SDC) TILE_LIBS="$(TILE_LIBS)" TILE_DONT_USE="$(TILE_LAYOUT_DONT_USE)" \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_VT="$(TILE_VT)"
 
 # A stage runs again when the content of its inputs or its settings change,
@@ -86,11 +91,31 @@ $(TILE_RESULTS)/1_synth.v: $(TILE_STAMPS)/synth
 	@tail -n 1 $(TILE_LOGS)/1_synth_make.log
 	cp $(TILE_RESULTS)/1_2_yosys.v $@
 
-$(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.v FORCE
-	$(call stamp,$@,$< $(TILE_RESULTS)/1_synth.odb flow/scripts/tile_load.tcl flow/scripts/tile_floorplan.tcl,$(TILE_VT))
+# Sizing pass: floorplan from the netlist's estimate, grid, scan flops,
+# port buffers and global placement, then the cell area that the floorplan
+# is sized from
+TILE_SIZING := $(TILE_BUILD)/sizing
+TILE_SIZING_ENV := TILE_RESULTS=$(TILE_SIZING)/results TILE_REPORTS=$(TILE_SIZING)/reports
+
+$(TILE_STAMPS)/sizing: $(TILE_RESULTS)/1_synth.v FORCE
+	$(call stamp,$@,$< $(TILE_RESULTS)/1_synth.odb $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl \
+	  flow/scripts/tile_floorplan.tcl flow/scripts/tile_pdn.tcl flow/scripts/scan_swap.tcl \
+	  flow/scripts/tile_global_place.tcl flow/scripts/tile_area.tcl,$(TILE_VT) $(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
+
+$(TILE_SIZING)/area.txt: $(TILE_STAMPS)/sizing
+	mkdir -p $(TILE_SIZING)/results
+	cp $(TILE_RESULTS)/1_synth.odb $(TILE_SIZING)/results/
+	$(call run_stage,flow/scripts/tile_floorplan.tcl,sizing_2_floorplan,$(TILE_SIZING_ENV) TILE_AREA_FILE=)
+	$(call run_stage,flow/scripts/tile_pdn.tcl,sizing_2_pdn,$(TILE_SIZING_ENV))
+	$(call run_stage,flow/scripts/scan_swap.tcl,sizing_3_1_scan,$(TILE_SIZING_ENV))
+	$(call run_stage,flow/scripts/tile_global_place.tcl,sizing_3_2_global_place,$(TILE_SIZING_ENV))
+	$(call run_stage,flow/scripts/tile_area.tcl,sizing_area,$(TILE_SIZING_ENV) TILE_AREA_OUT=$@)
+
+$(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.v $(TILE_SIZING)/area.txt FORCE
+	$(call stamp,$@,$< $(TILE_RESULTS)/1_synth.odb $(TILE_SIZING)/area.txt flow/scripts/tile_load.tcl flow/scripts/tile_floorplan.tcl,$(TILE_VT))
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
-	$(call run_stage,flow/scripts/tile_floorplan.tcl,2_floorplan)
+	$(call run_stage,flow/scripts/tile_floorplan.tcl,2_floorplan,TILE_AREA_FILE=$(TILE_SIZING)/area.txt)
 
 $(TILE_STAMPS)/pdn: $(TILE_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/scripts/tile_load.tcl flow/scripts/tile_pdn.tcl,)
@@ -145,8 +170,8 @@ tile-check-case: $(TILE_RESULTS)/3_place.odb
 
 # back end: scan chains, clock tree, routing, fill and GDS, views. From the
 # clock tree on, the stages time and repair the slow and the fast corner.
-TILE_FAST_LIBS := $(foreach vt,$(TILE_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
-TILE_CLOCK_VT := L
+TILE_FAST_LIBS := $(foreach vt,$(TILE_LAYOUT_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
+TILE_CLOCK_VT := SL
 TILE_BACKEND_ENV := TILE_FAST_LIBS="$(TILE_FAST_LIBS)" TILE_CLOCK_VT=$(TILE_CLOCK_VT)
 TILE_BACKEND_TCL := flow/scripts/tile_load.tcl flow/scripts/tile_backend.tcl
 
@@ -185,7 +210,7 @@ $(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
 # KLayout with a run-time copy of the platform's .lyt whose LEF paths count
 # from the results folder, where the DEF is
 TILE_LYT := $(TILE_BUILD)/objects/klayout.lyt
-TILE_GDS_VT := $(foreach vt,$(TILE_VT),$(vt:VT=))
+TILE_GDS_VT := $(foreach vt,$(TILE_LAYOUT_VT),$(vt:VT=))
 TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS := $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

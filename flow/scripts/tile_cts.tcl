@@ -11,6 +11,11 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set clock_vt $::env(TILE_CLOCK_VT)
 
+# SLVT is barred from logic, so the tree's buffers are freed for the tree
+# builder alone
+set tree_cells [get_lib_cells [lmap size {4 8 12 16f} {format BUFx%s_ASAP7_75t_%s $size $clock_vt}]]
+unset_dont_use $tree_cells
+
 # The XB clock gate stands in the fence's bottom row, above the clk pin, so
 # that the fence's tree starts one short wire from the tile's root.
 foreach modinst [$block getModInsts] {
@@ -23,14 +28,17 @@ $xb_gate setLocation $middle [$fence yMin]
 puts "clock gates cloned: [clone_clock_gates $xb_gate]"
 
 # Gated registers hang straight off their gate, like the leaves of the
-# tree, so the gates are sized as leaf drivers. The XB gate keeps the kit
-# master of its wrapper.
+# tree, so the gates are sized as leaf drivers. The XB gate heads the
+# fence's tree, the latest branch, and takes the same master in place of its
+# wrapper's ICGx1; its recorded kit master follows, so that later restores
+# keep it.
 set gate_master [$db findMaster ICGx5_ASAP7_75t_$clock_vt]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $xb_gate} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
   }
 }
+[odb::dbStringProperty_find $xb_gate kit_master] setValue [$gate_master getName]
 
 # The top of the tree is built here, and the tree builder builds each branch
 # below it on its own, registers apart from clock gates, because it balances
@@ -149,6 +157,7 @@ clock_tree_synthesis -clk_nets $branches -sink_clustering_enable -dont_use_dummy
 foreach name $branches {
   [[[$block findNet $name] getFirstOutput] getInst] setPlacementStatus PLACED
 }
+set_dont_use $tree_cells
 puts "buffers joined to the fence: [join_fence_group]"
 puts "cells moved out of the fence: [move_out_of_fence]"
 set_placement_padding -global -left 1 -right 1

@@ -1,11 +1,17 @@
 source [file dirname [info script]]/tile_load.tcl
 load_stage 1_synth.odb 0
 
+# the SLVT cells, which the clock tree takes
+if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite asap7sc7p5t] ne "NULL"} {
     set site [$lib findSite asap7sc7p5t]
+    break
   }
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
@@ -52,7 +58,10 @@ if {[dict size $xb_clock_gates] != 1} {
 lappend xb_insts {*}[dict values $xb_clock_gates]
 puts "VDD_XB instances: [llength $xb_insts], clock gate [dict keys $xb_clock_gates]"
 
-# areas with every flop at its scan twin's size, since the scan stage swaps them
+# Areas come from a sizing pass of this stage and global placement, measured
+# once the scan flops and port buffers are in (TILE_AREA_FILE). Without one,
+# every flop counts at its scan twin's size and every port but the clock
+# takes a BUFx2.
 proc scan_area {inst} {
   set master [$inst getMaster]
   set name [$master getName]
@@ -62,27 +71,34 @@ proc scan_area {inst} {
   return [expr {[$master getWidth] * [$master getHeight]}]
 }
 
-set dbu2 [expr {double($dbu) * $dbu}]
-set total_area 0.0
-foreach inst [$block getInsts] {
-  set total_area [expr {$total_area + [scan_area $inst] / $dbu2}]
+if {[info exists ::env(TILE_AREA_FILE)] && $::env(TILE_AREA_FILE) ne ""} {
+  set file [open $::env(TILE_AREA_FILE)]
+  lassign [read $file] total_area xb_area
+  close $file
+  puts "areas measured after global placement of the sizing pass"
+} else {
+  set dbu2 [expr {double($dbu) * $dbu}]
+  set total_area 0.0
+  foreach inst [$block getInsts] {
+    set total_area [expr {$total_area + [scan_area $inst] / $dbu2}]
+  }
+  set xb_area 0.0
+  foreach inst $xb_insts {
+    set xb_area [expr {$xb_area + [scan_area $inst] / $dbu2}]
+  }
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set port_buffer_area [expr {[$port_buffer getWidth] * [$port_buffer getHeight] / $dbu2}]
+  set ports [expr {[llength [$block getBTerms]] - 1}]
+  set total_area [expr {$total_area + $ports * $port_buffer_area}]
+  puts "areas estimated from the netlist"
 }
-set xb_area 0.0
-foreach inst $xb_insts {
-  set xb_area [expr {$xb_area + [scan_area $inst] / $dbu2}]
-}
-
-# the ring also takes a buffer at every port but the clock, added before placement
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_buffer_area [expr {[$port_buffer getWidth] * [$port_buffer getHeight] / $dbu2}]
-set ports [expr {[llength [$block getBTerms]] - 1}]
-set total_area [expr {$total_area + $ports * $port_buffer_area}]
 set aon_area [expr {$total_area - $xb_area}]
 puts [format "cell area %.1f um2: VDD_XB %.1f, VDD %.1f" $total_area $xb_area $aon_area]
 
-# The fence is a central square at 52% of the VDD_XB area. The ring around it
-# holds the VDD area at 52%, on top of the gap that keeps the two domains'
-# rows and wells apart.
+# The fence is a central square at 52% of the VDD_XB area, and the core is
+# square at 52% of all cells. The gap that keeps the two domains' rows and
+# wells apart holds no cells, so half of it is added to the core, which puts
+# the core and the ring each within a point of 52%.
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
@@ -92,8 +108,8 @@ set domain_gap [expr {2 * $row_height}]
 set fence_side [expr {sqrt($xb_area / $utilisation)}]
 set fence_width [snap $fence_side [expr {2 * $site_width}]]
 set fence_height [snap $fence_side [expr {2 * $row_height}]]
-set outer_area [expr {($fence_width + 2 * $domain_gap) * ($fence_height + 2 * $domain_gap)}]
-set core_side [expr {sqrt($aon_area / $utilisation + $outer_area)}]
+set gap_area [expr {($fence_width + 2 * $domain_gap) * ($fence_height + 2 * $domain_gap) - $fence_width * $fence_height}]
+set core_side [expr {sqrt($total_area / $utilisation + $gap_area / 2)}]
 set core_width [snap $core_side [expr {2 * $site_width}]]
 set core_height [snap $core_side [expr {2 * $row_height}]]
 
