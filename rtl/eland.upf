@@ -1,6 +1,5 @@
-# Power intent of eland_rt. Written with the commands that OpenROAD's
-# read_upf accepts, which have no supply nets: PD_AON is on VDD and VSS,
-# PD_XB on VDD_XB and VSS, and the power grid scripts connect them.
+# Power intent of eland_rt. OpenROAD's read_upf has no supply commands, so
+# the flow reads this file with scripts/check_upf.tcl, which records them.
 
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 
@@ -13,6 +12,23 @@ foreach tile $tiles {
   lappend xb_elements $tile/u_xbar $tile/u_slot_table $tile/u_xb_clock_gate
 }
 create_power_domain PD_XB -elements $xb_elements
+
+# supplies
+foreach supply {VDD VDD_XB VSS} {
+  create_supply_port $supply
+  create_supply_net $supply
+  connect_supply_net $supply -ports $supply
+}
+set_domain_supply_net PD_AON -primary_power_net VDD -primary_ground_net VSS
+set_domain_supply_net PD_XB -primary_power_net VDD_XB -primary_ground_net VSS
+
+# power states: VDD_XB alone is switched off
+add_port_state VDD -state {ON 0.7}
+add_port_state VDD_XB -state {ON 0.7} -state {OFF off}
+add_port_state VSS -state {ON 0}
+create_pst eland_pst -supplies {VDD VDD_XB VSS}
+add_pst_state xb_on -pst eland_pst -state {ON ON ON}
+add_pst_state xb_off -pst eland_pst -state {ON OFF ON}
 
 # The clamps already stand in the RTL (eland_iso_clamp, one AND2 per output on
 # the always-on side), so these strategies name them and no cell is inserted.

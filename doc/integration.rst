@@ -1,0 +1,684 @@
+Eland-RT integration
+====================
+
+Eland-RT (``eland_rt``) is one routing slice of the device, which places 96
+of them. Each slice is a hard block, a tall column of eight routing tiles
+(``eland_tile``) with a south and a north region of shared logic. The
+tiles' crossbars are on their own switchable rail, VDD_XB, and everything
+else is on VDD. Port behaviour and registers are specified in the Eland-RT
+interface document, and the design in the Eland-RT specification.
+
+Measured figures depend on the run that made them and change from run to
+run. They are kept in one table under Figures and open items, each with its
+run, and the text refers to that table. Limits and budgets stated in the
+text belong to the specification and do not change with a run.
+
+Delivered views
+---------------
+
+``make handoff`` builds both levels and collects their views into one
+folder. ``make handoff-collect`` collects what the build folders already
+hold. Both first read the UPF against the layouts of both levels
+(``make upf-check``) and stop if it does not match them. The run name is
+given on the command line (``make handoff RUN=S6``) and is ``unnamed``
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``eland_rt/eland_rt.gds``, ``.lef``, ``.v``, ``.spef``
+     - slice layout with the tiles' layout merged in, abstract, final netlist and extracted parasitics
+   * - ``eland_rt/eland_rt_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - slice timing views, one session a corner, from constraints without a driving cell
+   * - ``eland_rt/eland_rt_func.sdc``, ``_func_xboff.sdc``, ``_shift.sdc``
+     - slice constraints, one file a mode
+   * - ``eland_tile/...``
+     - the same views of the tile
+   * - ``eland.upf``
+     - power intent of the slice
+   * - ``eland_rt_bumps.csv``, ``eland_rt_power_sources.toml``
+     - bump map, and the feed points on the M9 straps that the IR analysis uses
+   * - ``eland_rt_pins.csv``, ``eland_tile_pins.csv``
+     - pin orders: side, position along the side, pin, direction, layer and centre of every signal pin
+   * - ``MANIFEST.txt``
+     - run name, commit and whether the working tree differed from it, and the SHA-256 and size of every file
+
+One SPEF is written for each level, because the kit has one extraction rule
+set for all corners. A delivered file is checked by comparing its SHA-256
+with its line in the manifest.
+
+Outline and pin sides
+---------------------
+
+The slice is a rectangle, tall in the north-south direction. The tiles are
+stacked in orientation R0 from ``u_tile0`` at the south to ``u_tile7`` at
+the north, with channels between them and along both long sides. The south
+region holds the APB slave, the clock crossing, the configuration master,
+the slot counter, the power sequencer and the south column-end unit. The
+north region holds the north column-end unit. The slice routes signals on M1
+to M7 and keeps M8 and M9 for its power grid.
+
+.. code-block:: text
+
+                      north edge, M5: n_* column-end link and segments,
+                      scan_out of chains 0 to 3
+               +---------------------------------------------+
+               |                north region                 |
+               |   +-------------------------------------+   |
+               |   |               u_tile7               |   |
+               |   +-------------------------------------+   |
+    west edge  |                     ...                     |  east edge
+    M4: w_*    |   +-------------------------------------+   |  M4: e_*
+    of tile k  |   |               u_tile1               |   |  of tile k
+    at tile k  |   +-------------------------------------+   |  at tile k
+               |   +-------------------------------------+   |
+               |   |               u_tile0               |   |
+               |   +-------------------------------------+   |
+          clk ->                south region                 |
+               +---------------------------------------------+
+                      south edge, M5: s_* column-end link and segments,
+                      APB, resets, power handshake, slot_sync, scan
+
+   The slice outline, not to scale. Sizes are under Figures and open items.
+
+.. figure:: ../runs/slice_final.png
+
+   The routed slice of run S5, south end at the left, with its M7 wires in
+   red.
+
+.. list-table:: Slice pins by edge
+   :header-rows: 1
+   :widths: 12 8 12 68
+
+   * - edge
+     - layer
+     - pins (S5)
+     - contents
+   * - west
+     - M4
+     - 4,145
+     - ``clk`` at the south end, then ``w_seg_in``, ``w_in_*``, ``w_out_*`` and ``w_seg_out`` of each tile at the height of that tile
+   * - east
+     - M4
+     - 4,144
+     - ``e_*`` of each tile at the height of that tile, at the same heights as the west pins
+   * - north
+     - M5
+     - 262
+     - ``n_seg_out``, ``n_out_*``, ``n_in_*``, ``scan_out`` of chains 0 to 3, ``n_seg_in``
+   * - south
+     - M5
+     - 354
+     - ``pclk``, ``presetn``, ``rst_n``, ``por_n``, APB, ``pwr_req``, ``pwr_ack``, ``slot_sync``, ``scan_en``, ``test_mode``, the scan pins of the south region's chains, ``s_seg_in``, ``s_in_*``, ``s_out_*``, ``scan_in`` of the chains through the tiles, ``s_seg_out``
+
+The power pins of the slice are its bumps (see Bump map). No signal pin is
+on M8 or M9.
+
+Pin orders
+----------
+
+Every stream, segment and scan bus of the slice keeps its bits in index
+order along its edge, bit 0 at the west end of a north or south edge and at
+the south end of a west or east edge. The APB buses do not (see below). The
+exact positions are in the delivered pin-order files.
+
+On the west and east edges each tile has its own band, at the height of the
+tile pins it feeds, with one buffer for each pin in the side channel. From
+south to north within the band of tile k, each side carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - pins
+     - bits
+     - slice bits
+   * - ``*_seg_in``
+     - ``Q`` = 64
+     - ``64k`` to ``64k + 63``
+   * - ``*_in_valid``, ``*_in_data`` of stream 0
+     - 1 and 64
+     - valid ``3k``, data ``64(3k)`` to ``64(3k) + 63``
+   * - ``*_out_valid``, ``*_out_data`` of stream 0
+     - 1 and 64
+     - as the inputs
+   * - streams 1 and 2, in the same way
+     - 2 x 130
+     - valid ``3k + i``, data ``64(3k + i)`` upwards
+   * - ``*_seg_out``
+     - ``Q`` = 64
+     - ``64k`` to ``64k + 63``
+
+A device block column that orders its pins the same way, bit 0 lowest,
+connects to every bus along one trajectory.
+
+On the north and south edges the pins are mirrored. Each north pin lies at
+the same x as the south pin that it meets in the slice above or below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - order
+     - north edge, west to east
+     - south edge, west to east
+   * - 1
+     - ``n_seg_out[63:0]``
+     - ``s_seg_in[63:0]``
+   * - 2
+     - ``n_out_valid``, ``n_out_data[63:0]``
+     - ``s_in_valid``, ``s_in_data[63:0]``
+   * - 3
+     - ``n_in_valid``, ``n_in_data[63:0]``
+     - ``s_out_valid``, ``s_out_data[63:0]``
+   * - 4
+     - ``scan_out`` of chains 0 to 3
+     - ``scan_in`` of chains 0 to 3
+   * - 5
+     - ``n_seg_in[63:0]``
+     - ``s_seg_out[63:0]``
+
+The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
+test pins and the scan pins of the south region's chains. They lie west of
+``s_seg_in`` and, in run S5, between its bits 0 to 32, with nothing above
+them on the north edge. They are placed in the order of their names as text
+(``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
+the APB buses are not in bit order.
+
+The tile follows the same rules, and its views are delivered because the
+slice layout contains it. Its west and east edges carry ``*_seg_in``, the
+three streams in and out in turn, and ``*_seg_out`` on M4. Its north and
+south edges carry the segments, the control chain, the vertical streams, the
+response chain and the scan pins on M5, mirrored in the same way, with
+``tile_id``, ``clk``, ``scan_en`` and ``test_mode`` on the south edge alone
+and ``clk`` at its middle. The Eland-RT interface document lists the pairs
+in its section Tile ports.
+
+Matched-order buses
+~~~~~~~~~~~~~~~~~~~
+
+Inside the slice, each north pin of tile k lies straight below the matching
+south pin of tile k+1, so every tile-to-tile bus crosses the horizontal
+channel as parallel M5 wires of equal length. Between slices the same holds
+when two slices are placed one above the other at the same x: the upper
+slice's ``s_in_*`` lies above the lower slice's ``n_out_*``, its
+``s_seg_in`` above ``n_seg_out``, and so on for every bit. The column-end
+link between slices then runs as one bundle along one trajectory with the
+same pin order at both ends. This is the routing of a link with matched pin
+orders described in "Architecture level techniques for process variation
+tolerance in networks-on-chip", section 3.5, Development of a new physical
+routing approach for robust bundled signalling on NoC links, whose section
+3.5.2.1, Pin placement and ordering, orders a link whose pins face north at
+one block and south at the other from left to right at both ends. A slice
+whose north or south neighbour is offset in x, or mirrored, loses that
+property, and its column-end link must then be routed and timed as a
+scattered bus.
+
+Bump map
+--------
+
+Bumps stand on a 40 um array over the whole outline. The array has
+``floor(W / 40)`` columns and ``floor(H / 40)`` rows for an outline of W by
+H um, centred on the outline. Column i counts from the west and row j from
+the south, both from 0.
+
+============================ ==========
+bump (i, j)                  supply
+============================ ==========
+``i + j`` even               VSS
+``(i - j) mod 4 = 1``        VDD
+``(i - j) mod 4 = 3``        VDD_XB
+============================ ==========
+
+Every other bump is VSS, and VDD and VDD_XB alternate along every row and
+column. For the outline of run S5 the map has 2 columns at x = 27.268 and
+67.268 um and 17 rows at y = 35.725 + 40j um, which give 17 VSS, 9 VDD and
+8 VDD_XB bumps in the pattern below.
+
+============ ============ ============
+row j        column 0     column 1
+============ ============ ============
+j mod 4 = 0  VSS          VDD
+j mod 4 = 1  VDD_XB       VSS
+j mod 4 = 2  VSS          VDD_XB
+j mod 4 = 3  VDD          VSS
+============ ============ ============
+
+Each bump lands on a pad of at most 20 um across. The exact pad size is
+given in the Eland-RT specification, section Bump map, and the pad is the
+footprint that the package must provide. The IR analysis feeds each bump at
+points on the M9 straps of its supply, which are listed in
+``eland_rt_power_sources.toml``.
+
+Clock
+-----
+
+``clk`` enters the slice on the west edge at its south end, on M4 (position
+under Figures and open items). From there a balanced trunk in the west side
+channel climbs to the middle of the column and splits in three levels to the
+eight tile clock pins. The branches to the south and north regions are
+balanced to the tile flops, so that every ``clk`` flop of the slice is
+meant to see the same insertion. ``pclk`` has its own local tree in the
+south region and enters on the south edge.
+
+=========================================== ========= ==========================================
+item                                        budget    split
+=========================================== ========= ==========================================
+insertion, ``clk`` pin to any flop, SS      595 ps    trunk 300 ps, tile 250 ps, margin 45 ps
+skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, inside a tile 50 ps,
+                                                      end regions against tiles 20 ps
+=========================================== ========= ==========================================
+
+The region spine is designed against the 595 ps insertion at SS. Every port
+budget below counts from the mean ``clk`` arrival at the slice's registers,
+not from the ``clk`` pin, so the device's registers on the other side of a
+port must be clocked at that mean arrival, which is the spine's arrival at
+the slice pin plus the slice's insertion. The slice's present insertion exceeds its
+budget (Figures and open items), and the spine must allow for the measured
+figure until it is met.
+
+The delivered timing views are written with the slice's clock tree
+propagated and no source latency, so their arcs are referred to the ``clk``
+and ``pclk`` pins.
+
+Port budgets
+------------
+
+Port budgets are the input and output delays outside the slice, counted
+from the mean arrival of the port's clock at the slice's registers. The
+minimum input and output delays are 0 on every clocked port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 10 19 19
+
+   * - interface
+     - ports
+     - clock
+     - ``func``, ``func_xboff``
+     - ``shift``
+   * - block columns
+     - ``w_*``, ``e_*``
+     - ``clk``
+     - 377 ps
+     - 377 ps
+   * - column ends
+     - ``n_*``, ``s_*``
+     - ``clk``
+     - 472 ps
+     - 472 ps
+   * - slot phase
+     - ``slot_sync`` (input)
+     - ``clk``
+     - 472 ps
+     - 472 ps
+   * - scan, chains on ``clk``
+     - their ``scan_in`` and ``scan_out``
+     - ``clk``
+     - 472 ps
+     - 2.0 ns
+   * - scan, chain 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``pclk``
+     - 472 ps
+     - 2.0 ns
+   * - APB
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - asynchronous inputs
+     - ``rst_n``, ``presetn``, ``por_n``, ``pwr_ack``
+     - none
+     - 943 ps to the first register
+     - 943 ps to the first register
+   * - power request
+     - ``pwr_req`` (output)
+     - none
+     - 943 ps to the pin
+     - held high
+
+The same figure applies to inputs and outputs. ``clk`` has a period of
+0.943 ns in ``func`` and ``func_xboff`` and 10 ns in ``shift``, and ``pclk``
+10 ns in every mode. Setup uncertainty is 28 ps and hold uncertainty 8 ps.
+The slice's own part of a path is what the budget leaves of the period less
+the setup uncertainty, ``943 - 28 - 377 = 538`` ps for the block columns and
+``943 - 28 - 472 = 443`` ps for the column ends and ``slot_sync``.
+
+Between two slices stacked in the device, the lower slice's column-end
+outputs are timed to leave within 443 ps of its mean arrival, and the upper
+slice's inputs are timed to arrive within 472 ps of its own. When both use
+their full part, 29 ps remain for the bundle between them and for the
+difference between the two slices' mean clock arrivals. Every column-end
+port is driven by or feeds a register in a column-end unit, through the
+port's own buffer.
+
+The asynchronous pins carry a maximum delay of 943 ps from the pin to the
+first register, without clock latency, and no hold check. ``pwr_req`` has
+the same bound to the pin and is synchronised by the power manager. In
+``shift`` it is held high by ``test_mode`` and has no timing.
+
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driving it and a load of
+5 fF, which stands for the neighbour block's driver and a few um of wire.
+A device driver weaker than BUFx4, or a load above 5 fF, must be timed
+again against the views.
+
+Slot phase
+----------
+
+``slot_sync`` aligns the slot phase of every tile to the device's schedule.
+It is an input on the south edge, timed to ``clk`` with the column-end
+budget of 472 ps, because it is distributed down the block column with the
+column-end links.
+
+Drive it high for one ``clk`` cycle in the cycle in which the device's
+schedule has slot 0 at the block-column inputs. A pulse every 16 cycles is
+the simplest use. A pulse that agrees with the current phase changes
+nothing. After one that moves the phase, the word presented at a
+block-column input 16 cycles later is in slot 0, and words presented in the
+cycles between may be switched by either phase. A pulse
+during a core reset is lost, so at least one pulse must follow every release
+of ``rst_n`` before traffic is switched. The slot rules are given in the
+Eland-RT interface document, section Crossbar.
+
+Power-on and reset
+------------------
+
+The slice has three asynchronous, active-low resets: ``rst_n`` for the core
+logic, ``presetn`` for the APB logic and ``por_n`` for the power request
+alone. ``clk`` and ``pclk`` must run while any of them is low.
+
+=================== ==================================== ==============================================
+reset               shortest pulse                       effect
+=================== ==================================== ==============================================
+``rst_n``           8 ``clk`` cycles                     every tile and both regions, in one cycle,
+                                                         with ``pwr_req`` kept
+``presetn``         4 ``pclk`` cycles                    the APB side only
+``por_n``           at power-on only, with the others    clears ``pwr_req``
+=================== ==================================== ==============================================
+
+At power-on:
+
+1. Power VDD with ``por_n``, ``rst_n`` and ``presetn`` low and ``clk`` and
+   ``pclk`` running. VDD_XB stays off until the sequencer requests it.
+2. Hold all three low together for at least 8 ``pclk`` cycles (80 ns).
+   ``pwr_req`` is unknown until ``por_n`` has acted, so the power manager
+   ignores it while ``por_n`` is low.
+3. Release ``por_n`` no later than ``rst_n``. A power-up command accepted
+   while ``por_n`` is still low would leave the sequencer waiting with
+   ``pwr_req`` low until the next core reset.
+4. Release ``rst_n`` and ``presetn``. Every tile and both regions leave
+   reset in the same ``clk`` cycle, a fixed number of cycles after ``rst_n``
+   rises, given in the Eland-RT interface document, section Resets. An APB
+   access started during the reset is held with ``pready`` low and then
+   performed.
+5. Send a ``slot_sync`` pulse, then power up VDD_XB as below and load the
+   slot tables.
+
+A core reset alone never removes VDD_XB. It closes the clamps, resets the
+crossbars and stops their clocks, and the sequencer then resumes from the
+handshake that it finds. After a core reset, software reads STATUS, completes
+a power-up if it reads POWERED, and reloads the slot tables once STATUS reads
+ON. A COMMAND write in flight during the reset can be performed again after
+it, so software reads STATUS after a COMMAND that ends in PSLVERR.
+
+VDD_XB power-down and power-up
+------------------------------
+
+VDD_XB is switched off at the board regulator by the device's power manager,
+which talks to the slice's power sequencer through a four-phase handshake:
+``pwr_req`` rises, ``pwr_ack`` rises, ``pwr_req`` falls, ``pwr_ack`` falls.
+The manager must:
+
+* raise ``pwr_ack`` only once VDD_XB is up and within its operating range,
+* keep VDD_XB up while ``pwr_req`` is high,
+* after ``pwr_req`` falls, remove VDD_XB and lower ``pwr_ack`` only once the
+  rail is off.
+
+``pwr_ack`` is asynchronous and passes a two-flop synchroniser in the slice,
+so the manager may answer at any time and as slowly as it needs. The
+fallback network, the configuration registers and every always-on port keep
+working while VDD_XB is off, and with the rail off every stream output is
+invalid with zero data.
+
+Software drives the sequence over APB through node 10: STATUS at address
+``0xA00`` (bits 2:0 the state) and COMMAND at ``0xA04`` (1 power up, 2 power
+down). The states, their codes and the commands that each accepts are given
+in the Eland-RT interface document, section Power sequencer. Each step below
+is at least 16 ``clk`` cycles after the one before, and each tile follows the
+sequencer's controls up to nine cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - step
+     - power-up (COMMAND 1 in OFF)
+     - power-down (COMMAND 2 in ON or POWERED)
+   * - 1
+     - ``pwr_req`` rises (WAIT_UP)
+     - clamps close (DOWN)
+   * - 2
+     - ``pwr_ack`` high: crossbar clocks start with their reset asserted (UP_RESET)
+     - crossbar reset asserted
+   * - 3
+     - crossbar reset released (UP_RELEASE)
+     - crossbar clocks stop
+   * - 4
+     - clamps open
+     - ``pwr_req`` falls (WAIT_DOWN)
+   * - 5
+     - ON: slot tables can be loaded
+     - ``pwr_ack`` low: OFF
+
+.. code-block:: text
+
+   power-up      OFF  WAIT_UP     UP_RESET  UP_RELEASE          ON
+                                  |<--16--->|<--16--->|<--16--->|
+   pwr_req       ____/-------------------------------------------------------
+   VDD_XB        _______/----------------------------------------------------
+   pwr_ack       _____________/----------------------------------------------
+   XB clock      _________________/------------------------------------------
+   XB reset      ---------------------------\________________________________
+   clamps open   _____________________________________/----------------------
+
+   power-down    ON   DOWN                          WAIT_DOWN   OFF
+                     |<--16--->|<--16--->|<--16--->|
+   clamps open   ----\_______________________________________________________
+   XB reset      ______________/---------------------------------------------
+   XB clock      ------------------------\___________________________________
+   pwr_req       ----------------------------------\_________________________
+   VDD_XB        --------------------------------------\_____________________
+   pwr_ack       ----------------------------------------------\_____________
+
+   Handshake and sequencer controls at the sequencer, 16 cycles a step, not
+   to scale. Each tile follows the controls up to nine cycles later.
+
+A power-up command in POWERED, where the rail is already up, starts at step
+2. Slot-table accesses are refused with PSLVERR in every state except ON and
+the last 16 cycles of UP_RELEASE, so software reloads the tables once STATUS
+reads ON. A power-up command is accepted only in OFF or POWERED. After a power-down it is refused until
+``pwr_ack`` has fallen and the sequencer has reached OFF, so a manager that
+answers slowly is never asked to raise the rail while it is still removing
+it.
+
+Scan
+----
+
+Scan is full, with muxed scan flops, and no chain crosses a clock or power
+domain. The chains, their clocks, domains and routes are listed in the
+Eland-RT specification, section Modes and scan. The chains on VDD_XB run
+through the tiles' crossbars, so shift needs VDD_XB on. The flops along a
+chain invert the data once per flop (their scan output is QN), so a pattern
+comes out inverted when the chain's length is odd. Shift runs at 100 MHz on
+both clocks.
+
+To enter shift:
+
+1. Set ``test_mode`` high. ``pwr_req`` then goes high whatever the sequencer
+   holds, and it stays high while ``test_mode`` is high.
+2. Wait for ``pwr_ack`` high, so that VDD_XB is up for the whole test.
+3. Set ``scan_en`` high and shift. ``test_mode`` holds the VDD_XB chain exits'
+   clamps open and runs the crossbars' clocks.
+
+To leave shift:
+
+1. Set ``scan_en`` low, keeping ``test_mode`` high.
+2. Hold ``por_n`` and ``rst_n`` low for at least 16 ``clk`` cycles, so that
+   the clamps close and the request register, which holds test data after
+   shift, is cleared.
+3. Set ``test_mode`` low. ``pwr_req`` then follows the cleared request
+   register and falls, and the power manager can remove VDD_XB.
+4. Release ``por_n`` no later than ``rst_n``, and continue as after
+   power-on.
+
+Power and IR drop
+-----------------
+
+The requirement allows a static drop of 3% on each rail at 1.25 times the
+peak load, which is 2.4% at the peak load. The drops of the two levels add
+along the path from a bump to a cell, so the allowance is shared between
+them as follows.
+
+====================================== ========== ===================================================
+level                                  drop       path
+====================================== ========== ===================================================
+tile, each rail, at peak load          0.6%       from the tile's M6 power pins to its cells
+slice, each rail, at peak load         1.8%       from the bumps through M9, M8 and M7 to the tile
+                                                  pins and the regions' grids
+====================================== ========== ===================================================
+
+The analysis feeds each rail at its bumps, so the allowance counts from the
+bump. Drop in the package and in the device's supply network ahead of the
+bumps is outside it and belongs to the device budget. The peak load is the bench workload, in which every crossbar output
+is valid in every cycle with random data and every fallback segment toggles
+in every cycle. Its power is under Figures and open items.
+
+Figures and open items
+----------------------
+
+The slice is not signed off. Each figure below names the run that made it,
+and runs are recorded in the project's run table. Tile run T7 and slice run S5
+are the latest builds, and S5 was built on the tile of run T6, which differs
+from T7 by one buffer on a scan enable net and by the ECO's reroute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 40 16
+
+   * - item
+     - limit
+     - figure
+     - run
+   * - slice outline
+     -
+     - 94.536 x 711.450 um
+     - S5
+   * - tile outline and pitch
+     -
+     - 81.864 x 82.080 um, placed every 86.208 um at x = 6.336 um
+     - T6, S5
+   * - south and north region heights
+     - at least 8 um
+     - 14.400 um, 11.514 um
+     - S5
+   * - channels
+     - at most 10 um
+     - 4.128 um between tiles, 6.336 um at the sides
+     - S5, ``make channel-check``
+   * - ``clk`` pin, centre
+     -
+     - west edge, M4, (0.042, 1.596) um
+     - S5
+   * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
+     -
+     - 562.8 ps at SS, 441.7 ps at TT, 371.9 ps at FF
+     - S5 sign-off
+   * - ``clk`` insertion, pin to any flop, flat
+     - 595 ps at SS
+     - 574.0 to 714.4 ps at SS, 379.6 to 482.3 ps at FF (miss)
+     - S5 on T6, ``make flat-timing``
+   * - trunk, ``clk`` pin to tile clock pins
+     - 300 ps at SS
+     - 384 to 423 ps (miss)
+     - S5
+   * - tile insertion and skew, pin to flop
+     - 250 ps, 50 ps at SS
+     - 236 ps, 38 ps
+     - T7
+   * - ``clk`` skew over every flop, flat
+     - 100 ps
+     - 140.4 ps at SS, 102.7 ps at FF (miss), with a trunk mismatch of 40.9 ps against 30 ps and the end regions 67.2 ps before the tile mean against 20 ps
+     - S5 on T6, ``make flat-timing``
+   * - setup with the tile views
+     - WNS at least 0
+     - +18.7 ps at SS in ``func`` and ``func_xboff``
+     - S5 sign-off
+   * - hold with the tile views
+     - WNS at least 0
+     - -9.8 ps at FF on 81 endpoints and -1.5 ps at TT on 4, block-column segment inputs (``w_seg_in``, ``e_seg_in``) into the tiles, every mode (miss)
+     - S5 sign-off
+   * - flat timing, both final netlists
+     - WNS at least 0
+     - setup -89.7 ps at SS on an input port path into a tile register clocked 92 ps before the mean arrival, hold -14.0 ps at FF (miss)
+     - S5 on T6, ``make flat-timing``
+   * - static IR drop, slice
+     - 1.8% a rail
+     - VDD 5.53%, VDD_XB 9.21% (at tile 7), VSS 3.43% (miss)
+     - S5 sign-off
+   * - static IR drop, tile
+     - 0.6% a rail
+     - VDD 0.46%, VDD_XB 0.53%, VSS 0.48%
+     - T7 sign-off
+   * - power at the workload
+     -
+     - 151.1 mW, of which 138.4 mW in the tiles, on 0.067 mm2
+     - S5 sign-off
+   * - scan chain lengths
+     -
+     - 8,544, 8,544, 7,369, 7,359 and 83 flops, five chains as built
+     - S5, ``make checks-scan-slice-flush``
+   * - power-down simulation, final netlists
+     - no unknown at a port or always-on flop, and traffic after power-up
+     - pass, all eight tiles dark, 79 words checked after power-up
+     - S5 on T6, ``make checks-power-down-slice``
+   * - UPF against both layouts
+     - supplies, domains, fence and clamps match
+     - pass
+     - T7, S5, ``make upf-check``
+   * - bump map rule
+     - the rule above
+     - pass, 34 bumps
+     - S5, ``make bump-check``
+   * - slice throughput
+     - 4,096 bits a cycle
+     - 4,096
+     - S5 sign-off
+   * - tile crossing latency
+     - exactly 3 cycles
+     - 3
+     - T7 sign-off
+   * - tile start utilisation
+     - 52%
+     - core 48.7%, fence 48.9% (miss)
+     - T6, ``make channel-check``
+   * - slice equivalence and RTL checks of tile 0's ``scan_in[2]`` and ``scan_in[3]``
+     - checked by sign-off
+     - compared in functional mode only, because the layout rewires them, and covered by the scan shift simulation
+     - S5
+   * - sign-off
+     - SIGNOFF PASS
+     - tile PASS, slice FAIL on ir and slack and open on equiv, rtl and levels
+     - T7, S5
+   * - hand-off views of one tile
+     - every view from one run
+     - the slice GDS and the tile's LEF and Liberty come from the tile of T6, its GDS, netlist and SPEF from T7
+     - ``make handoff-collect`` on T7 and S5
+
+Facts still missing for integration: the port slack of each interface at the
+slice pins, the current drawn from each rail (the power above is for the
+whole slice), and a clock insertion that meets its budget, against which the
+region spine can be designed without margin.
