@@ -279,6 +279,7 @@ ci:
 	$(call ci_step,tile-place,$(MAKE) --no-print-directory tile-place)
 	$(call ci_step,tile-early,$(MAKE) --no-print-directory tile-place && $(CI_TILE_EARLY))
 	$(call ci_step,tile-check,$(MAKE) --no-print-directory tile-check)
+	$(call ci_step,upf-check,$(MAKE) --no-print-directory upf-check-tile upf-check-case UPF_TILE_ODB=$(TILE_RESULTS)/3_place.odb)
 	$(call ci_step,slice-synth,$(MAKE) --no-print-directory slice-synth)
 	$(call ci_step,slice-early,$(MAKE) --no-print-directory slice-synth && $(CI_SLICE_EARLY))
 	@test ! -e $(CI_OUT)/failed
