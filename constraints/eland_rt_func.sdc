@@ -39,10 +39,10 @@ set_output_delay {*}$clk_mean -max 472 $end_out
 set_output_delay {*}$clk_mean -min 0 $end_out
 
 # Scan flops time their scan input whatever scan_en is, so the scan pins keep
-# the column-end budget in functional mode. Chains 0 to 3 are on clk, chain 4
-# on pclk.
-set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# the column-end budget in functional mode. Chains 0 to 3 and 5 are on clk,
+# chain 4 on pclk.
+set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5]}]
+set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5]}]
 set_input_delay {*}$clk_mean -max 472 $scan_clk_in
 set_input_delay {*}$clk_mean -min 0 $scan_clk_in
 set_output_delay {*}$clk_mean -max 472 $scan_clk_out

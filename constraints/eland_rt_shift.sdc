@@ -39,9 +39,9 @@ set_input_delay {*}$clk_mean -min 0 $end_in
 set_output_delay {*}$clk_mean -max 472 $end_out
 set_output_delay {*}$clk_mean -min 0 $end_out
 
-# scan pins, chains 0 to 3 on clk and chain 4 on pclk
-set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# scan pins, chains 0 to 3 and 5 on clk and chain 4 on pclk
+set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5]}]
+set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5]}]
 set_input_delay {*}$clk_mean -max 2000 $scan_clk_in
 set_input_delay {*}$clk_mean -min 0 $scan_clk_in
 set_output_delay {*}$clk_mean -max 2000 $scan_clk_out

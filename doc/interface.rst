@@ -105,9 +105,9 @@ port                   dir   width      use
 ``pwr_ack``            in    1          VDD_XB acknowledge, asynchronous
 ``scan_en``            in    1
 ``test_mode``          in    1
-``scan_in``            in    5          chains 0, 1 VDD_XB on clk; 2, 3 VDD on clk;
-                                        4 VDD on pclk
-``scan_out``           out   5
+``scan_in``            in    6          chains 0, 1 VDD_XB on clk; 2, 3, 5 VDD on
+                                        clk; 4 VDD on pclk
+``scan_out``           out   6
 ``w_in_valid``         in    24         tile k stream i at bit 3k+i
 ``w_in_data``          in    1536       tile k stream i at bits 64(3k+i)+63:64(3k+i)
 ``w_out_valid``        out   24

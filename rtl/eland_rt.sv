@@ -22,11 +22,13 @@ module eland_rt
 
   input  logic scan_en,
   input  logic test_mode,
-  // chain 4 is unused until the flow stitches the pclk registers
+  // Chains 4 and 5 are open until the flow stitches the south region's
+  // registers. Chain 5 is counted here and not in the package, whose change
+  // would alter the signed-off tile's sources.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SLICE_CHAINS-1:0] scan_in,
+  input  logic [SLICE_CHAINS:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [SLICE_CHAINS-1:0] scan_out,
+  output logic [SLICE_CHAINS:0] scan_out,
 
   input  logic [TILES*SIDE_STREAMS-1:0] w_in_valid,
   input  logic [TILES*SIDE_STREAMS*DATA_WIDTH-1:0] w_in_data,
@@ -819,9 +821,10 @@ module eland_rt
     .resp_out_data(resp_data[TILES])
   );
 
-  // Chains 0 to 3 run through the tiles. The slice's own registers join
-  // chains 2 to 4 when the flow stitches them, so chain 4 is tied low here.
+  // Chains 0 to 3 run through the tiles. The flow adds the north region's
+  // clk registers to chains 2 and 3, and stitches the south region's pclk
+  // and clk registers into chains 4 and 5, which are tied low here.
   assign scan_out[TILE_CHAINS-1:0] = tile_scan[TILES];
-  assign scan_out[SLICE_CHAINS-1] = 1'b0;
+  assign scan_out[SLICE_CHAINS:TILE_CHAINS] = '0;
 
 endmodule

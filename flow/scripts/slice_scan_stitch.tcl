@@ -75,8 +75,8 @@ proc is_second_stage {inst} {
   return 0
 }
 
-# each clk region splits at its median x into chains 2 and 3, whichever of
-# them enters further west taking the west half; a second stage goes with
+# the north clk flops split at their median x into chains 2 and 3, whichever
+# of them leaves further west taking the west half; a second stage goes with
 # its first
 proc split_west_east {flops} {
   global second_stage
@@ -142,13 +142,11 @@ proc port_x {name} {
 # chain segments: chain, region, flops in shift order
 set segments {}
 lappend segments [list 4 south [serpentine [dict get $domains pclk] [port_x scan_in\[4\]]]]
-foreach region {south north} {
-  lassign [split_west_east [dict get $domains clk_$region]] west east
-  set chains [lsort -command {apply {{a b} {expr {[port_x scan_in\[$a\]] - [port_x scan_in\[$b\]]}}}} {2 3}]
-  foreach part [list $west $east] chain $chains {
-    set entry_x [port_x [expr {$region eq "south" ? "scan_in\[$chain\]" : "scan_out\[$chain\]"}]]
-    lappend segments [list $chain $region [serpentine $part $entry_x]]
-  }
+lappend segments [list 5 south [serpentine [dict get $domains clk_south] [port_x scan_in\[5\]]]]
+lassign [split_west_east [dict get $domains clk_north]] west east
+set chains [lsort -command {apply {{a b} {expr {[port_x scan_out\[$a\]] - [port_x scan_out\[$b\]]}}}} {2 3}]
+foreach part [list $west $east] chain $chains {
+  lappend segments [list $chain north [serpentine $part [port_x scan_out\[$chain\]]]]
 }
 
 proc output_net {inst pin} {
@@ -183,46 +181,40 @@ proc stitch {first_net flops} {
   return $previous
 }
 
-# Chain 4 is the south region's own, on pclk. The RTL leaves scan_in[4]
-# open and ties scan_out[4] low, so both ports get a buffer here.
-lassign [lindex $segments 0] chain region flops
-set scan_in [[$block findBTerm scan_in\[4\]] getNet]
-set entry_net [odb::dbNet_create $block scan_in4_buffered]
-port_buffer scan_in\[4\] $scan_in $entry_net
-set scan_out [[$block findBTerm scan_out\[4\]] getNet]
-foreach iterm [$scan_out getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set tie [$iterm getInst]
-    $iterm disconnect
-    odb::dbInst_destroy $tie
-  }
-}
-port_buffer scan_out\[4\] [stitch $entry_net $flops] $scan_out
-
-# Chains 2 and 3 take the south region's clk flops between their port
-# buffer and tile 0, and the north region's between tile 7 and their port
-# buffer. Ending them in the south region instead put 700 um between the
-# last flop and scan_out, against the port's 472 ps in functional mode.
-foreach segment [lrange $segments 1 end] {
+# Chains 4 (pclk) and 5 (clk) hold the south region's flops. The RTL leaves
+# their scan_in open and ties their scan_out low, so both ports get a buffer
+# here. Tile 0's scan_in pins stay on their ports, as the RTL has them.
+foreach segment [lrange $segments 0 1] {
   lassign $segment chain region flops
-  if {$region eq "south"} {
-    set tile_pin [$bottom_tile findITerm scan_in\[$chain\]]
-    set entry_net [$tile_pin getNet]
-    $tile_pin disconnect
-    $tile_pin connect [stitch $entry_net $flops]
-  } else {
-    set tile_net [[$top_tile findITerm scan_out\[$chain\]] getNet]
-    set exit_buffer ""
-    foreach iterm [$tile_net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set exit_buffer [$iterm getInst]
-      }
+  set scan_in [[$block findBTerm scan_in\[$chain\]] getNet]
+  set entry_net [odb::dbNet_create $block scan_in${chain}_buffered]
+  port_buffer scan_in\[$chain\] $scan_in $entry_net
+  set scan_out [[$block findBTerm scan_out\[$chain\]] getNet]
+  foreach iterm [$scan_out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+      $iterm disconnect
+      odb::dbInst_destroy $tie
     }
-    if {$exit_buffer eq "" || [llength [[[$exit_buffer findITerm Y] getNet] getBTerms]] == 0} {
-      utl::error FLW 43 "tile 7's scan_out\[$chain\] does not reach its port buffer"
-    }
-    [$exit_buffer findITerm A] connect [stitch $tile_net $flops]
   }
+  port_buffer scan_out\[$chain\] [stitch $entry_net $flops] $scan_out
+}
+
+# Chains 2 and 3 take the north region's clk flops between tile 7 and their
+# port buffer.
+foreach segment [lrange $segments 2 end] {
+  lassign $segment chain region flops
+  set tile_net [[$top_tile findITerm scan_out\[$chain\]] getNet]
+  set exit_buffer ""
+  foreach iterm [$tile_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set exit_buffer [$iterm getInst]
+    }
+  }
+  if {$exit_buffer eq "" || [llength [[[$exit_buffer findITerm Y] getNet] getBTerms]] == 0} {
+    utl::error FLW 43 "tile 7's scan_out\[$chain\] does not reach its port buffer"
+  }
+  [$exit_buffer findITerm A] connect [stitch $tile_net $flops]
 }
 
 # Each segment is traced back from its end through the SI pins, as a shift
@@ -247,15 +239,10 @@ puts $summary [format "%-6s %-7s %-6s %-22s %-22s %6s" chain clock region from t
 foreach segment $segments {
   lassign $segment chain region flops
   switch "$chain $region" {
-    "4 south" {
-      set end_net [[[$block findInst scan_out4_buffer] findITerm A] getNet]
-      set from scan_in\[4\]
-      set to scan_out\[4\]
-    }
-    "2 south" - "3 south" {
-      set end_net [[$bottom_tile findITerm scan_in\[$chain\]] getNet]
+    "4 south" - "5 south" {
+      set end_net [[[$block findInst scan_out${chain}_buffer] findITerm A] getNet]
       set from scan_in\[$chain\]
-      set to [$bottom_tile getName]/scan_in\[$chain\]
+      set to scan_out\[$chain\]
     }
     default {
       set exit_buffer [[[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput] getInst]

@@ -55,7 +55,7 @@ module power_down_slice_tb;
   logic pslverr;
   logic pwr_req;
   logic pwr_ack;
-  logic [SLICE_CHAINS-1:0] scan_out;
+  logic [SLICE_CHAINS:0] scan_out;
   logic [SIDE_PORTS-1:0] w_in_valid;
   logic [SIDE_PORTS*DATA_WIDTH-1:0] w_in_data;
   logic [SIDE_PORTS-1:0] w_out_valid;
