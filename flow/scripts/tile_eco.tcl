@@ -543,10 +543,12 @@ puts "cells swapped: $swapped"
 # An endpoint still short of the hold target gets RVT buffers in front of it,
 # at its pin, one at a time while its setup slack allows. A buffer there
 # takes about 25 ps at SS.
+# The endpoints are taken before any edit: a path end found earlier is stale
+# once a buffer is in, and reading it stopped the timer on an assertion.
 set delayed 0
-foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
-    -group_path_count 200 -endpoint_path_count 1] {
-  set end [$path_end pin]
+set ends [lmap path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
+  -group_path_count 200 -endpoint_path_count 1] {$path_end pin}]
+foreach end $ends {
   set name [get_full_name $end]
   set inst [sta::sta_to_db_inst [$end instance]]
   set box [$inst getBBox]
