@@ -26,9 +26,15 @@ STATIC_SLICE_NETLIST ?= $(firstword $(wildcard build/slice/results/6_final.v) $(
 STATIC_TILE_SPEF ?= $(wildcard build/tile/results/6_final.spef)
 STATIC_SLICE_SPEF ?= $(wildcard build/slice/results/6_final.spef)
 STATIC_TILE_SPEF_SS ?= $(STATIC_TILE_SPEF)
+STATIC_TILE_SPEF_TT ?= $(STATIC_TILE_SPEF)
 STATIC_TILE_SPEF_FF ?= $(STATIC_TILE_SPEF)
 STATIC_SLICE_SPEF_SS ?= $(STATIC_SLICE_SPEF)
 STATIC_SLICE_SPEF_FF ?= $(STATIC_SLICE_SPEF)
+
+# the tile's Liberty views, checked against the tile's netlist and SPEF at
+# each corner with the slews that the views were written with
+STATIC_TILE_VIEWS ?= $(SLICE_VIEWS)
+STATIC_VIEW_CORNERS := SS TT FF
 
 # the clock tree exists only in the final databases
 STATIC_CLOCK_TREE ?= $(if $(and $(filter %6_final.odb,$(STATIC_TILE_ODB)),$(filter %6_final.odb,$(STATIC_SLICE_ODB))),1,0)
@@ -59,7 +65,7 @@ static-netlists:
 	$(call static_netlist,$(STATIC_SLICE_NETLIST),$(STATIC_SLICE_ODB),eland_rt)
 
 .PHONY: bump-map bump-check bump-check-case slvt-check slvt-check-case channel-check channel-check-case
-.PHONY: flat-timing flat-timing-case static-check static-check-case
+.PHONY: flat-timing flat-timing-case tile-view-check tile-view-check-case static-check static-check-case
 
 # bump map and the IR analysis feed points, both committed under views/
 bump-map:
@@ -108,7 +114,34 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_SL
 	  sta -no_init -exit -threads $(STATIC_THREADS) scripts/flat_timing.tcl > $(3) 2>&1
 endef
 
-flat-timing: static-netlists
+# the tile view step of scripts/flat_timing.tcl: $(1) corner, $(2) view, $(3) log
+define tile_view_session
+FLAT_MODE=tile_view FLAT_CORNER=$(1) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_TILE_SPEF=$(STATIC_TILE_SPEF_$(1)) \
+	  FLAT_TILE_VIEW=$(2) FLAT_VIEW_CLOCK_SLEW=$(TILE_VIEW_CLOCK_SLEW_$(1)) FLAT_VIEW_INPUT_SLEW=$(TILE_VIEW_INPUT_SLEW_$(1)) \
+	  FLAT_LIB_DIR=$(STATIC_LIB_DIR) sta -no_init -exit -threads $(STATIC_THREADS) scripts/flat_timing.tcl > $(3) 2>&1
+endef
+
+tile-view-check:
+	$(call static_netlist,$(STATIC_TILE_NETLIST),$(STATIC_TILE_ODB),eland_tile)
+	@mkdir -p $(STATIC_OUT)/flat_timing
+	@rm -f $(STATIC_OUT)/flat_timing/view_failed
+	@$(foreach corner,$(STATIC_VIEW_CORNERS), \
+	  echo "sta scripts/flat_timing.tcl tile_view $(corner) > $(STATIC_OUT)/flat_timing/tile_view_$(corner).log"; \
+	  $(call tile_view_session,$(corner),$(STATIC_TILE_VIEWS)/eland_tile_$(corner).lib,$(STATIC_OUT)/flat_timing/tile_view_$(corner).log) \
+	    || touch $(STATIC_OUT)/flat_timing/view_failed; \
+	  grep -E "^(pass|FAIL|not done): |^tile insertion|^flat timing tile_view" $(STATIC_OUT)/flat_timing/tile_view_$(corner).log \
+	    || touch $(STATIC_OUT)/flat_timing/view_failed;)
+	@test ! -e $(STATIC_OUT)/flat_timing/view_failed
+
+# a view whose clock tree path lost its wires, as the views of run S5 did
+tile-view-check-case:
+	$(call static_netlist,$(STATIC_TILE_NETLIST),$(STATIC_TILE_ODB),eland_tile)
+	@mkdir -p $(STATIC_OUT)/flat_timing
+	$(PYTHON_EXE) tests/cases/tile_view_no_wires.py $(STATIC_TILE_VIEWS)/eland_tile_SS.lib $(STATIC_OUT)/flat_timing/eland_tile_SS_no_wires.lib
+	@! $(call tile_view_session,SS,$(STATIC_OUT)/flat_timing/eland_tile_SS_no_wires.lib,$(STATIC_OUT)/flat_timing/tile_view_case.log)
+	@grep "FAIL: view SS max clock tree path [0-9]" $(STATIC_OUT)/flat_timing/tile_view_case.log
+
+flat-timing: static-netlists tile-view-check
 	@mkdir -p $(STATIC_OUT)/flat_timing
 	@rm -f $(STATIC_OUT)/flat_timing/failed
 	@$(foreach mode,$(STATIC_MODES),$(foreach corner,$(STATIC_CORNERS), \
@@ -119,7 +152,7 @@ flat-timing: static-netlists
 	    $(STATIC_OUT)/flat_timing/$(mode)_$(corner).log || touch $(STATIC_OUT)/flat_timing/failed;))
 	@test ! -e $(STATIC_OUT)/flat_timing/failed
 
-flat-timing-case: static-netlists
+flat-timing-case: static-netlists tile-view-check-case
 	@mkdir -p $(STATIC_OUT)/flat_timing
 	@! $(call flat_session,func,SS,$(STATIC_OUT)/flat_timing/case.log,tests/cases/flat_timing_slow_boundary.tcl)
 	@grep "FAIL: setup WNS" $(STATIC_OUT)/flat_timing/case.log

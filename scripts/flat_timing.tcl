@@ -1,9 +1,7 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set tile_netlist $::env(FLAT_TILE_NETLIST)
-set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set tile_spef $::env(FLAT_TILE_SPEF)
-set slice_spef $::env(FLAT_SLICE_SPEF)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set insertion_limit 595.0
 set skew_limit 100.0
@@ -39,15 +37,6 @@ proc finish {} {
   exit 0
 }
 
-puts "flat timing: mode $mode, corner $corner, tile $tile_netlist, slice $slice_netlist"
-set sdc constraints/eland_rt_$mode.sdc
-foreach file [list $tile_netlist $slice_netlist $sdc] {
-  if {![file exists $file]} {
-    check 0 "$file exists"
-    finish
-  }
-}
-
 # the platform's libraries of the corner, all three threshold voltages
 set libs {}
 foreach vt {RVT LVT SLVT} {
@@ -63,6 +52,280 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 puts "read [llength $libs] Liberty files for $corner"
+
+# every driver with a load annotated; a dangling net has nothing to extract
+proc loads_of {name} {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  if {$net eq ""} {
+    return -1
+  }
+  set loads 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      incr loads
+    }
+  }
+  $pins finish
+  return $loads
+}
+
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] "\n"]
+  set section ""
+  set loaded {}
+  set dangling 0
+  set parsed 0
+  foreach line $annotation {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+      set section whole
+      incr parsed
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+      set section partial
+      incr parsed
+    } elseif {[string trim $line] ne "" && $section ne ""} {
+      set name [string trim $line]
+      if {$section eq "whole" && [loads_of $name] == 0} {
+        incr dangling
+      } else {
+        lappend loaded "$name ($section)"
+      }
+    } elseif {[string trim $line] ne ""} {
+      check 0 "parasitic annotation line parsed: $line"
+    }
+  }
+  check [expr {$parsed == 2}] "parasitic annotation report read"
+  check [expr {[llength $loaded] == 0}] \
+    "every loaded driver annotated ([llength $loaded] not: [lrange $loaded 0 3]; $dangling without load)"
+}
+
+# The tile's Liberty view against the tile's own netlist and extraction, at
+# this corner, with the view's slews at the pins: the clock tree path (pin to
+# register, earliest and latest), and every setup, hold and clock-to-output
+# arc. The slice derates the clock-to-output arcs alone, so those are timed
+# without the tile's 5% derates and the rest with them.
+if {$mode eq "tile_view"} {
+  set view $::env(FLAT_TILE_VIEW)
+  set clock_slew $::env(FLAT_VIEW_CLOCK_SLEW)
+  set input_slew $::env(FLAT_VIEW_INPUT_SLEW)
+  set tolerance 5.0
+  set period 943.0
+  puts "tile view: corner $corner, view $view, tile $tile_netlist, $tile_spef, clk slew $clock_slew ps, input slew $input_slew ps"
+  foreach file [list $view $tile_netlist $tile_spef] {
+    if {$file eq "" || ![file exists $file]} {
+      check 0 "$file exists"
+      finish
+    }
+  }
+
+  # arcs of the view by kind, pin and edge; a table keeps its load index
+  set handle [open $view]
+  set arcs [dict create]
+  set cell_pin ""
+  set type ""
+  set table ""
+  set index {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> cell_pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+      set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> numbers]} {
+      set index [split [string map {" " ""} $numbers] ,]
+    } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> numbers]} {
+      if {$table in {rise_constraint cell_rise}} {
+        dict set arcs $type $cell_pin rise [list $index [split [string map {" " ""} $numbers] ,]]
+      } elseif {$table in {fall_constraint cell_fall}} {
+        dict set arcs $type $cell_pin fall [list $index [split [string map {" " ""} $numbers] ,]]
+      }
+    }
+  }
+  close $handle
+  foreach type {min_clock_tree_path max_clock_tree_path setup_rising hold_rising rising_edge} {
+    if {![dict exists $arcs $type]} {
+      check 0 "$type arcs in the view"
+      finish
+    }
+  }
+  puts "view pins: [dict size [dict get $arcs setup_rising]] with setup, [dict size [dict get $arcs hold_rising]] with hold, [dict size [dict get $arcs rising_edge]] with clock-to-output arcs"
+
+  read_verilog $tile_netlist
+  link_design eland_tile
+  read_spef $tile_spef
+  check_annotation
+
+  # outputs carry the load of the view's table column nearest the tile's
+  # own 3 fF, at which clock-to-output is read
+  set index [lindex [dict get $arcs rising_edge [lindex [dict keys [dict get $arcs rising_edge]] 0] rise] 0]
+  set column 0
+  for {set at 1} {$at < [llength $index]} {incr at} {
+    if {abs([lindex $index $at] - 3.0) < abs([lindex $index $column] - 3.0)} {
+      set column $at
+    }
+  }
+  set load [lindex $index $column]
+
+  create_clock -name clk -period $period [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+  set_input_transition $input_slew [all_inputs]
+  set_input_transition $clock_slew [get_ports clk]
+  set_load $load [all_outputs]
+  foreach edge {early late} factor {0.95 1.05} {
+    set_timing_derate -$edge $factor -cell_delay
+    set_timing_derate -$edge $factor -net_delay
+  }
+
+  # insertion from the clk pin, earliest and latest register
+  set early_min {}
+  set late_max {}
+  set sum 0.0
+  set registers 0
+  foreach pin [all_registers -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} {
+      continue
+    }
+    if {$early_min eq "" || $early < $early_min} {
+      set early_min $early
+    }
+    if {$late_max eq "" || $late > $late_max} {
+      set late_max $late
+    }
+    set sum [expr {$sum + ($early + $late) / 2}]
+    incr registers
+  }
+  check [expr {$registers > 0}] "clock arrival at $registers tile registers"
+  if {$registers > 0} {
+    puts [format "tile insertion %s: earliest %.1f ps, latest %.1f ps, mean %.1f ps over %d registers" \
+      $corner $early_min $late_max [expr {$sum / $registers}] $registers]
+  }
+  foreach {side measured} [list min $early_min max $late_max] {
+    set value [lindex [dict get $arcs ${side}_clock_tree_path clk rise] 1 0]
+    check [expr {[finite $measured] && abs($value - $measured) <= $tolerance}] \
+      [format "view %s %s clock tree path %.1f ps, tile %.1f ps, within %.0f ps" $corner $side $value $measured $tolerance]
+  }
+
+  # the falling edge, from the clock's own fall
+  set fall_time [sta::time_sta_ui [[sta::find_clock clk] time fall]]
+  set early_fall {}
+  set late_fall {}
+  foreach pin [all_registers -clock_pins] {
+    set early [get_property $pin arrival_min_fall]
+    set late [get_property $pin arrival_max_fall]
+    if {![finite $early] || ![finite $late]} {
+      continue
+    }
+    if {$early_fall eq "" || $early - $fall_time < $early_fall} {
+      set early_fall [expr {$early - $fall_time}]
+    }
+    if {$late_fall eq "" || $late - $fall_time > $late_fall} {
+      set late_fall [expr {$late - $fall_time}]
+    }
+  }
+  foreach {side measured} [list min $early_fall max $late_fall] {
+    set value [lindex [dict get $arcs ${side}_clock_tree_path clk fall] 1 0]
+    check [expr {[finite $measured] && abs($value - $measured) <= $tolerance}] \
+      [format "view %s %s clock tree path, fall, %.1f ps, tile %.1f ps, within %.0f ps" $corner $side $value $measured $tolerance]
+  }
+
+  # Each arc from the port's slack with an input delay of 0: setup is the
+  # period less the setup slack, hold the negated hold slack.
+  proc input_arc {port type edge period} {
+    if {$type eq "setup_rising"} {
+      set slack [get_property $port slack_max_$edge]
+      return [expr {[finite $slack] ? $period - $slack : ""}]
+    }
+    set slack [get_property $port slack_min_$edge]
+    return [expr {[finite $slack] ? -$slack : ""}]
+  }
+  set_input_delay 0 -clock clk [all_inputs -no_clocks]
+  foreach {type label} {setup_rising setup hold_rising hold} {
+    set worst 0.0
+    set worst_arc ""
+    set compared 0
+    set unmatched {}
+    dict for {name edges} [dict get $arcs $type] {
+      set port [get_ports -quiet $name]
+      dict for {edge entry} $edges {
+        set value [lindex $entry 1 0]
+        if {$port eq ""} {
+          lappend unmatched $name
+          continue
+        }
+        set measured [input_arc $port $type $edge $period]
+        if {![finite $measured]} {
+          lappend unmatched "$name $edge"
+          continue
+        }
+        incr compared
+        set difference [expr {abs($value - $measured)}]
+        if {$difference >= $worst} {
+          set worst $difference
+          set worst_arc [format "%s %s, view %.1f ps, tile %.1f ps" $name $edge $value $measured]
+        }
+      }
+    }
+    check [expr {[llength $unmatched] == 0}] "every $label arc of the view timed in the tile ([llength $unmatched] not: [lrange $unmatched 0 3])"
+    check [expr {$compared > 0 && $worst <= $tolerance}] \
+      [format "view %s %s arcs within %.0f ps over %d: worst %.1f ps at %s" $corner $label $tolerance $compared $worst $worst_arc]
+  }
+
+  # clock-to-output, with no input delay left to add paths
+  unset_input_delay [all_inputs -no_clocks]
+  unset_timing_derate
+  set_output_delay 0 -clock clk [all_outputs]
+  set worst 0.0
+  set worst_arc ""
+  set compared 0
+  set unmatched {}
+  dict for {name edges} [dict get $arcs rising_edge] {
+    set port [get_ports -quiet $name]
+    dict for {edge entry} $edges {
+      lassign $entry table_index values
+      if {$port eq "" || $table_index ne $index} {
+        lappend unmatched "$name $edge"
+        continue
+      }
+      set slack [get_property $port slack_max_$edge]
+      if {![finite $slack]} {
+        lappend unmatched "$name $edge"
+        continue
+      }
+      set value [lindex $values $column]
+      set measured [expr {$period - $slack}]
+      incr compared
+      set difference [expr {abs($value - $measured)}]
+      if {$difference >= $worst} {
+        set worst $difference
+        set worst_arc [format "%s %s, view %.1f ps, tile %.1f ps" $name $edge $value $measured]
+      }
+    }
+  }
+  check [expr {[llength $unmatched] == 0}] "every clock-to-output arc of the view timed in the tile ([llength $unmatched] not: [lrange $unmatched 0 3])"
+  check [expr {$compared > 0 && $worst <= $tolerance}] \
+    [format "view %s clock-to-output arcs at %s fF within %.0f ps over %d: worst %.1f ps at %s" \
+      $corner $load $tolerance $compared $worst $worst_arc]
+  finish
+}
+
+set slice_netlist $::env(FLAT_SLICE_NETLIST)
+set slice_spef $::env(FLAT_SLICE_SPEF)
+puts "flat timing: mode $mode, corner $corner, tile $tile_netlist, slice $slice_netlist"
+set sdc constraints/eland_rt_$mode.sdc
+foreach file [list $tile_netlist $slice_netlist $sdc] {
+  if {![file exists $file]} {
+    check 0 "$file exists"
+    finish
+  }
+}
 
 read_verilog $tile_netlist
 read_verilog $slice_netlist
@@ -199,56 +462,8 @@ if {!$tree_built} {
   lappend not_done "clock tree: not built in these netlists, so setup and hold use ideal clocks, and insertion and skew below are those of the unbuffered clock nets"
 }
 
-# every driver with a load annotated; a dangling net has nothing to extract
-proc loads_of {name} {
-  if {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  }
-  if {$net eq ""} {
-    return -1
-  }
-  set loads 0
-  set pins [$net connected_pin_iterator]
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} {
-      incr loads
-    }
-  }
-  $pins finish
-  return $loads
-}
-
 if {$spef_read} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [split [sta::redirect_string_end] "\n"]
-  set section ""
-  set loaded {}
-  set dangling 0
-  set parsed 0
-  foreach line $annotation {
-    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
-      set section whole
-      incr parsed
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
-      set section partial
-      incr parsed
-    } elseif {[string trim $line] ne "" && $section ne ""} {
-      set name [string trim $line]
-      if {$section eq "whole" && [loads_of $name] == 0} {
-        incr dangling
-      } else {
-        lappend loaded "$name ($section)"
-      }
-    } elseif {[string trim $line] ne ""} {
-      check 0 "parasitic annotation line parsed: $line"
-    }
-  }
-  check [expr {$parsed == 2}] "parasitic annotation report read"
-  check [expr {[llength $loaded] == 0}] \
-    "every loaded driver annotated ([llength $loaded] not: [lrange $loaded 0 3]; $dangling without load)"
+  check_annotation
 }
 
 # setup and hold over the whole flat design

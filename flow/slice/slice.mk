@@ -27,6 +27,17 @@ SLICE_CLOCK_LAYERS := M6-M7
 TILE_VIEW_ODB ?= $(firstword $(wildcard $(addprefix build/tile/results/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
 TILE_VIEW_SDC ?= constraints/eland_tile_func.sdc
 TILE_VIEW_VT ?= RVT LVT SLVT
+
+# Slew at the tile pins in ps, from flat timing of run S5: clk is the mean
+# over the eight tiles' clock root buffers, the other inputs the median of
+# two tiles' data pins.
+TILE_VIEW_CLOCK_SLEW_SS ?= 24
+TILE_VIEW_CLOCK_SLEW_TT ?= 22
+TILE_VIEW_CLOCK_SLEW_FF ?= 21
+TILE_VIEW_INPUT_SLEW_SS ?= 19
+TILE_VIEW_INPUT_SLEW_TT ?= 12
+TILE_VIEW_INPUT_SLEW_FF ?= 9
+TILE_VIEW_SLEWS = $(foreach corner,SS TT FF,$(TILE_VIEW_CLOCK_SLEW_$(corner)) $(TILE_VIEW_INPUT_SLEW_$(corner)))
 SLICE_TILE_LEF ?= $(SLICE_VIEWS)/eland_tile.lef
 SLICE_TILE_LIB ?= $(SLICE_VIEWS)/eland_tile_SS.lib
 SLICE_TILE_LIB_FAST ?= $(SLICE_VIEWS)/eland_tile_FF.lib
@@ -89,6 +100,7 @@ define slice_tile_view
 	mkdir -p $(SLICE_VIEWS) $(SLICE_LOGS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_VIEW_ODB=$(TILE_VIEW_ODB) \
 	  TILE_VIEW_SDC=$(TILE_VIEW_SDC) TILE_VIEW_VT="$(TILE_VIEW_VT)" TILE_VIEW_CORNER=$(1) \
+	  TILE_VIEW_CLOCK_SLEW=$(TILE_VIEW_CLOCK_SLEW_$(1)) TILE_VIEW_INPUT_SLEW=$(TILE_VIEW_INPUT_SLEW_$(1)) \
 	  TILE_VIEW_DIR=$(SLICE_VIEWS) TILE_VIEW_LEF=$(2) \
 	  $(SLICE_OPENROAD) scripts/tile_abstract.tcl > $(SLICE_LOGS)/tile_views_$(1).log 2>&1 \
 	  || { tail -n 20 $(SLICE_LOGS)/tile_views_$(1).log; exit 1; }
@@ -97,7 +109,7 @@ endef
 
 $(SLICE_STAMPS)/tile_views: FORCE
 	@test -n "$(TILE_VIEW_ODB)" || { echo "no tile database: make tile-floorplan or tile-place first"; exit 1; }
-	$(call stamp,$@,$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) scripts/tile_abstract.tcl,$(TILE_VIEW_VT) $(TILE_VIEW_ODB))
+	$(call stamp,$@,$(TILE_VIEW_ODB) $(TILE_VIEW_SDC) scripts/tile_abstract.tcl,$(TILE_VIEW_VT) $(TILE_VIEW_ODB) $(TILE_VIEW_SLEWS))
 
 $(SLICE_VIEWS)/eland_tile.lef $(SLICE_VIEWS)/eland_tile_SS.lib &: $(SLICE_STAMPS)/tile_views
 	$(call slice_tile_view,SS,$(SLICE_VIEWS)/eland_tile.lef)
