@@ -20,7 +20,12 @@ foreach vt $::env(VIEW_VT) {
 }
 read_liberty $::env(VIEW_TILE_LIB)
 read_db $::env(VIEW_ODB)
+
+# extract_parasitics only fills the database: the timer sees the wires once
+# the SPEF is read back
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/eland_rt_$corner.spef
+read_spef $view_dir/eland_rt_$corner.spef
 
 # the slice's constraints without set_driving_cell, which write_timing_model
 # would count into every arc of the view
