@@ -172,7 +172,7 @@ tile-check-case: $(TILE_RESULTS)/3_place.odb
 # clock tree on, the stages time and repair the slow and the fast corner.
 TILE_FAST_LIBS := $(foreach vt,$(TILE_LAYOUT_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
 TILE_CLOCK_VT := SL
-TILE_BACKEND_ENV := TILE_FAST_LIBS="$(TILE_FAST_LIBS)" TILE_CLOCK_VT=$(TILE_CLOCK_VT)
+TILE_BACKEND_ENV := TILE_FAST_LIBS="$(TILE_FAST_LIBS)" TILE_CLOCK_VT=$(TILE_CLOCK_VT) TILE_VT="$(TILE_LAYOUT_VT)"
 TILE_BACKEND_TCL := flow/scripts/tile_load.tcl flow/scripts/tile_backend.tcl
 
 $(TILE_STAMPS)/scan_stitch: $(TILE_RESULTS)/3_place.odb FORCE
@@ -219,7 +219,7 @@ TILE_CELL_GDS := $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/as
 TILE_ROUTED ?= 5_eco
 
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/$(TILE_ROUTED).odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/tile_final_picture.py,$(TILE_VT) $(TILE_ROUTED))
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/tile_final_picture.py,$(TILE_LAYOUT_VT) $(TILE_ROUTED))
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
 	$(call run_stage,flow/scripts/tile_finish.tcl,6_final,$(TILE_BACKEND_ENV) TILE_ROUTED=$(TILE_ROUTED))

@@ -72,19 +72,22 @@ checks-scan-slice-flush:
 	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level slice --flush --work $(CHECKS_SIM)/scan_shift_flush \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist)
 
-# power-down of the tile's VDD_XB domain
+# Power-down of the tile's VDD_XB domain, on the netlist written from the
+# tile's final database with its supply pins, and the same traced cycle by
+# cycle through the reference model
 checks-power-down:
 	$(CHECKS_PYTHON) scripts/power_down_sim.py --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist)
 
-# one clamp bypassed in a copy of the tile netlist
+# one clamp bypassed in a copy of the tile netlist; the target passes only
+# when the bench fails on an unknown
 checks-power-down-case:
 	$(CHECKS_PYTHON) scripts/power_down_sim.py --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) --case tests/cases/power_down_clamp_removed.txt
 
-# Power-down of VDD_XB in all eight tiles of the slice, sequenced through the
-# slice's ports. The tile is read from its final database and the slice from
-# its final netlist, or from its synthesised one until the slice flow ends.
+# Power-down of VDD_XB in all eight tiles of the slice's final netlist,
+# sequenced through the slice's ports, with a core reset in every step of
+# the sequencer. About 40 minutes in Icarus.
 checks-power-down-slice:
 	$(CHECKS_PYTHON) scripts/power_down_sim.py --level slice --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist)

@@ -4,13 +4,16 @@ import copy
 import os
 import re
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sim_netlist as sim  # noqa: E402
-from scan_shift_sim import latest_netlist, plant_site  # noqa: E402
+from scan_shift_sim import plant_site  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCHES = {"tile": "power_down_tb", "slice": "power_down_slice_tb"}
+BENCHES = {"tile": "eland_power_down_tile_tb", "slice": "eland_power_down_slice_tb"}
+REPLAY = "eland_power_down_replay_tb"
+LEVELS = {"tile": "eland_tile", "slice": "eland_rt"}
 REPORT_LIMIT = 8
 CHUNK = 2048
 
@@ -77,9 +80,30 @@ def write_domain_include(design, path, scope):
         lines.append("    shown = shown + 1;")
         lines.append("  end")
     lines.append("endtask")
+    lines += sequencer_probe(design, scope)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return xb_cells, states, checked, always_on
+
+
+# The slice bench times each core reset by the power sequencer's state,
+# read from its three state flops.
+def sequencer_probe(design, scope):
+    if design.top != "eland_rt":
+        return []
+    bits = {}
+    for cell in design.cells:
+        match = re.fullmatch(r"u_power_seq\.state\[(\d)\]\S*", cell["path"][-1])
+        if match and len(cell["path"]) == 1:
+            outputs = [pin for pin, (direction, _) in cell["pins"].items() if direction == "output"]
+            if len(outputs) != 1:
+                sim.fail(f"state flop {cell['path'][-1]} has outputs {outputs}")
+            signal = f"{sim.reference(scope, cell['path'])}.{outputs[0]}"
+            bits[int(match.group(1))] = f"~{signal}" if outputs[0] == "QN" else signal
+    if sorted(bits) != [0, 1, 2]:
+        sim.fail(f"power sequencer state flops found for bits {sorted(bits)}, expected 0 to 2")
+    return ["", "wire [2:0] sequencer_state;",
+            f"assign sequencer_state = {{{bits[2]}, {bits[1]}, {bits[0]}}};"]
 
 
 def read_case(case_path, level):
@@ -134,51 +158,95 @@ def plant_bypass(modules, design, case_path, level):
 
 def slice_netlists(args, work):
     """The tile's final database, written with its supply pins so that the
-    VDD_XB cells are known by supply, and the slice's final netlist, or its
-    synthesised one while the slice flow has not finished."""
-    if args.tile_netlist:
-        tile = args.tile_netlist
-    else:
-        tile = sim.odb_to_verilog(os.path.join(ROOT, "build/tile/results/6_final.odb"),
-                                  os.path.join(work, "tile_6_final.v"), args.threads)
-    final = os.path.join(ROOT, "build/slice/results/6_final.v")
-    if args.slice_netlist:
-        top = args.slice_netlist
-    elif os.path.isfile(final):
-        top = final
-    else:
-        top = os.path.join(ROOT, "build/slice/results/1_synth.v")
-        sim.say(f"no final slice netlist ({os.path.relpath(final, ROOT)}); the synthesised one is used")
+    VDD_XB cells are known by supply, and the slice's final netlist."""
+    tile = args.tile_netlist or tile_from_database(work, args.threads)
+    top = args.slice_netlist or os.path.join(ROOT, "build/slice/results/6_final.v")
     return sim.need_file(tile, "tile netlist"), sim.need_file(top, "slice netlist")
+
+
+def tile_from_database(work, threads):
+    return sim.odb_to_verilog(os.path.join(ROOT, "build/tile/results/6_final.odb"),
+                              os.path.join(work, "tile_6_final.v"), threads)
+
+
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def same_instances(modules, path):
+    """Holds the tile written from the database to the flow's own final
+    netlist: the same logic instances of the same cells."""
+    final = sim.read_netlists([path]).get("eland_tile")
+    if final is None:
+        sim.fail(f"{os.path.relpath(path, ROOT)} does not define eland_tile")
+
+    def cells(module):
+        return {instance[1].strip().lstrip("\\"): instance[0] for instance in module.instances
+                if not PHYSICAL_ONLY.match(instance[0])}
+
+    written = cells(modules["eland_tile"])
+    expected = cells(final)
+    if written != expected:
+        missing = sorted(set(expected) - set(written))
+        extra = sorted(set(written) - set(expected))
+        changed = sorted(name for name in set(written) & set(expected) if written[name] != expected[name])
+        sim.fail(f"the tile written from its database differs from {os.path.relpath(path, ROOT)}: "
+                 f"{len(missing)} instances missing, {len(extra)} extra, {len(changed)} of another cell "
+                 f"(first {(missing + extra + changed)[:1]})")
+    sim.say(f"tile netlist: {len(written)} logic instances, the same as {os.path.relpath(path, ROOT)}")
+
+
+def replay(work, trace, threads, timeout):
+    """Runs the reference model over the trace of the gate simulation."""
+    sim.need_tool("verilator")
+    directory = os.path.join(work, "replay")
+    sources = [os.path.join(ROOT, "rtl", "eland_pkg.sv"), os.path.join(ROOT, "tb", "eland_model_pkg.sv"),
+               os.path.join(ROOT, "tb", "eland_slice_model_pkg.sv"), os.path.join(ROOT, "tb", f"{REPLAY}.sv")]
+    for source in sources:
+        sim.need_file(source, "model source")
+    command = ["verilator", "--binary", "-j", str(threads), "--top-module", REPLAY, "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--Mdir", directory, "-o", REPLAY, *sources]
+    code, text, seconds = sim.run(command, os.path.join(work, "verilator.log"), timeout)
+    binary = os.path.join(directory, REPLAY)
+    if code != 0 or not os.path.isfile(binary):
+        sim.fail(f"verilator could not build the model replay (log {os.path.relpath(work, ROOT)}/verilator.log)")
+    code, text, seconds = sim.run([binary, f"+trace={trace}"], os.path.join(work, "replay.log"), timeout)
+    sim.say(f"reference model replayed in {seconds:.0f} s (log {os.path.relpath(work, ROOT)}/replay.log)")
+    for line in text.splitlines():
+        if line.startswith(("model:", "MODEL", "POWER-DOWN")):
+            sim.say(line)
+    words = re.search(r"^MODEL WORDS (\d+)$", text, re.M)
+    passed = code == 0 and "MODEL PASS" in text and "POWER-DOWN FAIL" not in text and words is not None
+    return passed, int(words.group(1)) if words else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "slice"], default="tile")
-    parser.add_argument("--tile-netlist", help="default: the latest tile database, the final one for the slice")
-    parser.add_argument("--slice-netlist", help="default: the final slice netlist, else the synthesised one")
+    parser.add_argument("--tile-netlist", help="default: written from the tile's final database")
+    parser.add_argument("--slice-netlist", help="default: the slice's final netlist")
     parser.add_argument("--case", help="a clamp bypassed in a copy; the bench must then fail")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks_sim/power_down"))
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, help="seconds for each tool; default 900 for the tile, 2400 for the slice")
+    parser.add_argument("--timeout", type=int, help="seconds for each tool; default 1800 for the tile, 5400 for the slice")
     args = parser.parse_args()
 
     level = args.level
-    timeout = args.timeout or (900 if level == "tile" else 2400)
+    timeout = args.timeout or (1800 if level == "tile" else 5400)
     work = os.path.join(args.work, ("case" if level == "tile" else "slice_case") if args.case else level)
     os.makedirs(work, exist_ok=True)
     models = sim.read_kit_models()
     if level == "tile":
-        paths = [args.tile_netlist or latest_netlist("tile", work, args.threads)]
-        sim.say(f"netlist: {os.path.relpath(sim.need_file(paths[0], 'tile netlist'), ROOT)}")
+        paths = [sim.need_file(args.tile_netlist or tile_from_database(work, args.threads), "tile netlist")]
         top = "eland_tile"
     else:
         paths = list(slice_netlists(args, work))
-        sim.say("netlists: " + " with ".join(os.path.relpath(path, ROOT) for path in reversed(paths)))
         top = "eland_rt"
+    sim.say("netlists: " + " with ".join(os.path.relpath(path, ROOT) for path in reversed(paths)))
     modules = sim.read_netlists(paths)
     if top not in modules or "eland_tile" not in modules:
         sim.fail(f"the netlists do not define both {top} and eland_tile")
+    if not args.tile_netlist:
+        same_instances(modules, os.path.join(ROOT, "build/tile/results/6_final.v"))
     design = sim.Design(modules, top, models)
     if args.case:
         plant_bypass(modules, design, args.case, level)
@@ -210,16 +278,22 @@ def main():
     cells = os.path.join(work, "cells_sim.v")
     used = sim.write_simulation_netlist(modules, models, netlist)
     sim.write_cell_views(models, used, cells)
-    bench_file = sim.need_file(os.path.join(ROOT, "tests", "cases", f"{bench}.sv"), "bench")
+    bench_file = sim.need_file(os.path.join(ROOT, "tb", f"{bench}.sv"), "bench")
     sources = [os.path.join(ROOT, "rtl", "eland_pkg.sv"), bench_file, netlist, cells, *sim.kit_files()]
     image = os.path.join(work, "power_down.vvp")
-    seconds = sim.icarus(sources, [bench], image, os.path.join(work, "iverilog.log"),
-                         [f"POWER_DOWN_CELLS=\"{include}\""], False, timeout)
+    trace = os.path.join(work, "trace.txt")
+    if os.path.exists(trace):
+        os.remove(trace)
+    started = time.time()
+    scan = modules[top].ranges.get("scan_out")
+    chains = abs(scan[0] - scan[1]) + 1 if scan else 1
+    defines = [f"POWER_DOWN_CELLS=\"{include}\"", f"POWER_DOWN_TRACE=\"{trace}\"", f"POWER_DOWN_SCAN_CHAINS={chains}"]
+    seconds = sim.icarus(sources, [bench], image, os.path.join(work, "iverilog.log"), defines, False, timeout)
     sim.say(f"compiled in {seconds:.0f} s")
     code, text, seconds = sim.simulate(image, os.path.join(work, "vvp.log"), timeout)
     sim.say(f"simulated in {seconds:.0f} s (log {os.path.relpath(os.path.join(work, 'vvp.log'), ROOT)})")
     for line in text.splitlines():
-        if line.startswith(("POWER-DOWN", "off phases", "figures")):
+        if line.startswith(("POWER-DOWN", "figures", "core reset")):
             sim.say(line)
     passed = code == 0 and "POWER-DOWN PASS" in text and "POWER-DOWN FAIL" not in text
     # a case counts as caught only by an unknown, not by a mismatch of any other kind
@@ -230,15 +304,18 @@ def main():
             return 0
         sim.say(f"FAIL: the bench does not fail with {os.path.relpath(args.case, ROOT)} planted")
         return 1
-    if passed:
-        final = level == "tile" or os.path.basename(paths[-1]) == "6_final.v"
-        sim.say(f"power-down {level}: PASS" + ("" if final else
-                                               f" on {os.path.relpath(paths[-1], ROOT)}, not the final slice netlist"))
-        return 0
     if "POWER-DOWN" not in text:
         sim.say("FAIL: the simulation ended without a verdict")
-    sim.say(f"FAIL: power-down {level}")
-    return 1
+    cycles = re.search(r"^figures: (\d+) cycles", text, re.M)
+
+    # the trace is judged even after a failure, so that every miss is listed
+    model_passed, words = replay(work, sim.need_file(trace, "trace of the gate simulation"), args.threads, timeout)
+    minutes = (time.time() - started) / 60
+    verdict = "PASS" if passed and model_passed and cycles else "FAIL"
+    sim.say(f"power-down {LEVELS[level]}: {verdict}, {int(cycles.group(1)) if cycles else 0:,} cycles, "
+            f"{len(checked):,} always-on inputs checked, {words:,} words checked after power-up "
+            f"({minutes:.0f} min)")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":

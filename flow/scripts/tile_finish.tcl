@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 # voltage, and the fence's fill on VDD_XB
 set fill {}
 foreach vt $::env(TILE_VT) {
-  lappend fill FILLER_ASAP7_75t_[string index $vt 0] FILLERxp5_ASAP7_75t_[string index $vt 0]
+  set tag [string range $vt 0 end-2]
+  lappend fill FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fill
 global_connect
