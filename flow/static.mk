@@ -85,6 +85,11 @@ bump-check-case:
 	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff signoff/eland_rt.toml \
 	  > $(STATIC_OUT)/bump_case.log 2>&1
 	@grep "FAIL: every bump on the supply of its rule" $(STATIC_OUT)/bump_case.log
+	$(PYTHON_EXE) tests/cases/bump_feed_off_pad.py signoff/eland_rt.toml $(STATIC_OUT)/eland_rt_off_pad.toml
+	@! $(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map views/eland_rt_bumps.csv \
+	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff $(STATIC_OUT)/eland_rt_off_pad.toml \
+	  > $(STATIC_OUT)/bump_off_pad_case.log 2>&1
+	@grep "FAIL: VDD_XB: every feed point on its M9 straps, wholly under a pad of its net" $(STATIC_OUT)/bump_off_pad_case.log
 
 slvt-check: static-netlists
 	$(PYTHON_EXE) scripts/slvt_share.py --tile $(STATIC_TILE_NETLIST) --slice $(STATIC_SLICE_NETLIST) --lef-dir $(STATIC_LEF_DIR)

@@ -38,9 +38,13 @@ export SLICE_NORTH_UNIT ?= u_col_end_north.*
 export SLICE_ROW_HALO_X ?= 0.5
 export SLICE_ROW_HALO_Y ?= 0.54
 
-# power grid: pitch of one VDD, VSS and VDD_XB set on M7 and on M8 and M9
-export SLICE_M7_PITCH ?= 4.8
-export SLICE_M89_PITCH ?= 12.0
+# power grid: pitch of a set of ten M7 straps over the tiles and of seven
+# M8 and M9 straps, and the strap widths, in um
+export SLICE_M7_PITCH ?= 8.0
+export SLICE_M7_WIDTH ?= 0.544
+export SLICE_M89_PITCH ?= 20.0
+export SLICE_M8_WIDTH ?= 1.84
+export SLICE_M9_WIDTH ?= 1.84
 
 # placement
 export SLICE_PLACE_DENSITY ?= 0.75
