@@ -17,6 +17,8 @@ eland_rt,timed_endpoints,46333
 eland_rt,wire_length_um,121351
 eland_tile,bench_tile_bits_per_cycle,512
 eland_tile,bench_tile_crossing_cycles,3
+eland_tile,bench_workload_end_ns,3086
+eland_tile,bench_workload_start_ns,257
 eland_tile,cell_area_um2,3380.08
 eland_tile,core_area_um2,6029.82
 eland_tile,die_area_um2,6369.94
@@ -24,7 +26,7 @@ eland_tile,excepted_endpoints,0
 eland_tile,exceptions,8
 eland_tile,hold_slack_ns,0.007725
 eland_tile,period_ns,0.943
-eland_tile,power_mw,17.6975
+eland_tile,power_mw,18.2483
 eland_tile,setup_slack_ns,0.000579
 eland_tile,synth_cells,21861
 eland_tile,timed_endpoints,20940

@@ -46,3 +46,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow after synthesis"
+
+# Power is taken over the workload's measured window alone, in which every
+# crossbar output is valid in every cycle and every segment toggles, and not
+# over its power-up and table loading.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
