@@ -36,6 +36,11 @@ synthesis to the value whose tile cell count is nearest 22,000. That value is
 256 (21,860 cells at commit ac3a4bd), which gives ``Q = 64`` segments on each
 side.
 
+The planned cells are estimates, and synthesis settings alone move a count
+by about half. The size limits of sign-off are therefore ceilings at twice
+the estimate, 44,000 cells for the tile and 20,000 for the slice's own
+logic, which catch a runaway netlist and are not planned sizes.
+
 A tile contains five units.
 
 .. list-table::
@@ -324,8 +329,9 @@ check. ``slot_sync`` is timed to ``clk`` with an input delay of 472 ps, the
 column-end figure, because it enters on the south edge beside the column-end
 link.
 
-The VDD_XB clock of each tile comes from one ``eland_clock_gate`` in the ring,
-enabled by the node's registered ``xb_clock_on``, with ``test_mode`` as its
+The VDD_XB clock of each tile comes from one ``eland_clock_gate`` in the fence,
+on VDD_XB like the registers that it clocks, enabled by the node's registered
+``xb_clock_on``, with ``test_mode`` as its
 test enable. Clock gates that synthesis infers for shared register enables
 have ``scan_en`` as their test enable.
 
@@ -386,17 +392,22 @@ mode                    state                                 held by case analy
 ======================= ===================================== ==========================================
 
 Scan is full. Flops are muxed scan flops (SDFHx1), whose QN output inverts the
-data along a chain. No chain crosses a clock or power domain, and every chain
-of ``clk`` runs through all eight tiles from the south edge to the north edge.
+data along a chain. No chain crosses a clock or power domain. Chains 0 to 3
+run through all eight tiles from the south edge to the north edge, and tile
+0's scan inputs are driven straight from ``scan_in[3:0]``, as in the RTL. The
+south region's flops form chains 4 and 5, whose ports the RTL leaves open
+(``scan_in``) or ties low (``scan_out``) until the layout stitches them.
 
 ======= ======== ========= ===========================================================
 chain   clock    domain    route
 ======= ======== ========= ===========================================================
 0, 1    ``clk``  VDD_XB    south edge, the fence of each tile from tile 0 to tile 7,
                            north edge
-2, 3    ``clk``  VDD       south edge, the south region's ``clk`` flops, the ring of
-                           each tile from tile 0 to tile 7, the north unit, north edge
+2, 3    ``clk``  VDD       south edge, the ring of each tile from tile 0 to tile 7,
+                           the north unit, north edge
 4       ``pclk`` VDD       the south region's ``pclk`` flops, in and out on the south
+                           edge
+5       ``clk``  VDD       the south region's ``clk`` flops, in and out on the south
                            edge
 ======= ======== ========= ===========================================================
 
@@ -428,8 +439,9 @@ Tile floorplan and clocking
 ---------------------------
 
 The tile core is square and sized for 52% utilisation. The VDD_XB fence is a
-central square. An always-on ring surrounds it and holds the clamps, the
-fallback muxes and segment registers, the chain node and the XB clock gate.
+central square that also holds the XB clock gate. An always-on ring
+surrounds it and holds the clamps, the fallback muxes and segment registers
+and the chain node.
 Fence and ring are sized separately from the synthesised VDD_XB and VDD cell
 areas, each at 52%, so that neither crowds the other once repair adds cells.
 The derivation is under Sizes and margins.
@@ -460,10 +472,21 @@ with matched pin orders at both ends described in "Process variation
 tolerance in networks-on-chip", section 3.5.
 
 The tile clock tree starts at the ``clk`` pin in the middle of the south edge.
-It has at most 250 ps of insertion from the pin to any flop and at most 50 ps
-of skew inside the tile at the slow corner. The XB clock gate sits in the ring
-at the south edge of the fence, and every clock buffer below it is placed in
-the fence and belongs to ``PD_XB``.
+It has at most 210 ps of insertion from the pin to any flop and at most 50 ps
+of skew inside the tile at the slow corner. A root buffer at the pin drives
+the XB clock gate, in the fence's bottom row above the pin, and two trunk
+buffers at the ring's bottom corners. Each trunk drives one branch root for
+registers and one for clock gates in each eighth of the ring on its side, and
+the XB gate drives the fence's two branch roots. The tree builder builds the
+18 branches below those roots, and each branch is then delayed in steps of
+one BUFx2 to the latest branch's mean. Every clock cell is SLVT, and the XB
+gate and the cloned clock gates are ICGx5. Every clock buffer below the XB
+gate is placed in the fence and belongs to ``PD_XB``.
+
+The latest branch is the fence's 1,624 registers behind the XB gate. With
+LVT buffers and the wrapper's ICGx1 as the XB gate it reached a mean of
+233 ps at placement (run T7); SLVT buffers and an ICGx5 gate bring it to
+184 ps (run T8), so every other branch needs fewer delay steps too.
 
 Slice floorplan and clocking
 ----------------------------
@@ -481,7 +504,7 @@ Block-column ports are placed on the long edges at the height of the tile pin
 that they feed, each with one buffer in the side channel. Column-end ports lie
 on the north and south edges above and below the matching pins of the end
 tile. ``pclk``, APB, the power handshake, the resets, ``slot_sync``, ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out[4]`` are on the south edge.
+``test_mode``, ``scan_in`` and ``scan_out[5:4]`` are on the south edge.
 ``scan_out[3:0]`` is on the north edge, where chains 0 to 3 end. The slice
 routes signals up to M7 and keeps M8 and M9 for power.
 
@@ -517,51 +540,43 @@ Sizes and margins
 Tile size and the fence/ring split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile is sized from its synthesised netlist, with every flop counted at
-the area of its scan twin because the scan stage swaps them, as the floorplan
-step reads it. ``A_X`` is the cell area of the ``PD_XB`` cells (crossbar and
-slot tables) and ``A_A`` the cell area of the ``PD_AON`` cells (fallback
-network, chain node, clamps, clock gate) with a BUFx2 for every port but
-``clk``, which is added before placement. The fence is kept apart from the
-ring by a gap ``g`` of two rows (0.54 um) on every side, which separates their
-rails and wells and holds no cells. At a utilisation ``u = 0.52``:
+The tile is sized from the cell area measured at the start of placement. A
+sizing pass runs the floorplan, power grid, scan swap, port buffering and
+global placement once on an outline estimated from the netlist, and reads
+the cell area there (``make tile-place`` runs it ahead of the floorplan).
+Global placement already removes and resizes some of synthesis's buffers, so
+this area is about 4% below the netlist's estimate, which left the first
+floorplans at 48.7%. ``A`` is the total cell area and ``A_X`` the area of the
+fence group (crossbar, slot tables, the XB clock gate and the buffers that
+join them). The fence is kept apart from the ring by a gap ``g`` of two rows
+(0.54 um) on every side, which separates their rails and wells and holds no
+cells. At a utilisation ``u = 0.52``:
 
 * fence side ``f = sqrt(A_X / u)``
-* core side ``s = sqrt(A_A / u + (f + 2g)^2)``
+* gap area ``G = (f + 2g)^2 - f^2``
+* core side ``s = sqrt(A / u + G / 2)``
 * ring width ``w = (s - f) / 2``, the gap included
 
-The ring area outside the gap is then exactly ``A_A / u``, so ring and fence
-start at the same utilisation, and the core as a whole starts a little lower
-because of the gap. Each side is rounded to two sites (0.108 um) across and
-two rows (0.54 um) up, the fence is centred, and the die adds four rows on
-every side of the core.
-
-The figures below are those of the first synthesis at commit ac3a4bd and of
-the tile floorplan and placement of run T2. The start utilisation is that of
-``make channel-check`` at commit febdae5.
+Half of the gap is added to the core, which puts the core (counted with the
+gap) a little under 52% and the ring a little over, each within a point.
+Each side is rounded to two sites (0.108 um) across and two rows (0.54 um)
+up, the fence is centred, and the die adds four rows (1.08 um) on every side
+of the core. The specification bounds the tile's die at 6,150 to 6,450 um2.
 
 ================================================ ============ ======================== ==========
 quantity                                         symbol       value                    source
 ================================================ ============ ======================== ==========
 fallback segments per tile                       ``SEGMENTS`` 256                      ac3a4bd
 synthesised cells of the tile                                 21,860                   ac3a4bd
-``PD_XB`` cell area, scan flops (um2)            ``A_X``      1,472                    T2
-``PD_AON`` cell area, scan flops (um2)           ``A_A``      1,766                    T2
-fence (um)                                       ``f``        53.244 x 53.460          T2
-core (um)                                        ``s``        79.704 x 79.920          T2
-die (um)                                                      81.864 x 82.080          T2
-ring width, gap included (um)                    ``w``        13.23                    T2
-placed utilisation, core / fence / ring                       49.5% / 48.9% / 51.6%    T2
-start utilisation, core / fence / ring                        48.7% / 48.9% / 50.1%    febdae5
+cell area at the start of placement (um2)        ``A``        3,099.8                  T8
+fence group cell area (um2)                      ``A_X``      1,392.3                  T8
+fence (um)                                       ``f``        51.732 x 51.840          T8
+core (um)                                        ``s``        77.544 x 77.760          T8
+die (um)                                                      79.704 x 79.920          T8
+die area (um2)                                                6,370                    T8
+ring width, gap included (um)                    ``w``        12.906                   T8
+start utilisation, core / fence / ring                        51.4% / 51.9% / 52.8%    T8
 ================================================ ============ ======================== ==========
-
-The start misses its target of 52%. ``make channel-check`` fails on the core
-(52 +- 1%) and on the fence (52 +- 2%), and both stay listed misses. The core
-includes the gap, which holds no cells, and the cells at the start of
-placement take less area than the scan-flop estimate that the floorplan is
-sized from (about 3,100 um2 against 3,238 um2). After placement the fence and
-the ring are within three points of each other, well inside the five points
-that the check allows.
 
 Channels
 ~~~~~~~~
@@ -666,6 +681,21 @@ tile, 80 ps. An end-region flop can differ from those by the 20 ps left for
 matching its branch to the tile's insertion, which is taken from the abstract
 and so drifts a little between corners.
 
+The slice sees the tile's insertion as the clock tree path of the tile's
+Liberty view, from the ``clk`` pin to the earliest and the latest register.
+The view is written from the routed tile with its extracted wires read into
+the timer, and with the slews that the slice's drivers give at the tile pins
+(24 ps on ``clk`` at SS). Extraction alone does not annotate the timer, so
+the views of run S5 carried no wire delay and gave 142 to 188 ps at SS where
+the extracted tile gives 193 to 265 ps (run T7). The slice derates the
+view's clock-to-output arcs but neither its checks nor its clock tree path.
+The clock-to-output arcs are therefore nominal, while the clock tree path and
+the setup and hold arcs carry the tile's 5% derates. write_timing_model
+leaves out derates, so these values are taken from the timer. Flat timing
+holds each view against the tile's netlist and SPEF at SS, TT and FF
+(``make tile-view-check``) and fails when the clock tree path or any setup,
+hold or clock-to-output arc differs by more than 5 ps.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -677,15 +707,110 @@ so the allowance is shared.
 ============================================ ======= ================================================
 level                                        drop    reason
 ============================================ ======= ================================================
-tile, each of VDD and VDD_XB, at peak load   0.6%    short, dense grid from the M6 pins to the rails
+tile, each rail, at peak load                0.6%    short, dense grid from the M6 pins to the rails
 slice, each rail, at peak load               1.8%    the thin M9 and M8 straps and the via stacks
                                                      down to the tiles carry every tile's current
 ============================================ ======= ================================================
 
 The sign-off IR analysis runs at the power of each bench's workload run, which
 is the peak load: every crossbar output valid every cycle with random data,
-and every fallback segment toggling every cycle. The limits above are
-therefore held directly against the workload's power.
+and every fallback segment toggling every cycle. The slice's own cells count
+over the run's measured window of 2,000 cycles, and each tile counts with the
+power of its own bench's workload run. The limits above are therefore held
+directly against the workload's power.
+
+The power figures are those of sign-off's power check on the database of run
+S5 with the tile of run T8. At the workload the slice draws 156.6 mW, of which
+17.7 mW are each tile's and 15.0 mW its own cells'. Sign-off charges each
+tile's whole power to every supply net of the tile, while the tile's own
+analysis finds 9.3 mW on VDD and 8.4 mW on VDD_XB, so the grid is sized for
+nearly twice the real current of those two rails. The slice's 1.8% is 12.6 mV
+at 0.7 V, and a tile fed from one bump at 25.3 mA may therefore see at most
+0.50 ohm from the bump to its M6 pins.
+
+========= ========= ====== ========= =========
+rail      current   bumps  per bump  per tile
+========= ========= ====== ========= =========
+VDD       224 mA    9      24.9 mA   25.3 mA
+VDD_XB    202 mA    8      25.3 mA   25.3 mA
+VSS       224 mA    17     13.2 mA   25.3 mA
+========= ========= ====== ========= =========
+
+The kit gives M7, M8 and M9 0.401 ohm a square, V6 and V7 8.2 ohm a cut and
+V8 6.3 ohm. A net that holds a fraction f of a layer's width sees 0.401 / f
+ohm a square along its straps, and between two layers of one direction the
+fractions add. The grid of run S5 gave each net 1.6 um of M9 every 12 um and
+0.544 um of M7 every 4.8 um, 1.63 ohm a square along the column, and fed each
+bump at one point.
+
+The worst path is that of the top tile on VDD_XB. No VDD_XB bump lies under
+it, so its current comes from the pads of the last VDD_XB row, which lie under
+the fence of the tile below, and crosses about 37 um to its first VDD_XB pin
+on the slice's straps alone, across the 90 um of the column. On the old grid
+that band alone was ``1.63 x 37 / 90 = 0.67`` ohm, 17 mV at 25.3 mA. To
+leave it 1% (7 mV) beside the 0.8% that a tile under its pads sees, VDD_XB
+needs at most 0.28 ohm there, or 0.67 ohm a square, which takes fractions of
+M7 and M9 that add to 0.60. VDD and VSS are worst in the end regions, which
+are fed sideways on M8 from pads up to 60 um away.
+
+======= ======== =================== ============= ============= =============
+layer   strap    set                 VDD_XB        VDD           VSS
+======= ======== =================== ============= ============= =============
+M7      0.544 um 10 straps in 8 um   5, f = 0.34   2, f = 0.14   3, f = 0.20
+M8, M9  1.84 um  7 straps in 20 um   4, f = 0.37   2, f = 0.18   1, f = 0.09
+======= ======== =================== ============= ============= =============
+
+VDD_XB then has 0.57 ohm a square along the column, and the band to the top
+tile costs 0.23 ohm (5.9 mV). M7 straps are the widest that the layer allows,
+0.256 um apart, so every gap keeps one signal track. The M7 set starts at the
+west edge of the tiles. The west side channel keeps three M7 straps, one of
+each supply 1.6 um apart, because the clock trunk routes in their gaps at
+least 0.288 um from any strap. M8 and M9 straps stay below the deck's 2 um
+and are 1.017 um apart against its 1 um. The set of 20 um divides the bump
+pitch, with the VSS strap on every bump row and column, so every pad covers
+the same straps of its net: four of VDD_XB, two of VDD and one of VSS. Via
+arrays are 4 x 7 cuts of V6 on each tile pin that an M7 strap crosses (340 a
+tile on VDD_XB, all over the fence, 170 on VDD and 450 on VSS), 24 x 7 of V7
+and 16 x 16 of V8, together under 0.1 mV on any path. One M5 pair lies in the
+middle of the west side channel, by the clock trunk's buffers, whose current
+had run along 4 um of the 18 nm cell rails. Every offset follows from the
+outline (the M8 and M9 sets from the bump array, the M7 set and the M5 pair
+from the tiles' west edge), so the grid needs no change when the slice gets
+shorter, though its drop must be measured again.
+
+============ =========== ============== =========== ==================
+rail         run S5      S5 grid, pads  run S5-IR   S5-IR, worst tile
+============ =========== ============== =========== ==================
+VDD          5.53%       2.84%          1.78%       1.68% (tile 6)
+VDD_XB       9.21%       4.96%          1.76%       1.76% (tile 7)
+VSS          3.43%       1.60%          1.76%       1.31% (tile 0)
+============ =========== ============== =========== ==================
+
+Run S5 fed each bump at one point. The second column keeps its grid but
+feeds the pads (Bump map) and counts the slice's power over the window and
+the tile of run T7, and was computed by OpenROAD's ``analyze_power_grid`` in
+a session of its own. Run S5-IR rebuilt the grid of the S5 database with the
+script of this section, and its figures are sign-off's with the tile of run
+T8. Its worst VDD and VSS points are flops of the column-end units, where no
+tile's drop adds.
+
+The drops add along the path from a bump to a cell, so at a tile the slice's
+drop at that tile adds to the tile's own, and in the end regions the slice's
+figure stands alone.
+
+=========== ============= ================== ====== ==================
+rail        tile (T8)     slice at the tile  sum    at 1.25 times
+=========== ============= ================== ====== ==================
+VDD         0.37%         1.68%              2.05%  2.56%
+VDD_XB      0.37%         1.76%              2.13%  2.66%
+VSS         0.46%         1.31%              1.77%  2.21%
+=========== ============= ================== ====== ==================
+
+The slice's own cells reach 1.78% on VDD and 1.76% on VSS, 2.23% and 2.20%
+at 1.25 times, so each rail stays within 3%. The tile's power counts over its
+whole workload run, whose 3,000 measured cycles are 91% of it, because the
+tile bench prints no window. If the rest drew nothing, the tile's peak would
+be 9.4% higher, and the worst sum, VDD_XB at a tile, would reach 2.91%.
 
 SLVT share
 ~~~~~~~~~~
@@ -727,8 +852,17 @@ bump (i, j)                            supply
 ====================================== ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. The bump map is a delivered file, and its bumps are the feed points of
-the IR analysis.
+column. Each bump is a round pad 20 um across, centred on its site, which
+leaves 20 um between neighbouring pads. The bump map is a delivered file
+(``views/eland_rt_bumps.csv``, written by ``scripts/bump_map.py``) that gives
+each bump's column, row, centre, supply and pad size.
+
+The IR analysis feeds each bump over its pad. On every M9 strap of the bump's
+net that passes under the pad, the feed points are squares as wide as the
+strap, side by side along it from the bump's row outwards, as many as lie
+wholly inside the pad. With the grid of the section Static IR drop a pad has
+24 such points on VDD_XB, 14 on VDD and 9 on VSS. The generator writes them
+one line a bump, and the sign-off configuration carries them as written.
 
 Verification
 ------------
@@ -859,29 +993,9 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
 Integration notes
 -----------------
 
-* Each tile's ``tile_id`` is tied at the slice to its position (``u_tile0``
-  to 0, up to ``u_tile7`` to 7). It sets both the slot offset and the reset
-  delay of the tile, so a wrong value shifts that tile's slot phase and its
-  reset cycle.
-* Drive ``slot_sync`` high for one cycle in the cycle in which the device's
-  schedule has slot 0 at the block-column inputs. A pulse every 16 cycles is
-  simplest. A pulse during a core reset is lost, so at least one pulse must
-  follow every release of ``rst_n``, before traffic is switched.
-* At power-on, hold ``por_n``, ``rst_n`` and ``presetn`` low together with
-  ``clk`` and ``pclk`` running for at least 8 ``pclk`` cycles (80 ns). ``pwr_req`` is unknown until
-  the power-on reset has acted, so the power manager should ignore it while
-  ``por_n`` is low. Release ``por_n`` no later than ``rst_n``. A power-up
-  command accepted while ``por_n`` is still low would leave the sequencer
-  waiting in WAIT_UP with ``pwr_req`` low until the next core reset.
-* After a core reset, software reads STATUS, completes a power-up if it reads
-  POWERED, and reloads the slot tables once STATUS reads ON. A COMMAND write
-  that was in flight during the reset can be performed again after it, so
-  software reads STATUS after a COMMAND that ends in PSLVERR.
-* For scan, set ``test_mode`` first. ``pwr_req`` then goes high, and shifting
-  starts only once ``pwr_ack`` is high, so the crossbar rail is up for the
-  whole test.
-* Scan leaves the sequencer's registers with test data. End a test with
-  ``test_mode`` still high by asserting ``por_n`` and ``rst_n`` for at least
-  16 ``clk`` cycles with ``scan_en`` low, so that the clamps close and the
-  request register clears before ``test_mode`` falls and releases
-  ``pwr_req``.
+What the device team needs to place the slice is given in the Eland-RT
+integration document: outline, pin sides and pin orders, the bump map, the
+clock entry and its insertion, port budgets by interface and mode,
+``slot_sync``, power-on and reset sequencing, the VDD_XB power-down and
+power-up handshake, scan entry and exit, the IR-drop split between the
+levels, and the measured figures with their open items.

@@ -21,6 +21,7 @@ S4       79d4947 slice route, final  -46.5  -383.9 -12.2  0        0     2,339  
 T6       cf47f2b tile  route, ECO    +4.6   0.0    +8.2   0        0     3,392    tile_route_03.rst
 S5       93cbd4e slice route, final  +18.7  0.0    -9.8   0        0     2,398    slice_route_03.rst
 T7       1e41f1b tile  route, ECO    +3.8   0.0    +8.2   0        0     3,392    tile_route_03.rst
+T8       d71b23f tile  route, ECO    +0.6   0.0    +7.7   0        0     3,380    tile_route_04.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -45,3 +46,5 @@ S5's figures are sign-off's, on the tile views of run T6; flat timing of
 both netlists gave setup -89.7 ps and hold -14.0 ps (slice_route_03.rst).
 T7 reran the ECO with its slew step and the final stage on T6's routed tile,
 and its whole sign-off passed. S5 was built on the tile of run T6.
+T8 rebuilt the tile from the floorplan with the outline of a sizing pass and
+an SLVT tree, and its whole sign-off passed (figures are sign-off's).
