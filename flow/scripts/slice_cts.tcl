@@ -1,6 +1,10 @@
 source $::env(SLICE_SCRIPTS)/slice_backend.tcl
 load_stage 3_place.odb
-set_wire_rc -clock -layer M7
+
+# the SLVT cells, which only the clock takes
+if {[[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_sdc $::env(SLICE_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
@@ -13,11 +17,57 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The trunk runs up the middle of the west side channel, where the clock
-# enters. Placed over the tiles, each trunk net was taken by the global
-# router up a side channel on M7 all the same, with about 40 um of M6 at
-# both ends.
-set trunk_x [expr {([$core xMin] + [[[lindex $tiles 0] getBBox] xMin]) / 2}]
+# Clock wires are estimated as an open M7 track, 12.5 ohm/um and
+# 0.085 fF/um. The trunk is routed on such tracks, and the estimate then
+# matches the kit's extraction within a picosecond a stage (make
+# trunk-segment), where the platform's M7 figure of 0.147 fF/um would
+# overstate each stage by up to a quarter.
+set clock_wire_rc {-resistance 1.25311E-02 -capacitance 0.085}
+set_wire_rc -clock {*}$clock_wire_rc
+
+# The slice's clock cells are SLVT, which is barred from its logic
+if {[$db findMaster BUFx12f_ASAP7_75t_$clock_vt] eq "NULL" || [get_lib_cells -quiet BUFx12f_ASAP7_75t_$clock_vt] eq ""} {
+  utl::error FLW 70 "no LEF or Liberty view of the $clock_vt clock cells"
+}
+set clock_cells [get_lib_cells [lmap size {2 4 8 12 12f 16f} {format BUFx%s_ASAP7_75t_%s $size $clock_vt}]]
+unset_dont_use $clock_cells
+
+# The trunk runs up the west side channel, where the clock enters. Placed
+# over the tiles, each trunk net was taken by the global router up a side
+# channel on M7 all the same, with about 40 um of M6 at both ends. Its
+# buffers stand in the middle of the gap between two M7 straps nearest the
+# channel's middle, so that each climbs to M7 clear of the straps' via
+# stacks and its wire can take a track at least 0.288 um from both straps.
+set channel_left [$core xMin]
+set channel_right [[[lindex $tiles 0] getBBox] xMin]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box xMax] > $channel_left && [$box xMin] < $channel_right} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+set channel_middle [expr {($channel_left + $channel_right) / 2}]
+set trunk_x ""
+set edge $channel_left
+foreach strap [concat $straps [list [list $channel_right $channel_right]]] {
+  set centre [expr {($edge + [lindex $strap 0]) / 2}]
+  if {[lindex $strap 0] - $edge >= [dbu 0.9] && ($trunk_x eq "" || abs($centre - $channel_middle) < abs($trunk_x - $channel_middle))} {
+    set trunk_x $centre
+  }
+  set edge [expr {max($edge, [lindex $strap 1])}]
+}
+if {$trunk_x eq ""} {
+  utl::error FLW 71 "no gap between M7 straps in the west side channel"
+}
+puts [format "trunk line at x %.3f um, channel %.3f to %.3f um" [microns $trunk_x] [microns $channel_left] [microns $channel_right]]
 
 # the row nearest a height, at the trunk's x
 proc row_at {y x} {
@@ -54,65 +104,63 @@ proc clock_buffer {name master input y {x ""}} {
   return $net
 }
 
-# A binary tree along the trunk's line. Tile k's clock pin is at height
-# y(k), one tile pitch p apart. Its leaf buffer sits in the side channel
-# just below y(k) and drives the pin over the channel below the tile. The
-# splits sit at the midpoints of what they feed: the pair splits at
-# y(2j) + p/2, the quad splits at y(1) + p/2 and y(5) + p/2, the middle at
-# y(3) + p/2, with a repeater halfway along each half. The riser from the
-# column's foot to the middle has a repeater every 90 um or less, because
-# the kit's extraction gives every M7 wire the resistance of the minimum
-# width. Every tile pin is so reached through the same buffers over the
-# same length of wire.
-set trunk_master BUFx16f_ASAP7_75t_$clock_vt
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# A binary tree along the trunk's line, with tile k's clock pin at height
+# y(k), one tile pitch p apart. The middle sits at y(3) + p/2 and drives
+# the two quad splits at y(1) + p/2 and y(5) + p/2, 2p away on either
+# side. Each quad drives the pair splits at y(2j) + p/2, p away, and each
+# pair split drives the clock pins of the tiles above and below it, p/2 up
+# or down the line and across the horizontal channel under the tile. Every
+# tile pin is so reached through the same buffers over the same length of
+# wire. The riser from the column's foot to the middle gets repeaters at
+# most the longest span apart. Every stage is a BUFx12f: over 150 to 200 um
+# of open M7 it gives the least delay per length of the sizes from BUFx8 to
+# BUFx24, with or without a second branch, and 150 um of riser or 2p of a
+# split keep the slew under 90 ps at SS.
+set trunk_master BUFx12f_ASAP7_75t_$clock_vt
+set longest_span 180.0
 set pin_y [lmap tile $tiles {[$tile getBBox] yMin}]
 set pitch [expr {([lindex $pin_y end] - [lindex $pin_y 0]) / ([llength $tiles] - 1)}]
 set half_pitch [expr {$pitch / 2}]
 set south_y [expr {([$core yMin] + [lindex $pin_y 0]) / 2}]
 set middle_y [expr {[lindex $pin_y 3] + $half_pitch}]
-set repeater_spacing [expr {90 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set clk [[$block findBTerm clk] getNet]
 set trunk_nets {}
 set net [clock_buffer clock_root $trunk_master $clk $south_y]
 lappend trunk_nets $net
-set repeaters [expr {int(ceil(($middle_y - $south_y) / double($repeater_spacing))) - 1}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set y [expr {$south_y + ($middle_y - $south_y) * $index / ($repeaters + 1)}]
+set spans [expr {int(ceil(($middle_y - $south_y) / double([dbu $longest_span])))}]
+for {set index 1} {$index < $spans} {incr index} {
+  set y [expr {$south_y + ($middle_y - $south_y) * $index / $spans}]
   set net [clock_buffer clock_riser$index $trunk_master $net $y]
   lappend trunk_nets $net
 }
-set net [clock_buffer clock_middle $trunk_master $net $middle_y]
-lappend trunk_nets $net
-foreach half {lower upper} sign {-1 1} quad_tile {1 5} {
-  set y [expr {$middle_y + $sign * $pitch}]
-  set net [clock_buffer clock_${half}_repeater $trunk_master [$block findNet clock_middle] $y]
-  lappend trunk_nets $net
-  set y [expr {[lindex $pin_y $quad_tile] + $half_pitch}]
-  lappend trunk_nets [clock_buffer clock_$half $trunk_master $net $y]
-}
-foreach pair {0 1 2 3} half {lower lower upper upper} {
-  set y [expr {[lindex $pin_y [expr {2 * $pair}]] + $half_pitch}]
-  set net [clock_buffer clock_pair$pair $trunk_master [$block findNet clock_$half] $y]
-  lappend trunk_nets $net
-  foreach tile [lrange $tiles [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set leaf_y [expr {[[$tile getBBox] yMin] - 4 * $row_height}]
-    set leaf [clock_buffer clock_[$tile getName] $trunk_master $net $leaf_y]
-    [$tile findITerm clk] connect $leaf
-    lappend trunk_nets $leaf
+set middle_net [clock_buffer clock_middle $trunk_master $net $middle_y]
+lappend trunk_nets $middle_net
+foreach half {lower upper} quad_tile {1 5} pairs {{0 1} {2 3}} {
+  set quad [clock_buffer clock_$half $trunk_master $middle_net [expr {[lindex $pin_y $quad_tile] + $half_pitch}]]
+  lappend trunk_nets $quad
+  foreach pair $pairs {
+    set net [clock_buffer clock_pair$pair $trunk_master $quad [expr {[lindex $pin_y [expr {2 * $pair}]] + $half_pitch}]]
+    lappend trunk_nets $net
+    foreach tile [lrange $tiles [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      [$tile findITerm clk] connect $net
+    }
   }
 }
+puts "trunk: [llength $trunk_nets] stages of $trunk_master, [expr {$spans - 1}] riser repeaters"
 
-# Each end region's branch taps the last split next to it, beside the end
-# tile's leaf, through a small buffer that adds little load to that split.
-# Each then passes a delay line to its region's tree, so that the region's
-# registers see the clock with the tile registers.
+# Each end region's branch taps the pair split next to it, two rows off
+# the split's buffer, through a small buffer that adds its input and no
+# wire to the split's two branches. Each then passes a delay line to its
+# region's tree, so that the region's registers see the clock with the tile
+# registers.
 set tap_master BUFx4_ASAP7_75t_$clock_vt
-set south_entry_y [expr {[lindex $pin_y 0] - 8 * $row_height}]
-set north_entry_y [expr {[lindex $pin_y end] - 8 * $row_height}]
-lappend trunk_nets [clock_buffer clock_south_entry $tap_master [$block findNet clock_pair0] $south_entry_y]
-lappend trunk_nets [clock_buffer clock_north_entry $tap_master [$block findNet clock_pair3] $north_entry_y]
+set pair0_y [expr {[lindex $pin_y 0] + $half_pitch}]
+set pair3_y [expr {[lindex $pin_y 6] + $half_pitch}]
+odb::dbStringProperty_create $block clock_trunk_nets [lmap net $trunk_nets {$net getName}]
+lappend trunk_nets [clock_buffer clock_south_entry $tap_master [$block findNet clock_pair0] [expr {$pair0_y - 2 * $row_height}]]
+lappend trunk_nets [clock_buffer clock_north_entry $tap_master [$block findNet clock_pair3] [expr {$pair3_y + 2 * $row_height}]]
 
 # the end regions' clk registers go to their region's branch
 set middle [expr {([[[lindex $tiles 0] getBBox] yMin] + [[[lindex $tiles end] getBBox] yMax]) / 2}]
@@ -287,6 +335,9 @@ write_db $results/4_1_cts_tree.odb
 # built, and setup and hold are repaired at both corners. Hold keeps a
 # margin for the difference between estimated and extracted wires.
 read_built_sdc placement
+set_wire_rc -clock {*}$clock_wire_rc
+estimate_parasitics -placement
+set_dont_use $clock_cells
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 

@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 # every row filled, with fill of each threshold flavour in use
 set fill {}
 foreach vt $::env(ASAP7_USE_VT) {
-  lappend fill FILLER_ASAP7_75t_[string index $vt 0] FILLERxp5_ASAP7_75t_[string index $vt 0]
+  set tag [string range $vt 0 end-2]
+  lappend fill FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fill
 global_connect

@@ -50,7 +50,7 @@ export SLICE_M9_WIDTH ?= 1.84
 export SLICE_PLACE_DENSITY ?= 0.75
 
 # clock tree: threshold voltage of the trunk and tree buffers
-export SLICE_CTS_CLOCK_VT ?= L
+export SLICE_CTS_CLOCK_VT ?= SL
 
 # routing: setup WNS in ps below which detailed routing does not start
 export SLICE_ROUTE_WNS_FLOOR ?= -30

@@ -79,12 +79,15 @@ SLICE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   NUM_CORES=$(SLICE_THREADS) \
   $(SLICE_SETTINGS)
 
-# from the clock tree on, the slow and the fast corner are timed together
-SLICE_BACKEND_ENV = TILE_LIB_FAST=$(SLICE_TILE_LIB_FAST)
+# From the clock tree on, the slow and the fast corner are timed together,
+# and SLVT is loaded for the clock cells alone.
+SLICE_LAYOUT_VT := $(SLICE_VT) SLVT
+SLICE_BACKEND_ENV = TILE_LIB_FAST=$(SLICE_TILE_LIB_FAST) ASAP7_USE_VT="$(SLICE_LAYOUT_VT)" \
+  DONT_USE_CELLS="$(SLICE_DONT_USE) *_ASAP7_75t_SL"
 
 SLICE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
-SLICE_KIT_GDS = $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+  $(foreach vt,$(SLICE_LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+SLICE_KIT_GDS = $(foreach vt,$(SLICE_LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
 # an openroad stage of the slice: script, log name, extra environment
 define slice_stage
