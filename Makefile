@@ -253,6 +253,15 @@ TILE_SIGNOFF_OUT ?= $(TILE_BUILD)/signoff
 tile-signoff: tile-final
 	signoff run signoff/eland_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# delay per length of a repeated M7 trunk stage, on the kit's extraction
+.PHONY: trunk-segment
+trunk-segment:
+	mkdir -p build/trunk_segment
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRUNK_SEGMENT_DIR=build/trunk_segment \
+	  openroad -no_init -exit -threads 1 scripts/trunk_segment.tcl > build/trunk_segment/run.log 2>&1 \
+	  || { tail -n 20 build/trunk_segment/run.log; exit 1; }
+	cat build/trunk_segment/trunk_segment.txt
+
 -include flow/slice/slice.mk
 -include flow/checks.mk
 -include flow/static.mk

@@ -509,25 +509,37 @@ tile. ``pclk``, APB, the power handshake, the resets, ``slot_sync``, ``scan_en``
 routes signals up to M7 and keeps M8 and M9 for power.
 
 ``clk`` enters at the south end of the west edge. The slice clock is a
-balanced binary trunk, not a spine. It runs from the entry to the middle of
-the column and splits in three levels to the eight tile clock pins. The trunk
-lies on one vertical line in the middle of the west side channel, with its
-wires on M7 and its buffers in the side channel's rows. Each split lies midway
-between the two points that it feeds, and each tile pin has a leaf buffer in
-the side channel just below the tile, which drives the pin across the
-horizontal channel under the tile. The wire from the entry to every tile pin
-therefore has the same length and passes the same buffers. The riser from the
-entry to the middle and each half of the first split carry repeaters at most
-90 um apart, because the kit's extraction gives every M7 wire the resistance
-of the minimum width, whatever its drawn width.
+balanced binary trunk, not a spine. Its buffers stand on one vertical line in
+the west side channel, in the middle of the gap between two M7 straps that
+lies nearest the channel's middle. With ``y(k)`` the height of tile k's clock
+pin and ``p`` the tile pitch, a root buffer at the column's foot drives a
+riser with one repeater to the middle at ``y(3) + p/2``. The middle drives
+the quad splits at ``y(1) + p/2`` and ``y(5) + p/2``, each quad drives two
+pair splits at ``y(2j) + p/2``, and each pair split drives the clock pins of
+the tiles above and below it, ``p/2`` along the line and across the
+horizontal channel under each tile. Every tile pin is thus reached through
+the same five buffers over the same length of wire. All trunk buffers are
+BUFx12f in SLVT, for the reasons given in section Clock insertion and skew.
+
+The trunk routes with the other nets. Along the west side channel M3 and M5
+are all but closed to the global router, so that the trunk's nets take M7
+there. Routing the trunk first and holding it as special wiring while the
+signals route gave 26 ps of spread at the tile pins in one trial and left
+violations against its temporary obstructions, so it is not used yet
+(slice trunk run record).
 
 The trunk was first placed over the tiles, with its buffers in the horizontal
 channels. The router took each trunk net up a side channel all the same, with
 about 40 um of M6 at each end, and the tile pins then spread by 96 ps.
 
 The branches to the two end regions are balanced to the tile flops, not to
-the tile pins. Each adds the tile's pin-to-flop insertion, taken from the
-tile's abstract, so every ``clk`` flop of the slice sees the same insertion.
+the tile pins. Each taps the pair split next to it through a BUFx4 and
+passes a delay line of BUFx2 steps to its region's tree. The clock tree
+stage sets each line so that the mean arrival at its region's registers
+equals the mean arrival at the tile pins plus the middle of the tile's
+pin-to-register insertion. That insertion is read in every run from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge) of
+the tile's SS Liberty view, so the lines follow the tile.
 ``pclk`` has a local tree in the south region.
 
 The slice power grid has M8 horizontal and M9 vertical straps fed at the
@@ -665,21 +677,83 @@ it.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================================== ========= ==========================================
-item                                        budget    split
-=========================================== ========= ==========================================
-insertion, ``clk`` entry to any flop, SS    595 ps    trunk 300 ps, tile 250 ps, margin 45 ps
-skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, inside a tile 50 ps,
-                                                      end regions against tiles 20 ps
-=========================================== ========= ==========================================
+The flat timing (``make flat-timing``) times every ``clk`` flop at its late
+arrival with the 5% late derate. With ``A`` the trunk's arrival at a tile
+pin and ``T`` the tile's pin-to-register insertion, both at SS without
+derate, the flat insertion and skew are
 
-The trunk runs about 0.6 mm of M7 from the entry to each tile pin. The margin
-of 45 ps covers the 5% late derate on the other 550 ps (28 ps) and the
-difference between the tile's abstract and its final layout. Two flops in
-different tiles can differ by the trunk mismatch and the spread inside a
-tile, 80 ps. An end-region flop can differ from those by the 20 ps left for
-matching its branch to the tile's insertion, which is taken from the abstract
-and so drifts a little between corners.
+    insertion = 1.05 (A_max + T_max)
+
+    skew = 1.05 (A_max - A_min + T_max - T_min)
+
+as long as the end regions' registers arrive inside the tiles' span, which
+their delay lines aim at (their own spread is 9 to 11 ps). The budgets aim
+at 565 ps and 80 ps, so that the limits keep 30 ps and 20 ps of margin.
+
+=========================================== ======= ======= ===========================================
+item                                        limit   aim     split, SS without derate
+=========================================== ======= ======= ===========================================
+insertion, ``clk`` entry to any flop        595 ps  565 ps  trunk 240 ps, tile 250 ps, derate 25 ps,
+                                                            margin 50 ps
+skew, any two ``clk`` flops of the slice    100 ps  80 ps   trunk mismatch 20 ps, inside a tile 50 ps,
+                                                            end regions 6 ps, derate 4 ps
+=========================================== ======= ======= ===========================================
+
+The margin covers the difference between the tile's view and its layout and
+the repair that follows the tree. The end regions' 6 ps is the part of a
+region's spread that may stand outside the tile's span when the delay line
+is one step off.
+
+The trunk is sized from one repeated M7 segment, built as a chain of buffers
+on an open M7 track between two straps, over M2 as full as in the side
+channel, and extracted with the kit's rules (``make trunk-segment``). A
+stage's delay per 100 um at SS is:
+
+============= ============== ============== ============== ============== ==============
+buffer        open, 100 um   open, 150 um   open, 200 um   split, 150 um  dense, 150 um
+============= ============== ============== ============== ============== ==============
+BUFx8 LVT     42.1           36.1           34.5           44.7           68.1
+BUFx8 SLVT    35.8           31.0           29.7           37.6           58.7
+BUFx12f LVT   32.3           28.8           28.2           34.4           54.0
+BUFx12f SLVT  27.8           25.1           24.8           29.7           47.8
+BUFx16f LVT   34.8           30.7           29.7           35.4           55.4
+BUFx16f SLVT  30.3           26.9           26.2           30.8           49.0
+BUFx24 LVT    40.2           34.3           32.7           38.5           59.2
+BUFx24 SLVT   35.3           30.3           28.9           33.7           52.4
+============= ============== ============== ============== ============== ==============
+
+A split stage drives a second branch of the same length, and a dense one has
+a wire on the next track at each side, as the trunk of run S5 had. The open
+M7 track extracts to 12.5 ohm/um and 0.085 fF/um. The platform's M7 figure
+of 0.147 fF/um, which the flow used for clock wires, gives 33 ps per 100 um
+at 150 um for the best buffer, a third more than the extraction, so the
+clock tree stage now estimates clock wires with the open track's figures.
+
+BUFx12f in SLVT is the fastest buffer at every span and in every context,
+because the four sizes have the same input capacitance (2.34 fF) and the
+smallest has the least intrinsic delay. The delay per length falls until
+about 150 um and is flat to 250 um, while the slew grows from 49 ps at 150 um
+to 105 ps at 250 um, so a straight span is kept at 150 to 180 um. That gives
+the riser of 309 um one repeater, and lets the middle drive the quads 2p
+(172 um) away with no repeater. SLVT saves 12% on every stage against LVT.
+The slice's own clock takes 122 SLVT cells (trunk, taps, delay lines and the
+end regions' trees), 0.06% of the slice's 221,000 cells, so the 25% share
+is left to the tiles' clock trees.
+
+The run record Slice clock trunk from measured segments gives the stages at
+SS with the open-track estimate and after routing the trunk alone on the
+kit's extraction:
+
+================ ======= ============== ================ =================
+stage            span    input at, est. input at, routed tile pins, routed
+================ ======= ============== ================ =================
+root             154 um  4 ps           4 ps
+riser repeater   154 um  41 ps          41 ps
+middle           2x 172  78 ps          87 ps
+quad             2x 86   124 ps         141 to 147 ps
+pair             2x 87   158 ps         178 to 199 ps
+tile pins                206 to 206 ps  210 to 236 ps    26 ps apart
+================ ======= ============== ================ =================
 
 The slice sees the tile's insertion as the clock tree path of the tile's
 Liberty view, from the ``clk`` pin to the earliest and the latest register.
