@@ -365,3 +365,167 @@ The twelfth slice run (``+test=power +seed=2 +core_period_ns=20``) runs
 ``clk`` at 20 ns against the 10 ns ``pclk``. The contract is given in cycles
 of each clock, so a slow core clock is legal, and this run is the only one
 that shows two mutants of the APB clock crossing.
+
+Review of the SLVT clock trees and the new trunk
+------------------------------------------------
+
+The tile's clock tree was rebuilt in SLVT, with an ICGx5 as the XB gate and
+18 branches balanced by BUFx2 delay steps. The slice trunk became a binary
+tree of SLVT BUFx12f stages in the west side channel, and the tile outline is
+now sized from a sizing pass. The change was reviewed in the same way against
+the specification's sections Tile floorplan and clocking, Slice floorplan and
+clocking, Clock insertion and skew, and Tile size and the fence/ring split,
+with the clock tree stages of both levels (``tile_cts.tcl``,
+``slice_cts.tcl``) read to confirm what the plan states. Every entry is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 31 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The tile's branches are balanced at SS to the latest branch's mean
+       with a fixed step of 18 ps, and the step count is rounded with
+       ``int(x + 0.5)``, which truncates a negative count towards zero. An
+       early branch ends within 9 ps of the target, but a late one is
+       trimmed only once it is 27 ps late, and the target is read once,
+       before the first round. If a step is 22 ps at SS rather than 18 ps
+       (the slice stage starts its own SLVT BUFx2 lines from 20 ps a
+       step), a ring branch given five steps lands 20 ps after the fence
+       mean and stays there. Branch means can then lie 36 ps apart, which
+       leaves 14 ps of the tile's 50 ps skew for the spread inside every
+       branch.
+     - serious
+     - Round the count to the nearest step in both directions, measure the
+       step from the lengths tried as the slice stage does, and read the
+       target again in every round.
+     - ``make flat-timing`` on the routed slice at SS and FF, which sees
+       only the sum. Sign-off's clocks check covers the tile's port
+       registers only, and no check holds the tile to its own 50 ps.
+   * - 2
+     - The skew split does not add up with the measured parts. It takes
+       20 ps of trunk mismatch and 50 ps inside a tile, but the routed
+       trunk quoted in section Clock insertion and skew (``build/h_trunk``)
+       puts the tile pins 26 ps apart (210 to 236 ps), and the only
+       extracted tile spread in the specification is 72 ps (193 to 265 ps,
+       run T7). The new tree has a placement mean for one branch (184 ps,
+       run T8) and no routed spread, and it is balanced at placement only,
+       never after repair and routing. With T7's spread the flat skew at SS
+       is 1.05 (26 + 72) = 103 ps before the end regions are counted, over
+       the 100 ps limit. The tile's 210 ps insertion is not derived either.
+       In T7 the extracted maximum stood 32 ps above the placement mean (265
+       against 233 ps), and the same offset on T8 gives 216 ps.
+     - serious
+     - Derive the tile's 50 ps from its parts (step residue, spread inside a
+       branch, the change from placement to extraction) and measure it on a
+       routed, extracted tile with the new tree before the slice is built
+       on it.
+     - ``make flat-timing`` on the routed slice at SS and FF.
+       ``make tile-view-check`` carries the tile's range into its view but
+       holds it to no limit. The 80 ps aim and the tile's 50 ps are checked
+       by nothing.
+   * - 3
+     - The specification gives two values for the same quantities. The
+       tile's insertion is at most 210 ps in section Tile floorplan and
+       clocking and 250 ps in the insertion split. The trunk mismatch is
+       30 ps in section Port budgets of the tile, where it sets the 73 ps
+       left to a side-channel buffer, and 20 ps in the skew split. The
+       routed trunk's 26 ps fits the first and breaks the second, so a
+       block-column path into a tile whose pin is 26 ps early is within its
+       budget while the skew aim is missed.
+     - minor
+     - One value each, taken from the routed trunk and an extracted tile.
+     - Sign-off's slack check for the block-column ports and
+       ``make flat-timing`` for the skew. Neither reads the split.
+   * - 4
+     - The end regions' delay lines are set once, in the clock tree stage,
+       against tile pin arrivals estimated on open M7 tracks, 206 ps at
+       every pin. Routed alone, the trunk gives 210 to 236 ps
+       (``build/h_trunk``), so on the routed slice each region is early by
+       the mean of that shift. The two entry nets, from each BUFx4 tap to
+       its region's delay line, are not among the nets that the route stage
+       routes first and holds, because ``slice_cts.tcl`` writes the
+       ``clock_trunk_nets`` property before it adds them. They route with
+       the other nets and may take M5 (0.172 fF/um) or a crowded track where
+       the stage assumed an open M7 track (0.085 fF/um). The north entry
+       runs from ``y(6) + p/2`` past tile 7 into the north region and half
+       across the slice, about 170 um, and the south one about a pitch
+       less, so the two regions move by different amounts. The plan's 6 ps
+       for the end regions covers only a line one step off. The open item
+       ``slice_clock_skew`` (Review of the plan, case 3) shows how far such
+       an offset goes, 67 ps at SS in run S5, though from another cause.
+     - serious
+     - Add the entry nets and the delay-line nets to the trunk's routed set,
+       or set the lines again from extracted arrivals after routing, and
+       give the end regions' allowance for the routed case.
+     - ``make flat-timing`` on the routed slice at SS and FF. The 6 ps
+       allowance itself is checked by nothing.
+   * - 5
+     - Both levels balance at SS only. The tile's branches are set from
+       slow-corner arrivals, the end regions' lines from the SS arcs of the
+       tile's view and the slow-corner pin arrivals, and the insertion and
+       skew split is given at SS alone. The matched paths are built
+       differently: a ring branch carries a string of BUFx2 steps, the
+       fence branch an ICGx5, and the north region a long wire behind a
+       BUFx4. Sign-off times FF with minimum RC, where wire and cell delays
+       shrink by different factors, so a match at SS leaves an offset at FF
+       that no budget covers. The limit of 100 ps holds at FF as well, and
+       run S5 measured 102.7 ps there.
+     - serious
+     - Give the split at FF too, and set the steps and lines against the
+       worse corner or hold each corner to half the margin.
+     - ``make flat-timing`` at FF on the routed slice, and sign-off's slack
+       check for hold at FF.
+   * - 6
+     - The north entry net of case 4, about 170 um long, is driven by a
+       BUFx4. The plan keeps a BUFx12f's straight span to 150 to 180 um
+       because its slew grows to 105 ps at 250 um, and gives no slew for the
+       weaker tap. The slew at the first delay step at SS is not derived,
+       and the region's arrival depends on it.
+     - minor
+     - Drive the entry with a trunk-sized buffer, or derive the tap's span
+       and slew.
+     - Sign-off's electrical check (slew against the Liberty and SDC
+       limits).
+   * - 7
+     - The trunk's spans are not derived for the tile that the plan now
+       sizes. The text gives ``2p`` as 172 um, so ``p`` is 86 um, but the
+       T8 die is 79.920 um tall, and with the 4.128 um channels of run S1
+       the pitch is about 84.05 um and ``2p`` about 168 um. The 172 um fits
+       a tile 82.08 um tall, which is the core of run T2 with the die's four
+       rows on each side. The riser of 309 um, the trunk's arrival table and
+       the channel table of run S1 therefore describe the earlier outline.
+       The sentence that introduces the arrival table names a build folder
+       in place of a run. No limit fails, because shorter spans are faster.
+     - minor
+     - Take the spans, the riser and both tables again from a slice built on
+       the T8 tile.
+     - ``make channel-check`` for the outline and channels, and the slice
+       clock stage's report for the trunk. The arrival table is renewed only
+       by a new trunk run.
+   * - 8
+     - The plan counts 16 SLVT clock buffers in the slice besides the end
+       regions' trees, while the slice stage builds nine BUFx12f stages
+       (with one riser repeater), two BUFx4 taps, two BUFx16f region roots
+       and two delay lines whose length each run sets. The tile's SLVT count
+       is not given at all, although every clock gate, every clone, every
+       tree buffer and every delay step is now SLVT. A share near 25% is
+       not plausible, but it rests on no figure.
+     - minor
+     - Give both counts from the built databases.
+     - ``make slvt-check``.
+
+The review found no fault in the sizing arithmetic, which reproduces every
+value of the T8 table from ``A`` and ``A_X``, or in the domains of the clock
+cells beside and below the XB gate with VDD_XB off. Every delay step of a
+fence branch joins the fence group, and always-on cells found in the fence
+are moved out before legalisation. Scan shift uses the same tree with every
+gate enabled. The kit's DRC deck checks the VT layers of SLVT cells placed
+beside other cells only for overlap, and the kit's cells draw those layers
+to their boundary. The insertion limit keeps a wide margin: with the routed
+trunk's 236 ps, the tile may take up to 330 ps before 1.05 (A_max + T_max)
+reaches 595 ps.

@@ -35,7 +35,20 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 60
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+# Repair resizes port buffers, which the floorplan left firm side by side in
+# the channels: they are legalised with the rest and then held again.
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
 detailed_placement
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
 global_connect
 puts "signal nets that pass a tile: [mark_column_nets]"
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
