@@ -194,11 +194,35 @@ $(SLICE_STAMPS)/route: $(SLICE_RESULTS)/4_cts.odb $(SLICE_TILE_LIB_FAST) FORCE
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
 	$(call slice_stage,flow/scripts/slice_route.tcl,5_route,$(SLICE_BACKEND_ENV))
 
+# ECO on the routed slice, in rounds. A timing session at SS, TT and FF
+# extracts each round's input; the round swaps threshold voltages, adds
+# hold buffers, mends slew and capacitance and routes the slice again. The
+# rounds stop at the first that finds no miss, and the last session times
+# the result and writes the summary.
+SLICE_ECO_TCL := flow/scripts/slice_eco.tcl flow/scripts/slice_eco_timing.tcl
+SLICE_ECO_ENV = $(SLICE_BACKEND_ENV) TILE_LIB_TYPICAL=$(SLICE_VIEWS)/eland_tile_TT.lib
+
+$(SLICE_STAMPS)/eco: $(SLICE_RESULTS)/5_route.odb $(SLICE_TILE_LIB_FAST) $(SLICE_VIEWS)/eland_tile_TT.lib FORCE
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_TILE_LIB_FAST) $(SLICE_VIEWS)/eland_tile_TT.lib $(SLICE_SDC) $(SLICE_BACKEND_TCL) $(SLICE_ECO_TCL),$(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
+
+$(SLICE_RESULTS)/5_eco.odb: $(SLICE_STAMPS)/eco
+	rm -f $(SLICE_RESULTS)/5_eco* $(SLICE_RESULTS)/5_route.spef $(SLICE_REPORTS)/5_eco*
+	$(call slice_stage,flow/scripts/slice_eco_timing.tcl,5_eco_timing_5_route,$(SLICE_ECO_ENV) SLICE_ECO_INPUT=5_route)
+	$(call slice_stage,flow/scripts/slice_eco.tcl,5_eco_1,$(SLICE_ECO_ENV) SLICE_ECO_ROUND=1)
+	$(call slice_stage,flow/scripts/slice_eco_timing.tcl,5_eco_timing_5_eco_1,$(SLICE_ECO_ENV) SLICE_ECO_INPUT=5_eco_1)
+	$(call slice_stage,flow/scripts/slice_eco.tcl,5_eco_2,$(SLICE_ECO_ENV) SLICE_ECO_ROUND=2)
+	$(call slice_stage,flow/scripts/slice_eco_timing.tcl,5_eco_timing_5_eco_2,$(SLICE_ECO_ENV) SLICE_ECO_INPUT=5_eco_2)
+	$(call slice_stage,flow/scripts/slice_eco.tcl,5_eco_3,$(SLICE_ECO_ENV) SLICE_ECO_ROUND=3)
+	$(call slice_stage,flow/scripts/slice_eco_timing.tcl,5_eco_timing,$(SLICE_ECO_ENV) SLICE_ECO_INPUT=5_eco)
+
+.PHONY: slice-eco
+slice-eco: $(SLICE_RESULTS)/5_eco.odb
+
 # Fill, final database, DEF, netlist and parasitics. The GDS is streamed from
 # the DEF by KLayout with the kit's cells and the tile's GDS, through a
 # run-time copy of the platform's .lyt whose LEF paths count from the
 # results folder, where the DEF is.
-SLICE_ROUTED ?= 5_route
+SLICE_ROUTED ?= 5_eco
 SLICE_LYT := $(SLICE_BUILD)/objects/klayout.lyt
 
 $(SLICE_STAMPS)/final: $(SLICE_RESULTS)/$(SLICE_ROUTED).odb $(SLICE_TILE_LIB_FAST) FORCE

@@ -1,0 +1,357 @@
+set round $::env(SLICE_ECO_ROUND)
+set done_file $::env(SLICE_REPORTS)/5_eco_done.txt
+if {[file exists $done_file]} {
+  puts "round $round not run: [exec cat $done_file]"
+  exit
+}
+
+source $::env(SLICE_SCRIPTS)/slice_backend.tcl
+set input [expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}]
+load_stage $input.odb
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# Parasitics of the input as sign-off extracts them, written by the timing
+# session that ran on it. Extraction drops the router's patches from the
+# database, so it never runs in this session, which routes and writes. The
+# flow leaves scan_en and test_mode free, so the paths of all three modes
+# are seen at once.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$input.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+stage_summary 5_eco_${round}_before $reports/5_eco_${round}_before.txt
+
+# Targets in ps at either corner. The hold target covers the 4 ps by which
+# flat timing reads the port paths into the tiles worse than the tile views.
+set setup_target 5.0
+set hold_target 5.0
+set record [dict create round $round input $input]
+
+proc write_record {} {
+  global record started reports round
+  dict set record runtime_s [expr {[clock seconds] - $started}]
+  set out [open $reports/5_eco_round_$round.txt w]
+  dict for {key value} $record {
+    puts $out "$key: $value"
+  }
+  close $out
+  puts [exec cat $reports/5_eco_round_$round.txt]
+}
+
+proc finish {result} {
+  global record done_file round input
+  dict set record result $result
+  write_record
+  set out [open $done_file w]
+  puts $out "round $round: $result in $input"
+  close $out
+  exit
+}
+
+# A round runs only while a path misses at either corner, or a pin its slew
+# or capacitance limit, and then mends every path short of its target.
+# Mending to the targets wherever they were short would start a whole
+# reroute for an endpoint that the last one left 0.1 ps under its target.
+set worst_setup [expr {min([worst_slack -max -scene slow], [worst_slack -max -scene fast])}]
+set worst_hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+dict set record worst_setup_ps [format %.1f $worst_setup]
+dict set record worst_hold_ps [format %.1f $worst_hold]
+dict set record electrical_misses $electrical
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+  finish "nothing left to mend"
+}
+
+# cells and masters before the edits
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters $inst [$inst getMaster]
+}
+
+# The incremental global route follows every edit from here on, with the
+# route stage's layer adjustments.
+set_global_routing_layer_adjustment $::env(SLICE_SIGNAL_LAYERS) 0.25
+set core [$block getCoreArea]
+set trunk_strip [list [microns [$core xMin]] [microns [$core yMin]] \
+  [microns [[[lindex [tile_instances] 0] getBBox] xMin]] [microns [$core yMax]]]
+foreach layer {M3 M5} {
+  set_global_routing_region_adjustment $trunk_strip -layer $layer -adjustment 0.99
+}
+global_route -start_incremental
+
+proc pins_of {inst} {
+  return [get_pins -of_objects [get_cells [$inst getName]]]
+}
+
+proc worst_slacks {pins} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin $pins {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  return [list $setup $hold]
+}
+
+proc net_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    lappend pins {*}[get_pins -quiet -of_objects $net]
+  }
+  return $pins
+}
+
+# Path cells are collected by name before any edit, because an edit
+# invalidates the path objects.
+proc path_cells {side scene slack} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $side -scenes $scene -slack_max $slack \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE" && ![$master isSequential] && ![$inst isDoNotTouch]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+proc vt_twin {inst to} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name -> function]} {
+    return NULL
+  }
+  set master [[ord::get_db] findMaster ${function}_ASAP7_75t_$to]
+  if {$master eq "NULL" || $master eq [$inst getMaster] || [$master getWidth] != [[$inst getMaster] getWidth]} {
+    return NULL
+  }
+  return $master
+}
+
+# threshold swaps
+# RVT and LVT cells of one function and size share outline and pins, so a
+# swap moves nothing and keeps the routed wires. Cells on setup paths short
+# of the target go to LVT, unless that takes a pin of the cell below the hold
+# target, or further below it.
+set swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set count 0
+  foreach name [path_cells max slow $setup_target] {
+    set inst [$block findInst $name]
+    set master [vt_twin $inst L]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set old [$inst getMaster]
+    set pins [pins_of $inst]
+    lassign [worst_slacks $pins] setup hold
+    $inst swapMaster $master
+    lassign [worst_slacks $pins] new_setup new_hold
+    if {$new_hold < min($hold, $hold_target) || $new_setup <= $setup} {
+      $inst swapMaster $old
+    } else {
+      incr count
+    }
+  }
+  puts "setup pass $pass: $count cells to LVT"
+  incr swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+dict set record swaps_to_lvt $swaps
+
+# hold buffers
+# An endpoint short of the hold target gets a buffer or delay cell in front
+# of it, the smallest that reaches the target without taking its nets below
+# the setup target; up to three in a row. A buffer before a tile pin is
+# placed 1 um outside the tile's edge, in the channel beside the pin. The
+# two nets at a new cell get wires estimated from placement in place of
+# their extracted ones, net by net, since estimate_parasitics on the whole
+# slice would replace the extraction.
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+proc beside_pin {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    return [list [microns [$box xMin]] [microns [$box yMin]]]
+  }
+  set gap [dbu 1.0]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list [microns $x] [microns $y]]
+}
+
+proc remove_buffer {inst} {
+  set input [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+  set output [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  est::estimate_parasitic_net [get_nets [$input getName]]
+}
+
+proc add_hold_buffer {end} {
+  global delay_cells setup_target hold_target round
+  set pin [get_pins $end]
+  set driver_net [get_nets -of_objects $pin]
+  lassign [worst_slacks [net_pins $driver_net]] setup_before
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location [beside_pin $pin] \
+    -buffer_name eco${round}_hold -net_name eco${round}_hold_net
+  set output [get_nets -of_objects $pin]
+  set buffer [sta::sta_to_db_inst [[get_pins -of_objects $output -filter "direction == output"] instance]]
+  est::estimate_parasitic_net $output
+  est::estimate_parasitic_net $driver_net
+  set best {}
+  foreach cell $delay_cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    lassign [worst_slacks [net_pins [list $driver_net $output]]] setup
+    set hold [get_property $pin slack_min]
+    if {$setup < min($setup_before, $setup_target)} {
+      break
+    }
+    set best [list $cell $hold]
+    if {$hold >= $hold_target} {
+      break
+    }
+  }
+  if {$best eq {}} {
+    remove_buffer $buffer
+    return {}
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  return [lindex $best 0]
+}
+
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+  lappend ends [get_full_name [$path_end pin]]
+}
+set hold_buffers [dict create]
+set short {}
+foreach end [lsort -unique $ends] {
+  if {[llength [get_pins -quiet $end]] == 0} {
+    puts "$end: a port, left"
+    lappend short $end
+    continue
+  }
+  set added {}
+  while {[llength $added] < 3 && [get_property [get_pins $end] slack_min] < $hold_target} {
+    set cell [add_hold_buffer $end]
+    if {$cell eq {}} {
+      break
+    }
+    lappend added $cell
+    dict incr hold_buffers $cell
+  }
+  set slack [get_property [get_pins $end] slack_min]
+  puts [format "%s: %s, hold %.1f ps, setup %.1f ps" $end [expr {$added eq {} ? "no buffer" : [join $added {, }]}] \
+    $slack [get_property [get_pins $end] slack_max]]
+  if {$slack < $hold_target} {
+    lappend short $end
+  }
+}
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+set buffer_count [tcl::mathop::+ 0 {*}[dict values $hold_buffers]]
+puts "hold endpoints below $hold_target ps: [llength [lsort -unique $ends]], buffers added: $buffer_count, still short: [llength $short]"
+dict set record hold_endpoints [llength [lsort -unique $ends]]
+dict set record hold_buffers $buffer_count
+dict for {cell count} $hold_buffers {
+  dict set record "hold_buffers $cell" $count
+}
+dict set record hold_endpoints_short [llength $short]
+
+# slew and capacitance
+# Sign-off holds every pin to its Liberty limits. Misses are left to the
+# resizer, and cells that it resizes are legalised and rerouted like new
+# ones.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set old_count [llength [$block getInsts]]
+if {$electrical > 0} {
+  repair_design
+}
+set resized [lmap inst [$block getInsts] {
+  expr {[dict exists $masters $inst] && [dict get $masters $inst] ne [$inst getMaster]
+    && [[dict get $masters $inst] getWidth] != [[$inst getMaster] getWidth] ? $inst : [continue]}
+}]
+dict set record electrical_new_cells [expr {[llength [$block getInsts]] - $old_count}]
+dict set record electrical_resized [llength $resized]
+
+set new_insts [lmap inst [$block getInsts] {expr {[dict exists $masters $inst] ? [continue] : $inst}}]
+if {[llength $new_insts] == 0 && [llength $resized] == 0 && $swaps == 0} {
+  finish "misses left that no edit mends"
+}
+
+# legalisation of the new and resized cells alone
+set moving [concat $new_insts $resized]
+set locked {}
+foreach inst [dict keys $masters] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -instances [get_cells [lmap inst $moving {$inst getName}]] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+global_route -end_incremental -congestion_report_file $reports/5_eco_${round}_congestion.rpt
+
+# Every wire is removed and the slice is routed again from its guides, the
+# new nets from the incremental global route's. With the other wires kept,
+# the router computed no access point for their pins and stopped when it
+# ripped one up (DRT-1231), and with that net cut as well it was left with
+# 31 spacing misses at the end regions' clock nets, which carry a
+# non-default rule.
+set cut 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cut
+  }
+}
+puts "wires removed: $cut"
+dict set record wires_removed $cut
+
+set drc_file $reports/5_eco_${round}_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set violations [regexp -all -line {^\s*violation type} [exec cat $drc_file]]
+dict set record drc_violations $violations
+if {$violations > 0} {
+  error "detailed routing left $violations violations, listed in $drc_file"
+}
+check_antennas -report_file $reports/5_eco_${round}_antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+write_db $results/5_eco_$round.odb
+dict set record result "written to 5_eco_$round.odb"
+write_record
