@@ -137,6 +137,78 @@ proc vt_twin {inst to} {
   return $master
 }
 
+# end-region delay lines
+# The clock stage sets each end region's delay line on estimated wires, and
+# on extracted ones run S6's south region came 53 ps after the tiles'
+# registers, which moved every port budget with it. In the first round each
+# line is set again on the extraction, at SS, in whole steps measured along
+# the line itself. The steps stand at the root, so their nets are timed
+# without wires: the estimator stopped on a clock net here (signal 11).
+proc delay_line {region} {
+  global block
+  set line {}
+  set root [[[$block findNet clock_$region] getFirstOutput] getInst]
+  set net [[$root findITerm A] getNet]
+  while {[string match clock_${region}_delay* [$net getName]]} {
+    set inst [[$net getFirstOutput] getInst]
+    set line [linsert $line 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $line
+}
+
+set trimmed 0
+if {$round == 1} {
+  set insertion [tile_insertion]
+  set pin_means [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] slow}]
+  set target [expr {[mean $pin_means] + ([dict get $insertion slow min] + [dict get $insertion slow max]) / 2}]
+  set step_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(SLICE_CTS_CLOCK_VT)]
+  foreach region {south north} {
+    set root [[[$block findNet clock_$region] getFirstOutput] getInst]
+    set line [delay_line $region]
+    set mean [mean [dict get [register_arrivals] "clk $region slow"]]
+    set step 15.0
+    if {[llength $line] > 0} {
+      set first [dict get [pin_arrival [[lindex $line 0] getName]/A] slow]
+      set last [dict get [pin_arrival [$root getName]/A] slow]
+      set step [expr {($last - $first) / [llength $line]}]
+    }
+    set count [expr {max(0, [llength $line] + int(round(($target - $mean) / $step)))}]
+    puts [format "%s region: mean %.1f ps, target %.1f ps, %d steps of %.1f ps, now %d" \
+      $region $mean $target [llength $line] $step $count]
+    dict set record "${region}_region_offset_ps" [format %.1f [expr {$mean - $target}]]
+    dict set record "${region}_region_steps" "[llength $line] to $count"
+    while {[llength $line] > $count} {
+      set inst [lindex $line end]
+      set line [lrange $line 0 end-1]
+      set output [[$inst findITerm Y] getNet]
+      set input [[$inst findITerm A] getNet]
+      [$root findITerm A] connect $input
+      dict unset masters $inst
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr trimmed
+    }
+    while {[llength $line] < $count} {
+      set index [llength $line]
+      set input [[$root findITerm A] getNet]
+      set inst [odb::dbInst_create $block $step_master clock_${region}_step_eco$index]
+      set net [odb::dbNet_create $block clock_${region}_delay_eco$index]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $net
+      [$root findITerm A] connect $net
+      $inst setLocation {*}[$root getLocation]
+      $inst setPlacementStatus PLACED
+      lappend line $inst
+      incr trimmed
+    }
+  }
+  puts [format "end regions after the trim: south %.1f ps, north %.1f ps, target %.1f ps" \
+    [mean [dict get [register_arrivals] "clk south slow"]] [mean [dict get [register_arrivals] "clk north slow"]] $target]
+}
+dict set record delay_steps_changed $trimmed
+
 # threshold swaps
 # RVT and LVT cells of one function and size share outline and pins, so a
 # swap moves nothing and keeps the routed wires. Cells on setup paths short
@@ -302,7 +374,7 @@ dict set record electrical_new_cells [expr {[llength [$block getInsts]] - $old_c
 dict set record electrical_resized [llength $resized]
 
 set new_insts [lmap inst [$block getInsts] {expr {[dict exists $masters $inst] ? [continue] : $inst}}]
-if {[llength $new_insts] == 0 && [llength $resized] == 0 && $swaps == 0} {
+if {[llength $new_insts] == 0 && [llength $resized] == 0 && $swaps == 0 && $trimmed == 0} {
   finish "misses left that no edit mends"
 }
 
