@@ -366,6 +366,61 @@ set old_count [llength [$block getInsts]]
 if {$electrical > 0} {
   repair_design
 }
+
+# A driver that repair_design leaves over its slew limit takes the next
+# larger cell of its function that brings the limit back at both corners.
+# In run S6 it left three INVx1 that drive tile segment pins from the end
+# regions.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|)$} [string trim $line]]} {
+      error "unexpected line in the slew report: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc larger_masters {master} {
+  if {![regexp {^(.+?)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> function size fast vt]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${function}x(\[0-9p\]+)f?_ASAP7_75t_$vt\$" [$candidate getName]] && [$candidate getWidth] > [$master getWidth]
+          && [llength [get_lib_cells -quiet */[$candidate getName]]] > 0} {
+        lappend found [list [$candidate getWidth] $candidate]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set upsized 0
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  foreach candidate [larger_masters $master] {
+    $inst swapMaster $candidate
+    if {[llength [lsearch -all -exact [slew_violators] $pin]] == 0} {
+      puts "[$inst getName]: [$master getName] to [$candidate getName] for the slew at $pin"
+      incr upsized
+      break
+    }
+  }
+}
+dict set record slew_upsized $upsized
 set resized [lmap inst [$block getInsts] {
   expr {[dict exists $masters $inst] && [dict get $masters $inst] ne [$inst getMaster]
     && [[dict get $masters $inst] getWidth] != [[$inst getMaster] getWidth] ? $inst : [continue]}
