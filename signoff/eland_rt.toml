@@ -112,42 +112,42 @@ to_ns = "workload_end_ns"
 # feed points over the pads of the delivered bump map, one line a bump, as
 # scripts/bump_map.py writes them
 sources.VDD = [
-  ["M9", 61.554, 30.205], ["M9", 61.554, 32.045], ["M9", 61.554, 33.885], ["M9", 61.554, 35.725], ["M9", 61.554, 37.565], ["M9", 61.554, 39.405], ["M9", 61.554, 41.245], ["M9", 72.982, 30.205], ["M9", 72.982, 32.045], ["M9", 72.982, 33.885], ["M9", 72.982, 35.725], ["M9", 72.982, 37.565], ["M9", 72.982, 39.405], ["M9", 72.982, 41.245],  # B1_0
-  ["M9", 21.554, 150.205], ["M9", 21.554, 152.045], ["M9", 21.554, 153.885], ["M9", 21.554, 155.725], ["M9", 21.554, 157.565], ["M9", 21.554, 159.405], ["M9", 21.554, 161.245], ["M9", 32.982, 150.205], ["M9", 32.982, 152.045], ["M9", 32.982, 153.885], ["M9", 32.982, 155.725], ["M9", 32.982, 157.565], ["M9", 32.982, 159.405], ["M9", 32.982, 161.245],  # B0_3
-  ["M9", 61.554, 190.205], ["M9", 61.554, 192.045], ["M9", 61.554, 193.885], ["M9", 61.554, 195.725], ["M9", 61.554, 197.565], ["M9", 61.554, 199.405], ["M9", 61.554, 201.245], ["M9", 72.982, 190.205], ["M9", 72.982, 192.045], ["M9", 72.982, 193.885], ["M9", 72.982, 195.725], ["M9", 72.982, 197.565], ["M9", 72.982, 199.405], ["M9", 72.982, 201.245],  # B1_4
-  ["M9", 21.554, 310.205], ["M9", 21.554, 312.045], ["M9", 21.554, 313.885], ["M9", 21.554, 315.725], ["M9", 21.554, 317.565], ["M9", 21.554, 319.405], ["M9", 21.554, 321.245], ["M9", 32.982, 310.205], ["M9", 32.982, 312.045], ["M9", 32.982, 313.885], ["M9", 32.982, 315.725], ["M9", 32.982, 317.565], ["M9", 32.982, 319.405], ["M9", 32.982, 321.245],  # B0_7
-  ["M9", 61.554, 350.205], ["M9", 61.554, 352.045], ["M9", 61.554, 353.885], ["M9", 61.554, 355.725], ["M9", 61.554, 357.565], ["M9", 61.554, 359.405], ["M9", 61.554, 361.245], ["M9", 72.982, 350.205], ["M9", 72.982, 352.045], ["M9", 72.982, 353.885], ["M9", 72.982, 355.725], ["M9", 72.982, 357.565], ["M9", 72.982, 359.405], ["M9", 72.982, 361.245],  # B1_8
-  ["M9", 21.554, 470.205], ["M9", 21.554, 472.045], ["M9", 21.554, 473.885], ["M9", 21.554, 475.725], ["M9", 21.554, 477.565], ["M9", 21.554, 479.405], ["M9", 21.554, 481.245], ["M9", 32.982, 470.205], ["M9", 32.982, 472.045], ["M9", 32.982, 473.885], ["M9", 32.982, 475.725], ["M9", 32.982, 477.565], ["M9", 32.982, 479.405], ["M9", 32.982, 481.245],  # B0_11
-  ["M9", 61.554, 510.205], ["M9", 61.554, 512.045], ["M9", 61.554, 513.885], ["M9", 61.554, 515.725], ["M9", 61.554, 517.565], ["M9", 61.554, 519.405], ["M9", 61.554, 521.245], ["M9", 72.982, 510.205], ["M9", 72.982, 512.045], ["M9", 72.982, 513.885], ["M9", 72.982, 515.725], ["M9", 72.982, 517.565], ["M9", 72.982, 519.405], ["M9", 72.982, 521.245],  # B1_12
-  ["M9", 21.554, 630.205], ["M9", 21.554, 632.045], ["M9", 21.554, 633.885], ["M9", 21.554, 635.725], ["M9", 21.554, 637.565], ["M9", 21.554, 639.405], ["M9", 21.554, 641.245], ["M9", 32.982, 630.205], ["M9", 32.982, 632.045], ["M9", 32.982, 633.885], ["M9", 32.982, 635.725], ["M9", 32.982, 637.565], ["M9", 32.982, 639.405], ["M9", 32.982, 641.245],  # B0_15
-  ["M9", 61.554, 670.205], ["M9", 61.554, 672.045], ["M9", 61.554, 673.885], ["M9", 61.554, 675.725], ["M9", 61.554, 677.565], ["M9", 61.554, 679.405], ["M9", 61.554, 681.245], ["M9", 72.982, 670.205], ["M9", 72.982, 672.045], ["M9", 72.982, 673.885], ["M9", 72.982, 675.725], ["M9", 72.982, 677.565], ["M9", 72.982, 679.405], ["M9", 72.982, 681.245],  # B1_16
+  ["M9", 60.473, 21.970], ["M9", 60.473, 23.810], ["M9", 60.473, 25.650], ["M9", 60.473, 27.490], ["M9", 60.473, 29.330], ["M9", 60.473, 31.170], ["M9", 60.473, 33.010], ["M9", 71.902, 21.970], ["M9", 71.902, 23.810], ["M9", 71.902, 25.650], ["M9", 71.902, 27.490], ["M9", 71.902, 29.330], ["M9", 71.902, 31.170], ["M9", 71.902, 33.010],  # B1_0
+  ["M9", 20.473, 141.970], ["M9", 20.473, 143.810], ["M9", 20.473, 145.650], ["M9", 20.473, 147.490], ["M9", 20.473, 149.330], ["M9", 20.473, 151.170], ["M9", 20.473, 153.010], ["M9", 31.902, 141.970], ["M9", 31.902, 143.810], ["M9", 31.902, 145.650], ["M9", 31.902, 147.490], ["M9", 31.902, 149.330], ["M9", 31.902, 151.170], ["M9", 31.902, 153.010],  # B0_3
+  ["M9", 60.473, 181.970], ["M9", 60.473, 183.810], ["M9", 60.473, 185.650], ["M9", 60.473, 187.490], ["M9", 60.473, 189.330], ["M9", 60.473, 191.170], ["M9", 60.473, 193.010], ["M9", 71.902, 181.970], ["M9", 71.902, 183.810], ["M9", 71.902, 185.650], ["M9", 71.902, 187.490], ["M9", 71.902, 189.330], ["M9", 71.902, 191.170], ["M9", 71.902, 193.010],  # B1_4
+  ["M9", 20.473, 301.970], ["M9", 20.473, 303.810], ["M9", 20.473, 305.650], ["M9", 20.473, 307.490], ["M9", 20.473, 309.330], ["M9", 20.473, 311.170], ["M9", 20.473, 313.010], ["M9", 31.902, 301.970], ["M9", 31.902, 303.810], ["M9", 31.902, 305.650], ["M9", 31.902, 307.490], ["M9", 31.902, 309.330], ["M9", 31.902, 311.170], ["M9", 31.902, 313.010],  # B0_7
+  ["M9", 60.473, 341.970], ["M9", 60.473, 343.810], ["M9", 60.473, 345.650], ["M9", 60.473, 347.490], ["M9", 60.473, 349.330], ["M9", 60.473, 351.170], ["M9", 60.473, 353.010], ["M9", 71.902, 341.970], ["M9", 71.902, 343.810], ["M9", 71.902, 345.650], ["M9", 71.902, 347.490], ["M9", 71.902, 349.330], ["M9", 71.902, 351.170], ["M9", 71.902, 353.010],  # B1_8
+  ["M9", 20.473, 461.970], ["M9", 20.473, 463.810], ["M9", 20.473, 465.650], ["M9", 20.473, 467.490], ["M9", 20.473, 469.330], ["M9", 20.473, 471.170], ["M9", 20.473, 473.010], ["M9", 31.902, 461.970], ["M9", 31.902, 463.810], ["M9", 31.902, 465.650], ["M9", 31.902, 467.490], ["M9", 31.902, 469.330], ["M9", 31.902, 471.170], ["M9", 31.902, 473.010],  # B0_11
+  ["M9", 60.473, 501.970], ["M9", 60.473, 503.810], ["M9", 60.473, 505.650], ["M9", 60.473, 507.490], ["M9", 60.473, 509.330], ["M9", 60.473, 511.170], ["M9", 60.473, 513.010], ["M9", 71.902, 501.970], ["M9", 71.902, 503.810], ["M9", 71.902, 505.650], ["M9", 71.902, 507.490], ["M9", 71.902, 509.330], ["M9", 71.902, 511.170], ["M9", 71.902, 513.010],  # B1_12
+  ["M9", 20.473, 621.970], ["M9", 20.473, 623.810], ["M9", 20.473, 625.650], ["M9", 20.473, 627.490], ["M9", 20.473, 629.330], ["M9", 20.473, 631.170], ["M9", 20.473, 633.010], ["M9", 31.902, 621.970], ["M9", 31.902, 623.810], ["M9", 31.902, 625.650], ["M9", 31.902, 627.490], ["M9", 31.902, 629.330], ["M9", 31.902, 631.170], ["M9", 31.902, 633.010],  # B0_15
+  ["M9", 60.473, 661.970], ["M9", 60.473, 663.810], ["M9", 60.473, 665.650], ["M9", 60.473, 667.490], ["M9", 60.473, 669.330], ["M9", 60.473, 671.170], ["M9", 60.473, 673.010], ["M9", 71.902, 661.970], ["M9", 71.902, 663.810], ["M9", 71.902, 665.650], ["M9", 71.902, 667.490], ["M9", 71.902, 669.330], ["M9", 71.902, 671.170], ["M9", 71.902, 673.010],  # B1_16
 ]
 sources.VDD_XB = [
-  ["M9", 18.696, 73.885], ["M9", 18.696, 75.725], ["M9", 18.696, 77.565], ["M9", 24.411, 68.365], ["M9", 24.411, 70.205], ["M9", 24.411, 72.045], ["M9", 24.411, 73.885], ["M9", 24.411, 75.725], ["M9", 24.411, 77.565], ["M9", 24.411, 79.405], ["M9", 24.411, 81.245], ["M9", 24.411, 83.085], ["M9", 30.125, 68.365], ["M9", 30.125, 70.205], ["M9", 30.125, 72.045], ["M9", 30.125, 73.885], ["M9", 30.125, 75.725], ["M9", 30.125, 77.565], ["M9", 30.125, 79.405], ["M9", 30.125, 81.245], ["M9", 30.125, 83.085], ["M9", 35.839, 73.885], ["M9", 35.839, 75.725], ["M9", 35.839, 77.565],  # B0_1
-  ["M9", 58.696, 113.885], ["M9", 58.696, 115.725], ["M9", 58.696, 117.565], ["M9", 64.411, 108.365], ["M9", 64.411, 110.205], ["M9", 64.411, 112.045], ["M9", 64.411, 113.885], ["M9", 64.411, 115.725], ["M9", 64.411, 117.565], ["M9", 64.411, 119.405], ["M9", 64.411, 121.245], ["M9", 64.411, 123.085], ["M9", 70.125, 108.365], ["M9", 70.125, 110.205], ["M9", 70.125, 112.045], ["M9", 70.125, 113.885], ["M9", 70.125, 115.725], ["M9", 70.125, 117.565], ["M9", 70.125, 119.405], ["M9", 70.125, 121.245], ["M9", 70.125, 123.085], ["M9", 75.839, 113.885], ["M9", 75.839, 115.725], ["M9", 75.839, 117.565],  # B1_2
-  ["M9", 18.696, 233.885], ["M9", 18.696, 235.725], ["M9", 18.696, 237.565], ["M9", 24.411, 228.365], ["M9", 24.411, 230.205], ["M9", 24.411, 232.045], ["M9", 24.411, 233.885], ["M9", 24.411, 235.725], ["M9", 24.411, 237.565], ["M9", 24.411, 239.405], ["M9", 24.411, 241.245], ["M9", 24.411, 243.085], ["M9", 30.125, 228.365], ["M9", 30.125, 230.205], ["M9", 30.125, 232.045], ["M9", 30.125, 233.885], ["M9", 30.125, 235.725], ["M9", 30.125, 237.565], ["M9", 30.125, 239.405], ["M9", 30.125, 241.245], ["M9", 30.125, 243.085], ["M9", 35.839, 233.885], ["M9", 35.839, 235.725], ["M9", 35.839, 237.565],  # B0_5
-  ["M9", 58.696, 273.885], ["M9", 58.696, 275.725], ["M9", 58.696, 277.565], ["M9", 64.411, 268.365], ["M9", 64.411, 270.205], ["M9", 64.411, 272.045], ["M9", 64.411, 273.885], ["M9", 64.411, 275.725], ["M9", 64.411, 277.565], ["M9", 64.411, 279.405], ["M9", 64.411, 281.245], ["M9", 64.411, 283.085], ["M9", 70.125, 268.365], ["M9", 70.125, 270.205], ["M9", 70.125, 272.045], ["M9", 70.125, 273.885], ["M9", 70.125, 275.725], ["M9", 70.125, 277.565], ["M9", 70.125, 279.405], ["M9", 70.125, 281.245], ["M9", 70.125, 283.085], ["M9", 75.839, 273.885], ["M9", 75.839, 275.725], ["M9", 75.839, 277.565],  # B1_6
-  ["M9", 18.696, 393.885], ["M9", 18.696, 395.725], ["M9", 18.696, 397.565], ["M9", 24.411, 388.365], ["M9", 24.411, 390.205], ["M9", 24.411, 392.045], ["M9", 24.411, 393.885], ["M9", 24.411, 395.725], ["M9", 24.411, 397.565], ["M9", 24.411, 399.405], ["M9", 24.411, 401.245], ["M9", 24.411, 403.085], ["M9", 30.125, 388.365], ["M9", 30.125, 390.205], ["M9", 30.125, 392.045], ["M9", 30.125, 393.885], ["M9", 30.125, 395.725], ["M9", 30.125, 397.565], ["M9", 30.125, 399.405], ["M9", 30.125, 401.245], ["M9", 30.125, 403.085], ["M9", 35.839, 393.885], ["M9", 35.839, 395.725], ["M9", 35.839, 397.565],  # B0_9
-  ["M9", 58.696, 433.885], ["M9", 58.696, 435.725], ["M9", 58.696, 437.565], ["M9", 64.411, 428.365], ["M9", 64.411, 430.205], ["M9", 64.411, 432.045], ["M9", 64.411, 433.885], ["M9", 64.411, 435.725], ["M9", 64.411, 437.565], ["M9", 64.411, 439.405], ["M9", 64.411, 441.245], ["M9", 64.411, 443.085], ["M9", 70.125, 428.365], ["M9", 70.125, 430.205], ["M9", 70.125, 432.045], ["M9", 70.125, 433.885], ["M9", 70.125, 435.725], ["M9", 70.125, 437.565], ["M9", 70.125, 439.405], ["M9", 70.125, 441.245], ["M9", 70.125, 443.085], ["M9", 75.839, 433.885], ["M9", 75.839, 435.725], ["M9", 75.839, 437.565],  # B1_10
-  ["M9", 18.696, 553.885], ["M9", 18.696, 555.725], ["M9", 18.696, 557.565], ["M9", 24.411, 548.365], ["M9", 24.411, 550.205], ["M9", 24.411, 552.045], ["M9", 24.411, 553.885], ["M9", 24.411, 555.725], ["M9", 24.411, 557.565], ["M9", 24.411, 559.405], ["M9", 24.411, 561.245], ["M9", 24.411, 563.085], ["M9", 30.125, 548.365], ["M9", 30.125, 550.205], ["M9", 30.125, 552.045], ["M9", 30.125, 553.885], ["M9", 30.125, 555.725], ["M9", 30.125, 557.565], ["M9", 30.125, 559.405], ["M9", 30.125, 561.245], ["M9", 30.125, 563.085], ["M9", 35.839, 553.885], ["M9", 35.839, 555.725], ["M9", 35.839, 557.565],  # B0_13
-  ["M9", 58.696, 593.885], ["M9", 58.696, 595.725], ["M9", 58.696, 597.565], ["M9", 64.411, 588.365], ["M9", 64.411, 590.205], ["M9", 64.411, 592.045], ["M9", 64.411, 593.885], ["M9", 64.411, 595.725], ["M9", 64.411, 597.565], ["M9", 64.411, 599.405], ["M9", 64.411, 601.245], ["M9", 64.411, 603.085], ["M9", 70.125, 588.365], ["M9", 70.125, 590.205], ["M9", 70.125, 592.045], ["M9", 70.125, 593.885], ["M9", 70.125, 595.725], ["M9", 70.125, 597.565], ["M9", 70.125, 599.405], ["M9", 70.125, 601.245], ["M9", 70.125, 603.085], ["M9", 75.839, 593.885], ["M9", 75.839, 595.725], ["M9", 75.839, 597.565],  # B1_14
+  ["M9", 17.616, 65.650], ["M9", 17.616, 67.490], ["M9", 17.616, 69.330], ["M9", 23.331, 60.130], ["M9", 23.331, 61.970], ["M9", 23.331, 63.810], ["M9", 23.331, 65.650], ["M9", 23.331, 67.490], ["M9", 23.331, 69.330], ["M9", 23.331, 71.170], ["M9", 23.331, 73.010], ["M9", 23.331, 74.850], ["M9", 29.045, 60.130], ["M9", 29.045, 61.970], ["M9", 29.045, 63.810], ["M9", 29.045, 65.650], ["M9", 29.045, 67.490], ["M9", 29.045, 69.330], ["M9", 29.045, 71.170], ["M9", 29.045, 73.010], ["M9", 29.045, 74.850], ["M9", 34.759, 65.650], ["M9", 34.759, 67.490], ["M9", 34.759, 69.330],  # B0_1
+  ["M9", 57.616, 105.650], ["M9", 57.616, 107.490], ["M9", 57.616, 109.330], ["M9", 63.331, 100.130], ["M9", 63.331, 101.970], ["M9", 63.331, 103.810], ["M9", 63.331, 105.650], ["M9", 63.331, 107.490], ["M9", 63.331, 109.330], ["M9", 63.331, 111.170], ["M9", 63.331, 113.010], ["M9", 63.331, 114.850], ["M9", 69.045, 100.130], ["M9", 69.045, 101.970], ["M9", 69.045, 103.810], ["M9", 69.045, 105.650], ["M9", 69.045, 107.490], ["M9", 69.045, 109.330], ["M9", 69.045, 111.170], ["M9", 69.045, 113.010], ["M9", 69.045, 114.850], ["M9", 74.759, 105.650], ["M9", 74.759, 107.490], ["M9", 74.759, 109.330],  # B1_2
+  ["M9", 17.616, 225.650], ["M9", 17.616, 227.490], ["M9", 17.616, 229.330], ["M9", 23.331, 220.130], ["M9", 23.331, 221.970], ["M9", 23.331, 223.810], ["M9", 23.331, 225.650], ["M9", 23.331, 227.490], ["M9", 23.331, 229.330], ["M9", 23.331, 231.170], ["M9", 23.331, 233.010], ["M9", 23.331, 234.850], ["M9", 29.045, 220.130], ["M9", 29.045, 221.970], ["M9", 29.045, 223.810], ["M9", 29.045, 225.650], ["M9", 29.045, 227.490], ["M9", 29.045, 229.330], ["M9", 29.045, 231.170], ["M9", 29.045, 233.010], ["M9", 29.045, 234.850], ["M9", 34.759, 225.650], ["M9", 34.759, 227.490], ["M9", 34.759, 229.330],  # B0_5
+  ["M9", 57.616, 265.650], ["M9", 57.616, 267.490], ["M9", 57.616, 269.330], ["M9", 63.331, 260.130], ["M9", 63.331, 261.970], ["M9", 63.331, 263.810], ["M9", 63.331, 265.650], ["M9", 63.331, 267.490], ["M9", 63.331, 269.330], ["M9", 63.331, 271.170], ["M9", 63.331, 273.010], ["M9", 63.331, 274.850], ["M9", 69.045, 260.130], ["M9", 69.045, 261.970], ["M9", 69.045, 263.810], ["M9", 69.045, 265.650], ["M9", 69.045, 267.490], ["M9", 69.045, 269.330], ["M9", 69.045, 271.170], ["M9", 69.045, 273.010], ["M9", 69.045, 274.850], ["M9", 74.759, 265.650], ["M9", 74.759, 267.490], ["M9", 74.759, 269.330],  # B1_6
+  ["M9", 17.616, 385.650], ["M9", 17.616, 387.490], ["M9", 17.616, 389.330], ["M9", 23.331, 380.130], ["M9", 23.331, 381.970], ["M9", 23.331, 383.810], ["M9", 23.331, 385.650], ["M9", 23.331, 387.490], ["M9", 23.331, 389.330], ["M9", 23.331, 391.170], ["M9", 23.331, 393.010], ["M9", 23.331, 394.850], ["M9", 29.045, 380.130], ["M9", 29.045, 381.970], ["M9", 29.045, 383.810], ["M9", 29.045, 385.650], ["M9", 29.045, 387.490], ["M9", 29.045, 389.330], ["M9", 29.045, 391.170], ["M9", 29.045, 393.010], ["M9", 29.045, 394.850], ["M9", 34.759, 385.650], ["M9", 34.759, 387.490], ["M9", 34.759, 389.330],  # B0_9
+  ["M9", 57.616, 425.650], ["M9", 57.616, 427.490], ["M9", 57.616, 429.330], ["M9", 63.331, 420.130], ["M9", 63.331, 421.970], ["M9", 63.331, 423.810], ["M9", 63.331, 425.650], ["M9", 63.331, 427.490], ["M9", 63.331, 429.330], ["M9", 63.331, 431.170], ["M9", 63.331, 433.010], ["M9", 63.331, 434.850], ["M9", 69.045, 420.130], ["M9", 69.045, 421.970], ["M9", 69.045, 423.810], ["M9", 69.045, 425.650], ["M9", 69.045, 427.490], ["M9", 69.045, 429.330], ["M9", 69.045, 431.170], ["M9", 69.045, 433.010], ["M9", 69.045, 434.850], ["M9", 74.759, 425.650], ["M9", 74.759, 427.490], ["M9", 74.759, 429.330],  # B1_10
+  ["M9", 17.616, 545.650], ["M9", 17.616, 547.490], ["M9", 17.616, 549.330], ["M9", 23.331, 540.130], ["M9", 23.331, 541.970], ["M9", 23.331, 543.810], ["M9", 23.331, 545.650], ["M9", 23.331, 547.490], ["M9", 23.331, 549.330], ["M9", 23.331, 551.170], ["M9", 23.331, 553.010], ["M9", 23.331, 554.850], ["M9", 29.045, 540.130], ["M9", 29.045, 541.970], ["M9", 29.045, 543.810], ["M9", 29.045, 545.650], ["M9", 29.045, 547.490], ["M9", 29.045, 549.330], ["M9", 29.045, 551.170], ["M9", 29.045, 553.010], ["M9", 29.045, 554.850], ["M9", 34.759, 545.650], ["M9", 34.759, 547.490], ["M9", 34.759, 549.330],  # B0_13
+  ["M9", 57.616, 585.650], ["M9", 57.616, 587.490], ["M9", 57.616, 589.330], ["M9", 63.331, 580.130], ["M9", 63.331, 581.970], ["M9", 63.331, 583.810], ["M9", 63.331, 585.650], ["M9", 63.331, 587.490], ["M9", 63.331, 589.330], ["M9", 63.331, 591.170], ["M9", 63.331, 593.010], ["M9", 63.331, 594.850], ["M9", 69.045, 580.130], ["M9", 69.045, 581.970], ["M9", 69.045, 583.810], ["M9", 69.045, 585.650], ["M9", 69.045, 587.490], ["M9", 69.045, 589.330], ["M9", 69.045, 591.170], ["M9", 69.045, 593.010], ["M9", 69.045, 594.850], ["M9", 74.759, 585.650], ["M9", 74.759, 587.490], ["M9", 74.759, 589.330],  # B1_14
 ]
 sources.VSS = [
-  ["M9", 27.268, 28.365], ["M9", 27.268, 30.205], ["M9", 27.268, 32.045], ["M9", 27.268, 33.885], ["M9", 27.268, 35.725], ["M9", 27.268, 37.565], ["M9", 27.268, 39.405], ["M9", 27.268, 41.245], ["M9", 27.268, 43.085],  # B0_0
-  ["M9", 67.268, 68.365], ["M9", 67.268, 70.205], ["M9", 67.268, 72.045], ["M9", 67.268, 73.885], ["M9", 67.268, 75.725], ["M9", 67.268, 77.565], ["M9", 67.268, 79.405], ["M9", 67.268, 81.245], ["M9", 67.268, 83.085],  # B1_1
-  ["M9", 27.268, 108.365], ["M9", 27.268, 110.205], ["M9", 27.268, 112.045], ["M9", 27.268, 113.885], ["M9", 27.268, 115.725], ["M9", 27.268, 117.565], ["M9", 27.268, 119.405], ["M9", 27.268, 121.245], ["M9", 27.268, 123.085],  # B0_2
-  ["M9", 67.268, 148.365], ["M9", 67.268, 150.205], ["M9", 67.268, 152.045], ["M9", 67.268, 153.885], ["M9", 67.268, 155.725], ["M9", 67.268, 157.565], ["M9", 67.268, 159.405], ["M9", 67.268, 161.245], ["M9", 67.268, 163.085],  # B1_3
-  ["M9", 27.268, 188.365], ["M9", 27.268, 190.205], ["M9", 27.268, 192.045], ["M9", 27.268, 193.885], ["M9", 27.268, 195.725], ["M9", 27.268, 197.565], ["M9", 27.268, 199.405], ["M9", 27.268, 201.245], ["M9", 27.268, 203.085],  # B0_4
-  ["M9", 67.268, 228.365], ["M9", 67.268, 230.205], ["M9", 67.268, 232.045], ["M9", 67.268, 233.885], ["M9", 67.268, 235.725], ["M9", 67.268, 237.565], ["M9", 67.268, 239.405], ["M9", 67.268, 241.245], ["M9", 67.268, 243.085],  # B1_5
-  ["M9", 27.268, 268.365], ["M9", 27.268, 270.205], ["M9", 27.268, 272.045], ["M9", 27.268, 273.885], ["M9", 27.268, 275.725], ["M9", 27.268, 277.565], ["M9", 27.268, 279.405], ["M9", 27.268, 281.245], ["M9", 27.268, 283.085],  # B0_6
-  ["M9", 67.268, 308.365], ["M9", 67.268, 310.205], ["M9", 67.268, 312.045], ["M9", 67.268, 313.885], ["M9", 67.268, 315.725], ["M9", 67.268, 317.565], ["M9", 67.268, 319.405], ["M9", 67.268, 321.245], ["M9", 67.268, 323.085],  # B1_7
-  ["M9", 27.268, 348.365], ["M9", 27.268, 350.205], ["M9", 27.268, 352.045], ["M9", 27.268, 353.885], ["M9", 27.268, 355.725], ["M9", 27.268, 357.565], ["M9", 27.268, 359.405], ["M9", 27.268, 361.245], ["M9", 27.268, 363.085],  # B0_8
-  ["M9", 67.268, 388.365], ["M9", 67.268, 390.205], ["M9", 67.268, 392.045], ["M9", 67.268, 393.885], ["M9", 67.268, 395.725], ["M9", 67.268, 397.565], ["M9", 67.268, 399.405], ["M9", 67.268, 401.245], ["M9", 67.268, 403.085],  # B1_9
-  ["M9", 27.268, 428.365], ["M9", 27.268, 430.205], ["M9", 27.268, 432.045], ["M9", 27.268, 433.885], ["M9", 27.268, 435.725], ["M9", 27.268, 437.565], ["M9", 27.268, 439.405], ["M9", 27.268, 441.245], ["M9", 27.268, 443.085],  # B0_10
-  ["M9", 67.268, 468.365], ["M9", 67.268, 470.205], ["M9", 67.268, 472.045], ["M9", 67.268, 473.885], ["M9", 67.268, 475.725], ["M9", 67.268, 477.565], ["M9", 67.268, 479.405], ["M9", 67.268, 481.245], ["M9", 67.268, 483.085],  # B1_11
-  ["M9", 27.268, 508.365], ["M9", 27.268, 510.205], ["M9", 27.268, 512.045], ["M9", 27.268, 513.885], ["M9", 27.268, 515.725], ["M9", 27.268, 517.565], ["M9", 27.268, 519.405], ["M9", 27.268, 521.245], ["M9", 27.268, 523.085],  # B0_12
-  ["M9", 67.268, 548.365], ["M9", 67.268, 550.205], ["M9", 67.268, 552.045], ["M9", 67.268, 553.885], ["M9", 67.268, 555.725], ["M9", 67.268, 557.565], ["M9", 67.268, 559.405], ["M9", 67.268, 561.245], ["M9", 67.268, 563.085],  # B1_13
-  ["M9", 27.268, 588.365], ["M9", 27.268, 590.205], ["M9", 27.268, 592.045], ["M9", 27.268, 593.885], ["M9", 27.268, 595.725], ["M9", 27.268, 597.565], ["M9", 27.268, 599.405], ["M9", 27.268, 601.245], ["M9", 27.268, 603.085],  # B0_14
-  ["M9", 67.268, 628.365], ["M9", 67.268, 630.205], ["M9", 67.268, 632.045], ["M9", 67.268, 633.885], ["M9", 67.268, 635.725], ["M9", 67.268, 637.565], ["M9", 67.268, 639.405], ["M9", 67.268, 641.245], ["M9", 67.268, 643.085],  # B1_15
-  ["M9", 27.268, 668.365], ["M9", 27.268, 670.205], ["M9", 27.268, 672.045], ["M9", 27.268, 673.885], ["M9", 27.268, 675.725], ["M9", 27.268, 677.565], ["M9", 27.268, 679.405], ["M9", 27.268, 681.245], ["M9", 27.268, 683.085],  # B0_16
+  ["M9", 26.188, 20.130], ["M9", 26.188, 21.970], ["M9", 26.188, 23.810], ["M9", 26.188, 25.650], ["M9", 26.188, 27.490], ["M9", 26.188, 29.330], ["M9", 26.188, 31.170], ["M9", 26.188, 33.010], ["M9", 26.188, 34.850],  # B0_0
+  ["M9", 66.188, 60.130], ["M9", 66.188, 61.970], ["M9", 66.188, 63.810], ["M9", 66.188, 65.650], ["M9", 66.188, 67.490], ["M9", 66.188, 69.330], ["M9", 66.188, 71.170], ["M9", 66.188, 73.010], ["M9", 66.188, 74.850],  # B1_1
+  ["M9", 26.188, 100.130], ["M9", 26.188, 101.970], ["M9", 26.188, 103.810], ["M9", 26.188, 105.650], ["M9", 26.188, 107.490], ["M9", 26.188, 109.330], ["M9", 26.188, 111.170], ["M9", 26.188, 113.010], ["M9", 26.188, 114.850],  # B0_2
+  ["M9", 66.188, 140.130], ["M9", 66.188, 141.970], ["M9", 66.188, 143.810], ["M9", 66.188, 145.650], ["M9", 66.188, 147.490], ["M9", 66.188, 149.330], ["M9", 66.188, 151.170], ["M9", 66.188, 153.010], ["M9", 66.188, 154.850],  # B1_3
+  ["M9", 26.188, 180.130], ["M9", 26.188, 181.970], ["M9", 26.188, 183.810], ["M9", 26.188, 185.650], ["M9", 26.188, 187.490], ["M9", 26.188, 189.330], ["M9", 26.188, 191.170], ["M9", 26.188, 193.010], ["M9", 26.188, 194.850],  # B0_4
+  ["M9", 66.188, 220.130], ["M9", 66.188, 221.970], ["M9", 66.188, 223.810], ["M9", 66.188, 225.650], ["M9", 66.188, 227.490], ["M9", 66.188, 229.330], ["M9", 66.188, 231.170], ["M9", 66.188, 233.010], ["M9", 66.188, 234.850],  # B1_5
+  ["M9", 26.188, 260.130], ["M9", 26.188, 261.970], ["M9", 26.188, 263.810], ["M9", 26.188, 265.650], ["M9", 26.188, 267.490], ["M9", 26.188, 269.330], ["M9", 26.188, 271.170], ["M9", 26.188, 273.010], ["M9", 26.188, 274.850],  # B0_6
+  ["M9", 66.188, 300.130], ["M9", 66.188, 301.970], ["M9", 66.188, 303.810], ["M9", 66.188, 305.650], ["M9", 66.188, 307.490], ["M9", 66.188, 309.330], ["M9", 66.188, 311.170], ["M9", 66.188, 313.010], ["M9", 66.188, 314.850],  # B1_7
+  ["M9", 26.188, 340.130], ["M9", 26.188, 341.970], ["M9", 26.188, 343.810], ["M9", 26.188, 345.650], ["M9", 26.188, 347.490], ["M9", 26.188, 349.330], ["M9", 26.188, 351.170], ["M9", 26.188, 353.010], ["M9", 26.188, 354.850],  # B0_8
+  ["M9", 66.188, 380.130], ["M9", 66.188, 381.970], ["M9", 66.188, 383.810], ["M9", 66.188, 385.650], ["M9", 66.188, 387.490], ["M9", 66.188, 389.330], ["M9", 66.188, 391.170], ["M9", 66.188, 393.010], ["M9", 66.188, 394.850],  # B1_9
+  ["M9", 26.188, 420.130], ["M9", 26.188, 421.970], ["M9", 26.188, 423.810], ["M9", 26.188, 425.650], ["M9", 26.188, 427.490], ["M9", 26.188, 429.330], ["M9", 26.188, 431.170], ["M9", 26.188, 433.010], ["M9", 26.188, 434.850],  # B0_10
+  ["M9", 66.188, 460.130], ["M9", 66.188, 461.970], ["M9", 66.188, 463.810], ["M9", 66.188, 465.650], ["M9", 66.188, 467.490], ["M9", 66.188, 469.330], ["M9", 66.188, 471.170], ["M9", 66.188, 473.010], ["M9", 66.188, 474.850],  # B1_11
+  ["M9", 26.188, 500.130], ["M9", 26.188, 501.970], ["M9", 26.188, 503.810], ["M9", 26.188, 505.650], ["M9", 26.188, 507.490], ["M9", 26.188, 509.330], ["M9", 26.188, 511.170], ["M9", 26.188, 513.010], ["M9", 26.188, 514.850],  # B0_12
+  ["M9", 66.188, 540.130], ["M9", 66.188, 541.970], ["M9", 66.188, 543.810], ["M9", 66.188, 545.650], ["M9", 66.188, 547.490], ["M9", 66.188, 549.330], ["M9", 66.188, 551.170], ["M9", 66.188, 553.010], ["M9", 66.188, 554.850],  # B1_13
+  ["M9", 26.188, 580.130], ["M9", 26.188, 581.970], ["M9", 26.188, 583.810], ["M9", 26.188, 585.650], ["M9", 26.188, 587.490], ["M9", 26.188, 589.330], ["M9", 26.188, 591.170], ["M9", 26.188, 593.010], ["M9", 26.188, 594.850],  # B0_14
+  ["M9", 66.188, 620.130], ["M9", 66.188, 621.970], ["M9", 66.188, 623.810], ["M9", 66.188, 625.650], ["M9", 66.188, 627.490], ["M9", 66.188, 629.330], ["M9", 66.188, 631.170], ["M9", 66.188, 633.010], ["M9", 66.188, 634.850],  # B1_15
+  ["M9", 26.188, 660.130], ["M9", 26.188, 661.970], ["M9", 26.188, 663.810], ["M9", 26.188, 665.650], ["M9", 26.188, 667.490], ["M9", 26.188, 669.330], ["M9", 26.188, 671.170], ["M9", 26.188, 673.010], ["M9", 26.188, 674.850],  # B0_16
 ]
