@@ -472,8 +472,9 @@ with matched pin orders at both ends described in "Process variation
 tolerance in networks-on-chip", section 3.5.
 
 The tile clock tree starts at the ``clk`` pin in the middle of the south edge.
-It has at most 210 ps of insertion from the pin to any flop and at most 50 ps
-of skew inside the tile at the slow corner. A root buffer at the pin drives
+It has at most 250 ps of insertion from the pin to any flop and at most 50 ps
+of skew inside the tile at the slow corner, the tile's share of the slice's
+budget under Clock insertion and skew; run T8 reaches 204 ps with derates. A root buffer at the pin drives
 the XB clock gate, in the fence's bottom row above the pin, and two trunk
 buffers at the ring's bottom corners. Each trunk drives one branch root for
 registers and one for clock gates in each eighth of the ring on its side, and
@@ -754,6 +755,15 @@ quad             2x 86   124 ps         141 to 147 ps
 pair             2x 87   158 ps         178 to 199 ps
 tile pins                206 to 206 ps  210 to 236 ps    26 ps apart
 ================ ======= ============== ================ =================
+
+Routed with the signals in run S6, the trunk reached the tile pins at 306
+to 337 ps at SS on the full extraction, 31 ps apart, against 210 to 236 ps
+when it was routed alone: the coupling to its neighbours on M7 stays. The
+end regions, set at the clock stage, came 53 ps (south) and 20 ps (north)
+after the tiles' registers, and the ECO sets their delay lines again on the
+extraction. Flat timing of run S6 then gave 568.4 ps of insertion at SS and
+64.0 ps of skew at SS and 53.4 ps at FF, within the limits and 3 ps over
+the 565 ps aim, with a trunk mismatch of 32 ps against the 20 ps share.
 
 The slice sees the tile's insertion as the clock tree path of the tile's
 Liberty view, from the ``clk`` pin to the earliest and the latest register.

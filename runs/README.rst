@@ -22,6 +22,7 @@ T6       cf47f2b tile  route, ECO    +4.6   0.0    +8.2   0        0     3,392  
 S5       93cbd4e slice route, final  +18.7  0.0    -9.8   0        0     2,398    slice_route_03.rst
 T7       1e41f1b tile  route, ECO    +3.8   0.0    +8.2   0        0     3,392    tile_route_03.rst
 T8       d71b23f tile  route, ECO    +0.6   0.0    +7.7   0        0     3,380    tile_route_04.rst
+S6       9472b65 slice route, ECO    +12.8  0.0    +7.1   0        0     2,295    slice_route_04.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -48,3 +49,6 @@ T7 reran the ECO with its slew step and the final stage on T6's routed tile,
 and its whole sign-off passed. S5 was built on the tile of run T6.
 T8 rebuilt the tile from the floorplan with the outline of a sizing pass and
 an SLVT tree, and its whole sign-off passed (figures are sign-off's).
+S6 is the slice on T8's views with the new trunk, grid, chain 5 and ECO;
+its figures are the ECO's own sessions, whose extraction gave S5's sign-off
+figures exactly (slice_eco_01.rst), and its area is the own cells'.
