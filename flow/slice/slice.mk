@@ -244,6 +244,15 @@ $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds &: $(SLICE_STAMPS)/fin
 	$(PYTHON_EXE) flow/scripts/slice_image.py $(SLICE_RESULTS)/6_final.def $(SLICE_REPORTS)/6_final.png 1600 routes=M7 \
 	  $(SLICE_KIT_LEFS) $(SLICE_TILE_LEF) > $(SLICE_LOGS)/6_final_image.log 2>&1
 
+# pictures of the routed slice: the whole column, the south end and one tile pitch
+.PHONY: slice-pictures
+slice-pictures:
+	@test -e $(SLICE_RESULTS)/6_final.def || { echo "no $(SLICE_RESULTS)/6_final.def: make slice-final first"; exit 1; }
+	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
+	$(PYTHON_EXE) flow/scripts/slice_pictures.py $(SLICE_RESULTS)/6_final.def $(SLICE_REPORTS) \
+	  $(SLICE_KIT_LEFS) $(SLICE_TILE_LEF) > $(SLICE_LOGS)/6_final_pictures.log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/6_final_pictures.log; exit 1; }
+
 .PHONY: slice-views slice-synth slice-floorplan slice-pdn slice-scan slice-global-place slice-scan-stitch \
   slice-place slice-cts slice-route slice-final slice-signoff
 slice-views: $(SLICE_VIEWS)/eland_tile.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eland_tile_$(corner).lib)
