@@ -88,7 +88,7 @@ upf-check-case:
 
 # Build everything first, then check and collect in a second make, so that
 # the check reads the finished databases.
-handoff: tile-final slice-final slice-views slice-abstract
+handoff: tile-final slice-final slice-views slice-abstract pin-orders
 	@$(MAKE) --no-print-directory handoff-collect
 
 # collection alone, from what the build folders hold

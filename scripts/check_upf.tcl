@@ -474,12 +474,21 @@ if {$level eq "tile"} {
   puts "slice: $tiles tiles with $aon_power, $xb_power and $aon_ground on their pins, own cells on $aon_power"
 
   set bump_nets {}
+  set net_column -1
   set source [open $::env(UPF_BUMPS)]
   foreach line [split [read $source] "\n"] {
-    if {[string match #* $line] || [string match bump,* $line] || $line eq ""} {
+    if {[string match #* $line] || $line eq ""} {
       continue
     }
-    dict incr bump_nets [lindex [split $line ","] end]
+    if {[string match bump,* $line]} {
+      set net_column [lsearch -exact [split $line ","] net]
+      continue
+    }
+    if {$net_column < 0} {
+      fail "the bump map has no net column before its first bump"
+      break
+    }
+    dict incr bump_nets [lindex [split $line ","] $net_column]
   }
   close $source
   if {[lsort [dict keys $bump_nets]] ne [lsort $supply_nets]} {
