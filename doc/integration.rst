@@ -86,8 +86,22 @@ to M7 and keeps M8 and M9 for its power grid.
 
 .. figure:: ../runs/slice_final.png
 
-   The routed slice of run S5, south end at the left, with its M7 wires in
-   red.
+   The routed slice of run S6, south end at the left.
+
+.. figure:: ../runs/slice_column.png
+
+   The ``clk`` trunk of run S6 over the whole column, south end at the left
+   and west edge at the top, with its buffers named.
+
+.. figure:: ../runs/slice_south.png
+
+   The south region and tile 0 of run S6, with the ``clk`` entry, the trunk
+   root and the south region's delay line.
+
+.. figure:: ../runs/slice_pitch.png
+
+   Tiles 3 and 4 of run S6 with the channel between them and the trunk's
+   middle split.
 
 .. list-table:: Slice pins by edge
    :header-rows: 1
@@ -95,7 +109,7 @@ to M7 and keeps M8 and M9 for its power grid.
 
    * - edge
      - layer
-     - pins (S5)
+     - pins (S6)
      - contents
    * - west
      - M4
@@ -111,7 +125,7 @@ to M7 and keeps M8 and M9 for its power grid.
      - ``n_seg_out``, ``n_out_*``, ``n_in_*``, ``scan_out`` of chains 0 to 3, ``n_seg_in``
    * - south
      - M5
-     - 354
+     - 356
      - ``pclk``, ``presetn``, ``rst_n``, ``por_n``, APB, ``pwr_req``, ``pwr_ack``, ``slot_sync``, ``scan_en``, ``test_mode``, the scan pins of the south region's chains, ``s_seg_in``, ``s_in_*``, ``s_out_*``, ``scan_in`` of the chains through the tiles, ``s_seg_out``
 
 The power pins of the slice are its bumps (see Bump map). No signal pin is
@@ -182,9 +196,10 @@ the same x as the south pin that it meets in the slice above or below.
      - ``s_seg_out[63:0]``
 
 The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
-test pins and the scan pins of the south region's chains. They lie west of
-``s_seg_in`` and, in run S5, between its bits 0 to 32, with nothing above
-them on the north edge. They are placed in the order of their names as text
+test pins and the scan pins of the south region's chains 4 and 5
+(``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``). They lie
+west of ``s_seg_in`` and, in run S6, between its bits 0 to 37, with nothing
+above them on the north edge. They are placed in the order of their names as text
 (``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
 the APB buses are not in bit order.
 
@@ -234,9 +249,9 @@ bump (i, j)                  supply
 ============================ ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. For the outline of run S5 the map has 2 columns at x = 27.268 and
-67.268 um and 17 rows at y = 35.725 + 40j um, which give 17 VSS, 9 VDD and
-8 VDD_XB bumps in the pattern below.
+column. For the outline of run S6 (92.376 x 694.980 um) the map has 2
+columns at x = 26.188 and 66.188 um and 17 rows at y = 27.490 + 40j um,
+which give 17 VSS, 9 VDD and 8 VDD_XB bumps in the pattern below.
 
 ============ ============ ============
 row j        column 0     column 1
@@ -247,10 +262,10 @@ j mod 4 = 2  VSS          VDD_XB
 j mod 4 = 3  VDD          VSS
 ============ ============ ============
 
-Each bump lands on a pad of at most 20 um across. The exact pad size is
-given in the Eland-RT specification, section Bump map, and the pad is the
-footprint that the package must provide. The IR analysis feeds each bump at
-points on the M9 straps of its supply, which are listed in
+Each bump lands on a round pad 20 um across, which is the footprint that the
+package must provide (Eland-RT specification, section Bump map). The IR
+analysis feeds each bump at every strap-wide square of its supply's M9
+straps that lies wholly under the pad. These feed points are listed in
 ``eland_rt_power_sources.toml``.
 
 Clock
@@ -259,9 +274,10 @@ Clock
 ``clk`` enters the slice on the west edge at its south end, on M4 (position
 under Figures and open items). From there a balanced trunk in the west side
 channel climbs to the middle of the column and splits in three levels to the
-eight tile clock pins. The branches to the south and north regions are
-balanced to the tile flops, so that every ``clk`` flop of the slice is
-meant to see the same insertion. ``pclk`` has its own local tree in the
+eight tile clock pins, through five BUFx12f SLVT stages on every path. The
+branches to the south and north regions end in delay lines, which are set
+again on the extracted wires after routing so that the regions' flops see
+the tiles' mean insertion. ``pclk`` has its own local tree in the
 south region and enters on the south edge.
 
 =========================================== ========= ==========================================
@@ -272,13 +288,13 @@ skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, insi
                                                       end regions against tiles 20 ps
 =========================================== ========= ==========================================
 
-The region spine is designed against the 595 ps insertion at SS. Every port
-budget below counts from the mean ``clk`` arrival at the slice's registers,
-not from the ``clk`` pin, so the device's registers on the other side of a
-port must be clocked at that mean arrival, which is the spine's arrival at
-the slice pin plus the slice's insertion. The slice's present insertion exceeds its
-budget (Figures and open items), and the spine must allow for the measured
-figure until it is met.
+The region spine is designed against the 595 ps insertion at SS. Flat timing
+of run S6 measures at most 568.4 ps at SS, within that budget, and a skew of
+64.0 ps over every ``clk`` flop (Figures and open items). Every port budget
+below counts from the mean ``clk`` arrival at the slice's registers, not from
+the ``clk`` pin, so the device's registers on the other side of a port must
+be clocked at that mean arrival, which is the spine's arrival at the slice
+pin plus the slice's insertion.
 
 The delivered timing views are written with the slice's clock tree
 propagated and no source latency, so their arcs are referred to the ``clk``
@@ -510,7 +526,9 @@ Scan
 
 Scan is full, with muxed scan flops, and no chain crosses a clock or power
 domain. The chains, their clocks, domains and routes are listed in the
-Eland-RT specification, section Modes and scan. The chains on VDD_XB run
+Eland-RT specification, section Modes and scan. The slice has six chains.
+Chain 5 holds the south region's ``clk`` flops and has its own ports,
+``scan_in[5]`` and ``scan_out[5]``, on the south edge. The chains on VDD_XB run
 through the tiles' crossbars, so shift needs VDD_XB on. The flops along a
 chain invert the data once per flop (their scan output is QN), so a pattern
 comes out inverted when the chain's length is odd. Shift runs at 100 MHz on
@@ -560,10 +578,14 @@ in every cycle. Its power is under Figures and open items.
 Figures and open items
 ----------------------
 
-The slice is not signed off. Each figure below names the run that made it,
-and runs are recorded in the project's run table. Tile run T7 and slice run S5
-are the latest builds, and S5 was built on the tile of run T6, which differs
-from T7 by one buffer on a scan enable net and by the ECO's reroute.
+The tile is signed off in run T8. The slice of run S6, built on the tile of
+run T8, is not. Its sign-off misses only the static IR drop on VDD and VSS,
+in the top row of the south region under tile 0. The end region's M5 straps
+stop at the tile's halo, below that row's rails, so its cells draw their
+current along the M1 and M2 rails from the side channels. The row and the
+straps are set by the floorplan and the grid, and the fix waits for the next
+build. Each figure below names the run that made it, and runs are recorded
+in the project's run table.
 
 .. list-table::
    :header-rows: 1
@@ -574,111 +596,121 @@ from T7 by one buffer on a scan enable net and by the ECO's reroute.
      - figure
      - run
    * - slice outline
-     -
-     - 94.536 x 711.450 um
-     - S5
+     - at most 68,000 um2
+     - 92.376 x 694.980 um (64,200 um2)
+     - S6
    * - tile outline and pitch
      -
-     - 81.864 x 82.080 um, placed every 86.208 um at x = 6.336 um
-     - T6, S5
+     - 79.704 x 79.920 um, placed every 84.096 um at x = 6.336 um
+     - T8, S6
    * - south and north region heights
      - at least 8 um
-     - 14.400 um, 11.514 um
-     - S5
+     - 14.592 um, 11.796 um
+     - S6, ``make channel-check``
    * - channels
      - at most 10 um
-     - 4.128 um between tiles, 6.336 um at the sides
-     - S5, ``make channel-check``
+     - 4.176 um between tiles, 6.336 um at the sides
+     - S6, ``make channel-check``
    * - ``clk`` pin, centre
      -
      - west edge, M4, (0.042, 1.596) um
-     - S5
+     - S6
    * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
      -
-     - 562.8 ps at SS, 441.7 ps at TT, 371.9 ps at FF
-     - S5 sign-off
+     - 505.6 ps at SS, 414.6 ps at TT, 367.2 ps at FF
+     - S6 sign-off
    * - ``clk`` insertion, pin to any flop, flat
      - 595 ps at SS
-     - 574.0 to 714.4 ps at SS, 379.6 to 482.3 ps at FF (miss)
-     - S5 on T6, ``make flat-timing``
-   * - trunk, ``clk`` pin to tile clock pins
+     - 504.4 to 568.4 ps at SS, 376.9 to 430.4 ps at FF
+     - S6 on T8, ``make flat-timing``
+   * - trunk, ``clk`` pin to tile clock pins, flat
      - 300 ps at SS
-     - 384 to 423 ps (miss)
-     - S5
+     - 324.5 to 356.5 ps at SS (miss, within the total above), 257.0 to 285.3 ps at FF
+     - S6 on T8, ``make flat-timing``
    * - tile insertion and skew, pin to flop
      - 250 ps, 50 ps at SS
-     - 236 ps, 38 ps
-     - T7
+     - 182.4 ps, 27.7 ps
+     - T8 sign-off
    * - ``clk`` skew over every flop, flat
      - 100 ps
-     - 140.4 ps at SS, 102.7 ps at FF (miss), with a trunk mismatch of 40.9 ps against 30 ps and the end regions 67.2 ps before the tile mean against 20 ps
-     - S5 on T6, ``make flat-timing``
+     - 64.0 ps at SS, 53.4 ps at FF, with a trunk mismatch of 32.0 ps at SS (28.3 ps at FF) against 30 ps and the end regions 4.3 ps after the tile mean at SS (10.3 ps before it at FF) against 20 ps
+     - S6 on T8, ``make flat-timing``
    * - setup with the tile views
      - WNS at least 0
-     - +18.7 ps at SS in ``func`` and ``func_xboff``
-     - S5 sign-off
+     - +12.5 ps at SS in ``func`` and ``func_xboff``
+     - S6 sign-off
    * - hold with the tile views
      - WNS at least 0
-     - -9.8 ps at FF on 81 endpoints and -1.5 ps at TT on 4, block-column segment inputs (``w_seg_in``, ``e_seg_in``) into the tiles, every mode (miss)
-     - S5 sign-off
+     - +7.0 ps at FF in every mode
+     - S6 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup -89.7 ps at SS on an input port path into a tile register clocked 92 ps before the mean arrival, hold -14.0 ps at FF (miss)
-     - S5 on T6, ``make flat-timing``
+     - setup +4.9 ps at SS and hold +7.9 ps at FF in ``func``, +11.2 ps and +9.6 ps in ``func_xboff``, +631.9 ps and +7.9 ps in ``shift``
+     - S6 on T8, ``make flat-timing``
+   * - tile setup and hold
+     - WNS at least 0
+     - setup +0.6 ps at SS in ``func`` and +8.5 ps in ``func_xboff``, hold +7.7 ps at FF
+     - T8 sign-off
    * - static IR drop, slice
      - 1.8% a rail
-     - VDD 5.53%, VDD_XB 9.21% (at tile 7), VSS 3.43% (miss)
-     - S5 sign-off
+     - VDD 2.13%, VSS 5.15% (miss), VDD_XB 1.60%
+     - S6 sign-off
    * - static IR drop, tile
      - 0.6% a rail
-     - VDD 0.46%, VDD_XB 0.53%, VSS 0.48%
-     - T7 sign-off
-   * - power at the workload
+     - VDD 0.39%, VDD_XB 0.38%, VSS 0.49%
+     - T8 sign-off
+   * - power at the workload, tile
      -
-     - 151.1 mW, of which 138.4 mW in the tiles, on 0.067 mm2
-     - S5 sign-off
+     - 18.25 mW over the workload window
+     - T8 sign-off
+   * - power at the workload, slice
+     -
+     - 163.6 mW, of which 146.0 mW in the tiles, on 0.064 mm2
+     - S6 sign-off
    * - scan chain lengths
      -
-     - 8,544, 8,544, 7,369, 7,359 and 83 flops, five chains as built
-     - S5, ``make checks-scan-slice-flush``
+     - 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, six chains, traced through the final netlists, and a flush shifts through every chain
+     - S6, ``make checks-scan-slice checks-scan-slice-flush``
    * - power-down simulation, final netlists
      - no unknown at a port or always-on flop, and traffic after power-up
-     - pass, all eight tiles dark, 79 words checked after power-up
-     - S5 on T6, ``make checks-power-down-slice``
+     - pass, with a core reset in each step of both sequences: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,396 always-on inputs, 817 words
+     - T8 and S6, ``make checks-power-down checks-power-down-slice``
    * - UPF against both layouts
      - supplies, domains, fence and clamps match
      - pass
-     - T7, S5, ``make upf-check``
+     - T8, S6, ``make upf-check``
    * - bump map rule
-     - the rule above
-     - pass, 34 bumps
-     - S5, ``make bump-check``
+     - the rule above, 20 um pads
+     - pass, 34 bumps, 471 feed points
+     - S6, ``make bump-check``
    * - slice throughput
      - 4,096 bits a cycle
      - 4,096
-     - S5 sign-off
+     - S6 sign-off
    * - tile crossing latency
      - exactly 3 cycles
      - 3
-     - T7 sign-off
+     - T8 sign-off
    * - tile start utilisation
      - 52%
-     - core 48.7%, fence 48.9% (miss)
-     - T6, ``make channel-check``
-   * - slice equivalence and RTL checks of tile 0's ``scan_in[2]`` and ``scan_in[3]``
+     - core 51.4%, fence 51.9%, ring 52.8%
+     - T8, ``make channel-check``
+   * - slice equivalence and RTL checks
      - checked by sign-off
-     - compared in functional mode only, because the layout rewires them, and covered by the scan shift simulation
-     - S5
+     - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace alone
+     - S6 sign-off
    * - sign-off
      - SIGNOFF PASS
-     - tile PASS, slice FAIL on ir and slack and open on equiv, rtl and levels
-     - T7, S5
-   * - hand-off views of one tile
-     - every view from one run
-     - the slice GDS and the tile's LEF and Liberty come from the tile of T6, its GDS, netlist and SPEF from T7
-     - ``make handoff-collect`` on T7 and S5
+     - tile PASS (27 checks), slice FAIL on ir (drop/VDD and drop/VSS); its other failures, in slack and ir, are open-item rows for hold and VDD_XB with nothing left under them, since removed
+     - T8, S6
+   * - hand-off views
+     - every view from one run of each level
+     - every view of the tile from T8 and of the slice from S6
+     - ``make handoff-collect``, manifest of run S6
 
 Facts still missing for integration: the port slack of each interface at the
 slice pins, the current drawn from each rail (the power above is for the
-whole slice), and a clock insertion that meets its budget, against which the
-region spine can be designed without margin.
+whole slice), and a slice layout that meets the static IR drop on VDD and
+VSS.
+The slice's scan chains are traced through the final netlist, but no shift
+through them has been simulated.

@@ -45,15 +45,15 @@ it; runs are recorded in `runs/README.rst` and sign-off figures in
 | flat timing, both netlists | WNS >= 0 in every mode at SS and FF | setup +4.9 ps at SS, hold +7.9 ps at FF (`func`); every mode at SS and FF passes | 9472b65, S6, `make flat-timing` |
 | slice clock insertion at SS, flat | 595 ps | 568.4 ps | 9472b65, S6, `make flat-timing` |
 | slice clock skew, flat | 100 ps | 64.0 ps at SS, 53.4 ps at FF | 9472b65, S6, `make flat-timing` |
-| channels | at most 10 um | 4.128 um between tiles, 6.336 um at the sides | 9472b65, S6, `make channel-check` |
+| channels | at most 10 um | 4.176 um between tiles, 6.336 um at the sides | 9472b65, S6, `make channel-check` |
 | SLVT share | at most 25% of cells | 1.94% (4,264 of 219,315), all clock cells | 9472b65, S6, `make slvt-check` |
 | tile IR drop | 0.6% a rail | VDD 0.39%, VDD_XB 0.38%, VSS 0.49% | d71b23f, T8 |
 | slice IR drop | 1.8% a rail | VDD_XB 1.60%; VDD 2.13%, VSS 5.15% in the south region's top row under tile 0 (miss) | 9472b65, S6 |
 | tile DRC, LVS, routing | clean | pass | d71b23f, T8 |
-| slice DRC, LVS, routing | clean | DRC, LVS and routing pass | 9472b65, S6 |
+| slice DRC, LVS, routing | clean | LVS and routing pass; DRC passes on the 140 of 700 windows that sign-off draws (405,441 markers in 19 rules that stock blocks break too are not judged) | 9472b65, S6 |
 | equivalence and RTL at the slice | pass | pass (6 of 6 each), with chain 5 on its own ports | 9472b65, S6 |
 | scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/6851/6842/83/1035 traced | 9472b65, S6, `make checks-scan-slice` |
-| scan shift through every chain | each chain shifts | @FLUSH | 9472b65, S6, `make checks-scan-slice-flush` |
+| scan shift through every chain | each chain shifts | pass: the tile's 4 chains and the slice's 6 through all eight tiles, on the final netlists | 9472b65, S6, `make checks-scan-slice-flush` |
 | four-state reset | no unknown output after reset | pass on the final netlists | 9472b65, S6, `make checks-four-state-netlist` |
 | power-down | no unknown at a port or always-on flop; traffic after power-up | pass: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,396 inputs, 817 words; a core reset in each step of both sequences | 9472b65, T8 and S6, `make checks-power-down checks-power-down-slice` |
 | bump map | the rule of the specification, 20 um pads | pass (34 bumps on 92.376 x 694.980 um, 471 feed points) | 9472b65, S6, `make bump-check` |
