@@ -891,10 +891,20 @@ VSS         0.46%         1.31%              1.77%  2.21%
 =========== ============= ================== ====== ==================
 
 The slice's own cells reach 1.78% on VDD and 1.76% on VSS, 2.23% and 2.20%
-at 1.25 times, so each rail stays within 3%. The tile's power counts over its
-whole workload run, whose 3,000 measured cycles are 91% of it, because the
-tile bench prints no window. If the rest drew nothing, the tile's peak would
-be 9.4% higher, and the worst sum, VDD_XB at a tile, would reach 2.91%.
+at 1.25 times, so each rail stays within 3%. The tile bench now prints its
+workload window, and the tile's power over it is 18.25 mW against 17.70 mW
+over the whole run (run T8).
+
+Run S6, on the shorter outline of the T8 tile and with the ECO's hold
+buffers, reads VDD_XB 1.60% at tile 7, within its share, and VDD_XB with the
+tile's 0.38% stays at 1.98%, 2.48% at 1.25 times. VDD (2.13%) and VSS
+(5.15%) miss in the top row of the south region, under tile 0: the end
+region's M5 straps stop at the tile's halo, 0.5 um below that row's rail,
+so its cells are fed along the M1 and M2 rails from the side channels. The
+port buffers in the side channels beside tile 0 reach 2.05% (VDD) and 2.13%
+(VSS), where each channel has one M5 pair. Both are fixed in the floorplan
+and the grid: the south region's last row must end below the straps, or the
+straps must reach it, and the side channels need a second M5 pair.
 
 SLVT share
 ~~~~~~~~~~
@@ -1068,7 +1078,7 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - The placed tile has a square outline, a central exclusive fence, its supplies, pins and scan flops as specified, and core, fence and ring within 52 +- 5%. The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
      - The start misses (core 48.7%, fence 48.9%, run T6) are listed under Sizes and margins. Every channel is within the limit (run S5).
    * - bump map rule, ``make bump-check``
-     - Every site of the array is present at a 40 um pitch with the supply that the rule gives, and the IR analysis is fed from exactly those bumps.
+     - Every site of the array is present at a 40 um pitch with the supply that the rule gives and a pad 20 um across, and the IR analysis is fed over exactly those pads, on the net's M9 straps.
      - The map is generated from the outline of run S1.
    * - power-down, ``make checks-power-down``, ``make checks-power-down-slice``
      - On the final tile netlist, with every ``PD_XB`` cell output forced unknown and every ``PD_XB`` flop given an unknown state, no unknown reaches a tile port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and configuration requests run. Selects are served and slot-table words refused while dark. After power-up and a reload of the slot tables, the crossbar passes traffic as expected.
