@@ -1064,25 +1064,25 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - state
    * - scan shift, ``make checks-scan-tile``, ``make checks-scan-slice``, ``make checks-scan-slice-flush``
      - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
-     - On the final netlists of runs T6 and S5 the tile's four chains shift 1,068, 1,068, 799 and 798 flops and the slice's five 8,544, 8,544, 7,369, 7,359 and 83, flushed in full (the slice's flush took 30 minutes). The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
+     - On the final netlists of runs T8 and S6 the slice's six chains shift 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, flushed in full (about 25 minutes in Icarus); the tile's four chains shift 1,068, 1,068, 799 and 798 (run T6). The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
    * - four-state reset, ``make checks-four-state``, ``make checks-four-state-netlist``
      - In Icarus, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` low together for their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset, through a STATUS read, a power-up and a slot-table write and read.
-     - Passes on the RTL and on the synthesised netlists at commit dccb159. Only the power-on reset is simulated in four states.
+     - Passes on the RTL at commit dccb159 and on the final netlists of runs T8 and S6. Only the power-on reset is simulated in four states.
    * - flat timing, ``make flat-timing``
      - In OpenSTA on both levels' final netlists with each level's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
-     - Fails on the routed data of runs T6 and S5: setup -89.7 ps at SS, hold -14.0 ps at FF, insertion 714.4 ps, skew 140.4 ps at SS and 102.7 ps at FF, trunk mismatch 41 ps and end regions 67 ps before the tile mean (open items ``slice_flat_timing``, ``slice_clock_insertion`` and ``slice_clock_skew``).
+     - Passes on the routed data of runs T8 and S6 in every mode at SS and FF: setup +4.9 ps at SS, hold +7.9 ps at FF, insertion 568.4 ps, skew 64.0 ps at SS and 53.4 ps at FF; the trunk mismatch is 32 ps against its 20 ps share and the end regions lie within 13 ps of the tile mean (run S5: setup -89.7 ps, insertion 714.4 ps, skew 140.4 ps).
    * - SLVT share, ``make slvt-check``
      - SLVT cells are at most 25% of the slice's cells, each tile counted eight times.
-     - 0% of 221,087 cells on the final netlists of runs T6 and S5.
+     - 1.94% (4,264 of 219,315 cells, every one a clock cell) on the final netlists of runs T8 and S6.
    * - tile floorplan and channel widths, ``make tile-check``, ``make channel-check``
      - The placed tile has a square outline, a central exclusive fence, its supplies, pins and scan flops as specified, and core, fence and ring within 52 +- 5%. The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
-     - The start misses (core 48.7%, fence 48.9%, run T6) are listed under Sizes and margins. Every channel is within the limit (run S5).
+     - Passes: the tile starts at 51.4% core, 51.9% fence and 52.8% ring (run T8), and every channel of run S6 is within the limit (4.176 um between tiles, 6.336 um at the sides).
    * - bump map rule, ``make bump-check``
      - Every site of the array is present at a 40 um pitch with the supply that the rule gives and a pad 20 um across, and the IR analysis is fed over exactly those pads, on the net's M9 straps.
-     - The map is generated from the outline of run S1.
+     - Passes on run S6: 34 bumps on 92.376 x 694.980 um, 471 feed points.
    * - power-down, ``make checks-power-down``, ``make checks-power-down-slice``
      - On the final tile netlist, with every ``PD_XB`` cell output forced unknown and every ``PD_XB`` flop given an unknown state, no unknown reaches a tile port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and configuration requests run. Selects are served and slot-table words refused while dark. After power-up and a reload of the slot tables, the crossbar passes traffic as expected.
-     - Passes on the routed tile at commit dccb159, and on the final netlists of runs T6 and S5 with all eight tiles dark (``make checks-power-down-slice``: 2,954 cycles, 64,348 always-on flop and clock gate inputs checked in each of 2,006 cycles, 79 words checked after power-up). Unreset FIFO entries and crossing registers hold unknowns until first written, so the always-on flops are checked from just before the power-down, and the ports from the end of reset.
+     - Passes on the final netlists of runs T8 and S6: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words checked after power-up; slice 6,276 cycles, 64,396 inputs, 817 words, all eight tiles dark. Both include a power-down and power-up in mid-traffic, a core reset in each step of the up and down sequences and an access right after each reset. The traffic after power-up is checked by replaying the gate-level trace through the reference models. Unreset FIFO entries and crossing registers hold unknowns until first written, so the slice's always-on flops are checked from the first table load, and the ports from the end of reset.
 
 Integration notes
 -----------------
