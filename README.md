@@ -59,7 +59,7 @@ it; runs are recorded in `runs/README.rst` and sign-off figures in
 | bump map | the rule of the specification, 20 um pads | pass (34 bumps on 92.376 x 694.980 um, 471 feed points) | 9472b65, S6, `make bump-check` |
 | UPF | read by the flow against both layouts | pass | 9472b65, `make upf-check` |
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed) | d71b23f, T8 |
-| slice sign-off | SIGNOFF PASS | FAIL on ir (VDD and VSS, listed in `signoff/pending`); slack failed only on six open-item rows whose hold misses were gone, since removed; every other check passed, levels on the signed-off tile | 9472b65, S6 |
+| slice sign-off | SIGNOFF PASS | FAIL on ir (VDD and VSS, listed in `signoff/pending`); slack failed only on six open-item rows whose hold misses were gone, since removed (a rerun of ir and slack then reads ir OPEN and slack PASS); every other check passed, levels on the signed-off tile | 9472b65, S6 |
 
 RTL freeze was declared at commit 53b5f06. The one change since is the
 slice's scan ports, widened by chain 5 (c92a6a6), so that the layout
