@@ -10,7 +10,7 @@ clamps. The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` is written for the team that
 places the slice.
 
-![routed slice, south end at the left; trunk and grid readable in the close-ups of runs/](runs/slice_final.png)
+![routed slice of run S6, south end at the left: tiles outlined, the clock trunk and its buffers in purple, the M7 to M9 grid by supply; close-ups in runs/slice_south.png and runs/slice_pitch.png](runs/slice_column.png)
 
 ## Targets and results
 
