@@ -22,6 +22,8 @@ T6       cf47f2b tile  route, ECO    +4.6   0.0    +8.2   0        0     3,392  
 S5       93cbd4e slice route, final  +18.7  0.0    -9.8   0        0     2,398    slice_route_03.rst
 T7       1e41f1b tile  route, ECO    +3.8   0.0    +8.2   0        0     3,392    tile_route_03.rst
 T8       d71b23f tile  route, ECO    +0.6   0.0    +7.7   0        0     3,380    tile_route_04.rst
+S5-IR    (d)     slice grid, IR      n/a    n/a    n/a    n/a      n/a   n/a      slice_ir_01.rst
+S5-TR    (d)     slice trunk, GR     +80.0  0.0    +3.5   0        n/a   n/a      slice_trunk_01.rst
 S6       9472b65 slice route, ECO    +12.8  0.0    +7.1   0        0     2,295    slice_route_04.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
@@ -52,3 +54,8 @@ an SLVT tree, and its whole sign-off passed (figures are sign-off's).
 S6 is the slice on T8's views with the new trunk, grid, chain 5 and ECO;
 its figures are the ECO's own sessions, whose extraction gave S5's sign-off
 figures exactly (slice_eco_01.rst), and its area is the own cells'.
+(d) S5-IR rebuilt the upper grid of S5's database in a scratch session and
+judged it by sign-off's ir alone (VDD 1.78%, VDD_XB 1.76%, VSS 1.76%).
+S5-TR routed the new trunk alone on S5's placement and took the slice to
+global route; both ran on the working tree ahead of the commits that landed
+their scripts (659fd5a and c3eaa8e).

@@ -81,6 +81,7 @@ its figure and cause, are listed in `signoff/pending`.
     make upf-check       # the UPF read by OpenROAD against both layouts
     make trunk-segment   # delay of a repeated M7 trunk stage on the kit's extraction
     make handoff RUN=S6  # the hand-off views with a manifest naming the run
+    make slice-pictures  # the routed slice: whole column, south end, one tile pitch
 
 `make` rebuilds every result from committed files into `build/`. A stage
 runs again when the content of its inputs changes.
