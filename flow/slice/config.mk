@@ -38,8 +38,9 @@ export SLICE_NORTH_UNIT ?= u_col_end_north.*
 export SLICE_ROW_HALO_X ?= 0.5
 export SLICE_ROW_HALO_Y ?= 0.54
 
-# power grid: pitch of a set of ten M7 straps over the tiles and of seven
-# M8 and M9 straps, and the strap widths, in um
+# power grid: pitch of the M5 pairs, of a set of ten M7 straps over the
+# tiles and of seven M8 and M9 straps, and the strap widths, in um
+export SLICE_M5_PITCH ?= 2.7
 export SLICE_M7_PITCH ?= 8.0
 export SLICE_M7_WIDTH ?= 0.544
 export SLICE_M89_PITCH ?= 20.0
