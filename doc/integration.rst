@@ -20,7 +20,7 @@ Delivered views
 folder. ``make handoff-collect`` collects what the build folders already
 hold. Both first read the UPF against the layouts of both levels
 (``make upf-check``) and stop if it does not match them. The run name is
-given on the command line (``make handoff RUN=S6``) and is ``unnamed``
+given on the command line (``make handoff RUN=S7``) and is ``unnamed``
 otherwise.
 
 .. list-table::
@@ -86,21 +86,21 @@ to M7 and keeps M8 and M9 for its power grid.
 
 .. figure:: ../runs/slice_final.png
 
-   The routed slice of run S6, south end at the left.
+   The routed slice of run S7, south end at the left.
 
 .. figure:: ../runs/slice_column.png
 
-   The ``clk`` trunk of run S6 over the whole column, south end at the left
+   The ``clk`` trunk of run S7 over the whole column, south end at the left
    and west edge at the top, with its buffers named.
 
 .. figure:: ../runs/slice_south.png
 
-   The south region and tile 0 of run S6, with the ``clk`` entry, the trunk
+   The south region and tile 0 of run S7, with the ``clk`` entry, the trunk
    root and the south region's delay line.
 
 .. figure:: ../runs/slice_pitch.png
 
-   Tiles 3 and 4 of run S6 with the channel between them and the trunk's
+   Tiles 3 and 4 of run S7 with the channel between them and the trunk's
    middle split.
 
 .. list-table:: Slice pins by edge
@@ -109,7 +109,7 @@ to M7 and keeps M8 and M9 for its power grid.
 
    * - edge
      - layer
-     - pins (S6)
+     - pins (S7)
      - contents
    * - west
      - M4
@@ -198,7 +198,7 @@ the same x as the south pin that it meets in the slice above or below.
 The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
 test pins and the scan pins of the south region's chains 4 and 5
 (``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``). They lie
-west of ``s_seg_in`` and, in run S6, between its bits 0 to 37, with nothing
+west of ``s_seg_in`` and, in run S7, between its bits 0 to 37, with nothing
 above them on the north edge. They are placed in the order of their names as text
 (``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
 the APB buses are not in bit order.
@@ -249,7 +249,7 @@ bump (i, j)                  supply
 ============================ ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. For the outline of run S6 (92.376 x 694.980 um) the map has 2
+column. For the outline of run S7 (92.376 x 694.980 um) the map has 2
 columns at x = 26.188 and 66.188 um and 17 rows at y = 27.490 + 40j um,
 which give 17 VSS, 9 VDD and 8 VDD_XB bumps in the pattern below.
 
@@ -289,8 +289,8 @@ skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, insi
 =========================================== ========= ==========================================
 
 The region spine is designed against the 595 ps insertion at SS. Flat timing
-of run S6 measures at most 568.4 ps at SS, within that budget, and a skew of
-64.0 ps over every ``clk`` flop (Figures and open items). Every port budget
+of run S7 measures at most 570.6 ps at SS, within that budget, and a skew of
+67.7 ps over every ``clk`` flop (Figures and open items). Every port budget
 below counts from the mean ``clk`` arrival at the slice's registers, not from
 the ``clk`` pin, so the device's registers on the other side of a port must
 be clocked at that mean arrival, which is the spine's arrival at the slice
@@ -578,14 +578,11 @@ in every cycle. Its power is under Figures and open items.
 Figures and open items
 ----------------------
 
-The tile is signed off in run T8. The slice of run S6, built on the tile of
-run T8, is not. Its sign-off misses only the static IR drop on VDD and VSS,
-in the top row of the south region under tile 0. The end region's M5 straps
-stop at the tile's halo, below that row's rails, so its cells draw their
-current along the M1 and M2 rails from the side channels. The row and the
-straps are set by the floorplan and the grid, and the fix waits for the next
-build. Each figure below names the run that made it, and runs are recorded
-in the project's run table.
+Both levels are signed off: the tile in run T8 and the slice in run S7,
+built on the tile of run T8, in release 1.0 (``make signoff`` from a clean
+checkout of the release commit, then ``signoff run --release`` at both
+levels). Nothing is open. Each figure below names the run that made it, and
+runs are recorded in the project's run table.
 
 .. list-table::
    :header-rows: 1
@@ -597,64 +594,64 @@ in the project's run table.
      - run
    * - slice outline
      - at most 68,000 um2
-     - 92.376 x 694.980 um (64,200 um2)
-     - S6
+     - 92.376 x 694.980 um (64,199 um2)
+     - S7
    * - tile outline and pitch
      -
      - 79.704 x 79.920 um, placed every 84.096 um at x = 6.336 um
-     - T8, S6
+     - T8, S7
    * - south and north region heights
      - at least 8 um
      - 14.592 um, 11.796 um
-     - S6, ``make channel-check``
+     - S7, ``make channel-check``
    * - channels
      - at most 10 um
      - 4.176 um between tiles, 6.336 um at the sides
-     - S6, ``make channel-check``
+     - S7, ``make channel-check``
    * - ``clk`` pin, centre
      -
      - west edge, M4, (0.042, 1.596) um
-     - S6
+     - S7
    * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
      -
-     - 505.6 ps at SS, 414.6 ps at TT, 367.2 ps at FF
-     - S6 sign-off
+     - 504.1 ps at SS, 413.6 ps at TT, 366.4 ps at FF
+     - S7 sign-off
    * - ``clk`` insertion, pin to any flop, flat
      - 595 ps at SS
-     - 504.4 to 568.4 ps at SS, 376.9 to 430.4 ps at FF
-     - S6 on T8, ``make flat-timing``
+     - 502.9 to 570.6 ps at SS, 375.9 to 432.4 ps at FF
+     - S7 on T8, ``make flat-timing``
    * - trunk, ``clk`` pin to tile clock pins, flat
      - 300 ps at SS
-     - 324.5 to 356.5 ps at SS (miss, within the total above), 257.0 to 285.3 ps at FF
-     - S6 on T8, ``make flat-timing``
+     - 323.6 to 358.3 ps at SS (miss, within the total above), 256.3 to 287.0 ps at FF
+     - S7 on T8, ``make flat-timing``
    * - tile insertion and skew, pin to flop
      - 250 ps, 50 ps at SS
      - 182.4 ps, 27.7 ps
      - T8 sign-off
    * - ``clk`` skew over every flop, flat
      - 100 ps
-     - 64.0 ps at SS, 53.4 ps at FF, with a trunk mismatch of 32.0 ps at SS (28.3 ps at FF) against 30 ps and the end regions 4.3 ps after the tile mean at SS (10.3 ps before it at FF) against 20 ps
-     - S6 on T8, ``make flat-timing``
+     - 67.7 ps at SS, 56.5 ps at FF, with a trunk mismatch of 34.7 ps at SS (30.7 ps at FF) against 30 ps and the end regions 3.5 ps after the tile mean at SS (10.3 ps before it at FF) against 20 ps
+     - S7 on T8, ``make flat-timing``
    * - setup with the tile views
      - WNS at least 0
-     - +12.5 ps at SS in ``func`` and ``func_xboff``
-     - S6 sign-off
+     - +13.3 ps at SS in ``func`` and ``func_xboff``
+     - S7 sign-off
    * - hold with the tile views
      - WNS at least 0
-     - +7.0 ps at FF in every mode
-     - S6 sign-off
+     - +5.3 ps at FF in every mode
+     - S7 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +4.9 ps at SS and hold +7.9 ps at FF in ``func``, +11.2 ps and +9.6 ps in ``func_xboff``, +631.9 ps and +7.9 ps in ``shift``
-     - S6 on T8, ``make flat-timing``
+     - setup +5.2 ps at SS and hold +7.9 ps at FF in ``func``, +11.2 ps and +8.4 ps in ``func_xboff``, +626.2 ps and +7.9 ps in ``shift``
+     - S7 on T8, ``make flat-timing``
    * - tile setup and hold
      - WNS at least 0
      - setup +0.6 ps at SS in ``func`` and +8.5 ps in ``func_xboff``, hold +7.7 ps at FF
      - T8 sign-off
    * - static IR drop, slice
      - 1.8% a rail
-     - VDD 2.13%, VSS 5.15% (miss), VDD_XB 1.60%
-     - S6 sign-off
+     - VDD 1.67%, VDD_XB 1.65%, VSS 1.66%
+     - S7 sign-off
    * - static IR drop, tile
      - 0.6% a rail
      - VDD 0.39%, VDD_XB 0.38%, VSS 0.49%
@@ -666,27 +663,27 @@ in the project's run table.
    * - power at the workload, slice
      -
      - 163.6 mW, of which 146.0 mW in the tiles, on 0.064 mm2
-     - S6 sign-off
+     - S7 sign-off
    * - scan chain lengths
      -
      - 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, six chains, traced through the final netlists, and a flush shifts through every chain
-     - S6, ``make checks-scan-slice checks-scan-slice-flush``
+     - S7, ``make checks-scan-slice checks-scan-slice-flush``
    * - power-down simulation, final netlists
      - no unknown at a port or always-on flop, and traffic after power-up
      - pass, with a core reset in each step of both sequences: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,396 always-on inputs, 817 words
-     - T8 and S6, ``make checks-power-down checks-power-down-slice``
+     - T8 and S7, ``make checks-power-down checks-power-down-slice``
    * - UPF against both layouts
      - supplies, domains, fence and clamps match
      - pass
-     - T8, S6, ``make upf-check``
+     - T8, S7, ``make upf-check``
    * - bump map rule
      - the rule above, 20 um pads
      - pass, 34 bumps, 471 feed points
-     - S6, ``make bump-check``
+     - S7, ``make bump-check``
    * - slice throughput
      - 4,096 bits a cycle
      - 4,096
-     - S6 sign-off
+     - S7 sign-off
    * - tile crossing latency
      - exactly 3 cycles
      - 3
@@ -698,19 +695,20 @@ in the project's run table.
    * - slice equivalence and RTL checks
      - checked by sign-off
      - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace alone
-     - S6 sign-off
+     - S7 sign-off
    * - sign-off
      - SIGNOFF PASS
-     - tile PASS (27 checks), slice FAIL on ir (drop/VDD and drop/VSS); its other failures, in slack and ir, are open-item rows for hold and VDD_XB with nothing left under them, since removed
-     - T8, S6
+     - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks); with ``--release`` 28 and 30 checks, the record included
+     - T8, S7, release 1.0
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T8 and of the slice from S6
-     - ``make handoff-collect``, manifest of run S6
+     - every view of the tile from T8 and of the slice from S7
+     - ``make handoff``, manifest of run S7
 
 Facts still missing for integration: the port slack of each interface at the
-slice pins, the current drawn from each rail (the power above is for the
-whole slice), and a slice layout that meets the static IR drop on VDD and
-VSS.
+slice pins, and the current drawn from each rail (the power above is for the
+whole slice). The trunk mismatch of the flat clock, 34.7 ps at SS, is over
+its 30 ps share of the skew budget, while the skew itself is 67.7 ps
+against 100 ps.
 The slice's scan chains are traced through the final netlist, but no shift
 through them has been simulated.

@@ -764,6 +764,10 @@ after the tiles' registers, and the ECO sets their delay lines again on the
 extraction. Flat timing of run S6 then gave 568.4 ps of insertion at SS and
 64.0 ps of skew at SS and 53.4 ps at FF, within the limits and 3 ps over
 the 565 ps aim, with a trunk mismatch of 32 ps against the 20 ps share.
+Run S7, rebuilt from the floorplan on the grid of the section Static IR drop,
+gives 570.6 ps of insertion at SS and 67.7 ps of skew at SS and 56.5 ps at
+FF, with a trunk mismatch of 34.7 ps at SS and 30.7 ps at FF, over the 20 ps
+share.
 
 The slice sees the tile's insertion as the clock tree path of the tile's
 Liberty view, from the ``clk`` pin to the earliest and the latest register.
@@ -840,12 +844,15 @@ are fed sideways on M8 from pads up to 60 um away.
 ======= ======== =================== ============= ============= =============
 layer   strap    set                 VDD_XB        VDD           VSS
 ======= ======== =================== ============= ============= =============
-M7      0.544 um 10 straps in 8 um   5, f = 0.34   2, f = 0.14   3, f = 0.20
+M7      0.544 um 10 straps in 8 um   4, f = 0.27   3, f = 0.20   3, f = 0.20
 M8, M9  1.84 um  7 straps in 20 um   4, f = 0.37   2, f = 0.18   1, f = 0.09
 ======= ======== =================== ============= ============= =============
 
-VDD_XB then has 0.57 ohm a square along the column, and the band to the top
-tile costs 0.23 ohm (5.9 mV). M7 straps are the widest that the layer allows,
+VDD_XB then has 0.63 ohm a square along the column, and the band to the top
+tile costs 0.26 ohm (6.5 mV). The first grid gave VDD_XB five of the ten M7
+straps and VDD two; VDD then read 1.84% at the tiles between two VDD pad
+rows against 1.60% for VDD_XB (run S6), and the set now gives VDD a third.
+M7 straps are the widest that the layer allows,
 0.256 um apart, so every gap keeps one signal track. The M7 set starts at the
 west edge of the tiles. The west side channel keeps three M7 straps, one of
 each supply 1.6 um apart, because the clock trunk routes in their gaps at
@@ -855,12 +862,24 @@ pitch, with the VSS strap on every bump row and column, so every pad covers
 the same straps of its net: four of VDD_XB, two of VDD and one of VSS. Via
 arrays are 4 x 7 cuts of V6 on each tile pin that an M7 strap crosses (340 a
 tile on VDD_XB, all over the fence, 170 on VDD and 450 on VSS), 24 x 7 of V7
-and 16 x 16 of V8, together under 0.1 mV on any path. One M5 pair lies in the
-middle of the west side channel, by the clock trunk's buffers, whose current
-had run along 4 um of the 18 nm cell rails. Every offset follows from the
-outline (the M8 and M9 sets from the bump array, the M7 set and the M5 pair
-from the tiles' west edge), so the grid needs no change when the slice gets
-shorter, though its drop must be measured again.
+and 16 x 16 of V8, together under 0.1 mV on any path.
+
+Below M7 the end regions and the side channels have the kit's M5 and M6
+straps, M5 in pairs 0.12 um wide and M6 in pairs 0.288 um wide. At the
+stock 5.4 um the M5 pairs, their via stacks and the rails held about a third
+of the drop in the end regions, so M5 pairs repeat every 2.7 um, one of them
+in the middle of the west side channel, by the clock trunk's buffers, whose
+current had run along 4 um of the 18 nm cell rails. The port buffers stand
+in a column beside each tile, so each side channel has one more M5 strap
+0.1 um from the tile's halo, of the net that the nearest periodic strap does
+not carry. The tiles' macro grid keeps the core grid 0.5 um from a tile at
+its sides and 0.3 um below and above it, so that the M5 straps reach the rail
+of the row next to the tile. No cell of the end regions draws from VDD_XB,
+so the four M8 straps of VDD_XB that lie wholly in the end regions are VSS
+straps, with vias to the VSS straps of M7 and M9 that cross them. Every
+offset follows from the outline (the M8 and M9 sets from the bump array, the
+M7 set and the M5 straps from the tiles' edges), so the grid needs no change
+when the slice gets shorter, though its drop must be measured again.
 
 ============ =========== ============== =========== ==================
 rail         run S5      S5 grid, pads  run S5-IR   S5-IR, worst tile
@@ -878,33 +897,44 @@ script of this section, and its figures are sign-off's with the tile of run
 T8. Its worst VDD and VSS points are flops of the column-end units, where no
 tile's drop adds.
 
-The drops add along the path from a bump to a cell, so at a tile the slice's
-drop at that tile adds to the tile's own, and in the end regions the slice's
-figure stands alone.
+Run S5-IR's worst tile figures, with the tile's own added, reached at most
+2.66% at 1.25 times (VDD_XB). The tile
+bench prints its workload window, and the tile's power over it is 18.25 mW
+against 17.70 mW over the whole run (run T8).
+
+Run S6, on the shorter outline of the T8 tile and with the ECO's hold
+buffers, read VDD_XB 1.60% at tile 7, but VDD 2.13% and VSS 5.15%. The M5
+straps of the south region stopped 0.5 um short of tile 0 and missed the
+rail of the row next to it, whose cells drew their current along the M1 and
+M2 rails from the side channels (5.15% on VSS). Outside that row, the
+south region's west end (VDD, 55 um from its only VDD pad), the north
+region's east end (VSS) and the port buffers beside tile 0 in both side
+channels reached 1.9 to 2.1%, and VDD reached 1.84% over the tiles. The grid
+of this section fixes each of these (runs S6-IR and S7, recorded in the run
+records), and run S7 reads:
+
+=========== ======== ========================================= ==================
+rail        run S7   worst point                               worst tile
+=========== ======== ========================================= ==================
+VDD         1.67%    south region, 12.6 um from the west edge  1.55% (tile 6)
+VDD_XB      1.65%    tile 7                                    1.65% (tile 7)
+VSS         1.66%    south region, 80.6 um from the west edge  1.44% (tile 0)
+=========== ======== ========================================= ==================
+
+The worst tile figures are read from sign-off's voltage files of run S7 at
+each tile's supply pins. At a tile the slice's drop adds to the tile's own
+(run T8):
 
 =========== ============= ================== ====== ==================
 rail        tile (T8)     slice at the tile  sum    at 1.25 times
 =========== ============= ================== ====== ==================
-VDD         0.37%         1.68%              2.05%  2.56%
-VDD_XB      0.37%         1.76%              2.13%  2.66%
-VSS         0.46%         1.31%              1.77%  2.21%
+VDD         0.39%         1.55%              1.94%  2.43%
+VDD_XB      0.38%         1.65%              2.03%  2.54%
+VSS         0.49%         1.44%              1.93%  2.41%
 =========== ============= ================== ====== ==================
 
-The slice's own cells reach 1.78% on VDD and 1.76% on VSS, 2.23% and 2.20%
-at 1.25 times, so each rail stays within 3%. The tile bench now prints its
-workload window, and the tile's power over it is 18.25 mW against 17.70 mW
-over the whole run (run T8).
-
-Run S6, on the shorter outline of the T8 tile and with the ECO's hold
-buffers, reads VDD_XB 1.60% at tile 7, within its share, and VDD_XB with the
-tile's 0.38% stays at 1.98%, 2.48% at 1.25 times. VDD (2.13%) and VSS
-(5.15%) miss in the top row of the south region, under tile 0: the end
-region's M5 straps stop at the tile's halo, 0.5 um below that row's rail,
-so its cells are fed along the M1 and M2 rails from the side channels. The
-port buffers in the side channels beside tile 0 reach 2.05% (VDD) and 2.13%
-(VSS), where each channel has one M5 pair. Both are fixed in the floorplan
-and the grid: the south region's last row must end below the straps, or the
-straps must reach it, and the side channels need a second M5 pair.
+The slice's own cells reach 1.67% on VDD and 1.66% on VSS, 2.08% and
+2.07% at 1.25 times, so each rail stays within 3%.
 
 SLVT share
 ~~~~~~~~~~
@@ -1064,25 +1094,25 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - state
    * - scan shift, ``make checks-scan-tile``, ``make checks-scan-slice``, ``make checks-scan-slice-flush``
      - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
-     - On the final netlists of runs T8 and S6 the slice's six chains shift 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, flushed in full (about 25 minutes in Icarus); the tile's four chains shift 1,068, 1,068, 799 and 798 (run T6). The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
+     - On the final netlists of runs T8 and S7 (release 1.0) the slice's six chains shift 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, flushed in full (23 minutes in Icarus); the tile's four chains shift 1,068, 1,068, 799 and 798 (run T6). The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
    * - four-state reset, ``make checks-four-state``, ``make checks-four-state-netlist``
      - In Icarus, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` low together for their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset, through a STATUS read, a power-up and a slot-table write and read.
-     - Passes on the RTL at commit dccb159 and on the final netlists of runs T8 and S6. Only the power-on reset is simulated in four states.
+     - Passes on the RTL and on the final netlists of runs T8 and S7 (release 1.0). Only the power-on reset is simulated in four states.
    * - flat timing, ``make flat-timing``
      - In OpenSTA on both levels' final netlists with each level's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
-     - Passes on the routed data of runs T8 and S6 in every mode at SS and FF: setup +4.9 ps at SS, hold +7.9 ps at FF, insertion 568.4 ps, skew 64.0 ps at SS and 53.4 ps at FF; the trunk mismatch is 32 ps against its 20 ps share and the end regions lie within 13 ps of the tile mean (run S5: setup -89.7 ps, insertion 714.4 ps, skew 140.4 ps).
+     - Passes on the routed data of runs T8 and S7 in every mode at SS and FF: setup +5.2 ps at SS, hold +7.9 ps at FF, insertion 570.6 ps, skew 67.7 ps at SS and 56.5 ps at FF; the trunk mismatch is 34.7 ps at SS, over its 20 ps share of the skew aim and the 30 ps of the port budgets, and the end regions lie within 13 ps of the tile mean (run S5: setup -89.7 ps, insertion 714.4 ps, skew 140.4 ps).
    * - SLVT share, ``make slvt-check``
      - SLVT cells are at most 25% of the slice's cells, each tile counted eight times.
-     - 1.94% (4,264 of 219,315 cells, every one a clock cell) on the final netlists of runs T8 and S6.
+     - 1.95% (4,264 of 219,206 cells, every one a clock cell) on the final netlists of runs T8 and S7 (release 1.0).
    * - tile floorplan and channel widths, ``make tile-check``, ``make channel-check``
      - The placed tile has a square outline, a central exclusive fence, its supplies, pins and scan flops as specified, and core, fence and ring within 52 +- 5%. The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
-     - Passes: the tile starts at 51.4% core, 51.9% fence and 52.8% ring (run T8), and every channel of run S6 is within the limit (4.176 um between tiles, 6.336 um at the sides).
+     - Passes: the tile starts at 51.4% core, 51.9% fence and 52.8% ring (run T8), and every channel of run S7 is within the limit (4.176 um between tiles, 6.336 um at the sides).
    * - bump map rule, ``make bump-check``
      - Every site of the array is present at a 40 um pitch with the supply that the rule gives and a pad 20 um across, and the IR analysis is fed over exactly those pads, on the net's M9 straps.
-     - Passes on run S6: 34 bumps on 92.376 x 694.980 um, 471 feed points.
+     - Passes on run S7 (release 1.0): 34 bumps on 92.376 x 694.980 um, 471 feed points.
    * - power-down, ``make checks-power-down``, ``make checks-power-down-slice``
      - On the final tile netlist, with every ``PD_XB`` cell output forced unknown and every ``PD_XB`` flop given an unknown state, no unknown reaches a tile port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and configuration requests run. Selects are served and slot-table words refused while dark. After power-up and a reload of the slot tables, the crossbar passes traffic as expected.
-     - Passes on the final netlists of runs T8 and S6: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words checked after power-up; slice 6,276 cycles, 64,396 inputs, 817 words, all eight tiles dark. Both include a power-down and power-up in mid-traffic, a core reset in each step of the up and down sequences and an access right after each reset. The traffic after power-up is checked by replaying the gate-level trace through the reference models. Unreset FIFO entries and crossing registers hold unknowns until first written, so the slice's always-on flops are checked from the first table load, and the ports from the end of reset.
+     - Passes on the final netlists of runs T8 and S7 (release 1.0): tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words checked after power-up; slice 6,276 cycles, 64,396 inputs, 817 words, all eight tiles dark. Both include a power-down and power-up in mid-traffic, a core reset in each step of the up and down sequences and an access right after each reset. The traffic after power-up is checked by replaying the gate-level trace through the reference models. Unreset FIFO entries and crossing registers hold unknowns until first written, so the slice's always-on flops are checked from the first table load, and the ports from the end of reset.
 
 Integration notes
 -----------------

@@ -25,6 +25,8 @@ T8       d71b23f tile  route, ECO    +0.6   0.0    +7.7   0        0     3,380  
 S5-IR    (d)     slice grid, IR      n/a    n/a    n/a    n/a      n/a   n/a      slice_ir_01.rst
 S5-TR    (d)     slice trunk, GR     +80.0  0.0    +3.5   0        n/a   n/a      slice_trunk_01.rst
 S6       9472b65 slice route, ECO    +12.8  0.0    +7.1   0        0     2,295    slice_route_04.rst
+S6-IR    (e)     slice grid, IR      n/a    n/a    n/a    n/a      n/a   n/a      slice_ir_02.rst
+S7       9de30c5 slice route, ECO    +13.7  0.0    +5.7   0        0     2,288    slice_ir_02.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -59,3 +61,14 @@ judged it by sign-off's ir alone (VDD 1.78%, VDD_XB 1.76%, VSS 1.76%).
 S5-TR routed the new trunk alone on S5's placement and took the slice to
 global route; both ran on the working tree ahead of the commits that landed
 their scripts (659fd5a and c3eaa8e).
+(e) S6-IR rebuilt the supply nets of S6's final database in a scratch
+session with variants of the grid script and judged each by OpenROAD's
+analyze_power_grid with sign-off's resistances, power and feed points; its
+first trial gave S6's sign-off figures exactly. S7 rebuilt the slice from
+the floorplan on the grid that the trials chose (9de30c5), with the
+floorplan, tile views and scripts of S6 otherwise unchanged; its figures are
+the ECO's own sessions, and sign-off's IR reads VDD 1.67%, VSS 1.66% and
+VDD_XB 1.65%.
+Release 1.0 (bed6767) took runs T8 and S7 through ``make signoff`` from a
+clean clone and ``signoff run --release`` at both levels, all passing
+(release_1.0.rst).

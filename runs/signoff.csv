@@ -2,19 +2,19 @@ name,figure,value
 eland_rt,bench_slice_bits_per_cycle,4096
 eland_rt,bench_workload_end_ns,14634
 eland_rt,bench_workload_start_ns,12746
-eland_rt,cell_area_um2,2294.69
+eland_rt,cell_area_um2,2288.3
 eland_rt,core_area_um2,63325.3
 eland_rt,die_area_um2,64199.5
 eland_rt,excepted_endpoints,526
 eland_rt,exceptions,30
-eland_rt,hold_slack_ns,0.006987
+eland_rt,hold_slack_ns,0.005321
 eland_rt,max_delays_ns,0.943
 eland_rt,period_ns,0.943
-eland_rt,power_mw,163.55
-eland_rt,setup_slack_ns,0.012463
+eland_rt,power_mw,163.554
+eland_rt,setup_slack_ns,0.013288
 eland_rt,synth_cells,8598
 eland_rt,timed_endpoints,46336
-eland_rt,wire_length_um,118574
+eland_rt,wire_length_um,118995
 eland_tile,bench_tile_bits_per_cycle,512
 eland_tile,bench_tile_crossing_cycles,3
 eland_tile,bench_workload_end_ns,3086

@@ -122,6 +122,30 @@ the routed slice.
 Result
 ------
 
-Run S7 rebuilds the slice from the floorplan with this grid (``make
-slice-final``), and sign-off decides. Its figures are in the README and in
-``runs/README.rst``.
+Run S7 rebuilt the slice from the floorplan with this grid (``make
+slice-final``, scripts of 9de30c5): global route without overflow, detailed
+route and ECO with no DRC marker, setup +13.7 ps at SS and hold +5.7 ps at
+FF in the ECO's own timing. Sign-off's ``ir`` on it, with the two open
+items of run S6 still listed (``runs/excerpts/slice_ir_S7.txt``):
+
+.. code-block:: text
+
+   FAIL  ir           3 of 5 items passed, 320 s
+           fail pending/drop/VDD: nothing fails under the pending row eland_rt:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row eland_rt:ir:drop/VSS: remove the row
+   "1.6674 % (at most 1.8), 11.7 mV at _08292_ (12.555, 13.23)"
+   "1.6579 % (at most 1.8), 11.6 mV at u_col_end_south.segment_out[43]$_DFF_P_ (80.595, 13.5)"
+   "1.6476 % (at most 1.8), 11.5 mV at u_tile7 (46.188, 642.501)"
+
+============ ============ ============ ==================
+rail         run S6       run S7       trial f1 (on S6)
+============ ============ ============ ==================
+VDD          2.13%        1.67%        1.67%
+VSS          5.15%        1.66%        1.66%
+VDD_XB       1.60%        1.65%        1.65%
+============ ============ ============ ==================
+
+The two rows then left the open items. The margin is 0.13 to 0.15 points
+on each rail; the worst points stay in the south region and at tile 7,
+where the next gain would need more metal than M5 and the M8 straps of the
+end regions give (the trials above show what each step bought).

@@ -10,56 +10,60 @@ clamps. The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` is written for the team that
 places the slice.
 
-![routed slice of run S6, south end at the left: tiles outlined, the clock trunk and its buffers in purple, the M7 to M9 grid by supply; close-ups in runs/slice_south.png and runs/slice_pitch.png](runs/slice_column.png)
+![routed slice of run S7, south end at the left: tiles outlined, the clock trunk and its buffers in purple, the M7 to M9 grid by supply; close-ups in runs/slice_south.png and runs/slice_pitch.png](runs/slice_column.png)
 
 ## Targets and results
 
-The tile is signed off (run T8). The slice is not: its sign-off (run S6)
-fails on static IR drop, VDD 2.13% and VSS 5.15% against 1.8%, in the top
-row of the south region under tile 0 and at the port buffers beside tile 0.
-Every other check of the slice's sign-off passed or is listed below, and
-every own check passes on the final netlists, flat timing and the clock
-included. Each figure names the commit of the scripts and the run that made
-it; runs are recorded in `runs/README.rst` and sign-off figures in
-`runs/signoff.csv`.
+Both levels are signed off. Release 1.0 is commit bed6767: `make signoff`
+ran once from a clean clone of that commit on 2026-12-22 and gave SIGNOFF
+PASS for `eland_tile` (run T8) and `eland_rt` (run S7), and
+`signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS at both
+levels, the record included (`runs/release_1.0.rst`; the two `--release` runs started once the sign-off steps had passed and ran beside the own-check steps of `make signoff`). Every own check and the hand-off passed in that run. Nothing is open in `signoff/pending`. Each
+figure names the commit of the scripts and the run that made it; runs are
+recorded in `runs/README.rst` and sign-off figures in `runs/signoff.csv`
+(written by that `make signoff`). Runs T8 and S7 were built with the
+scripts of d71b23f and 9de30c5; the release commit adds only the removal of
+the two IR rows from the open items.
 
 | target | limit | result | commit, run |
 | --- | --- | --- | --- |
 | tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | d71b23f, T8 sign-off |
 | tile throughput | 512 bits a cycle | 512 | d71b23f, T8 sign-off |
-| slice throughput | 4,096 bits a cycle | 4,096 | 9472b65, S6 sign-off |
-| benches | every run passes | tile 11 of 11, slice 12 of 12, and both netlists of each level (gatesim 22 of 22, 24 of 24) | d71b23f T8, 9472b65 S6 |
-| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%; slice 90.0% and 95.0% | d71b23f T8, 9472b65 S6 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | d71b23f T8, 9472b65 S6 |
+| slice throughput | 4,096 bits a cycle | 4,096 | bed6767, S7 sign-off |
+| benches | every run passes | tile 11 of 11, slice 12 of 12, and both netlists of each level (gatesim 22 of 22, 24 of 24) | d71b23f T8, bed6767, S7 |
+| mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 100%; slice 90.0% and 95.0% (survivors and why no bench within the interface catches them: `doc/design_review.rst`) | d71b23f T8, bed6767, S7 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | d71b23f T8, bed6767, S7 |
 | SEGMENTS | 192 to 320, nearest 22,000 cells | 256 (21,861 cells) | cf47f2b, T6 |
 | tile outline | 6,150 to 6,450 um2 | 6,369.9 um2 (79.704 x 79.920 um) | d71b23f, T8 sign-off |
 | tile utilisation at the start | 52% | core 51.4%, fence 51.9%, ring 52.8% | facf022, T8, `make channel-check` |
-| slice outline | at most 68,000 um2 | 64,200 um2 (92.376 x 694.980 um) | 9472b65, S6 sign-off |
+| slice outline | at most 68,000 um2 | 64,199 um2 (92.376 x 694.980 um) | bed6767, S7 sign-off |
 | tile setup at SS, 0.943 ns | WNS >= 0 | +0.6 ps `func`, +8.5 ps `func_xboff` | d71b23f, T8 |
 | tile hold | WNS >= 0 | +7.7 ps at FF | d71b23f, T8 |
 | tile slew, capacitance | Liberty limits | pass, worst slew 300.5 ps against 320 ps at FF | d71b23f, T8 |
 | tile clock at SS | 250 ps insertion, 50 ps skew (tile budget) | 182.4 ps mean arrival, skew 27.7 ps; view 149.7 to 204.2 ps pin to register with derates | d71b23f, T8; `make tile-view-check` |
 | tile view against the tile | within 5 ps | 0.0 ps on every arc at SS, TT and FF | d71b23f, T8, `make tile-view-check` |
-| slice setup (tile views) | WNS >= 0 | met in every mode, +12.5 ps worst at SS | 9472b65, S6 sign-off |
-| slice hold (tile views) | WNS >= 0 | met in every mode, +7.0 ps worst at FF | 9472b65, S6 sign-off |
-| flat timing, both netlists | WNS >= 0 in every mode at SS and FF | setup +4.9 ps at SS, hold +7.9 ps at FF (`func`); every mode at SS and FF passes | 9472b65, S6, `make flat-timing` |
-| slice clock insertion at SS, flat | 595 ps | 568.4 ps | 9472b65, S6, `make flat-timing` |
-| slice clock skew, flat | 100 ps | 64.0 ps at SS, 53.4 ps at FF | 9472b65, S6, `make flat-timing` |
-| channels | at most 10 um | 4.176 um between tiles, 6.336 um at the sides | 9472b65, S6, `make channel-check` |
-| SLVT share | at most 25% of cells | 1.94% (4,264 of 219,315), all clock cells | 9472b65, S6, `make slvt-check` |
+| slice setup (tile views) | WNS >= 0 | met in every mode, +13.3 ps worst at SS | bed6767, S7 sign-off |
+| slice hold (tile views) | WNS >= 0 | met in every mode, +5.3 ps worst at FF | bed6767, S7 sign-off |
+| flat timing, both netlists | WNS >= 0 in every mode at SS and FF | setup +5.2 ps at SS, hold +7.9 ps at FF (`func`); every mode at SS and FF passes | bed6767, S7, `make flat-timing` |
+| slice clock insertion at SS, flat | 595 ps | 570.6 ps | bed6767, S7, `make flat-timing` |
+| slice clock skew, flat | 100 ps | 67.7 ps at SS, 56.5 ps at FF (trunk mismatch 34.7 ps at SS, over its 20 ps share of the 80 ps skew aim and the 30 ps that the port budgets allow) | bed6767, S7, `make flat-timing` |
+| channels | at most 10 um | 4.176 um between tiles, 6.336 um at the sides | bed6767, S7, `make channel-check` |
+| SLVT share | at most 25% of cells | 1.95% (4,264 of 219,206), all clock cells | bed6767, S7, `make slvt-check` |
 | tile IR drop | 0.6% a rail | VDD 0.39%, VDD_XB 0.38%, VSS 0.49% | d71b23f, T8 |
-| slice IR drop | 1.8% a rail | VDD_XB 1.60%; VDD 2.13%, VSS 5.15% in the south region's top row under tile 0 (miss) | 9472b65, S6 |
+| slice IR drop | 1.8% a rail | VDD 1.67%, VDD_XB 1.65%, VSS 1.66% | bed6767, S7 sign-off |
+| IR drop, tile and slice added | 3% a rail at 1.25 times the peak load (the bench workload) | VDD 2.43%, VDD_XB 2.54%, VSS 2.41% at the worst tile; 2.08% in the end regions (table in `doc/spec.rst`, Static IR drop) | d71b23f T8, bed6767, S7 sign-off |
 | tile DRC, LVS, routing | clean | pass | d71b23f, T8 |
-| slice DRC, LVS, routing | clean | LVS and routing pass; DRC passes on the 140 of 700 windows that sign-off draws (405,441 markers in 19 rules that stock blocks break too are not judged) | 9472b65, S6 |
-| equivalence and RTL at the slice | pass | pass (6 of 6 each), with chain 5 on its own ports | 9472b65, S6 |
-| scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/6851/6842/83/1035 traced | 9472b65, S6, `make checks-scan-slice` |
-| scan shift through every chain | each chain shifts | pass: the tile's 4 chains and the slice's 6 through all eight tiles, on the final netlists | 9472b65, S6, `make checks-scan-slice-flush` |
-| four-state reset | no unknown output after reset | pass on the final netlists | 9472b65, S6, `make checks-four-state-netlist` |
-| power-down | no unknown at a port or always-on flop; traffic after power-up | pass: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,396 inputs, 817 words; a core reset in each step of both sequences | 9472b65, T8 and S6, `make checks-power-down checks-power-down-slice` |
-| bump map | the rule of the specification, 20 um pads | pass (34 bumps on 92.376 x 694.980 um, 471 feed points) | 9472b65, S6, `make bump-check` |
-| UPF | read by the flow against both layouts | pass | 9472b65, `make upf-check` |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed) | d71b23f, T8 |
-| slice sign-off | SIGNOFF PASS | FAIL on ir (VDD and VSS, listed in `signoff/pending`); slack failed only on six open-item rows whose hold misses were gone, since removed (a rerun of ir and slack then reads ir OPEN and slack PASS); every other check passed, levels on the signed-off tile | 9472b65, S6 |
+| slice DRC, LVS, routing | clean | LVS and routing pass; DRC passes on the 140 of 700 windows that sign-off draws (403,755 markers in 18 rules that stock blocks break too are not judged) | bed6767, S7 sign-off |
+| equivalence and RTL at the slice | pass | pass (6 of 6 each), compared with `scan_en` low | bed6767, S7 sign-off |
+| scan | every flop but the reset synchronisers on a chain | tile 3,733 of 3,733; slice chains 8544/8544/6851/6842/83/1035 traced | bed6767, S7, `make checks-scan-slice` |
+| scan shift through every chain | each chain shifts | pass: the tile's 4 chains and the slice's 6 through all eight tiles, flushed in full on the final netlists | bed6767, S7, `make checks-scan-slice-flush` |
+| four-state reset | no unknown output after reset | pass on the RTL and the final netlists | bed6767, S7, `make checks-four-state checks-four-state-netlist` |
+| power-down | no unknown at a port or always-on flop; traffic after power-up | pass: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,396 inputs, 817 words; a core reset in each step of both sequences | bed6767, S7 (tile T8), `make checks-power-down checks-power-down-slice` |
+| bump map | the rule of the specification, 20 um pads | pass (34 bumps on 92.376 x 694.980 um, 471 feed points) | bed6767, S7, `make bump-check` |
+| UPF | read by the flow against both layouts | pass | bed6767, S7, `make upf-check` (in `make handoff`) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks passed) | bed6767, T8 (scripts d71b23f) |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks passed) | bed6767, S7 |
+| release 1.0 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | bed6767, T8 and S7, 2026-12-22 |
 
 RTL freeze was declared at commit 53b5f06. The one change since is the
 slice's scan ports, widened by chain 5 (c92a6a6), so that the layout
@@ -73,14 +77,14 @@ its figure and cause, are listed in `signoff/pending`.
     make slice-place     # slice: synthesis with the tile as a block, floorplan, grid, placement
     make tile-check      # floorplan and scan targets of the placed tile
     make tile-final      # tile to GDS, with its ECO (about 45 minutes on 8 threads)
-    make slice-final     # slice to GDS with the tile's views and GDS (about 45 minutes)
+    make slice-final     # slice to GDS with the tile's views and GDS (about 50 minutes on 8 threads)
     make signoff         # both levels to GDS, both sign-off runs, the own checks, hand-off
     make handoff         # GDS, LEF, Liberty, netlist, SPEF, SDC, UPF, bump map, pin orders
     make checks-sim static-check   # the own simulation and static checks
     make tile-view-check # the tile's Liberty views against its extracted netlist
     make upf-check       # the UPF read by OpenROAD against both layouts
     make trunk-segment   # delay of a repeated M7 trunk stage on the kit's extraction
-    make handoff RUN=S6  # the hand-off views with a manifest naming the run
+    make handoff RUN=S7  # the hand-off views with a manifest naming the run
     make slice-pictures  # the routed slice: whole column, south end, one tile pitch
 
 `make` rebuilds every result from committed files into `build/`. A stage
