@@ -100,7 +100,7 @@ TILE_SIZING_ENV := TILE_RESULTS=$(TILE_SIZING)/results TILE_REPORTS=$(TILE_SIZIN
 $(TILE_STAMPS)/sizing: $(TILE_RESULTS)/1_synth.v FORCE
 	$(call stamp,$@,$< $(TILE_RESULTS)/1_synth.odb $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl \
 	  flow/scripts/tile_floorplan.tcl flow/scripts/tile_pdn.tcl flow/scripts/scan_swap.tcl \
-	  flow/scripts/tile_global_place.tcl flow/scripts/tile_area.tcl,$(TILE_VT) $(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
+	  flow/scripts/tile_global_place.tcl flow/scripts/spares.tcl flow/scripts/tile_area.tcl,$(TILE_VT) $(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
 
 $(TILE_SIZING)/area.txt: $(TILE_STAMPS)/sizing
 	mkdir -p $(TILE_SIZING)/results
@@ -130,13 +130,13 @@ $(TILE_RESULTS)/3_1_scan.odb: $(TILE_STAMPS)/scan
 	$(call run_stage,flow/scripts/scan_swap.tcl,3_1_scan)
 
 $(TILE_STAMPS)/global_place: $(TILE_RESULTS)/3_1_scan.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl flow/scripts/tile_global_place.tcl,$(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl flow/scripts/tile_global_place.tcl flow/scripts/spares.tcl,$(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
 
 $(TILE_RESULTS)/3_2_global_place.odb: $(TILE_STAMPS)/global_place
 	$(call run_stage,flow/scripts/tile_global_place.tcl,3_2_global_place)
 
 $(TILE_STAMPS)/place: $(TILE_RESULTS)/3_2_global_place.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl flow/scripts/tile_place.tcl,)
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl flow/scripts/tile_place.tcl flow/scripts/spares.tcl,)
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place
 	$(call run_stage,flow/scripts/tile_place.tcl,3_place)
@@ -266,6 +266,7 @@ trunk-segment:
 -include flow/checks.mk
 -include flow/static.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # continuous integration: every step runs, prints 'ci step NAME: passed' or
 # 'failed', and a failed step fails make at the end

@@ -529,3 +529,89 @@ beside other cells only for overlap, and the kit's cells draw those layers
 to their boundary. The insertion limit keeps a wide margin: with the routed
 trunk's 236 ps, the tile may take up to 330 ps before 1.05 (A_max + T_max)
 reaches 595 ps.
+
+Review of the spare cells and metal-only changes
+------------------------------------------------
+
+The spare-cell plan and the metal-only change flow were reviewed against the
+requirements before the first recorded layout run with spares, on a trial
+placement of the tile. The review looked for faults at the domain boundary,
+in scan, in the clamps and in timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 31 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix as built
+     - covered by
+   * - 1
+     - The slice drill first gated the column end's link register itself.
+       That register also writes the turn-back FIFO
+       (``incoming_valid & turn_back``), so with turn-back enabled and a
+       valid word every cycle no word was ever turned back and the drop
+       counter stayed at 0. equiv and rtl passed, because the netlist
+       matched the patched RTL, and the change's sign-off runs no bench.
+     - serious
+     - The drill gates only the end tile's copy of the valid
+       (``tile_in_valid = incoming_valid & ~turn_back``): one AND2 takes
+       over the tile's valid pin at each end.
+     - equiv and rtl of the slice drill against its patched RTL. No bench
+       run covers the drill's function, because the bench follows the
+       specification (listed under Metal-only changes).
+   * - 2
+     - With 16 islands in the fence and 16 in the ring (1.75% of the
+       tile's cell area) counted in the sizing pass, the fence becomes
+       52.272 x 52.380 um and the die 80.352 x 80.460 um, 6,465 um2,
+       over the outline goal of 6,450 um2. 12 and 12 islands give 6,456.
+       The trial placement used the old outline and did not show it.
+     - serious
+     - 9 islands in the fence and 12 in the ring (1.1%), counted in the
+       sizing pass.
+     - Sign-off's goals check (``die_area_um2``) and ``make tile-check``
+       (spare count and share, utilisation).
+   * - 3
+     - A change's sign-off runs with ``--only``, so its verdict is partial
+       and it leaves out the bench, crossings, power and IR. The power-down
+       and scan shift simulations are not run on the changed netlist.
+     - serious
+     - Kept as a partial run of the checks a metal change can break, as
+       stated in the specification. A change that reaches silicon needs a
+       whole run of its variant with the specification, the bench and the
+       own simulations brought up to the change first.
+     - Not covered for the drills: their function departs from the
+       specification on purpose.
+   * - 4
+     - The south end region's islands alternate ``clk`` and ``pclk`` flops,
+       and the mapping stage matched a flop by function and power domain
+       only. A new ``clk`` bit near the middle of the south region would
+       take a ``pclk`` spare.
+     - medium
+     - A new flop names its clock by a register's clock pin, and only a
+       spare flop whose clock traces to the same port is taken. A flop that
+       names no clock stops the stage.
+     - Mapping stage (``flow/scripts/eco_spares.tcl``). Not exercised by a
+       drill, since neither drill takes a flop.
+   * - 5
+     - A spare flop taken by a change stays off the chains, so the new bit
+       is not scan-tested, and 21 spare flops in each tile and 8 in the
+       slice are flops on no chain.
+     - medium
+     - Untaken spare flops are named as spares in the scan check and do not
+       count as flops off the chains. A taken one is stated as not
+       scan-tested in the specification.
+     - ``make checks-scan-tile`` and ``checks-scan-slice`` report the spare
+       flops apart. Stitching a taken flop is not implemented.
+   * - 6
+     - A change to a fence output ahead of its clamp is refused, since the
+       gate's load (the clamp) is on VDD and its input on VDD_XB. After the
+       clamp, an OR-type or inverting gate would break the clamp's value
+       while VDD_XB is off.
+     - minor
+     - Stated as a rule of the mapping stage in the specification: such a
+       change needs a new placement, or a gate after the clamp that keeps
+       the clamp's value.
+     - The power-down simulation on a changed netlist would show a broken
+       clamp value. Not run on the drills, which touch no clamp.

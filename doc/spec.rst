@@ -547,6 +547,116 @@ The slice power grid has M8 horizontal and M9 vertical straps fed at the
 bumps, and M7 straps over the column that carry all three supplies and drop
 onto the tiles' M6 power pins and onto the end regions' grids.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix found after hand-off
+can be made in the metal and via layers alone. Spares stand in islands of a
+fixed mix, chosen for the fixes that a late change of control or datapath
+logic needs:
+
+============ ============ ======= ================================================
+cell         kit master   count   typical use
+============ ============ ======= ================================================
+inverter     ``INVx2``    2       a polarity change, or both sides of a flop
+buffer       ``BUFx2``    2       a broken load, a hold fix
+NAND, NOR    ``NAND2x1``,  2 each  a term added to or removed from a condition
+             ``NOR2x1``
+AND, OR      ``AND2x2``,  1 each  the same without an inversion
+             ``OR2x2``
+AOI, OAI     ``AOI21x1``, 1 each  a term added to an and-or form in one level
+             ``OAI21x1``
+XOR          ``XOR2x1``   1       a compare bit, a conditional inversion
+scan flop    ``SDFHx1``   1       a new state bit or a retimed term
+tie high     ``TIEHIx1``  1       a constant 1
+tie low      ``TIELOx1``  2       tie the island's inputs, and serve as a constant 0
+============ ============ ======= ================================================
+
+An island is 17 cells and 1.691 um2, 6.264 um of row in two rows. Islands in
+the slice's side channels have no flop (16 cells, 1.327 um2), because the
+channels hold port buffers and no register.
+
+Every input of a spare is tied low, the two TIELO cells of the island taking
+14 and 13 inputs. Outputs are left open. Gates, tie cells and tie nets are
+dont_touch, so repair, resizing, the threshold swaps and the routed ECO
+stages leave them, and each is put on its supply when it is created,
+because global_connect skips dont_touch cells. The flop is clocked from the
+island's clock net and is not dont_touch, because the tree builder stops on
+a dont_touch flop. It becomes a sink of its branch and is balanced with the
+registers around it, so a change that takes it needs no clock wiring. Its
+D, SE and SI are tied low, and it is left off the scan chains. A flop taken
+by a change is therefore not scan-tested.
+
+Islands are placed after global placement on a regular pitch, and detailed
+placement sets their cells down next to the island's point.
+
+=================== =================================== ======== ===========================
+level, domain       placement                           islands  clock of the flop
+=================== =================================== ======== ===========================
+tile, fence         3 x 3 grid, pitch a third of the    9        XB gated clock
+(VDD_XB)            fence side (about 17.3 um)
+tile, ring (VDD)    three a side on a rectangle         12       ``clk``
+                    halfway across the ring (about
+                    21.6 um apart)
+slice, end regions  four across the middle of each      8        ``clk``; every other
+(VDD)               region, pitch a quarter of the               south island ``pclk``
+                    slice width (about 26 um)
+slice, side         one beside the middle of each       16       no flop
+channels (VDD)      tile in each channel (pitch 84.1 um)
+=================== =================================== ======== ===========================
+
+The share is 35.5 um2 in the tile, about 1.1% of its own cell area (1.1% of
+the fence group, 1.2% of the ring), and 34.8 um2 in the slice, about 1.5%.
+The tile's sizing pass measures its cell area with the spares placed, so the
+tile keeps its 52% start utilisation with the spares counted. That sets the
+tile's count: with 16 islands in the fence and 16 in the ring (1.75%), or 12
+and 12, the outline at 52% grows past the specification's 6,450 um2, while 9
+and 12 keep it inside. The largest distance from a register to the nearest
+island of its own domain is reported by the placement stage of each level
+(``3_place_spares.rpt``) and given in section Spare-cell distances.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is made on a copy of the released routed database, by scripted
+stages that restart like the others:
+
+#. The change is given as an RTL patch and a netlist patch. The netlist
+   patch names each new gate by function and gives the nets on its inputs
+   and the pins that its output takes over. The RTL patch is applied to a
+   copy of the RTL, which is synthesised with the level's settings.
+#. Each new gate is mapped to the nearest free spare of its function and of
+   the domain of the loads it drives, measured from the centre of its pins.
+   A new flop names its clock by a register's clock pin and takes only a
+   spare flop whose clock comes from the same port, so a ``clk`` bit in the
+   south region never takes a ``pclk`` spare. A gate in the ring must take no
+   input straight from a fence cell, because that signal floats while VDD_XB
+   is off, and the stage stops on one. A change between a fence output and
+   its clamp is therefore refused, and one after a clamp must keep the
+   clamp's value while VDD_XB is off. The spare's inputs leave the tie nets,
+   its output takes the named pins, and it stays dont_touch.
+#. The touched nets are routed again with global_route in incremental mode
+   and detailed_route on the level's signal layers (from M2 up), so that only
+   V1 and the layers above change. No cell is placed, moved, resized or
+   removed, and fill is kept.
+#. The stage extracts the new wiring and times the change at SS and FF in
+   every functional mode, then writes the database, DEF, netlist and GDS.
+#. Sign-off runs in a variant configuration of the level. Its ``[frozen]``
+   table holds the base layers (every cell with its master, place and
+   orientation, fill too) and M1 to the released database, and its equiv and
+   rtl checks compare against the patched RTL and its synthesis.
+
+A patch whose gate has no free spare of its function in its domain within
+reach stops the stage, and the change must then go through a new placement.
+
+A spare flop taken by a change stays off the scan chains, and the stage does
+not stitch it, so the new state bit is not scan-tested. The change's own
+sign-off runs the checks that a metal change can break: frozen base layers,
+goals, equiv and rtl against the patched RTL, routing, lvs, drc, parasitics,
+corners, slack and electrical. It runs with ``--only``, so its verdict is
+partial, and the bench, written from this specification, does not judge a
+change of function until the specification and the bench follow it.
+
 Sizes and margins
 -----------------
 

@@ -153,7 +153,7 @@ flat-timing: static-netlists tile-view-check
 	  echo "sta scripts/flat_timing.tcl $(mode) $(corner) > $(STATIC_OUT)/flat_timing/$(mode)_$(corner).log"; \
 	  $(call flat_session,$(mode),$(corner),$(STATIC_OUT)/flat_timing/$(mode)_$(corner).log,) \
 	    || touch $(STATIC_OUT)/flat_timing/failed; \
-	  grep -E "^(pass|FAIL|not done): |^tile hold|^flops|^clock arrival|^insertion|^skew|^trunk|^end-region|^flat timing $(mode)" \
+	  grep -E "^(pass|FAIL|not done): |^tile hold|^flops|^clock arrival|^insertion|^skew|^trunk|^end-region|^port slack|^flat timing $(mode)" \
 	    $(STATIC_OUT)/flat_timing/$(mode)_$(corner).log || touch $(STATIC_OUT)/flat_timing/failed;))
 	@test ! -e $(STATIC_OUT)/flat_timing/failed
 

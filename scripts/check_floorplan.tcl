@@ -232,6 +232,41 @@ check [expr {$clock ne {} && [side_of $clock] eq "south M5"
     && abs(([lindex $clock 1] + [lindex $clock 3]) / 2.0 - $middle) <= 0.048 * $dbu}] \
   "clock pin at the middle of the south edge"
 
+# spares: 9 islands in the fence and 12 in the ring, each on its domain's
+# supply, with every input tied and every output open, 1 to 2% of the area
+set islands [dict create]
+set spare_area 0.0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {[odb::dbStringProperty_find $inst spare_kind] eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+  set island [join [lrange [split [$inst getName] _] 0 1] _]
+  set domain [expr {[$inst getGroup] eq $group ? "fence" : "ring"}]
+  dict set islands $island $domain
+  if {[string index $island 6] ne [string index $domain 0]} {
+    lappend spare_faults "[$inst getName] in the $domain"
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] ne "CLOCK"
+        && ($net eq "NULL" || ![string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]])} {
+      lappend spare_faults "[$inst getName]/[[$pin getMTerm] getName] not tied low"
+    }
+    if {[$pin isOutputSignal] && ![string match TIE* [$master getName]] && $net ne "NULL"} {
+      lappend spare_faults "[$inst getName]/[[$pin getMTerm] getName] not open"
+    }
+  }
+}
+set fence_islands [llength [lsearch -all [dict values $islands] fence]]
+set ring_islands [llength [lsearch -all [dict values $islands] ring]]
+set spare_percent [expr {100 * $spare_area / ($fence_cells + $ring_cells)}]
+check [expr {$fence_islands == 9 && $ring_islands == 12}] "spare islands: $fence_islands in the fence, $ring_islands in the ring"
+check [expr {$spare_percent >= 1.0 && $spare_percent <= 2.0}] [format "spare cells %.2f%% of the cell area" $spare_percent]
+check [expr {[llength $spare_faults] == 0}] "spares tied, open and in their domain ([llength $spare_faults] not: [lrange $spare_faults 0 3])"
+
 # scan: every flop a scan flop, the reset synchronisers aside, and every
 # inferred clock gate's test enable driven
 set plain {}

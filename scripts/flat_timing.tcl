@@ -476,6 +476,41 @@ check [expr {[finite $hold_wns] && $hold_wns >= 0 && $hold_wns < 1e20}] [format 
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
+# worst slack at the slice pins, interface by interface, for the integration
+# notes; an interface with no timed path prints "none"
+proc port_slack {side direction patterns} {
+  set ports [get_ports -quiet $patterns]
+  if {[llength $ports] == 0} {
+    return none
+  }
+  set paths [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return none
+  }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+if {$mode ne "tile_view"} {
+  foreach {interface direction patterns} {
+    "west block column in" from {w_in_* w_seg_in*}
+    "west block column out" to {w_out_* w_seg_out*}
+    "east block column in" from {e_in_* e_seg_in*}
+    "east block column out" to {e_out_* e_seg_out*}
+    "north column end in" from {n_in_* n_seg_in*}
+    "north column end out" to {n_out_* n_seg_out*}
+    "south column end in" from {s_in_* s_seg_in*}
+    "south column end out" to {s_out_* s_seg_out*}
+    "slot_sync in" from {slot_sync}
+    "APB in" from {psel penable pwrite paddr* pwdata*}
+    "APB out" to {prdata* pready pslverr}
+    "power handshake out" to {pwr_req}
+    "scan in" from {scan_in*}
+    "scan out" to {scan_out*}
+  } {
+    puts [format "port slack %-24s setup %8s ps  hold %8s ps" $interface \
+      [port_slack max $direction $patterns] [port_slack min $direction $patterns]]
+  }
+}
+
 # clock insertion from the clk port to every clk flop, late at this corner
 foreach clock [all_clocks] {
   set_propagated_clock $clock

@@ -157,8 +157,15 @@ def trace_chains(design, chains):
         results[chain] = {"flops": flops, "inversions": inversions, "exit": exit_port, "error": error,
                           "domains": domains, "clocks": clocks}
     sequential = [index for index, cell in enumerate(design.cells) if design.is_sequential(cell)]
-    off_chain = [index for index in sequential if index not in on_chain]
+    off_chain = [index for index in sequential if index not in on_chain and not is_spare(design.cells[index])]
+    spares = [index for index in sequential if index not in on_chain and is_spare(design.cells[index])]
+    sim.say(f"spare flops, off the chains by design: {len(spares)}")
     return results, off_chain, on_chain
+
+
+# spare flops, in the tile or the slice, are named spare_ISLAND_dffN
+def is_spare(cell):
+    return cell["path"][-1].startswith("spare_")
 
 
 def report_chains(design, results, off_chain, chains, allowed_off_chain):

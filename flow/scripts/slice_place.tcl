@@ -21,6 +21,8 @@ set slack_repair_design [sta::worst_slack_cmd max]
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+source $::env(SLICE_SCRIPTS)/spares.tcl
+spare_report $reports/3_place_spares.rpt {apply {{inst} {return VDD}}}
 estimate_parasitics -placement
 
 # timing at SS, with the tiles by their view

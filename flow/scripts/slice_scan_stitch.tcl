@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # spare flops stay off the chains
+  if {[odb::dbStringProperty_find $inst spare_kind] ne "NULL"} {
+    continue
+  }
   set port [clock_port $inst]
   if {$port eq "pclk"} {
     dict lappend domains pclk $inst

@@ -4,6 +4,10 @@ set reports $::env(SLICE_REPORTS)
 set_thread_count $::env(NUM_CORES)
 source $platform_dir/liberty_suppressions.tcl
 
+# global_connect skips the dont_touch spare cells, which are on their
+# supplies from the start
+suppress_message ODB 383
+
 # kit views in the flavours of the slice, then the tile abstract
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags {}

@@ -1,4 +1,8 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# global_connect skips the dont_touch spare cells, which are on their
+# supplies from the start
+suppress_message ODB 383
 foreach lib $::env(TILE_LIBS) {
   read_liberty $lib
 }
@@ -33,7 +37,7 @@ proc connect_fence_supply {} {
   set count 0
   foreach inst [$block getInsts] {
     set pin [$inst findITerm VDD]
-    if {$pin eq "NULL"} {
+    if {$pin eq "NULL" || [$inst isDoNotTouch]} {
       continue
     }
     set box [$inst getBBox]

@@ -15,6 +15,12 @@ global_connect
 puts "fence cells on VDD_XB: [connect_fence_supply]"
 check_placement -verbose
 
+source [file dirname [info script]]/spares.tcl
+set fence_group [[ord::get_db_block] findGroup XB]
+spare_report $reports/3_place_spares.rpt {apply {{inst} {
+  expr {[$inst getGroup] eq $::fence_group ? "VDD_XB" : "VDD"}
+}}}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

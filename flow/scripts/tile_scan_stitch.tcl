@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # spare flops stay off the chains
+  if {[odb::dbStringProperty_find $inst spare_kind] ne "NULL"} {
+    continue
+  }
   if {[$inst getGroup] eq $group} {
     lappend fence_flops $inst
   } else {

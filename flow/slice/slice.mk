@@ -156,7 +156,7 @@ $(SLICE_RESULTS)/3_1_scan.odb: $(SLICE_STAMPS)/scan
 
 # global placement of the slice's own logic
 $(SLICE_STAMPS)/global_place: $(SLICE_RESULTS)/3_1_scan.odb FORCE
-	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_global_place.tcl,$(SLICE_PLACE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_global_place.tcl flow/scripts/spares.tcl,$(SLICE_PLACE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
 
 $(SLICE_RESULTS)/3_2_global_place.odb: $(SLICE_STAMPS)/global_place
 	$(call slice_stage,flow/scripts/slice_global_place.tcl,3_2_global_place)
@@ -170,7 +170,7 @@ $(SLICE_RESULTS)/3_3_scan_stitch.odb: $(SLICE_STAMPS)/scan_stitch
 
 # repair, detailed placement, timing at SS and a picture
 $(SLICE_STAMPS)/place: $(SLICE_RESULTS)/3_3_scan_stitch.odb FORCE
-	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_place.tcl flow/scripts/slice_image.py,$(SLICE_PLACE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_SDC) flow/scripts/slice_setup.tcl flow/scripts/slice_place.tcl flow/scripts/spares.tcl flow/scripts/slice_image.py,$(SLICE_PLACE_SETTINGS) $(SLICE_SIGNAL_LAYERS) $(SLICE_CLOCK_LAYERS))
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place
 	$(call slice_stage,flow/scripts/slice_place.tcl,3_place)

@@ -1,6 +1,6 @@
 # Damage to the placed tile, each of which the floorplan check must report:
 # the clock pin off the middle, one north pin off its mirror, a flop without
-# scan, a VDD strap over the fence and a fence cell on VDD.
+# scan, a VDD strap over the fence, a fence cell on VDD and a used spare.
 set block [ord::get_db_block]
 set fence [lindex [[$block findRegion XB] getBoundaries] 0]
 
@@ -19,6 +19,14 @@ odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M6] \
   [$fence xMin] [expr {[$fence yMin] + 10000}] [$fence xMax] [expr {[$fence yMin] + 10288}] STRIPE
 
 foreach inst [[$block findGroup XB] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   [$inst findITerm VDD] connect [$block findNet VDD]
   break
 }
+
+# a spare whose output is taken
+set spare [$block findInst spare_r00_nand20]
+$spare setDoNotTouch 0
+[$spare findITerm Y] connect [odb::dbNet_create $block damaged_spare_output]

@@ -1,0 +1,115 @@
+# Metal-only changes on a copy of a released level. A change is two files:
+# NAME.patch (the RTL change, for patch -p1 from the repository's root) and
+# NAME.tcl (the netlist change, as eco_gate calls). ECO_CASE gives their
+# stem: make eco eco-signoff ECO_CASE=tests/cases/eco_tile_drill
+ECO_CASE ?= tests/cases/eco_tile_drill
+ECO_NAME = $(notdir $(ECO_CASE))
+ECO_DIR = build/eco/$(ECO_NAME)
+ECO_THREADS := 8
+ECO_CHECKS := frozen,goals,equiv,rtl,routing,lvs,drc,parasitics,corners,slack,electrical
+ECO_OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M kB' openroad -no_init -exit -threads $(ECO_THREADS)
+
+# an openroad stage of a change: script, log name, environment
+define eco_stage
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "openroad $(1) > $(ECO_DIR)/logs/$(2).log"
+	@$(3) $(ECO_OPENROAD) $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/$(2).log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/$(2).log
+endef
+
+# the GDS of a change, streamed from its DEF: $(1) design, $(2) LEFs, $(3) cell GDS
+define eco_gds
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(ECO_DIR)/results/klayout.lyt \
+	  --reference-dir $(ECO_DIR)/results --lef-files $(2)
+	@echo "klayout def2stream > $(ECO_DIR)/logs/6_eco_gds.log"
+	@klayout -zz -rd design_name=$(1) -rd in_def=$(ECO_DIR)/results/6_eco.def \
+	  -rd in_files="$(3)" -rd seal_file= -rd out_file=$(ECO_DIR)/results/6_eco.gds \
+	  -rd tech_file=$(ECO_DIR)/results/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_DIR)/logs/6_eco_gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/6_eco_gds.log; exit 1; }
+	@! grep -q ERROR $(ECO_DIR)/logs/6_eco_gds.log || { grep ERROR $(ECO_DIR)/logs/6_eco_gds.log | head; exit 1; }
+endef
+
+# The level of a change follows its name: eco_tile_* or eco_slice_*.
+ECO_LEVEL = $(word 2,$(subst _, ,$(ECO_NAME)))
+ECO_RELEASED = $(if $(filter tile,$(ECO_LEVEL)),$(TILE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.odb)
+ECO_DESIGN = $(if $(filter tile,$(ECO_LEVEL)),designs/eland_tile.json,design.json)
+ECO_RTL = $(if $(filter tile,$(ECO_LEVEL)),$(TILE_RTL),$(SLICE_RTL))
+ECO_STAMPS = $(ECO_DIR)/stamps
+
+# copy of the released database, patched RTL and the variant's design file
+$(ECO_STAMPS)/inputs: FORCE
+	@test -e $(ECO_CASE).patch -a -e $(ECO_CASE).tcl || { echo "no $(ECO_CASE).patch or $(ECO_CASE).tcl"; exit 1; }
+	@test -e $(ECO_RELEASED) || { echo "no released database $(ECO_RELEASED)"; exit 1; }
+	$(call stamp,$@,$(ECO_RELEASED) $(ECO_CASE).patch $(ECO_DESIGN) $(ECO_RTL),$(ECO_LEVEL))
+
+$(ECO_DIR)/results/0_base.odb: $(ECO_STAMPS)/inputs
+	rm -rf $(ECO_DIR)/results $(ECO_DIR)/rtl $(ECO_DIR)/reports
+	mkdir -p $(ECO_DIR)/results $(ECO_DIR)/reports $(ECO_DIR)/logs $(ECO_DIR)/rtl
+	cp $(ECO_RTL) $(ECO_DIR)/rtl/
+	patch -p1 -d $(ECO_DIR) < $(ECO_CASE).patch
+	sed 's|"rtl/|"$(ECO_DIR)/rtl/|' $(ECO_DESIGN) > $(ECO_DIR)/design.json
+	cp $(ECO_RELEASED) $@
+
+# the patched RTL synthesised with the level's settings
+$(ECO_STAMPS)/synth: $(ECO_DIR)/results/0_base.odb FORCE
+	$(call stamp,$@,$(addprefix $(ECO_DIR)/,$(ECO_RTL)) flow/tile/config.mk flow/tile/synth.tcl flow/slice/config.mk,$(ECO_LEVEL))
+
+$(ECO_DIR)/synth/1_synth.v: $(ECO_STAMPS)/synth
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth $(ECO_DIR)/logs
+	@echo "ORFS synth > $(ECO_DIR)/logs/1_synth_make.log"
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ECO_DIR)/synth \
+	  RESULTS_DIR=$(abspath $(ECO_DIR)/synth) REPORTS_DIR=$(abspath $(ECO_DIR)/synth) \
+	  LOG_DIR=$(abspath $(ECO_DIR)/logs) OBJECTS_DIR=$(abspath $(ECO_DIR)/synth/objects) \
+	  VERILOG_FILES="$(abspath $(addprefix $(ECO_DIR)/,$(ECO_RTL)))" NUM_CORES=$(ECO_THREADS) \
+	  $(if $(filter tile,$(ECO_LEVEL)),DESIGN_CONFIG=flow/tile/config.mk TILE_SDC=$(abspath $(TILE_SDC)) \
+	    ASAP7_USE_VT="$(TILE_VT)" DONT_USE_CELLS="$(TILE_DONT_USE)", \
+	    DESIGN_CONFIG=flow/slice/config.mk SLICE_SDC=$(abspath $(SLICE_SDC)) \
+	    ASAP7_USE_VT="$(SLICE_VT)" DONT_USE_CELLS="$(SLICE_DONT_USE)") \
+	  do-yosys-canonicalize do-yosys > $(ECO_DIR)/logs/1_synth_make.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/1_synth_make.log; exit 1; }
+	cp $(ECO_DIR)/synth/1_2_yosys.v $@
+
+# gates mapped to spares, touched nets routed again, parasitics extracted
+ECO_TILE_ENV = $(TILE_ENV) $(TILE_BACKEND_ENV) TILE_RESULTS=$(ECO_DIR)/results TILE_REPORTS=$(ECO_DIR)/reports
+ECO_SLICE_ENV = $(SLICE_ENV) $(SLICE_ECO_ENV) SLICE_RESULTS=$(ECO_DIR)/results SLICE_REPORTS=$(ECO_DIR)/reports
+
+$(ECO_STAMPS)/route: $(ECO_DIR)/results/0_base.odb FORCE
+	$(call stamp,$@,$< $(ECO_CASE).tcl flow/scripts/eco_spares.tcl flow/scripts/tile_eco_metal.tcl \
+	  flow/scripts/slice_eco_metal.tcl $(TILE_BACKEND_TCL) $(SLICE_BACKEND_TCL),$(ECO_LEVEL))
+
+$(ECO_DIR)/results/6_eco.odb: $(ECO_STAMPS)/route
+	$(if $(filter tile,$(ECO_LEVEL)),\
+	  $(call eco_stage,flow/scripts/tile_eco_metal.tcl,6_eco,$(ECO_TILE_ENV) ECO_PATCH=$(ECO_CASE).tcl),\
+	  $(call eco_stage,flow/scripts/slice_eco_metal.tcl,6_eco,$(ECO_SLICE_ENV) ECO_PATCH=$(ECO_CASE).tcl))
+
+# timing at SS and FF in each mode, one session a mode
+$(ECO_DIR)/reports/6_eco_timing.txt: $(ECO_DIR)/results/6_eco.odb
+	rm -f $@
+ifeq ($(ECO_LEVEL),tile)
+	$(call eco_stage,flow/scripts/tile_eco_metal_timing.tcl,6_eco_timing_func,$(ECO_TILE_ENV) ECO_MODE=func)
+	$(call eco_stage,flow/scripts/tile_eco_metal_timing.tcl,6_eco_timing_func_xboff,$(ECO_TILE_ENV) ECO_MODE=func_xboff)
+	$(call eco_stage,flow/scripts/tile_eco_metal_timing.tcl,6_eco_timing_shift,$(ECO_TILE_ENV) ECO_MODE=shift)
+	for mode in func func_xboff shift; do echo "mode $$mode"; cat $(ECO_DIR)/reports/6_eco_timing_$$mode.txt; done > $@
+else
+	$(call eco_stage,flow/scripts/slice_eco_timing.tcl,6_eco_timing_func,$(ECO_SLICE_ENV) SLICE_ECO_INPUT=6_eco SLICE_ECO_MODE=func)
+	$(call eco_stage,flow/scripts/slice_eco_timing.tcl,6_eco_timing_func_xboff,$(ECO_SLICE_ENV) SLICE_ECO_INPUT=6_eco SLICE_ECO_MODE=func_xboff)
+	$(call eco_stage,flow/scripts/slice_eco_timing.tcl,6_eco_timing_shift,$(ECO_SLICE_ENV) SLICE_ECO_INPUT=6_eco SLICE_ECO_MODE=shift)
+	for mode in func func_xboff shift; do echo "mode $$mode"; cat $(ECO_DIR)/reports/5_eco_timing_6_eco_$$mode.txt; done > $@
+endif
+	cat $@
+
+$(ECO_DIR)/results/6_eco.gds: $(ECO_DIR)/results/6_eco.odb
+	$(if $(filter tile,$(ECO_LEVEL)),\
+	  $(call eco_gds,eland_tile,$(TILE_LEFS),$(TILE_CELL_GDS)),\
+	  $(call eco_gds,eland_rt,$(SLICE_KIT_LEFS) $(SLICE_TILE_LEF),$(SLICE_KIT_GDS) $(SLICE_TILE_GDS)))
+
+.PHONY: eco eco-signoff
+eco: $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/6_eco_timing.txt $(ECO_DIR)/results/6_eco.gds
+
+# the variant sign-off: base layers, equivalence with the patched RTL, and
+# the layout and timing checks that a metal change can break
+eco-signoff: eco
+	signoff run signoff/$(if $(filter tile,$(ECO_LEVEL)),eland_tile_eco,eland_rt_eco).toml -D eco=$(ECO_DIR) \
+	  --only $(ECO_CHECKS) -j $(ECO_THREADS) --out $(ECO_DIR)/signoff

@@ -1,0 +1,18 @@
+source [file dirname [info script]]/tile_backend.tcl
+source [file dirname [info script]]/eco_spares.tcl
+load_stage 0_base.odb 0
+set block [ord::get_db_block]
+set fence_group [$block findGroup XB]
+set domain_of {apply {{inst} {expr {[$inst getGroup] eq $::fence_group ? "VDD_XB" : "VDD"}}}}
+
+source $::env(ECO_PATCH)
+eco_route $reports
+eco_write_log $reports/eco_gates.rpt
+check_placement -verbose
+check_antennas -report_file $reports/eco_antennas.rpt
+
+write_db $results/6_eco.odb
+write_def $results/6_eco.def
+write_verilog $results/6_eco.v
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_eco.spef
