@@ -196,7 +196,7 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 # ECO on the routed tile: threshold voltage swaps found on extracted wires
 # in each functional mode, then applied to the router's database
 $(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) constraints/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl,)
+	$(call stamp,$@,$< $(TILE_SDC) constraints/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,)
 
 $(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
 	rm -f $(TILE_REPORTS)/5_eco_swaps_*.txt
@@ -219,7 +219,7 @@ TILE_CELL_GDS := $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/as
 TILE_ROUTED ?= 5_eco
 
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/$(TILE_ROUTED).odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/tile_final_picture.py,$(TILE_LAYOUT_VT) $(TILE_ROUTED))
+	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/spare_names.tcl flow/scripts/tile_final_picture.py,$(TILE_LAYOUT_VT) $(TILE_ROUTED))
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
 	$(call run_stage,flow/scripts/tile_finish.tcl,6_final,$(TILE_BACKEND_ENV) TILE_ROUTED=$(TILE_ROUTED))

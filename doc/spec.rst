@@ -613,7 +613,15 @@ tile's count: with 16 islands in the fence and 16 in the ring (1.75%), or 12
 and 12, the outline at 52% grows past the specification's 6,450 um2, while 9
 and 12 keep it inside. The largest distance from a register to the nearest
 island of its own domain is reported by the placement stage of each level
-(``3_place_spares.rpt``) and given in section Spare-cell distances.
+(``3_place_spares.rpt``):
+
+=========================== ======= ========= ========================================= =====
+level, domain               islands area um2  farthest register from its nearest island run
+=========================== ======= ========= ========================================= =====
+tile, fence (VDD_XB)        9       15.2      17.05 um (a crossbar output data bit)     T9
+tile, ring (VDD)            12      20.3      16.80 um (a fallback segment register)    T9
+slice (VDD)                 24      34.8      see run S8                                S8
+=========================== ======= ========= ========================================= =====
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -76,7 +76,7 @@ ECO_TILE_ENV = $(TILE_ENV) $(TILE_BACKEND_ENV) TILE_RESULTS=$(ECO_DIR)/results T
 ECO_SLICE_ENV = $(SLICE_ENV) $(SLICE_ECO_ENV) SLICE_RESULTS=$(ECO_DIR)/results SLICE_REPORTS=$(ECO_DIR)/reports
 
 $(ECO_STAMPS)/route: $(ECO_DIR)/results/0_base.odb FORCE
-	$(call stamp,$@,$< $(ECO_CASE).tcl flow/scripts/eco_spares.tcl flow/scripts/tile_eco_metal.tcl \
+	$(call stamp,$@,$< $(ECO_CASE).tcl flow/scripts/eco_spares.tcl flow/scripts/route_retry.tcl flow/scripts/tile_eco_metal.tcl \
 	  flow/scripts/slice_eco_metal.tcl $(TILE_BACKEND_TCL) $(SLICE_BACKEND_TCL),$(ECO_LEVEL))
 
 $(ECO_DIR)/results/6_eco.odb: $(ECO_STAMPS)/route
@@ -113,3 +113,18 @@ eco: $(ECO_DIR)/synth/1_synth.v $(ECO_DIR)/reports/6_eco_timing.txt $(ECO_DIR)/r
 eco-signoff: eco
 	signoff run signoff/$(if $(filter tile,$(ECO_LEVEL)),eland_tile_eco,eland_rt_eco).toml -D eco=$(ECO_DIR) \
 	  --only $(ECO_CHECKS) -j $(ECO_THREADS) --out $(ECO_DIR)/signoff
+
+# The same sign-off on a copy of the change with one cell moved and one
+# swapped must fail its base-layer check.
+ECO_DAMAGED_DIR = $(ECO_DIR)_damaged
+.PHONY: eco-frozen-case
+eco-frozen-case: $(ECO_DIR)/results/6_eco.gds
+	rm -rf $(ECO_DAMAGED_DIR)
+	mkdir -p $(ECO_DAMAGED_DIR)
+	cp -r $(ECO_DIR)/results $(ECO_DIR)/synth $(ECO_DIR)/rtl $(ECO_DIR)/design.json $(ECO_DAMAGED_DIR)/
+	sed -i 's|$(ECO_DIR)/rtl/|$(ECO_DAMAGED_DIR)/rtl/|' $(ECO_DAMAGED_DIR)/design.json
+	ECO_DAMAGED_ODB=$(ECO_DAMAGED_DIR)/results/6_eco.odb openroad -no_init -exit -threads 1 tests/cases/eco_moved_cell.tcl \
+	  > $(ECO_DAMAGED_DIR)/damage.log 2>&1 || { tail -n 20 $(ECO_DAMAGED_DIR)/damage.log; exit 1; }
+	! signoff run signoff/$(if $(filter tile,$(ECO_LEVEL)),eland_tile_eco,eland_rt_eco).toml -D eco=$(ECO_DAMAGED_DIR) \
+	  --only frozen -j $(ECO_THREADS) --out $(ECO_DAMAGED_DIR)/signoff > $(ECO_DAMAGED_DIR)/signoff.log 2>&1
+	grep -E "^(FAIL|PASS) +frozen|spare_r00_inv0|spare_r01_buf0" $(ECO_DAMAGED_DIR)/signoff.log | head

@@ -2,6 +2,8 @@
 # takes the nearest free spare of its function and domain, and only the
 # touched nets are routed again. domain_of is set by the level's script.
 
+source [file dirname [info script]]/route_retry.tcl
+
 set eco_touched {}
 set eco_gates [dict create]
 set eco_log {}
@@ -210,7 +212,7 @@ proc eco_route {reports} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  puts "detailed routing passes: [detailed_route_retry $reports/eco_route -output_drc $reports/eco_drc.rpt -verbose 1]"
   if {[file exists $reports/eco_drc.rpt] && [file size $reports/eco_drc.rpt] > 0} {
     utl::error FLW 88 "detailed routing left violations, listed in $reports/eco_drc.rpt"
   }

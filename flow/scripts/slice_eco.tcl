@@ -158,6 +158,63 @@ proc delay_line {region} {
 }
 
 set trimmed 0
+
+# trunk balance
+# The router detours the trunk's lower half, where four of its nets share
+# the west channel, so the tile pins spread by 25 to 35 ps against the
+# trunk's share of 20 ps. In the first round the quad and pair splits take
+# the threshold voltage, one buffer at a time, that narrows the spread of
+# the tile pins at SS without making the latest pin later. A swap keeps the
+# footprint, so the routed wires and their extraction hold.
+proc tile_pin_arrivals {} {
+  return [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] slow}]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+if {$round == 1} {
+  set arrivals [tile_pin_arrivals]
+  set best_spread [spread $arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  dict set record trunk_pins_before_ps [lmap value $arrivals {format %.1f $value}]
+  foreach pass {1 2} {
+    foreach name {clock_upper clock_lower clock_pair3 clock_pair2 clock_pair1 clock_pair0} {
+      set inst [$block findInst ${name}_buffer]
+      set best [$inst getMaster]
+      regexp {^(.*_ASAP7_75t_)} [$best getName] -> stem
+      foreach vt {SL L R} {
+        set master [[ord::get_db] findMaster $stem$vt]
+        if {$master eq [$inst getMaster]} {
+          continue
+        }
+        $inst swapMaster $master
+        set arrivals [tile_pin_arrivals]
+        if {[spread $arrivals] < $best_spread - 0.5 && [tcl::mathfunc::max {*}$arrivals] <= $latest + 0.5} {
+          set best_spread [spread $arrivals]
+          set best $master
+        }
+      }
+      if {$best ne [$inst getMaster]} {
+        $inst swapMaster $best
+      }
+    }
+  }
+  foreach name {clock_lower clock_upper clock_pair0 clock_pair1 clock_pair2 clock_pair3} {
+    set inst [$block findInst ${name}_buffer]
+    if {[$inst getMaster] ne [dict get $masters $inst]} {
+      incr trimmed
+    }
+  }
+  set arrivals [tile_pin_arrivals]
+  dict set record trunk_pins_after_ps [lmap value $arrivals {format %.1f $value}]
+  dict set record trunk_masters [lmap name {clock_lower clock_upper clock_pair0 clock_pair1 clock_pair2 clock_pair3} {
+    [[$block findInst ${name}_buffer] getMaster] getName
+  }]
+  puts [format "trunk: tile pins spread %.1f ps at SS after the swaps" [spread $arrivals]]
+}
+
 if {$round == 1} {
   set insertion [tile_insertion]
   set pin_means [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] slow}]

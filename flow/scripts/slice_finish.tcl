@@ -11,6 +11,8 @@ foreach vt $::env(ASAP7_USE_VT) {
 filler_placement $fill
 global_connect
 check_placement -verbose
+source $::env(SLICE_SCRIPTS)/spare_names.tcl
+puts "spare tie nets renamed: [rename_spare_tie_nets]"
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

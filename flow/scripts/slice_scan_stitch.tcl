@@ -276,13 +276,16 @@ foreach segment $segments {
 }
 close $report
 
-# every scan flop on exactly one chain
+# every scan flop on exactly one chain, the spares aside
 set flops 0
 set unstitched {}
 set off_chain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[odb::dbStringProperty_find $inst spare_kind] ne "NULL" && [[$inst getMaster] isSequential]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr flops
     if {![dict exists $stitched [$inst getName]] || [dict get $stitched [$inst getName]] != 1} {
       lappend unstitched [$inst getName]
@@ -292,7 +295,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary "scan flops $flops, on chains [dict size $stitched], not on exactly one chain [llength $unstitched]"
-puts $summary "off the chains: [lsort $off_chain]"
+puts $summary "off the chains: [lsort $off_chain], and $spare_flops spare flops"
 close $summary
 if {[llength $unstitched] > 0} {
   utl::error FLW 46 "flops not on exactly one chain: [lrange $unstitched 0 9]"

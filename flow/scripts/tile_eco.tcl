@@ -374,20 +374,23 @@ if {$mode eq "apply"} {
   check_placement -verbose
   check_clock_domains
 
+  # Every signal wire is removed and the tile routed again from its guides.
+  # With only the edited nets cut, the router stopped on a scan pin without
+  # access (DRT-1231) and, with that net cut as well, ended with 137 spacing
+  # misses between the clock nets' non-default rule and the rails (run T9).
   set cut 0
-  foreach inst [concat $new_insts $resized] {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && $net in $old_nets && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cut
-      }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut
     }
   }
   puts "wires removed: $cut"
   global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-  if {[file size $reports/5_eco_drc.rpt] > 0} {
+  source [file dirname [info script]]/route_retry.tcl
+  set attempts [detailed_route_retry $reports/5_eco_route -output_drc $reports/5_eco_drc.rpt -verbose 1]
+  puts "detailed routing passes: $attempts"
+  if {[file exists $reports/5_eco_drc.rpt] && [file size $reports/5_eco_drc.rpt] > 0} {
     error "detailed routing left violations, listed in $reports/5_eco_drc.rpt"
   }
   check_antennas -report_file $reports/5_eco_antennas.rpt

@@ -15,6 +15,8 @@ puts "fence cells on VDD_XB: [connect_fence_supply]"
 puts "fence fill on VDD_XB: [connect_fill_supply]"
 check_placement -verbose
 check_clock_domains
+source [file dirname [info script]]/spare_names.tcl
+puts "spare tie nets renamed: [rename_spare_tie_nets]"
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

@@ -239,11 +239,17 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $report
 
-# every flop on exactly one chain, and every clock gate open in test
+# every flop on exactly one chain, the spares aside, and every clock gate
+# open in test
 set unstitched {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[odb::dbStringProperty_find $inst spare_kind] ne "NULL" && [[$inst getMaster] isSequential]} {
+    incr spare_flops
+    continue
+  }
   if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
     incr flops
     if {![dict exists $stitched [$inst getName]] || [dict get $stitched [$inst getName]] != 1} {
@@ -273,7 +279,7 @@ foreach inst [$block getInsts] {
     lappend closed [$inst getName]
   }
 }
-puts $summary "flops $flops, on chains [dict size $stitched], not on a chain [llength $unstitched]"
+puts $summary "flops $flops, on chains [dict size $stitched], not on a chain [llength $unstitched], spare flops off the chains $spare_flops"
 puts $summary "clock gates $gates, test enable from scan_en or test_mode [expr {$gates - [llength $closed]}]"
 close $summary
 if {[llength $unstitched] > 0} {

@@ -226,7 +226,7 @@ SLICE_ROUTED ?= 5_eco
 SLICE_LYT := $(SLICE_BUILD)/objects/klayout.lyt
 
 $(SLICE_STAMPS)/final: $(SLICE_RESULTS)/$(SLICE_ROUTED).odb $(SLICE_TILE_LIB_FAST) FORCE
-	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_TILE_LIB_FAST) $(SLICE_TILE_GDS) $(SLICE_SDC) $(SLICE_BACKEND_TCL) flow/scripts/slice_finish.tcl flow/scripts/slice_image.py,$(SLICE_ROUTED))
+	$(call stamp,$@,$< $(SLICE_TILE_LIB) $(SLICE_TILE_LIB_FAST) $(SLICE_TILE_GDS) $(SLICE_SDC) $(SLICE_BACKEND_TCL) flow/scripts/slice_finish.tcl flow/scripts/spare_names.tcl flow/scripts/slice_image.py,$(SLICE_ROUTED))
 
 $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds &: $(SLICE_STAMPS)/final
 	@test -e $(SLICE_TILE_GDS) || { echo "no tile GDS $(SLICE_TILE_GDS): make tile-final first"; exit 1; }

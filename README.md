@@ -86,6 +86,12 @@ its figure and cause, are listed in `signoff/pending`.
     make trunk-segment   # delay of a repeated M7 trunk stage on the kit's extraction
     make handoff RUN=S7  # the hand-off views with a manifest naming the run
     make slice-pictures  # the routed slice: whole column, south end, one tile pitch
+    make eco eco-signoff ECO_CASE=tests/cases/eco_tile_drill
+                         # a metal-only change on a copy of the released tile (or
+                         # eco_slice_drill: the slice), its sign-off and base-layer check
+    make eco-frozen-case ECO_CASE=tests/cases/eco_tile_drill
+                         # the same change with one cell moved and one swapped must
+                         # fail the base-layer check
 
 `make` rebuilds every result from committed files into `build/`. A stage
 runs again when the content of its inputs changes.
