@@ -710,5 +710,3 @@ slice pins, and the current drawn from each rail (the power above is for the
 whole slice). The trunk mismatch of the flat clock, 34.7 ps at SS, is over
 its 30 ps share of the skew budget, while the skew itself is 67.7 ps
 against 100 ps.
-The slice's scan chains are traced through the final netlist, but no shift
-through them has been simulated.

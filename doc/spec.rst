@@ -620,7 +620,7 @@ level, domain               islands area um2  farthest register from its nearest
 =========================== ======= ========= ========================================= =====
 tile, fence (VDD_XB)        9       15.2      17.05 um (a crossbar output data bit)     T9
 tile, ring (VDD)            12      20.3      16.80 um (a fallback segment register)    T9
-slice (VDD)                 24      34.8      see run S8                                S8
+slice (VDD)                 24      34.8      21.82 um (a north column-end FIFO bit)    S8
 =========================== ======= ========= ========================================= =====
 
 Metal-only changes
@@ -699,14 +699,14 @@ quantity                                         symbol       value             
 ================================================ ============ ======================== ==========
 fallback segments per tile                       ``SEGMENTS`` 256                      ac3a4bd
 synthesised cells of the tile                                 21,860                   ac3a4bd
-cell area at the start of placement (um2)        ``A``        3,099.8                  T8
-fence group cell area (um2)                      ``A_X``      1,392.3                  T8
-fence (um)                                       ``f``        51.732 x 51.840          T8
-core (um)                                        ``s``        77.544 x 77.760          T8
-die (um)                                                      79.704 x 79.920          T8
-die area (um2)                                                6,370                    T8
-ring width, gap included (um)                    ``w``        12.906                   T8
-start utilisation, core / fence / ring                        51.4% / 51.9% / 52.8%    T8
+cell area at the start of placement, spares in   ``A``        3,135.4                  T9
+fence group cell area, spares in (um2)           ``A_X``      1,407.6                  T9
+fence (um)                                       ``f``        52.056 x 51.840          T9
+core (um)                                        ``s``        77.976 x 77.760          T9
+die (um)                                                      80.136 x 79.920          T9
+die area (um2)                                                6,404.5                  T9
+ring width, gap included (um)                    ``w``        12.960                   T9
+start utilisation, core / fence / ring                        51.7% / 52.2% / 53.2%    T9
 ================================================ ============ ======================== ==========
 
 Channels

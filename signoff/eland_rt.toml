@@ -19,42 +19,42 @@ to_ns = "workload_end_ns"
 # feed points over the pads of the delivered bump map, one line a bump, as
 # scripts/bump_map.py writes them
 sources.VDD = [
-  ["M9", 60.473, 21.970], ["M9", 60.473, 23.810], ["M9", 60.473, 25.650], ["M9", 60.473, 27.490], ["M9", 60.473, 29.330], ["M9", 60.473, 31.170], ["M9", 60.473, 33.010], ["M9", 71.902, 21.970], ["M9", 71.902, 23.810], ["M9", 71.902, 25.650], ["M9", 71.902, 27.490], ["M9", 71.902, 29.330], ["M9", 71.902, 31.170], ["M9", 71.902, 33.010],  # B1_0
-  ["M9", 20.473, 141.970], ["M9", 20.473, 143.810], ["M9", 20.473, 145.650], ["M9", 20.473, 147.490], ["M9", 20.473, 149.330], ["M9", 20.473, 151.170], ["M9", 20.473, 153.010], ["M9", 31.902, 141.970], ["M9", 31.902, 143.810], ["M9", 31.902, 145.650], ["M9", 31.902, 147.490], ["M9", 31.902, 149.330], ["M9", 31.902, 151.170], ["M9", 31.902, 153.010],  # B0_3
-  ["M9", 60.473, 181.970], ["M9", 60.473, 183.810], ["M9", 60.473, 185.650], ["M9", 60.473, 187.490], ["M9", 60.473, 189.330], ["M9", 60.473, 191.170], ["M9", 60.473, 193.010], ["M9", 71.902, 181.970], ["M9", 71.902, 183.810], ["M9", 71.902, 185.650], ["M9", 71.902, 187.490], ["M9", 71.902, 189.330], ["M9", 71.902, 191.170], ["M9", 71.902, 193.010],  # B1_4
-  ["M9", 20.473, 301.970], ["M9", 20.473, 303.810], ["M9", 20.473, 305.650], ["M9", 20.473, 307.490], ["M9", 20.473, 309.330], ["M9", 20.473, 311.170], ["M9", 20.473, 313.010], ["M9", 31.902, 301.970], ["M9", 31.902, 303.810], ["M9", 31.902, 305.650], ["M9", 31.902, 307.490], ["M9", 31.902, 309.330], ["M9", 31.902, 311.170], ["M9", 31.902, 313.010],  # B0_7
-  ["M9", 60.473, 341.970], ["M9", 60.473, 343.810], ["M9", 60.473, 345.650], ["M9", 60.473, 347.490], ["M9", 60.473, 349.330], ["M9", 60.473, 351.170], ["M9", 60.473, 353.010], ["M9", 71.902, 341.970], ["M9", 71.902, 343.810], ["M9", 71.902, 345.650], ["M9", 71.902, 347.490], ["M9", 71.902, 349.330], ["M9", 71.902, 351.170], ["M9", 71.902, 353.010],  # B1_8
-  ["M9", 20.473, 461.970], ["M9", 20.473, 463.810], ["M9", 20.473, 465.650], ["M9", 20.473, 467.490], ["M9", 20.473, 469.330], ["M9", 20.473, 471.170], ["M9", 20.473, 473.010], ["M9", 31.902, 461.970], ["M9", 31.902, 463.810], ["M9", 31.902, 465.650], ["M9", 31.902, 467.490], ["M9", 31.902, 469.330], ["M9", 31.902, 471.170], ["M9", 31.902, 473.010],  # B0_11
-  ["M9", 60.473, 501.970], ["M9", 60.473, 503.810], ["M9", 60.473, 505.650], ["M9", 60.473, 507.490], ["M9", 60.473, 509.330], ["M9", 60.473, 511.170], ["M9", 60.473, 513.010], ["M9", 71.902, 501.970], ["M9", 71.902, 503.810], ["M9", 71.902, 505.650], ["M9", 71.902, 507.490], ["M9", 71.902, 509.330], ["M9", 71.902, 511.170], ["M9", 71.902, 513.010],  # B1_12
-  ["M9", 20.473, 621.970], ["M9", 20.473, 623.810], ["M9", 20.473, 625.650], ["M9", 20.473, 627.490], ["M9", 20.473, 629.330], ["M9", 20.473, 631.170], ["M9", 20.473, 633.010], ["M9", 31.902, 621.970], ["M9", 31.902, 623.810], ["M9", 31.902, 625.650], ["M9", 31.902, 627.490], ["M9", 31.902, 629.330], ["M9", 31.902, 631.170], ["M9", 31.902, 633.010],  # B0_15
-  ["M9", 60.473, 661.970], ["M9", 60.473, 663.810], ["M9", 60.473, 665.650], ["M9", 60.473, 667.490], ["M9", 60.473, 669.330], ["M9", 60.473, 671.170], ["M9", 60.473, 673.010], ["M9", 71.902, 661.970], ["M9", 71.902, 663.810], ["M9", 71.902, 665.650], ["M9", 71.902, 667.490], ["M9", 71.902, 669.330], ["M9", 71.902, 671.170], ["M9", 71.902, 673.010],  # B1_16
+  ["M9", 60.689, 21.835], ["M9", 60.689, 23.675], ["M9", 60.689, 25.515], ["M9", 60.689, 27.355], ["M9", 60.689, 29.195], ["M9", 60.689, 31.035], ["M9", 60.689, 32.875], ["M9", 72.118, 21.835], ["M9", 72.118, 23.675], ["M9", 72.118, 25.515], ["M9", 72.118, 27.355], ["M9", 72.118, 29.195], ["M9", 72.118, 31.035], ["M9", 72.118, 32.875],  # B1_0
+  ["M9", 20.689, 141.835], ["M9", 20.689, 143.675], ["M9", 20.689, 145.515], ["M9", 20.689, 147.355], ["M9", 20.689, 149.195], ["M9", 20.689, 151.035], ["M9", 20.689, 152.875], ["M9", 32.118, 141.835], ["M9", 32.118, 143.675], ["M9", 32.118, 145.515], ["M9", 32.118, 147.355], ["M9", 32.118, 149.195], ["M9", 32.118, 151.035], ["M9", 32.118, 152.875],  # B0_3
+  ["M9", 60.689, 181.835], ["M9", 60.689, 183.675], ["M9", 60.689, 185.515], ["M9", 60.689, 187.355], ["M9", 60.689, 189.195], ["M9", 60.689, 191.035], ["M9", 60.689, 192.875], ["M9", 72.118, 181.835], ["M9", 72.118, 183.675], ["M9", 72.118, 185.515], ["M9", 72.118, 187.355], ["M9", 72.118, 189.195], ["M9", 72.118, 191.035], ["M9", 72.118, 192.875],  # B1_4
+  ["M9", 20.689, 301.835], ["M9", 20.689, 303.675], ["M9", 20.689, 305.515], ["M9", 20.689, 307.355], ["M9", 20.689, 309.195], ["M9", 20.689, 311.035], ["M9", 20.689, 312.875], ["M9", 32.118, 301.835], ["M9", 32.118, 303.675], ["M9", 32.118, 305.515], ["M9", 32.118, 307.355], ["M9", 32.118, 309.195], ["M9", 32.118, 311.035], ["M9", 32.118, 312.875],  # B0_7
+  ["M9", 60.689, 341.835], ["M9", 60.689, 343.675], ["M9", 60.689, 345.515], ["M9", 60.689, 347.355], ["M9", 60.689, 349.195], ["M9", 60.689, 351.035], ["M9", 60.689, 352.875], ["M9", 72.118, 341.835], ["M9", 72.118, 343.675], ["M9", 72.118, 345.515], ["M9", 72.118, 347.355], ["M9", 72.118, 349.195], ["M9", 72.118, 351.035], ["M9", 72.118, 352.875],  # B1_8
+  ["M9", 20.689, 461.835], ["M9", 20.689, 463.675], ["M9", 20.689, 465.515], ["M9", 20.689, 467.355], ["M9", 20.689, 469.195], ["M9", 20.689, 471.035], ["M9", 20.689, 472.875], ["M9", 32.118, 461.835], ["M9", 32.118, 463.675], ["M9", 32.118, 465.515], ["M9", 32.118, 467.355], ["M9", 32.118, 469.195], ["M9", 32.118, 471.035], ["M9", 32.118, 472.875],  # B0_11
+  ["M9", 60.689, 501.835], ["M9", 60.689, 503.675], ["M9", 60.689, 505.515], ["M9", 60.689, 507.355], ["M9", 60.689, 509.195], ["M9", 60.689, 511.035], ["M9", 60.689, 512.875], ["M9", 72.118, 501.835], ["M9", 72.118, 503.675], ["M9", 72.118, 505.515], ["M9", 72.118, 507.355], ["M9", 72.118, 509.195], ["M9", 72.118, 511.035], ["M9", 72.118, 512.875],  # B1_12
+  ["M9", 20.689, 621.835], ["M9", 20.689, 623.675], ["M9", 20.689, 625.515], ["M9", 20.689, 627.355], ["M9", 20.689, 629.195], ["M9", 20.689, 631.035], ["M9", 20.689, 632.875], ["M9", 32.118, 621.835], ["M9", 32.118, 623.675], ["M9", 32.118, 625.515], ["M9", 32.118, 627.355], ["M9", 32.118, 629.195], ["M9", 32.118, 631.035], ["M9", 32.118, 632.875],  # B0_15
+  ["M9", 60.689, 661.835], ["M9", 60.689, 663.675], ["M9", 60.689, 665.515], ["M9", 60.689, 667.355], ["M9", 60.689, 669.195], ["M9", 60.689, 671.035], ["M9", 60.689, 672.875], ["M9", 72.118, 661.835], ["M9", 72.118, 663.675], ["M9", 72.118, 665.515], ["M9", 72.118, 667.355], ["M9", 72.118, 669.195], ["M9", 72.118, 671.035], ["M9", 72.118, 672.875],  # B1_16
 ]
 sources.VDD_XB = [
-  ["M9", 17.616, 65.650], ["M9", 17.616, 67.490], ["M9", 17.616, 69.330], ["M9", 23.331, 60.130], ["M9", 23.331, 61.970], ["M9", 23.331, 63.810], ["M9", 23.331, 65.650], ["M9", 23.331, 67.490], ["M9", 23.331, 69.330], ["M9", 23.331, 71.170], ["M9", 23.331, 73.010], ["M9", 23.331, 74.850], ["M9", 29.045, 60.130], ["M9", 29.045, 61.970], ["M9", 29.045, 63.810], ["M9", 29.045, 65.650], ["M9", 29.045, 67.490], ["M9", 29.045, 69.330], ["M9", 29.045, 71.170], ["M9", 29.045, 73.010], ["M9", 29.045, 74.850], ["M9", 34.759, 65.650], ["M9", 34.759, 67.490], ["M9", 34.759, 69.330],  # B0_1
-  ["M9", 57.616, 105.650], ["M9", 57.616, 107.490], ["M9", 57.616, 109.330], ["M9", 63.331, 100.130], ["M9", 63.331, 101.970], ["M9", 63.331, 103.810], ["M9", 63.331, 105.650], ["M9", 63.331, 107.490], ["M9", 63.331, 109.330], ["M9", 63.331, 111.170], ["M9", 63.331, 113.010], ["M9", 63.331, 114.850], ["M9", 69.045, 100.130], ["M9", 69.045, 101.970], ["M9", 69.045, 103.810], ["M9", 69.045, 105.650], ["M9", 69.045, 107.490], ["M9", 69.045, 109.330], ["M9", 69.045, 111.170], ["M9", 69.045, 113.010], ["M9", 69.045, 114.850], ["M9", 74.759, 105.650], ["M9", 74.759, 107.490], ["M9", 74.759, 109.330],  # B1_2
-  ["M9", 17.616, 225.650], ["M9", 17.616, 227.490], ["M9", 17.616, 229.330], ["M9", 23.331, 220.130], ["M9", 23.331, 221.970], ["M9", 23.331, 223.810], ["M9", 23.331, 225.650], ["M9", 23.331, 227.490], ["M9", 23.331, 229.330], ["M9", 23.331, 231.170], ["M9", 23.331, 233.010], ["M9", 23.331, 234.850], ["M9", 29.045, 220.130], ["M9", 29.045, 221.970], ["M9", 29.045, 223.810], ["M9", 29.045, 225.650], ["M9", 29.045, 227.490], ["M9", 29.045, 229.330], ["M9", 29.045, 231.170], ["M9", 29.045, 233.010], ["M9", 29.045, 234.850], ["M9", 34.759, 225.650], ["M9", 34.759, 227.490], ["M9", 34.759, 229.330],  # B0_5
-  ["M9", 57.616, 265.650], ["M9", 57.616, 267.490], ["M9", 57.616, 269.330], ["M9", 63.331, 260.130], ["M9", 63.331, 261.970], ["M9", 63.331, 263.810], ["M9", 63.331, 265.650], ["M9", 63.331, 267.490], ["M9", 63.331, 269.330], ["M9", 63.331, 271.170], ["M9", 63.331, 273.010], ["M9", 63.331, 274.850], ["M9", 69.045, 260.130], ["M9", 69.045, 261.970], ["M9", 69.045, 263.810], ["M9", 69.045, 265.650], ["M9", 69.045, 267.490], ["M9", 69.045, 269.330], ["M9", 69.045, 271.170], ["M9", 69.045, 273.010], ["M9", 69.045, 274.850], ["M9", 74.759, 265.650], ["M9", 74.759, 267.490], ["M9", 74.759, 269.330],  # B1_6
-  ["M9", 17.616, 385.650], ["M9", 17.616, 387.490], ["M9", 17.616, 389.330], ["M9", 23.331, 380.130], ["M9", 23.331, 381.970], ["M9", 23.331, 383.810], ["M9", 23.331, 385.650], ["M9", 23.331, 387.490], ["M9", 23.331, 389.330], ["M9", 23.331, 391.170], ["M9", 23.331, 393.010], ["M9", 23.331, 394.850], ["M9", 29.045, 380.130], ["M9", 29.045, 381.970], ["M9", 29.045, 383.810], ["M9", 29.045, 385.650], ["M9", 29.045, 387.490], ["M9", 29.045, 389.330], ["M9", 29.045, 391.170], ["M9", 29.045, 393.010], ["M9", 29.045, 394.850], ["M9", 34.759, 385.650], ["M9", 34.759, 387.490], ["M9", 34.759, 389.330],  # B0_9
-  ["M9", 57.616, 425.650], ["M9", 57.616, 427.490], ["M9", 57.616, 429.330], ["M9", 63.331, 420.130], ["M9", 63.331, 421.970], ["M9", 63.331, 423.810], ["M9", 63.331, 425.650], ["M9", 63.331, 427.490], ["M9", 63.331, 429.330], ["M9", 63.331, 431.170], ["M9", 63.331, 433.010], ["M9", 63.331, 434.850], ["M9", 69.045, 420.130], ["M9", 69.045, 421.970], ["M9", 69.045, 423.810], ["M9", 69.045, 425.650], ["M9", 69.045, 427.490], ["M9", 69.045, 429.330], ["M9", 69.045, 431.170], ["M9", 69.045, 433.010], ["M9", 69.045, 434.850], ["M9", 74.759, 425.650], ["M9", 74.759, 427.490], ["M9", 74.759, 429.330],  # B1_10
-  ["M9", 17.616, 545.650], ["M9", 17.616, 547.490], ["M9", 17.616, 549.330], ["M9", 23.331, 540.130], ["M9", 23.331, 541.970], ["M9", 23.331, 543.810], ["M9", 23.331, 545.650], ["M9", 23.331, 547.490], ["M9", 23.331, 549.330], ["M9", 23.331, 551.170], ["M9", 23.331, 553.010], ["M9", 23.331, 554.850], ["M9", 29.045, 540.130], ["M9", 29.045, 541.970], ["M9", 29.045, 543.810], ["M9", 29.045, 545.650], ["M9", 29.045, 547.490], ["M9", 29.045, 549.330], ["M9", 29.045, 551.170], ["M9", 29.045, 553.010], ["M9", 29.045, 554.850], ["M9", 34.759, 545.650], ["M9", 34.759, 547.490], ["M9", 34.759, 549.330],  # B0_13
-  ["M9", 57.616, 585.650], ["M9", 57.616, 587.490], ["M9", 57.616, 589.330], ["M9", 63.331, 580.130], ["M9", 63.331, 581.970], ["M9", 63.331, 583.810], ["M9", 63.331, 585.650], ["M9", 63.331, 587.490], ["M9", 63.331, 589.330], ["M9", 63.331, 591.170], ["M9", 63.331, 593.010], ["M9", 63.331, 594.850], ["M9", 69.045, 580.130], ["M9", 69.045, 581.970], ["M9", 69.045, 583.810], ["M9", 69.045, 585.650], ["M9", 69.045, 587.490], ["M9", 69.045, 589.330], ["M9", 69.045, 591.170], ["M9", 69.045, 593.010], ["M9", 69.045, 594.850], ["M9", 74.759, 585.650], ["M9", 74.759, 587.490], ["M9", 74.759, 589.330],  # B1_14
+  ["M9", 17.832, 65.515], ["M9", 17.832, 67.355], ["M9", 17.832, 69.195], ["M9", 23.547, 59.995], ["M9", 23.547, 61.835], ["M9", 23.547, 63.675], ["M9", 23.547, 65.515], ["M9", 23.547, 67.355], ["M9", 23.547, 69.195], ["M9", 23.547, 71.035], ["M9", 23.547, 72.875], ["M9", 23.547, 74.715], ["M9", 29.261, 59.995], ["M9", 29.261, 61.835], ["M9", 29.261, 63.675], ["M9", 29.261, 65.515], ["M9", 29.261, 67.355], ["M9", 29.261, 69.195], ["M9", 29.261, 71.035], ["M9", 29.261, 72.875], ["M9", 29.261, 74.715], ["M9", 34.975, 65.515], ["M9", 34.975, 67.355], ["M9", 34.975, 69.195],  # B0_1
+  ["M9", 57.832, 105.515], ["M9", 57.832, 107.355], ["M9", 57.832, 109.195], ["M9", 63.547, 99.995], ["M9", 63.547, 101.835], ["M9", 63.547, 103.675], ["M9", 63.547, 105.515], ["M9", 63.547, 107.355], ["M9", 63.547, 109.195], ["M9", 63.547, 111.035], ["M9", 63.547, 112.875], ["M9", 63.547, 114.715], ["M9", 69.261, 99.995], ["M9", 69.261, 101.835], ["M9", 69.261, 103.675], ["M9", 69.261, 105.515], ["M9", 69.261, 107.355], ["M9", 69.261, 109.195], ["M9", 69.261, 111.035], ["M9", 69.261, 112.875], ["M9", 69.261, 114.715], ["M9", 74.975, 105.515], ["M9", 74.975, 107.355], ["M9", 74.975, 109.195],  # B1_2
+  ["M9", 17.832, 225.515], ["M9", 17.832, 227.355], ["M9", 17.832, 229.195], ["M9", 23.547, 219.995], ["M9", 23.547, 221.835], ["M9", 23.547, 223.675], ["M9", 23.547, 225.515], ["M9", 23.547, 227.355], ["M9", 23.547, 229.195], ["M9", 23.547, 231.035], ["M9", 23.547, 232.875], ["M9", 23.547, 234.715], ["M9", 29.261, 219.995], ["M9", 29.261, 221.835], ["M9", 29.261, 223.675], ["M9", 29.261, 225.515], ["M9", 29.261, 227.355], ["M9", 29.261, 229.195], ["M9", 29.261, 231.035], ["M9", 29.261, 232.875], ["M9", 29.261, 234.715], ["M9", 34.975, 225.515], ["M9", 34.975, 227.355], ["M9", 34.975, 229.195],  # B0_5
+  ["M9", 57.832, 265.515], ["M9", 57.832, 267.355], ["M9", 57.832, 269.195], ["M9", 63.547, 259.995], ["M9", 63.547, 261.835], ["M9", 63.547, 263.675], ["M9", 63.547, 265.515], ["M9", 63.547, 267.355], ["M9", 63.547, 269.195], ["M9", 63.547, 271.035], ["M9", 63.547, 272.875], ["M9", 63.547, 274.715], ["M9", 69.261, 259.995], ["M9", 69.261, 261.835], ["M9", 69.261, 263.675], ["M9", 69.261, 265.515], ["M9", 69.261, 267.355], ["M9", 69.261, 269.195], ["M9", 69.261, 271.035], ["M9", 69.261, 272.875], ["M9", 69.261, 274.715], ["M9", 74.975, 265.515], ["M9", 74.975, 267.355], ["M9", 74.975, 269.195],  # B1_6
+  ["M9", 17.832, 385.515], ["M9", 17.832, 387.355], ["M9", 17.832, 389.195], ["M9", 23.547, 379.995], ["M9", 23.547, 381.835], ["M9", 23.547, 383.675], ["M9", 23.547, 385.515], ["M9", 23.547, 387.355], ["M9", 23.547, 389.195], ["M9", 23.547, 391.035], ["M9", 23.547, 392.875], ["M9", 23.547, 394.715], ["M9", 29.261, 379.995], ["M9", 29.261, 381.835], ["M9", 29.261, 383.675], ["M9", 29.261, 385.515], ["M9", 29.261, 387.355], ["M9", 29.261, 389.195], ["M9", 29.261, 391.035], ["M9", 29.261, 392.875], ["M9", 29.261, 394.715], ["M9", 34.975, 385.515], ["M9", 34.975, 387.355], ["M9", 34.975, 389.195],  # B0_9
+  ["M9", 57.832, 425.515], ["M9", 57.832, 427.355], ["M9", 57.832, 429.195], ["M9", 63.547, 419.995], ["M9", 63.547, 421.835], ["M9", 63.547, 423.675], ["M9", 63.547, 425.515], ["M9", 63.547, 427.355], ["M9", 63.547, 429.195], ["M9", 63.547, 431.035], ["M9", 63.547, 432.875], ["M9", 63.547, 434.715], ["M9", 69.261, 419.995], ["M9", 69.261, 421.835], ["M9", 69.261, 423.675], ["M9", 69.261, 425.515], ["M9", 69.261, 427.355], ["M9", 69.261, 429.195], ["M9", 69.261, 431.035], ["M9", 69.261, 432.875], ["M9", 69.261, 434.715], ["M9", 74.975, 425.515], ["M9", 74.975, 427.355], ["M9", 74.975, 429.195],  # B1_10
+  ["M9", 17.832, 545.515], ["M9", 17.832, 547.355], ["M9", 17.832, 549.195], ["M9", 23.547, 539.995], ["M9", 23.547, 541.835], ["M9", 23.547, 543.675], ["M9", 23.547, 545.515], ["M9", 23.547, 547.355], ["M9", 23.547, 549.195], ["M9", 23.547, 551.035], ["M9", 23.547, 552.875], ["M9", 23.547, 554.715], ["M9", 29.261, 539.995], ["M9", 29.261, 541.835], ["M9", 29.261, 543.675], ["M9", 29.261, 545.515], ["M9", 29.261, 547.355], ["M9", 29.261, 549.195], ["M9", 29.261, 551.035], ["M9", 29.261, 552.875], ["M9", 29.261, 554.715], ["M9", 34.975, 545.515], ["M9", 34.975, 547.355], ["M9", 34.975, 549.195],  # B0_13
+  ["M9", 57.832, 585.515], ["M9", 57.832, 587.355], ["M9", 57.832, 589.195], ["M9", 63.547, 579.995], ["M9", 63.547, 581.835], ["M9", 63.547, 583.675], ["M9", 63.547, 585.515], ["M9", 63.547, 587.355], ["M9", 63.547, 589.195], ["M9", 63.547, 591.035], ["M9", 63.547, 592.875], ["M9", 63.547, 594.715], ["M9", 69.261, 579.995], ["M9", 69.261, 581.835], ["M9", 69.261, 583.675], ["M9", 69.261, 585.515], ["M9", 69.261, 587.355], ["M9", 69.261, 589.195], ["M9", 69.261, 591.035], ["M9", 69.261, 592.875], ["M9", 69.261, 594.715], ["M9", 74.975, 585.515], ["M9", 74.975, 587.355], ["M9", 74.975, 589.195],  # B1_14
 ]
 sources.VSS = [
-  ["M9", 26.188, 20.130], ["M9", 26.188, 21.970], ["M9", 26.188, 23.810], ["M9", 26.188, 25.650], ["M9", 26.188, 27.490], ["M9", 26.188, 29.330], ["M9", 26.188, 31.170], ["M9", 26.188, 33.010], ["M9", 26.188, 34.850],  # B0_0
-  ["M9", 66.188, 60.130], ["M9", 66.188, 61.970], ["M9", 66.188, 63.810], ["M9", 66.188, 65.650], ["M9", 66.188, 67.490], ["M9", 66.188, 69.330], ["M9", 66.188, 71.170], ["M9", 66.188, 73.010], ["M9", 66.188, 74.850],  # B1_1
-  ["M9", 26.188, 100.130], ["M9", 26.188, 101.970], ["M9", 26.188, 103.810], ["M9", 26.188, 105.650], ["M9", 26.188, 107.490], ["M9", 26.188, 109.330], ["M9", 26.188, 111.170], ["M9", 26.188, 113.010], ["M9", 26.188, 114.850],  # B0_2
-  ["M9", 66.188, 140.130], ["M9", 66.188, 141.970], ["M9", 66.188, 143.810], ["M9", 66.188, 145.650], ["M9", 66.188, 147.490], ["M9", 66.188, 149.330], ["M9", 66.188, 151.170], ["M9", 66.188, 153.010], ["M9", 66.188, 154.850],  # B1_3
-  ["M9", 26.188, 180.130], ["M9", 26.188, 181.970], ["M9", 26.188, 183.810], ["M9", 26.188, 185.650], ["M9", 26.188, 187.490], ["M9", 26.188, 189.330], ["M9", 26.188, 191.170], ["M9", 26.188, 193.010], ["M9", 26.188, 194.850],  # B0_4
-  ["M9", 66.188, 220.130], ["M9", 66.188, 221.970], ["M9", 66.188, 223.810], ["M9", 66.188, 225.650], ["M9", 66.188, 227.490], ["M9", 66.188, 229.330], ["M9", 66.188, 231.170], ["M9", 66.188, 233.010], ["M9", 66.188, 234.850],  # B1_5
-  ["M9", 26.188, 260.130], ["M9", 26.188, 261.970], ["M9", 26.188, 263.810], ["M9", 26.188, 265.650], ["M9", 26.188, 267.490], ["M9", 26.188, 269.330], ["M9", 26.188, 271.170], ["M9", 26.188, 273.010], ["M9", 26.188, 274.850],  # B0_6
-  ["M9", 66.188, 300.130], ["M9", 66.188, 301.970], ["M9", 66.188, 303.810], ["M9", 66.188, 305.650], ["M9", 66.188, 307.490], ["M9", 66.188, 309.330], ["M9", 66.188, 311.170], ["M9", 66.188, 313.010], ["M9", 66.188, 314.850],  # B1_7
-  ["M9", 26.188, 340.130], ["M9", 26.188, 341.970], ["M9", 26.188, 343.810], ["M9", 26.188, 345.650], ["M9", 26.188, 347.490], ["M9", 26.188, 349.330], ["M9", 26.188, 351.170], ["M9", 26.188, 353.010], ["M9", 26.188, 354.850],  # B0_8
-  ["M9", 66.188, 380.130], ["M9", 66.188, 381.970], ["M9", 66.188, 383.810], ["M9", 66.188, 385.650], ["M9", 66.188, 387.490], ["M9", 66.188, 389.330], ["M9", 66.188, 391.170], ["M9", 66.188, 393.010], ["M9", 66.188, 394.850],  # B1_9
-  ["M9", 26.188, 420.130], ["M9", 26.188, 421.970], ["M9", 26.188, 423.810], ["M9", 26.188, 425.650], ["M9", 26.188, 427.490], ["M9", 26.188, 429.330], ["M9", 26.188, 431.170], ["M9", 26.188, 433.010], ["M9", 26.188, 434.850],  # B0_10
-  ["M9", 66.188, 460.130], ["M9", 66.188, 461.970], ["M9", 66.188, 463.810], ["M9", 66.188, 465.650], ["M9", 66.188, 467.490], ["M9", 66.188, 469.330], ["M9", 66.188, 471.170], ["M9", 66.188, 473.010], ["M9", 66.188, 474.850],  # B1_11
-  ["M9", 26.188, 500.130], ["M9", 26.188, 501.970], ["M9", 26.188, 503.810], ["M9", 26.188, 505.650], ["M9", 26.188, 507.490], ["M9", 26.188, 509.330], ["M9", 26.188, 511.170], ["M9", 26.188, 513.010], ["M9", 26.188, 514.850],  # B0_12
-  ["M9", 66.188, 540.130], ["M9", 66.188, 541.970], ["M9", 66.188, 543.810], ["M9", 66.188, 545.650], ["M9", 66.188, 547.490], ["M9", 66.188, 549.330], ["M9", 66.188, 551.170], ["M9", 66.188, 553.010], ["M9", 66.188, 554.850],  # B1_13
-  ["M9", 26.188, 580.130], ["M9", 26.188, 581.970], ["M9", 26.188, 583.810], ["M9", 26.188, 585.650], ["M9", 26.188, 587.490], ["M9", 26.188, 589.330], ["M9", 26.188, 591.170], ["M9", 26.188, 593.010], ["M9", 26.188, 594.850],  # B0_14
-  ["M9", 66.188, 620.130], ["M9", 66.188, 621.970], ["M9", 66.188, 623.810], ["M9", 66.188, 625.650], ["M9", 66.188, 627.490], ["M9", 66.188, 629.330], ["M9", 66.188, 631.170], ["M9", 66.188, 633.010], ["M9", 66.188, 634.850],  # B1_15
-  ["M9", 26.188, 660.130], ["M9", 26.188, 661.970], ["M9", 26.188, 663.810], ["M9", 26.188, 665.650], ["M9", 26.188, 667.490], ["M9", 26.188, 669.330], ["M9", 26.188, 671.170], ["M9", 26.188, 673.010], ["M9", 26.188, 674.850],  # B0_16
+  ["M9", 26.404, 19.995], ["M9", 26.404, 21.835], ["M9", 26.404, 23.675], ["M9", 26.404, 25.515], ["M9", 26.404, 27.355], ["M9", 26.404, 29.195], ["M9", 26.404, 31.035], ["M9", 26.404, 32.875], ["M9", 26.404, 34.715],  # B0_0
+  ["M9", 66.404, 59.995], ["M9", 66.404, 61.835], ["M9", 66.404, 63.675], ["M9", 66.404, 65.515], ["M9", 66.404, 67.355], ["M9", 66.404, 69.195], ["M9", 66.404, 71.035], ["M9", 66.404, 72.875], ["M9", 66.404, 74.715],  # B1_1
+  ["M9", 26.404, 99.995], ["M9", 26.404, 101.835], ["M9", 26.404, 103.675], ["M9", 26.404, 105.515], ["M9", 26.404, 107.355], ["M9", 26.404, 109.195], ["M9", 26.404, 111.035], ["M9", 26.404, 112.875], ["M9", 26.404, 114.715],  # B0_2
+  ["M9", 66.404, 139.995], ["M9", 66.404, 141.835], ["M9", 66.404, 143.675], ["M9", 66.404, 145.515], ["M9", 66.404, 147.355], ["M9", 66.404, 149.195], ["M9", 66.404, 151.035], ["M9", 66.404, 152.875], ["M9", 66.404, 154.715],  # B1_3
+  ["M9", 26.404, 179.995], ["M9", 26.404, 181.835], ["M9", 26.404, 183.675], ["M9", 26.404, 185.515], ["M9", 26.404, 187.355], ["M9", 26.404, 189.195], ["M9", 26.404, 191.035], ["M9", 26.404, 192.875], ["M9", 26.404, 194.715],  # B0_4
+  ["M9", 66.404, 219.995], ["M9", 66.404, 221.835], ["M9", 66.404, 223.675], ["M9", 66.404, 225.515], ["M9", 66.404, 227.355], ["M9", 66.404, 229.195], ["M9", 66.404, 231.035], ["M9", 66.404, 232.875], ["M9", 66.404, 234.715],  # B1_5
+  ["M9", 26.404, 259.995], ["M9", 26.404, 261.835], ["M9", 26.404, 263.675], ["M9", 26.404, 265.515], ["M9", 26.404, 267.355], ["M9", 26.404, 269.195], ["M9", 26.404, 271.035], ["M9", 26.404, 272.875], ["M9", 26.404, 274.715],  # B0_6
+  ["M9", 66.404, 299.995], ["M9", 66.404, 301.835], ["M9", 66.404, 303.675], ["M9", 66.404, 305.515], ["M9", 66.404, 307.355], ["M9", 66.404, 309.195], ["M9", 66.404, 311.035], ["M9", 66.404, 312.875], ["M9", 66.404, 314.715],  # B1_7
+  ["M9", 26.404, 339.995], ["M9", 26.404, 341.835], ["M9", 26.404, 343.675], ["M9", 26.404, 345.515], ["M9", 26.404, 347.355], ["M9", 26.404, 349.195], ["M9", 26.404, 351.035], ["M9", 26.404, 352.875], ["M9", 26.404, 354.715],  # B0_8
+  ["M9", 66.404, 379.995], ["M9", 66.404, 381.835], ["M9", 66.404, 383.675], ["M9", 66.404, 385.515], ["M9", 66.404, 387.355], ["M9", 66.404, 389.195], ["M9", 66.404, 391.035], ["M9", 66.404, 392.875], ["M9", 66.404, 394.715],  # B1_9
+  ["M9", 26.404, 419.995], ["M9", 26.404, 421.835], ["M9", 26.404, 423.675], ["M9", 26.404, 425.515], ["M9", 26.404, 427.355], ["M9", 26.404, 429.195], ["M9", 26.404, 431.035], ["M9", 26.404, 432.875], ["M9", 26.404, 434.715],  # B0_10
+  ["M9", 66.404, 459.995], ["M9", 66.404, 461.835], ["M9", 66.404, 463.675], ["M9", 66.404, 465.515], ["M9", 66.404, 467.355], ["M9", 66.404, 469.195], ["M9", 66.404, 471.035], ["M9", 66.404, 472.875], ["M9", 66.404, 474.715],  # B1_11
+  ["M9", 26.404, 499.995], ["M9", 26.404, 501.835], ["M9", 26.404, 503.675], ["M9", 26.404, 505.515], ["M9", 26.404, 507.355], ["M9", 26.404, 509.195], ["M9", 26.404, 511.035], ["M9", 26.404, 512.875], ["M9", 26.404, 514.715],  # B0_12
+  ["M9", 66.404, 539.995], ["M9", 66.404, 541.835], ["M9", 66.404, 543.675], ["M9", 66.404, 545.515], ["M9", 66.404, 547.355], ["M9", 66.404, 549.195], ["M9", 66.404, 551.035], ["M9", 66.404, 552.875], ["M9", 66.404, 554.715],  # B1_13
+  ["M9", 26.404, 579.995], ["M9", 26.404, 581.835], ["M9", 26.404, 583.675], ["M9", 26.404, 585.515], ["M9", 26.404, 587.355], ["M9", 26.404, 589.195], ["M9", 26.404, 591.035], ["M9", 26.404, 592.875], ["M9", 26.404, 594.715],  # B0_14
+  ["M9", 66.404, 619.995], ["M9", 66.404, 621.835], ["M9", 66.404, 623.675], ["M9", 66.404, 625.515], ["M9", 66.404, 627.355], ["M9", 66.404, 629.195], ["M9", 66.404, 631.035], ["M9", 66.404, 632.875], ["M9", 66.404, 634.715],  # B1_15
+  ["M9", 26.404, 659.995], ["M9", 26.404, 661.835], ["M9", 26.404, 663.675], ["M9", 26.404, 665.515], ["M9", 26.404, 667.355], ["M9", 26.404, 669.195], ["M9", 26.404, 671.035], ["M9", 26.404, 672.875], ["M9", 26.404, 674.715],  # B0_16
 ]

@@ -76,6 +76,16 @@ foreach {side x_from x_to} [list west [expr {$west_edge - $grid_halo_x}] $core_x
   set centre [expr {$core_x + round(($centre - $core_x) / $m5_step) * $m5_step}]
   set outer [expr {[lindex $nearest 0] - $direction * ($m5_width + $m5_spacing)}]
   if {($outer - $centre) * $direction < 0} {
+    # A periodic pair that stands against the halo already puts both nets
+    # by the buffer column.
+    set reach [expr {$x_from + $direction * 0.5}]
+    set near_nets [lsort -unique [lmap strap [periodic_m5 [expr {min($x_from, $reach)}] [expr {max($x_from, $reach)}]] {
+      lindex $strap 1
+    }]]
+    if {$near_nets eq {VDD VSS}} {
+      puts [format "%s side channel: a periodic pair stands within 0.5 um of the halo at x %.3f um" $side $x_from]
+      continue
+    }
     utl::error FLW 14 "no room for an M5 strap between the tile's halo and the periodic straps in the $side side channel"
   }
   add_pdn_stripe -grid slice -layer M5 -width $m5_width -pitch [expr {2 * $m5_pitch}] -offset [expr {$centre - $core_x}] \
