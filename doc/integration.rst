@@ -578,10 +578,11 @@ in every cycle. Its power is under Figures and open items.
 Figures and open items
 ----------------------
 
-Both levels are signed off: the tile in run T8 and the slice in run S7,
-built on the tile of run T8, in release 1.0 (``make signoff`` from a clean
-checkout of the release commit, then ``signoff run --release`` at both
-levels). Nothing is open. Each figure below names the run that made it, and
+Both levels are signed off in release 1.1 (tile run T9, slice run S8, with
+spare cells). Its main figures are in the project's README and release
+record, and the port slack and supply current sections below are of T9 and
+S8. The table below still holds the figures of release 1.0 (runs T8 and
+S7) and has not been brought up to T9 and S8. Each figure below names the run that made it, and
 runs are recorded in the project's run table.
 
 .. list-table::
@@ -705,8 +706,42 @@ runs are recorded in the project's run table.
      - every view of the tile from T8 and of the slice from S7
      - ``make handoff``, manifest of run S7
 
-Facts still missing for integration: the port slack of each interface at the
-slice pins, and the current drawn from each rail (the power above is for the
-whole slice). The trunk mismatch of the flat clock, 34.7 ps at SS, is over
-its 30 ps share of the skew budget, while the skew itself is 67.7 ps
-against 100 ps.
+Port slack at the slice pins
+----------------------------
+
+Worst slack of each interface at the slice pins in flat timing of both
+final netlists, ``func`` at SS (run S8 on T9, ``make flat-timing``; each
+mode and corner prints its own table in its log):
+
+============================ ========== ==========
+interface                    setup ps   hold ps
+============================ ========== ==========
+west block column in         24.6       69.9
+west block column out        54.7       141.0
+east block column in         28.3       73.7
+east block column out        52.1       143.5
+north column end in          53.6       68.2
+north column end out         244.7      115.5
+south column end in          103.6      65.3
+south column end out         170.4      124.5
+``slot_sync`` in             175.5      73.0
+APB in                       4,514.1    38.2
+APB out                      4,643.3    159.2
+``pwr_req`` out              595.2      no hold path
+``scan_in``                  57.7       104.6
+``scan_out``                 14.2       151.8
+============================ ========== ==========
+
+Supply current
+--------------
+
+The tile's own IR analysis (run T9 sign-off) draws 9.77 mW from VDD and
+8.54 mW from VDD_XB, 13.96 mA and 12.20 mA at 0.7 V, and returns 26.2 mA
+through VSS. The slice's analysis assigns each tile's whole power to every
+supply that the tile touches, so its drops are conservative and its
+totals are not a split. With the tiles' split, the slice (164.27 mW, run S8)
+draws about 137.0 mA from VDD (17.8 mW of its own logic and 8 x 9.77 mW),
+97.6 mA from VDD_XB (8 x 8.54 mW) and 234.7 mA through VSS.
+
+The trunk mismatch of the flat clock is 7.8 ps at SS (run S8), within its
+20 ps share, and the skew 53.7 ps against 100 ps.

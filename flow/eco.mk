@@ -118,7 +118,8 @@ eco-signoff: eco
 # swapped must fail its base-layer check.
 ECO_DAMAGED_DIR = $(ECO_DIR)_damaged
 .PHONY: eco-frozen-case
-eco-frozen-case: $(ECO_DIR)/results/6_eco.gds
+eco-frozen-case:
+	@test -e $(ECO_DIR)/results/6_eco.gds || { echo "no $(ECO_DIR)/results/6_eco.gds: make eco first"; exit 1; }
 	rm -rf $(ECO_DAMAGED_DIR)
 	mkdir -p $(ECO_DAMAGED_DIR)
 	cp -r $(ECO_DIR)/results $(ECO_DIR)/synth $(ECO_DIR)/rtl $(ECO_DIR)/design.json $(ECO_DAMAGED_DIR)/
@@ -127,4 +128,5 @@ eco-frozen-case: $(ECO_DIR)/results/6_eco.gds
 	  > $(ECO_DAMAGED_DIR)/damage.log 2>&1 || { tail -n 20 $(ECO_DAMAGED_DIR)/damage.log; exit 1; }
 	! signoff run signoff/$(if $(filter tile,$(ECO_LEVEL)),eland_tile_eco,eland_rt_eco).toml -D eco=$(ECO_DAMAGED_DIR) \
 	  --only frozen -j $(ECO_THREADS) --out $(ECO_DAMAGED_DIR)/signoff > $(ECO_DAMAGED_DIR)/signoff.log 2>&1
-	grep -E "^(FAIL|PASS) +frozen|spare_r00_inv0|spare_r01_buf0" $(ECO_DAMAGED_DIR)/signoff.log | head
+	grep -E "^(FAIL|PASS) +frozen|$$(sed -n 's/^moved //p; s/^swapped \([^ ]*\) .*/\1/p' $(ECO_DAMAGED_DIR)/damage.log | paste -sd'|')" \
+	  $(ECO_DAMAGED_DIR)/signoff.log

@@ -27,6 +27,10 @@ S5-TR    (d)     slice trunk, GR     +80.0  0.0    +3.5   0        n/a   n/a    
 S6       9472b65 slice route, ECO    +12.8  0.0    +7.1   0        0     2,295    slice_route_04.rst
 S6-IR    (e)     slice grid, IR      n/a    n/a    n/a    n/a      n/a   n/a      slice_ir_02.rst
 S7       9de30c5 slice route, ECO    +13.7  0.0    +5.7   0        0     2,288    slice_ir_02.rst
+T9       33787ed tile  route, ECO    +6.1   0.0    +8.7   0        0     3,421    tile_route_05.rst
+S8       2d99a7f slice route, ECO    +12.2  0.0    +6.7   0        0     2,397    slice_route_05.rst
+E1       (f)     tile  metal ECO     see    record n/a    n/a      n/a   n/a      eco_drill_01.rst
+E2       (f)     slice metal ECO     see    record n/a    n/a      n/a   n/a      eco_drill_01.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -72,3 +76,14 @@ VDD_XB 1.65%.
 Release 1.0 (bed6767) took runs T8 and S7 through ``make signoff`` from a
 clean clone and ``signoff run --release`` at both levels, all passing
 (release_1.0.rst).
+T9 rebuilt the tile from its sizing pass with 21 spare islands, and its
+figures are sign-off's. S8 rebuilt the slice from the
+floorplan on T9's views with 24 spare islands and the trunk balance of the
+ECO's first round; its figures are the ECO's own sessions, and its area is
+the own cells' (spares included).
+(f) E1 and E2 are the metal-only drills on copies of T9's and S8's final
+databases (tile: a reset value in the fence; slice: a term added to the end
+tile's valid in both end regions), run on the ECO stages of the release
+commit.
+Release 1.1 took runs T9 and S8 through ``make signoff`` from a clean clone
+and ``signoff run --release`` at both levels (release_1.1.rst).

@@ -2,32 +2,32 @@ name,figure,value
 eland_rt,bench_slice_bits_per_cycle,4096
 eland_rt,bench_workload_end_ns,14634
 eland_rt,bench_workload_start_ns,12746
-eland_rt,cell_area_um2,2288.3
-eland_rt,core_area_um2,63325.3
-eland_rt,die_area_um2,64199.5
+eland_rt,cell_area_um2,2396.79
+eland_rt,core_area_um2,63600.3
+eland_rt,die_area_um2,64474.6
 eland_rt,excepted_endpoints,526
 eland_rt,exceptions,30
-eland_rt,hold_slack_ns,0.005321
+eland_rt,hold_slack_ns,0.004003
 eland_rt,max_delays_ns,0.943
 eland_rt,period_ns,0.943
-eland_rt,power_mw,163.554
-eland_rt,setup_slack_ns,0.013288
+eland_rt,power_mw,164.267
+eland_rt,setup_slack_ns,0.014419
 eland_rt,synth_cells,8598
 eland_rt,timed_endpoints,46336
-eland_rt,wire_length_um,118995
+eland_rt,wire_length_um,121196
 eland_tile,bench_tile_bits_per_cycle,512
 eland_tile,bench_tile_crossing_cycles,3
 eland_tile,bench_workload_end_ns,3086
 eland_tile,bench_workload_start_ns,257
-eland_tile,cell_area_um2,3380.08
-eland_tile,core_area_um2,6029.82
-eland_tile,die_area_um2,6369.94
+eland_tile,cell_area_um2,3420.83
+eland_tile,core_area_um2,6063.41
+eland_tile,die_area_um2,6404.47
 eland_tile,excepted_endpoints,0
 eland_tile,exceptions,8
-eland_tile,hold_slack_ns,0.007725
+eland_tile,hold_slack_ns,0.008673
 eland_tile,period_ns,0.943
-eland_tile,power_mw,18.2483
-eland_tile,setup_slack_ns,0.000579
+eland_tile,power_mw,18.3118
+eland_tile,setup_slack_ns,0.006124
 eland_tile,synth_cells,21861
-eland_tile,timed_endpoints,20940
-eland_tile,wire_length_um,205699
+eland_tile,timed_endpoints,20928
+eland_tile,wire_length_um,207310

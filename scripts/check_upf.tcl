@@ -347,6 +347,7 @@ if {$level eq "tile"} {
   }
   set buffers 0
   set physical 0
+  set spares 0
   set strays {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -357,7 +358,10 @@ if {$level eq "tile"} {
     }
     if {$in_fence} {
       set master [$inst getMaster]
-      if {[$master getType] eq "CORE" && ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+      set spare [expr {[odb::dbStringProperty_find $inst spare_kind] ne "NULL"}]
+      if {$spare && $supply eq $xb_power} {
+        incr spares
+      } elseif {[$master getType] eq "CORE" && ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
         lappend strays "$name ([$master getName])"
       } elseif {$supply ne $xb_power && $supply ne ""} {
         lappend strays "$name (on $supply)"
@@ -375,7 +379,7 @@ if {$level eq "tile"} {
   if {[llength $strays] > 0} {
     fail "[llength $strays] cells break the domain split, first [lrange $strays 0 4]"
   }
-  puts "fence: [dict size $xb_cells] cells of the PD_XB units, $buffers buffers and inverters, $physical physical cells; every other cell on $aon_power"
+  puts "fence: [dict size $xb_cells] cells of the PD_XB units, $buffers buffers and inverters, $spares spare cells on VDD_XB, $physical physical cells; every other cell on $aon_power"
 
   # Isolation against the clamps. Every net from the fence to the rest of
   # the tile ends at a clamp cell's data pin, and each clamp is enabled by

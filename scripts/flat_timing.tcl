@@ -63,6 +63,10 @@ proc loads_of {name} {
   if {$net eq ""} {
     return -1
   }
+  # a pin on no net (a spare's open output) has no load
+  if {$net eq "NULL"} {
+    return 0
+  }
   set loads 0
   set pins [$net connected_pin_iterator]
   while {[$pins has_next]} {

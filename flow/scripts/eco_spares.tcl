@@ -201,13 +201,20 @@ proc eco_gate {name kind inputs loads} {
   return $spare
 }
 
-# Wires of every touched net are removed and routed again. No cell moves,
-# so the placement and fill stay as they were.
-proc eco_route {reports} {
-  global eco_touched
+# The global router follows the edits from here on, so that it gives the
+# touched nets new guides.
+proc eco_begin {} {
   global_route -start_incremental
-  foreach net $eco_touched {
-    if {[$net getWire] ne "NULL"} {
+}
+
+# Wires of every touched net, or of every signal net with scope "all", are
+# removed and routed again. No cell moves, so the placement and fill stay as
+# they were.
+proc eco_route {reports {scope touched}} {
+  global eco_touched
+  set nets [expr {$scope eq "all" ? [[ord::get_db_block] getNets] : $eco_touched}]
+  foreach net $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

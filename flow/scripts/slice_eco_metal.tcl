@@ -3,6 +3,7 @@ source $::env(SLICE_SCRIPTS)/eco_spares.tcl
 load_stage 0_base.odb
 set domain_of {apply {{inst} {return VDD}}}
 
+eco_begin
 source $::env(ECO_PATCH)
 eco_route $reports
 eco_write_log $reports/eco_gates.rpt
