@@ -558,9 +558,10 @@ in scan, in the clamps and in timing.
      - The drill gates only the end tile's copy of the valid
        (``tile_in_valid = incoming_valid & ~turn_back``): one AND2 takes
        over the tile's valid pin at each end.
-     - equiv and rtl of the slice drill against its patched RTL. No bench
-       run covers the drill's function, because the bench follows the
-       specification (listed under Metal-only changes).
+     - equiv and rtl of the slice drill against its patched RTL. The
+       change's sign-off now runs the bench too, which follows the
+       specification and so fails on the drill's function (run E4, 8 of 16
+       runs), as it must while the specification is unchanged.
    * - 2
      - With 16 islands in the fence and 16 in the ring (1.75% of the
        tile's cell area) counted in the sizing pass, the fence becomes
@@ -574,8 +575,8 @@ in scan, in the clamps and in timing.
        (spare count and share, utilisation).
    * - 3
      - A change's sign-off runs with ``--only``, so its verdict is partial
-       and it leaves out the bench, crossings, power and IR. The power-down
-       and scan shift simulations are not run on the changed netlist.
+       and it leaves out crossings, power and IR. The power-down and scan
+       shift simulations are not run on the changed netlist.
      - serious
      - Kept as a partial run of the checks a metal change can break, as
        stated in the specification. A change that reaches silicon needs a
@@ -615,3 +616,36 @@ in scan, in the clamps and in timing.
        the clamp's value.
      - The power-down simulation on a changed netlist would show a broken
        clamp value. Not run on the drills, which touch no clamp.
+   * - 7
+     - The detailed router, given the routed database, ripped up and
+       rerouted nets that the change did not touch, among them the end
+       regions' clock nets (run E2), and the tile's stage had fallen back
+       to routing every wire again (run E1, 9,510 via changes on M1).
+     - serious
+     - The touched nets are routed in a scratch database in which every
+       other signal net is held as fixed special wiring, and their wiring
+       is copied back by name.
+     - Runs E3 and E4: sign-off's rerouted-net count equals the touched
+       nets (5 and 10), and the clock tree item passes.
+   * - 8
+     - Against held wiring the router did not judge corner spacing on M2
+       and M3, and ended clean where sign-off's routing and DRC checks then
+       found two misses in the tile and four in the slice.
+     - serious
+     - The router's rule check runs on the change's box in the spliced
+       database, and each new marker on a changed net becomes a blockage
+       for a second routing round.
+     - Runs E3 and E4 (round logs in the run record), sign-off's routing
+       and DRC checks.
+   * - 9
+     - A V1 via's bottom pad is 22 nm tall and a pin's horizontal part 18
+       nm, so a pad there overhangs the pin by 2 nm at each side and the M1
+       mask changes. Sign-off's base-layer check on M1 names every touched
+       net with a new V1 via.
+     - serious
+     - Open. The names are not excepted. Keeping M1 exactly needs V1 vias
+       in the base layout on the spares' pins and the touched nets' other
+       pins kept on their access points.
+     - The splice step counts the pads (E3: 47 inside a pin and 10
+       overhanging; E4: 53 and 12) and fails on any M1 wire or pad off a
+       pin (``make eco-footprint-case``).

@@ -20,7 +20,7 @@ Delivered views
 folder. ``make handoff-collect`` collects what the build folders already
 hold. Both first read the UPF against the layouts of both levels
 (``make upf-check``) and stop if it does not match them. The run name is
-given on the command line (``make handoff RUN=S7``) and is ``unnamed``
+given on the command line (``make handoff RUN=S8``) and is ``unnamed``
 otherwise.
 
 .. list-table::
@@ -86,21 +86,21 @@ to M7 and keeps M8 and M9 for its power grid.
 
 .. figure:: ../runs/slice_final.png
 
-   The routed slice of run S7, south end at the left.
+   The routed slice of run S8, south end at the left.
 
 .. figure:: ../runs/slice_column.png
 
-   The ``clk`` trunk of run S7 over the whole column, south end at the left
+   The ``clk`` trunk of run S8 over the whole column, south end at the left
    and west edge at the top, with its buffers named.
 
 .. figure:: ../runs/slice_south.png
 
-   The south region and tile 0 of run S7, with the ``clk`` entry, the trunk
+   The south region and tile 0 of run S8, with the ``clk`` entry, the trunk
    root and the south region's delay line.
 
 .. figure:: ../runs/slice_pitch.png
 
-   Tiles 3 and 4 of run S7 with the channel between them and the trunk's
+   Tiles 3 and 4 of run S8 with the channel between them and the trunk's
    middle split.
 
 .. list-table:: Slice pins by edge
@@ -109,7 +109,7 @@ to M7 and keeps M8 and M9 for its power grid.
 
    * - edge
      - layer
-     - pins (S7)
+     - pins (S8)
      - contents
    * - west
      - M4
@@ -198,7 +198,7 @@ the same x as the south pin that it meets in the slice above or below.
 The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
 test pins and the scan pins of the south region's chains 4 and 5
 (``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``). They lie
-west of ``s_seg_in`` and, in run S7, between its bits 0 to 37, with nothing
+west of ``s_seg_in`` and, in run S8, between its bits 0 to 36, with nothing
 above them on the north edge. They are placed in the order of their names as text
 (``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
 the APB buses are not in bit order.
@@ -249,8 +249,8 @@ bump (i, j)                  supply
 ============================ ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. For the outline of run S7 (92.376 x 694.980 um) the map has 2
-columns at x = 26.188 and 66.188 um and 17 rows at y = 27.490 + 40j um,
+column. For the outline of run S8 (92.808 x 694.710 um) the map has 2
+columns at x = 26.404 and 66.404 um and 17 rows at y = 27.355 + 40j um,
 which give 17 VSS, 9 VDD and 8 VDD_XB bumps in the pattern below.
 
 ============ ============ ============
@@ -289,12 +289,12 @@ skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, insi
 =========================================== ========= ==========================================
 
 The region spine is designed against the 595 ps insertion at SS. Flat timing
-of run S7 measures at most 570.6 ps at SS, within that budget, and a skew of
-67.7 ps over every ``clk`` flop (Figures and open items). Every port budget
-below counts from the mean ``clk`` arrival at the slice's registers, not from
-the ``clk`` pin, so the device's registers on the other side of a port must
-be clocked at that mean arrival, which is the spine's arrival at the slice
-pin plus the slice's insertion.
+of run S8 on T9 measures at most 554.3 ps at SS, within that budget, and a
+skew of 53.7 ps over every ``clk`` flop (Figures and open items). Every port
+budget below counts from the mean ``clk`` arrival at the slice's registers,
+not from the ``clk`` pin, so the device's registers on the other side of a
+port must be clocked at that mean arrival, which is the spine's arrival at
+the slice pin plus the slice's insertion.
 
 The delivered timing views are written with the slice's clock tree
 propagated and no source latency, so their arcs are referred to the ``clk``
@@ -579,11 +579,10 @@ Figures and open items
 ----------------------
 
 Both levels are signed off in release 1.1 (tile run T9, slice run S8, with
-spare cells). Its main figures are in the project's README and release
-record, and the port slack and supply current sections below are of T9 and
-S8. The table below still holds the figures of release 1.0 (runs T8 and
-S7) and has not been brought up to T9 and S8. Each figure below names the run that made it, and
-runs are recorded in the project's run table.
+spare cells). Its main figures are also in the project's README and release
+record. Each figure below names the run that made it, and runs are recorded
+in the project's run table. The own checks' figures are from ``make
+signoff`` of the release, run from a clean clone of 0c17254.
 
 .. list-table::
    :header-rows: 1
@@ -595,116 +594,116 @@ runs are recorded in the project's run table.
      - run
    * - slice outline
      - at most 68,000 um2
-     - 92.376 x 694.980 um (64,199 um2)
-     - S7
+     - 92.808 x 694.710 um (64,475 um2)
+     - S8
    * - tile outline and pitch
      -
-     - 79.704 x 79.920 um, placed every 84.096 um at x = 6.336 um
-     - T8, S7
+     - 80.136 x 79.920 um, placed every 84.096 um at x = 6.336 um
+     - T9, S8
    * - south and north region heights
      - at least 8 um
-     - 14.592 um, 11.796 um
-     - S7, ``make channel-check``
+     - 14.592 um, 11.526 um
+     - S8, ``make channel-check``
    * - channels
      - at most 10 um
      - 4.176 um between tiles, 6.336 um at the sides
-     - S7, ``make channel-check``
+     - S8, ``make channel-check``
    * - ``clk`` pin, centre
      -
      - west edge, M4, (0.042, 1.596) um
-     - S7
+     - S8
    * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
      -
-     - 504.1 ps at SS, 413.6 ps at TT, 366.4 ps at FF
-     - S7 sign-off
+     - 499.9 ps at SS, 409.7 ps at TT, 361.8 ps at FF
+     - S8 sign-off
    * - ``clk`` insertion, pin to any flop, flat
      - 595 ps at SS
-     - 502.9 to 570.6 ps at SS, 375.9 to 432.4 ps at FF
-     - S7 on T8, ``make flat-timing``
+     - 500.6 to 554.3 ps at SS, 367.4 to 418.6 ps at FF
+     - S8 on T9, ``make flat-timing``
    * - trunk, ``clk`` pin to tile clock pins, flat
      - 300 ps at SS
-     - 323.6 to 358.3 ps at SS (miss, within the total above), 256.3 to 287.0 ps at FF
-     - S7 on T8, ``make flat-timing``
+     - 341.0 to 348.8 ps at SS (miss, within the total above), 260.8 to 277.3 ps at FF
+     - S8 on T9, ``make flat-timing``
    * - tile insertion and skew, pin to flop
      - 250 ps, 50 ps at SS
-     - 182.4 ps, 27.7 ps
-     - T8 sign-off
+     - 183.5 ps, 41.0 ps
+     - T9 sign-off
    * - ``clk`` skew over every flop, flat
      - 100 ps
-     - 67.7 ps at SS, 56.5 ps at FF, with a trunk mismatch of 34.7 ps at SS (30.7 ps at FF) against 30 ps and the end regions 3.5 ps after the tile mean at SS (10.3 ps before it at FF) against 20 ps
-     - S7 on T8, ``make flat-timing``
+     - 53.7 ps at SS, 51.2 ps at FF, with a trunk mismatch of 7.8 ps at SS (16.5 ps at FF) against 30 ps and the end regions 3.9 ps before the tile mean at SS (13.7 ps before it at FF) against 20 ps
+     - S8 on T9, ``make flat-timing``
    * - setup with the tile views
      - WNS at least 0
-     - +13.3 ps at SS in ``func`` and ``func_xboff``
-     - S7 sign-off
+     - +14.4 ps at SS in ``func`` and ``func_xboff``
+     - S8 sign-off
    * - hold with the tile views
      - WNS at least 0
-     - +5.3 ps at FF in every mode
-     - S7 sign-off
+     - +4.0 ps at FF in every mode
+     - S8 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +5.2 ps at SS and hold +7.9 ps at FF in ``func``, +11.2 ps and +8.4 ps in ``func_xboff``, +626.2 ps and +7.9 ps in ``shift``
-     - S7 on T8, ``make flat-timing``
+     - setup +14.2 ps at SS and hold +8.2 ps at FF in ``func``, +52.1 ps and +8.2 ps in ``func_xboff``, +583.8 ps and +8.2 ps in ``shift``
+     - S8 on T9, ``make flat-timing``
    * - tile setup and hold
      - WNS at least 0
-     - setup +0.6 ps at SS in ``func`` and +8.5 ps in ``func_xboff``, hold +7.7 ps at FF
-     - T8 sign-off
+     - setup +8.2 ps at SS in ``func`` and +6.1 ps in ``func_xboff``, hold +8.7 ps at FF
+     - T9 sign-off
    * - static IR drop, slice
      - 1.8% a rail
-     - VDD 1.67%, VDD_XB 1.65%, VSS 1.66%
-     - S7 sign-off
+     - VDD 1.71%, VDD_XB 1.59%, VSS 1.68%
+     - S8 sign-off
    * - static IR drop, tile
      - 0.6% a rail
-     - VDD 0.39%, VDD_XB 0.38%, VSS 0.49%
-     - T8 sign-off
+     - VDD 0.57%, VDD_XB 0.38%, VSS 0.41%
+     - T9 sign-off
    * - power at the workload, tile
      -
-     - 18.25 mW over the workload window
-     - T8 sign-off
+     - 18.31 mW over the workload window
+     - T9 sign-off
    * - power at the workload, slice
      -
-     - 163.6 mW, of which 146.0 mW in the tiles, on 0.064 mm2
-     - S7 sign-off
+     - 164.3 mW, of which 146.5 mW in the tiles, on 0.064 mm2
+     - S8 sign-off
    * - scan chain lengths
      -
-     - 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, six chains, traced through the final netlists, and a flush shifts through every chain
-     - S7, ``make checks-scan-slice checks-scan-slice-flush``
+     - 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, six chains, traced through the final netlists, and a flush shifts through every chain; 176 spare flops (21 in each tile, 8 in the slice) are off the chains by design
+     - S8, ``make checks-scan-slice checks-scan-slice-flush``, release 1.1
    * - power-down simulation, final netlists
      - no unknown at a port or always-on flop, and traffic after power-up
-     - pass, with a core reset in each step of both sequences: tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,396 always-on inputs, 817 words
-     - T8 and S7, ``make checks-power-down checks-power-down-slice``
+     - pass, with a core reset in each step of both sequences: tile 2,828 cycles, 7,066 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,716 always-on inputs, 817 words
+     - T9 and S8, ``make checks-power-down checks-power-down-slice``, release 1.1
    * - UPF against both layouts
      - supplies, domains, fence and clamps match
-     - pass
-     - T8, S7, ``make upf-check``
+     - pass, with the fence's spare cells counted apart from the domain split
+     - T9, S8, ``make upf-check``
    * - bump map rule
      - the rule above, 20 um pads
      - pass, 34 bumps, 471 feed points
-     - S7, ``make bump-check``
+     - S8, ``make bump-check``
    * - slice throughput
      - 4,096 bits a cycle
      - 4,096
-     - S7 sign-off
+     - S8 sign-off
    * - tile crossing latency
      - exactly 3 cycles
      - 3
-     - T8 sign-off
+     - T9 sign-off
    * - tile start utilisation
      - 52%
-     - core 51.4%, fence 51.9%, ring 52.8%
-     - T8, ``make channel-check``
+     - core 51.7%, fence 52.2%, ring 53.2%
+     - T9, ``make channel-check``
    * - slice equivalence and RTL checks
      - checked by sign-off
-     - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace alone
-     - S7 sign-off
+     - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace and flush alone
+     - S8 sign-off
    * - sign-off
      - SIGNOFF PASS
      - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks); with ``--release`` 28 and 30 checks, the record included
-     - T8, S7, release 1.0
+     - T9, S8, release 1.1
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T8 and of the slice from S7
-     - ``make handoff``, manifest of run S7
+     - every view of the tile from T9 and of the slice from S8
+     - ``make handoff``, manifest of run S8
 
 Port slack at the slice pins
 ----------------------------

@@ -474,7 +474,7 @@ tolerance in networks-on-chip", section 3.5.
 The tile clock tree starts at the ``clk`` pin in the middle of the south edge.
 It has at most 250 ps of insertion from the pin to any flop and at most 50 ps
 of skew inside the tile at the slow corner, the tile's share of the slice's
-budget under Clock insertion and skew; run T8 reaches 204 ps with derates. A root buffer at the pin drives
+budget under Clock insertion and skew; run T9 reaches 201 ps with derates. A root buffer at the pin drives
 the XB clock gate, in the fence's bottom row above the pin, and two trunk
 buffers at the ring's bottom corners. Each trunk drives one branch root for
 registers and one for clock gates in each eighth of the ring on its side, and
@@ -487,7 +487,7 @@ gate is placed in the fence and belongs to ``PD_XB``.
 The latest branch is the fence's 1,624 registers behind the XB gate. With
 LVT buffers and the wrapper's ICGx1 as the XB gate it reached a mean of
 233 ps at placement (run T7); SLVT buffers and an ICGx5 gate bring it to
-184 ps (run T8), so every other branch needs fewer delay steps too.
+184 ps (run T9), so every other branch needs fewer delay steps too.
 
 Slice floorplan and clocking
 ----------------------------
@@ -602,7 +602,8 @@ slice, end regions  four across the middle of each      8        ``clk``; every 
 (VDD)               region, pitch a quarter of the               south island ``pclk``
                     slice width (about 26 um)
 slice, side         one beside the middle of each       16       no flop
-channels (VDD)      tile in each channel (pitch 84.1 um)
+channels (VDD)      tile in each channel (84.1 um
+                    pitch)
 =================== =================================== ======== ===========================
 
 The share is 35.5 um2 in the tile, about 1.1% of its own cell area (1.1% of
@@ -643,16 +644,40 @@ stages that restart like the others:
    its clamp is therefore refused, and one after a clamp must keep the
    clamp's value while VDD_XB is off. The spare's inputs leave the tie nets,
    its output takes the named pins, and it stays dont_touch.
-#. The touched nets are routed again with global_route in incremental mode
-   and detailed_route on the level's signal layers (from M2 up), so that only
-   V1 and the layers above change. No cell is placed, moved, resized or
-   removed, and fill is kept.
+#. The touched nets (the new gates' nets, the nets they leave or join, and
+   the tie nets of the spares taken) lose their wires and are routed again
+   on the level's signal layers, from M2 up. The detailed router, given the
+   whole routed database, rips up and reroutes nets that the change never
+   touched, the clock nets among them, so the touched nets are routed in a
+   scratch database read from the edited DEF, in which every other signal
+   net is held as fixed special wiring. Their new wiring is then copied into
+   the edited database, whose other wires are never rewritten. The router
+   does not check every rule (M2 and M3 corner spacing among them) between a
+   new wire and a held one, so its rule check then runs on the box of the
+   touched pins in the spliced database. A marker there that the released
+   database lacks becomes a blockage in the scratch, and the touched nets
+   are routed again, in three rounds at most. No cell is placed, moved,
+   resized or removed, and fill is kept.
+#. The splice step checks the change's footprint on M1. A touched net may
+   have M1 only in the bottom pads of its V1 vias, each on an M1 shape of a
+   pin that the net connects, and the step fails on an M1 wire or on a pad
+   off every pin (``make eco-footprint-case`` adds an M1 wire and must see it
+   fail). A VIA12 pad is 18 x 22 nm and the kit's pins are 18 nm wide, so a
+   pad that lands on a horizontal part of a pin overhangs it by 2 nm at
+   each side, and the M1 mask then changes at that pad. The step counts
+   those pads.
 #. The stage extracts the new wiring and times the change at SS and FF in
    every functional mode, then writes the database, DEF, netlist and GDS.
 #. Sign-off runs in a variant configuration of the level. Its ``[frozen]``
    table holds the base layers (every cell with its master, place and
    orientation, fill too) and M1 to the released database, and its equiv and
-   rtl checks compare against the patched RTL and its synthesis.
+   rtl checks compare against the patched RTL and its synthesis. Sign-off
+   reads a V1 via's bottom pad as M1 wiring, so its M1 item names every
+   touched net that has a new V1 via, even where the pad lies inside the
+   pin. Those names are not excepted, since a pad that overhangs its pin
+   does change the M1 mask. A change that keeps M1 exactly would need V1
+   vias already in the base layout on the spares' pins, and the touched
+   nets' other pins kept on their old access points. This flow has neither.
 
 A patch whose gate has no free spare of its function in its domain within
 reach stops the stage, and the change must then go through a new placement.
@@ -885,6 +910,12 @@ the 565 ps aim, with a trunk mismatch of 32 ps against the 20 ps share.
 Run S7, rebuilt from the floorplan on the grid of the section Static IR drop,
 gives 570.6 ps of insertion at SS and 67.7 ps of skew at SS and 56.5 ps at
 FF, with a trunk mismatch of 34.7 ps at SS and 30.7 ps at FF, over the 20 ps
+share. The slice's ECO therefore balances the trunk in its first round by
+swapping the threshold voltage of the quad and pair splits, which took the
+spread at the tile pins from 24.1 to 7.5 ps on the ECO's extraction in run
+S8 (the upper quad and pair 3 to LVT). Flat timing of run S8 on the tile of
+run T9 gives 554.3 ps of insertion at SS, 53.7 ps of skew at SS and 51.2 ps
+at FF, and a trunk mismatch of 7.8 ps at SS and 16.5 ps at FF, within the
 share.
 
 The slice sees the tile's insertion as the clock tree path of the tile's
@@ -990,7 +1021,9 @@ in the middle of the west side channel, by the clock trunk's buffers, whose
 current had run along 4 um of the 18 nm cell rails. The port buffers stand
 in a column beside each tile, so each side channel has one more M5 strap
 0.1 um from the tile's halo, of the net that the nearest periodic strap does
-not carry. The tiles' macro grid keeps the core grid 0.5 um from a tile at
+not carry. Where a periodic pair already lies within 0.5 um of the halo, as
+in the east channel of the 92.808 um outline (run S8), that pair serves and
+no strap is added. The tiles' macro grid keeps the core grid 0.5 um from a tile at
 its sides and 0.3 um below and above it, so that the M5 straps reach the rail
 of the row next to the tile. No cell of the end regions draws from VDD_XB,
 so the four M8 straps of VDD_XB that lie wholly in the end regions are VSS
@@ -1029,30 +1062,31 @@ south region's west end (VDD, 55 um from its only VDD pad), the north
 region's east end (VSS) and the port buffers beside tile 0 in both side
 channels reached 1.9 to 2.1%, and VDD reached 1.84% over the tiles. The grid
 of this section fixes each of these (runs S6-IR and S7, recorded in the run
-records), and run S7 reads:
+records). Run S8, the slice of release 1.1 with its spare cells, on the tile
+of run T9, reads:
 
 =========== ======== ========================================= ==================
-rail        run S7   worst point                               worst tile
+rail        run S8   worst point                               worst tile
 =========== ======== ========================================= ==================
-VDD         1.67%    south region, 12.6 um from the west edge  1.55% (tile 6)
-VDD_XB      1.65%    tile 7                                    1.65% (tile 7)
-VSS         1.66%    south region, 80.6 um from the west edge  1.44% (tile 0)
+VDD         1.71%    south region, 15.0 um from the west edge  1.57% (tile 6)
+VDD_XB      1.59%    tile 7                                    1.59% (tile 7)
+VSS         1.68%    south region, 83.1 um from the west edge  1.44% (tile 0)
 =========== ======== ========================================= ==================
 
-The worst tile figures are read from sign-off's voltage files of run S7 at
+The worst tile figures are read from sign-off's voltage files of run S8 at
 each tile's supply pins. At a tile the slice's drop adds to the tile's own
-(run T8):
+(run T9):
 
 =========== ============= ================== ====== ==================
-rail        tile (T8)     slice at the tile  sum    at 1.25 times
+rail        tile (T9)     slice at the tile  sum    at 1.25 times
 =========== ============= ================== ====== ==================
-VDD         0.39%         1.55%              1.94%  2.43%
-VDD_XB      0.38%         1.65%              2.03%  2.54%
-VSS         0.49%         1.44%              1.93%  2.41%
+VDD         0.57%         1.57%              2.14%  2.68%
+VDD_XB      0.38%         1.59%              1.97%  2.46%
+VSS         0.41%         1.44%              1.85%  2.32%
 =========== ============= ================== ====== ==================
 
-The slice's own cells reach 1.67% on VDD and 1.66% on VSS, 2.08% and
-2.07% at 1.25 times, so each rail stays within 3%.
+The slice's own cells reach 1.71% on VDD and 1.68% on VSS, 2.14% and
+2.10% at 1.25 times, so each rail stays within 3%.
 
 SLVT share
 ~~~~~~~~~~
@@ -1212,25 +1246,25 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - state
    * - scan shift, ``make checks-scan-tile``, ``make checks-scan-slice``, ``make checks-scan-slice-flush``
      - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
-     - On the final netlists of runs T8 and S7 (release 1.0) the slice's six chains shift 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, flushed in full (23 minutes in Icarus); the tile's four chains shift 1,068, 1,068, 799 and 798 (run T6). The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
+     - On the final netlists of runs T9 and S8 (release 1.1) the slice's six chains shift 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, flushed in full (22 minutes in Icarus), and the tile's four chains shift 1,068, 1,068, 799 and 798. The 176 spare flops (21 in each tile, 8 in the slice) are off the chains by design. The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
    * - four-state reset, ``make checks-four-state``, ``make checks-four-state-netlist``
      - In Icarus, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` low together for their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset, through a STATUS read, a power-up and a slot-table write and read.
-     - Passes on the RTL and on the final netlists of runs T8 and S7 (release 1.0). Only the power-on reset is simulated in four states.
+     - Passes on the RTL and on the synthesised netlists of both levels, from which runs T9 and S8 were built (release 1.1). The final netlists are not simulated in four states, and only the power-on reset is.
    * - flat timing, ``make flat-timing``
      - In OpenSTA on both levels' final netlists with each level's parasitics, in every mode at the slow and fast corners, setup and hold are met across every boundary. Insertion is at most 595 ps at SS and skew at most 100 ps at each corner over every ``clk`` flop, with the trunk mismatch and the end-region offset reported against their budgets.
-     - Passes on the routed data of runs T8 and S7 in every mode at SS and FF: setup +5.2 ps at SS, hold +7.9 ps at FF, insertion 570.6 ps, skew 67.7 ps at SS and 56.5 ps at FF; the trunk mismatch is 34.7 ps at SS, over its 20 ps share of the skew aim and the 30 ps of the port budgets, and the end regions lie within 13 ps of the tile mean (run S5: setup -89.7 ps, insertion 714.4 ps, skew 140.4 ps).
+     - Passes on the routed data of runs T9 and S8 in every mode at SS and FF: setup +14.2 ps at SS, hold +8.2 ps at FF, insertion 554.3 ps, skew 53.7 ps at SS and 51.2 ps at FF. The trunk mismatch is 7.8 ps at SS and 16.5 ps at FF, within its 20 ps share of the skew aim and the 30 ps of the port budgets, and the end regions lie within 17.1 ps of the tile mean (run S5: setup -89.7 ps, insertion 714.4 ps, skew 140.4 ps). The figures are from ``make signoff`` of release 1.1 (a clean clone of 0c17254).
    * - SLVT share, ``make slvt-check``
      - SLVT cells are at most 25% of the slice's cells, each tile counted eight times.
-     - 1.95% (4,264 of 219,206 cells, every one a clock cell) on the final netlists of runs T8 and S7 (release 1.0).
+     - 1.87% (4,188 of 223,632 cells, every one a clock cell) on the final netlists of runs T9 and S8 (release 1.1).
    * - tile floorplan and channel widths, ``make tile-check``, ``make channel-check``
      - The placed tile has a square outline, a central exclusive fence, its supplies, pins and scan flops as specified, and core, fence and ring within 52 +- 5%. The tile core is square within one row, starts at 52% within one point, and fence and ring each start at 52% within two points and end within five points of each other after placement. Every slice channel is at most 10 um.
-     - Passes: the tile starts at 51.4% core, 51.9% fence and 52.8% ring (run T8), and every channel of run S7 is within the limit (4.176 um between tiles, 6.336 um at the sides).
+     - Passes: the tile starts at 51.7% core, 52.2% fence and 53.2% ring (run T9), and every channel of run S8 is within the limit (4.176 um between tiles, 6.336 um at the sides).
    * - bump map rule, ``make bump-check``
      - Every site of the array is present at a 40 um pitch with the supply that the rule gives and a pad 20 um across, and the IR analysis is fed over exactly those pads, on the net's M9 straps.
-     - Passes on run S7 (release 1.0): 34 bumps on 92.376 x 694.980 um, 471 feed points.
+     - Passes on run S8 (release 1.1): 34 bumps on 92.808 x 694.710 um, 471 feed points.
    * - power-down, ``make checks-power-down``, ``make checks-power-down-slice``
      - On the final tile netlist, with every ``PD_XB`` cell output forced unknown and every ``PD_XB`` flop given an unknown state, no unknown reaches a tile port or the input of any ``PD_AON`` flop while stream traffic, fallback traffic and configuration requests run. Selects are served and slot-table words refused while dark. After power-up and a reload of the slot tables, the crossbar passes traffic as expected.
-     - Passes on the final netlists of runs T8 and S7 (release 1.0): tile 2,828 cycles, 7,030 always-on inputs checked, 2,203 words checked after power-up; slice 6,276 cycles, 64,396 inputs, 817 words, all eight tiles dark. Both include a power-down and power-up in mid-traffic, a core reset in each step of the up and down sequences and an access right after each reset. The traffic after power-up is checked by replaying the gate-level trace through the reference models. Unreset FIFO entries and crossing registers hold unknowns until first written, so the slice's always-on flops are checked from the first table load, and the ports from the end of reset.
+     - Passes on the final netlists of runs T9 and S8 (release 1.1): tile 2,828 cycles, 7,066 always-on inputs checked, 2,203 words checked after power-up; slice 6,276 cycles, 64,716 inputs, 817 words, all eight tiles dark. Both include a power-down and power-up in mid-traffic, a core reset in each step of the up and down sequences and an access right after each reset. The traffic after power-up is checked by replaying the gate-level trace through the reference models. Unreset FIFO entries and crossing registers hold unknowns until first written, so the slice's always-on flops are checked from the first table load, and the ports from the end of reset.
 
 Integration notes
 -----------------

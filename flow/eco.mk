@@ -5,8 +5,8 @@
 ECO_CASE ?= tests/cases/eco_tile_drill
 ECO_NAME = $(notdir $(ECO_CASE))
 ECO_DIR = build/eco/$(ECO_NAME)
-ECO_THREADS := 8
-ECO_CHECKS := frozen,goals,equiv,rtl,routing,lvs,drc,parasitics,corners,slack,electrical
+ECO_THREADS ?= 8
+ECO_CHECKS := frozen,goals,bench,placement,equiv,rtl,routing,lvs,drc,parasitics,corners,slack,electrical
 ECO_OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M kB' openroad -no_init -exit -threads $(ECO_THREADS)
 
 # an openroad stage of a change: script, log name, environment
@@ -76,13 +76,60 @@ ECO_TILE_ENV = $(TILE_ENV) $(TILE_BACKEND_ENV) TILE_RESULTS=$(ECO_DIR)/results T
 ECO_SLICE_ENV = $(SLICE_ENV) $(SLICE_ECO_ENV) SLICE_RESULTS=$(ECO_DIR)/results SLICE_REPORTS=$(ECO_DIR)/reports
 
 $(ECO_STAMPS)/route: $(ECO_DIR)/results/0_base.odb FORCE
-	$(call stamp,$@,$< $(ECO_CASE).tcl flow/scripts/eco_spares.tcl flow/scripts/route_retry.tcl flow/scripts/tile_eco_metal.tcl \
-	  flow/scripts/slice_eco_metal.tcl $(TILE_BACKEND_TCL) $(SLICE_BACKEND_TCL),$(ECO_LEVEL))
+	$(call stamp,$@,$< $(ECO_CASE).tcl flow/scripts/eco_spares.tcl flow/scripts/eco_held_route.py flow/scripts/eco_route_settings.tcl \
+	  flow/scripts/tile_eco_metal.tcl flow/scripts/tile_eco_metal_finish.tcl flow/scripts/slice_eco_metal.tcl \
+	  flow/scripts/slice_eco_metal_finish.tcl $(TILE_BACKEND_TCL) $(SLICE_BACKEND_TCL),$(ECO_LEVEL))
 
-$(ECO_DIR)/results/6_eco.odb: $(ECO_STAMPS)/route
+# edit: the patch's gates on spares, the touched nets without wires
+$(ECO_DIR)/results/5_eco_edit.odb: $(ECO_STAMPS)/route
 	$(if $(filter tile,$(ECO_LEVEL)),\
-	  $(call eco_stage,flow/scripts/tile_eco_metal.tcl,6_eco,$(ECO_TILE_ENV) ECO_PATCH=$(ECO_CASE).tcl),\
-	  $(call eco_stage,flow/scripts/slice_eco_metal.tcl,6_eco,$(ECO_SLICE_ENV) ECO_PATCH=$(ECO_CASE).tcl))
+	  $(call eco_stage,flow/scripts/tile_eco_metal.tcl,5_eco_edit,$(ECO_TILE_ENV) ECO_PATCH=$(ECO_CASE).tcl),\
+	  $(call eco_stage,flow/scripts/slice_eco_metal.tcl,5_eco_edit,$(ECO_SLICE_ENV) ECO_PATCH=$(ECO_CASE).tcl))
+
+# the touched nets routed in a scratch database with every other wire held,
+# then copied into the edited database
+ECO_LEFS = $(if $(filter tile,$(ECO_LEVEL)),$(TILE_LEFS),$(SLICE_KIT_LEFS) $(SLICE_TILE_LEF))
+ECO_LAYERS = $(if $(filter tile,$(ECO_LEVEL)),\
+  ECO_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS),\
+  ECO_SIGNAL_LAYERS=$(SLICE_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(SLICE_CLOCK_LAYERS))
+ECO_HELD_ENV = ECO_TOUCHED=$(ECO_DIR)/results/5_eco_touched.txt ECO_REPORTS=$(ECO_DIR)/reports \
+  ECO_EDIT_ODB=$(ECO_DIR)/results/5_eco_edit.odb ECO_EDIT_DEF=$(ECO_DIR)/results/5_eco_edit.def \
+  ECO_SCRATCH_ODB=$(ECO_DIR)/results/5_eco_scratch.odb ECO_ROUTED_ODB=$(ECO_DIR)/results/5_eco_routed.odb
+
+# The router does not see every rule between a new wire and a held one, so
+# its own check then runs on the change's box in the spliced database. A
+# marker that the base lacks and that touches a changed net becomes a
+# blockage in the scratch, and the nets are routed again, three rounds at
+# most.
+ECO_DRC_ENV = $(ECO_HELD_ENV) ECO_STEP=drc ECO_BOX=$(ECO_DIR)/results/5_eco_box.txt \
+  ECO_BLOCKAGES=$(ECO_DIR)/results/5_eco_blockages.txt
+
+$(ECO_DIR)/results/5_eco_routed.odb: $(ECO_DIR)/results/5_eco_edit.odb
+	rm -f $(ECO_DIR)/results/5_eco_blockages.txt $@
+	$(call eco_stage,-python flow/scripts/eco_held_route.py,5_eco_drc_base,$(ECO_DRC_ENV) \
+	  ECO_DRC_ODB=$(ECO_DIR)/results/0_base.odb ECO_MARKERS=$(ECO_DIR)/reports/eco_drc_base.rpt)
+	@for round in 1 2 3; do \
+	  echo "routing round $$round > $(ECO_DIR)/logs/5_eco_scratch_$$round.log"; \
+	  $(ECO_HELD_ENV) $(ECO_LAYERS) ECO_STEP=scratch ECO_LEFS="$(ECO_LEFS)" ECO_ROUTE_TCL=flow/scripts/eco_route_settings.tcl \
+	    ECO_BLOCKAGES=$(ECO_DIR)/results/5_eco_blockages.txt \
+	    $(ECO_OPENROAD) -python flow/scripts/eco_held_route.py > $(ECO_DIR)/logs/5_eco_scratch_$$round.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/logs/5_eco_scratch_$$round.log; exit 1; }; \
+	  $(ECO_HELD_ENV) ECO_STEP=splice $(ECO_OPENROAD) -python flow/scripts/eco_held_route.py \
+	    > $(ECO_DIR)/logs/5_eco_splice_$$round.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/5_eco_splice_$$round.log; exit 1; }; \
+	  grep "^pass:" $(ECO_DIR)/logs/5_eco_splice_$$round.log; \
+	  status=0; \
+	  $(ECO_DRC_ENV) ECO_DRC_ODB=$(ECO_DIR)/results/5_eco_routed.odb ECO_MARKERS=$(ECO_DIR)/reports/eco_drc_$$round.rpt \
+	    ECO_BASE_MARKERS=$(ECO_DIR)/reports/eco_drc_base.rpt \
+	    $(ECO_OPENROAD) -python flow/scripts/eco_held_route.py > $(ECO_DIR)/logs/5_eco_drc_$$round.log 2>&1 || status=$$?; \
+	  grep -E "^(new marker|pass|markers)" $(ECO_DIR)/logs/5_eco_drc_$$round.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 20 $(ECO_DIR)/logs/5_eco_drc_$$round.log; exit 1; fi; \
+	done; rm -f $@; echo "new markers remain after three routing rounds"; exit 1
+
+$(ECO_DIR)/results/6_eco.odb: $(ECO_DIR)/results/5_eco_routed.odb
+	$(if $(filter tile,$(ECO_LEVEL)),\
+	  $(call eco_stage,flow/scripts/tile_eco_metal_finish.tcl,6_eco,$(ECO_TILE_ENV)),\
+	  $(call eco_stage,flow/scripts/slice_eco_metal_finish.tcl,6_eco,$(ECO_SLICE_ENV)))
 
 # timing at SS and FF in each mode, one session a mode
 $(ECO_DIR)/reports/6_eco_timing.txt: $(ECO_DIR)/results/6_eco.odb
@@ -130,3 +177,10 @@ eco-frozen-case:
 	  --only frozen -j $(ECO_THREADS) --out $(ECO_DAMAGED_DIR)/signoff > $(ECO_DAMAGED_DIR)/signoff.log 2>&1
 	grep -E "^(FAIL|PASS) +frozen|$$(sed -n 's/^moved //p; s/^swapped \([^ ]*\) .*/\1/p' $(ECO_DAMAGED_DIR)/damage.log | paste -sd'|')" \
 	  $(ECO_DAMAGED_DIR)/signoff.log
+
+# The M1 footprint check of the splice step must fail on a change with an
+# M1 wire added.
+.PHONY: eco-footprint-case
+eco-footprint-case:
+	@test -e $(ECO_DIR)/results/5_eco_routed.odb || { echo "no $(ECO_DIR)/results/5_eco_routed.odb: make eco first"; exit 1; }
+	$(ECO_HELD_ENV) ECO_STEP=footprint_case openroad -python -no_init -exit -threads 1 flow/scripts/eco_held_route.py

@@ -31,6 +31,8 @@ T9       33787ed tile  route, ECO    +6.1   0.0    +8.7   0        0     3,421  
 S8       2d99a7f slice route, ECO    +12.2  0.0    +6.7   0        0     2,397    slice_route_05.rst
 E1       (f)     tile  metal ECO     see    record n/a    n/a      n/a   n/a      eco_drill_01.rst
 E2       (f)     slice metal ECO     see    record n/a    n/a      n/a   n/a      eco_drill_01.rst
+E3       (g)     tile  metal ECO     +6.4   0.0    +8.6   n/a      0     3,421    eco_drill_02.rst
+E4       (g)     slice metal ECO     +12.4  0.0    +6.7   n/a      0     2,397    eco_drill_02.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -87,3 +89,7 @@ tile's valid in both end regions), run on the ECO stages of the release
 commit.
 Release 1.1 took runs T9 and S8 through ``make signoff`` from a clean clone
 and ``signoff run --release`` at both levels (release_1.1.rst).
+(g) E3 and E4 repeat the drills of E1 and E2 with the touched nets routed
+in a scratch database that holds every other wire, on the ECO stages of the
+commit that records them; WNS and hold are the stage's own timing (setup at
+SS, hold at FF), and area is the level's own cells.

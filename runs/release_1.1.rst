@@ -52,8 +52,49 @@ Both own-check failures came from the spare cells:
 
 Both fixes are in the scripts of the own checks only, after 2d99a7f, and
 ``make static-check`` and ``make handoff RUN=S8`` were run again in the
-working tree on the same databases; their outcome is given under Figures.
-``make signoff`` was not repeated from a clean clone after the fixes.
+working tree on the same databases, and then the whole release run was
+repeated from a clean clone of 0c17254 (below).
+
+Second run, from a clean clone of 0c17254
+------------------------------------------
+
+With both own-check fixes committed, the whole release run was repeated on
+2026-12-22 in a clean clone of 0c17254, ``build`` again linked to the cache:
+
+.. code-block:: text
+
+   make signoff RUN=S8 SIGNOFF_FLAGS=--record            19:31 to about 21:05 UTC
+   signoff run signoff/eland_tile.toml --release -j 3    21:06 to about 21:25 UTC
+   signoff run signoff/eland_rt.toml --release -j 5      21:25 to about 22:05 UTC
+
+Every step of ``make signoff`` passed: both sign-off steps (27 and 29
+checks), ``checks-sim`` (the slice flush in 1,234 s, power-down at both
+levels), ``static-check`` (bump map, SLVT, channels, flat timing in all
+three modes at SS and FF) and ``handoff`` (UPF at both levels, 25 files,
+manifest in ``runs/handoff_S8_manifest.txt``, tree clean). The record it
+wrote, ``runs/signoff.csv``, equals the committed one. ``--release`` gave
+SIGNOFF PASS for ``eland_tile`` (28 checks) and ``eland_rt`` (30 checks).
+The lines are in ``runs/excerpts/release_1.1_signoff_0c17254.txt``.
+
+Flat timing of that run:
+
+=========== ====== ============ =========== ============== ===========
+mode        corner setup ps     hold ps     insertion ps   skew ps
+=========== ====== ============ =========== ============== ===========
+func        SS     +14.2        +38.2       554.3          53.7
+func        FF     +196.5       +8.2        418.6          51.2
+func_xboff  SS     +52.1        +38.2       554.3          34.2
+func_xboff  FF     +427.2       +8.2        418.6          45.7
+shift       SS     +583.8       +38.2       554.3          53.7
+shift       FF     +762.6       +8.2        418.6          51.2
+=========== ====== ============ =========== ============== ===========
+
+Insertion is judged in ``func`` at SS and skew in ``func`` at both corners;
+the other figures are reported and not judged (``func_xboff`` times only the
+ring's 14,832 flops with the crossbars dark).
+
+The trunk mismatch is 7.8 ps at SS and 16.5 ps at FF, and the end regions
+lie 3.9 ps (SS) and 13.7 ps (FF) before the tile mean.
 
 Figures
 -------

@@ -2,8 +2,6 @@
 # takes the nearest free spare of its function and domain, and only the
 # touched nets are routed again. domain_of is set by the level's script.
 
-source [file dirname [info script]]/route_retry.tcl
-
 set eco_touched {}
 set eco_gates [dict create]
 set eco_log {}
@@ -207,25 +205,43 @@ proc eco_begin {} {
   global_route -start_incremental
 }
 
-# Wires of every touched net, or of every signal net with scope "all", are
-# removed and routed again. No cell moves, so the placement and fill stay as
+# The touched nets lose their wires, and the edited database is written with
+# its DEF and the list of those nets; eco_held_route.py routes them with
+# every other wire held. No cell moves, so the placement and fill stay as
 # they were.
-proc eco_route {reports {scope touched}} {
+proc eco_release {results reports} {
   global eco_touched
-  set nets [expr {$scope eq "all" ? [[ord::get_db_block] getNets] : $eco_touched}]
-  foreach net $nets {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  foreach net $eco_touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  puts "detailed routing passes: [detailed_route_retry $reports/eco_route -output_drc $reports/eco_drc.rpt -verbose 1]"
-  if {[file exists $reports/eco_drc.rpt] && [file size $reports/eco_drc.rpt] > 0} {
-    utl::error FLW 88 "detailed routing left violations, listed in $reports/eco_drc.rpt"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_edit.rpt
+  set out [open $results/5_eco_touched.txt w]
+  foreach net $eco_touched {
+    puts $out [$net getName]
   }
-  if {![design_is_routed]} {
-    utl::error FLW 89 "the design has unrouted nets"
+  close $out
+
+  # the box that the router's check covers: every touched pin, 2 um round
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach net $eco_touched {
+    foreach pin [concat [$net getITerms] [$net getBTerms]] {
+      lappend boxes [$pin getBBox]
+    }
   }
+  set die [$block getDieArea]
+  set out [open $results/5_eco_box.txt w]
+  puts $out [list \
+    [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]]
+  close $out
+  write_db $results/5_eco_edit.odb
+  write_def $results/5_eco_edit.def
 }
 
 proc eco_write_log {file} {
@@ -238,4 +254,16 @@ proc eco_write_log {file} {
   puts $out "nets routed again: [llength $eco_touched]"
   close $out
   puts [exec cat $file]
+}
+
+# the spliced database, checked and written with its DEF and netlist
+proc eco_finish {results reports} {
+  if {![design_is_routed]} {
+    utl::error FLW 89 "the design has unrouted nets"
+  }
+  check_placement -verbose
+  check_antennas -report_file $reports/eco_antennas.rpt
+  write_db $results/6_eco.odb
+  write_def $results/6_eco.def
+  write_verilog $results/6_eco.v
 }

@@ -17,14 +17,14 @@ places the slice.
 Release 1.1 adds spare cells to both levels and a scripted metal-only change
 flow. Both levels were rebuilt with the spares from their floorplans (tile
 run T9, slice run S8). `make signoff RUN=S8 SIGNOFF_FLAGS=--record` ran
-from a clean clone of 2d99a7f on 2026-12-22 and gave SIGNOFF PASS for
-`eland_tile` and `eland_rt`, and `signoff run signoff/NAME.toml --release`
-then gave SIGNOFF PASS at both levels, the record included
-(`runs/release_1.1.rst`, which also says which own-check steps of that run
-had ended when this was written). The commits after 2d99a7f change the
-metal-only change stages, which `make signoff` does not run, and documents
-and records. Nothing is open in `signoff/pending`. Runs are recorded in
-`runs/README.rst` and sign-off figures in `runs/signoff.csv`.
+from a clean clone of 0c17254 on 2026-12-22 and passed every step: SIGNOFF
+PASS for `eland_tile` and `eland_rt`, the own simulation and static checks
+(flat timing in every mode at SS and FF) and the hand-off. `signoff run
+signoff/NAME.toml --release` then gave SIGNOFF PASS at both levels, the
+record included (`runs/release_1.1.rst`). The commits after 0c17254 change
+the metal-only change stages, which `make signoff` does not run, and
+documents and records. Nothing is open in `signoff/pending`. Runs are
+recorded in `runs/README.rst` and sign-off figures in `runs/signoff.csv`.
 
 Release 1.0 (bed6767, runs T8 and S7, `runs/release_1.0.rst`) is rebuilt at
 its own commit: `git checkout bed6767`, link `build/` to an empty folder and
@@ -47,8 +47,8 @@ T8's figures; its slice was not rebuilt.
 | tile hold | WNS >= 0 | +8.7 ps at FF | 33787ed, T9 sign-off |
 | tile clock at SS | 250 ps insertion, 50 ps skew (tile budget) | 183.5 ps latency, 41.0 ps skew | 33787ed, T9 sign-off |
 | slice setup and hold (tile views) | WNS >= 0 | +14.4 ps at SS, +4.0 ps at FF | 2d99a7f, S8 sign-off |
-| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | `func` at SS: setup +14.2 ps, hold +38.2 ps, insertion 554.3 ps, skew 53.7 ps; the other modes and FF were running when this was written (`runs/release_1.1.rst`) | 2d99a7f, S8, `make flat-timing` after the fix of its annotation step |
-| trunk mismatch | 20 ps share of the skew aim | 7.8 ps at SS in flat timing, after the threshold swaps of the ECO's first round (24.1 ps before them on the ECO's extraction) | 2d99a7f, S8, `make flat-timing` |
+| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func`, `func_xboff` and `shift` at SS and FF: setup +14.2 ps at SS, hold +8.2 ps at FF, insertion 554.3 ps at SS, skew 53.7 ps at SS and 51.2 ps at FF | 0c17254, S8 on T9, release run |
+| trunk mismatch | 20 ps share of the skew aim | 7.8 ps at SS and 16.5 ps at FF in flat timing, after the threshold swaps of the ECO's first round (24.1 ps before them on the ECO's extraction) | 0c17254, S8 on T9, release run |
 | tile IR drop | 0.6% a rail | VDD 0.57%, VDD_XB 0.38%, VSS 0.41% | 33787ed, T9 sign-off |
 | slice IR drop | 1.8% a rail | VDD 1.71%, VDD_XB 1.59%, VSS 1.68% | 2d99a7f, S8 sign-off |
 | IR drop, both levels at 1.25 times the load | 3% a rail | at most VDD 2.85%, VDD_XB 2.46%, VSS 2.61% (each level's worst point added, then scaled) | T9, S8 sign-off |
@@ -56,10 +56,10 @@ T8's figures; its slice was not rebuilt.
 | slice DRC, LVS, routing | clean | pass; DRC on the 140 of 700 windows that sign-off draws (394,712 markers in 18 stock rules not judged); other draws not run | 2d99a7f, S8 sign-off |
 | equivalence and RTL | pass | pass at both levels, compared with `scan_en` low | 2d99a7f, T9, S8 |
 | power at the workload | | tile 18.31 mW (VDD 9.77 mW, VDD_XB 8.54 mW), slice 164.27 mW | T9, S8 sign-off |
-| metal-only drills | base layers kept, equiv, rtl, routing, lvs, drc, slack, electrical pass | slice drill E2: equiv, rtl, routing, lvs, parasitics, corners, slack, electrical pass; frozen fails on M1 (16 new V1 vias, whose M1 pads count as M1); tile drill E1: equiv and rtl pass, frozen fails on M1 (9,510 via changes, since its stage routes every wire again); a moved and a swapped spare fail the base-layer item (`make eco-frozen-case`) | E1, E2 |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | 2d99a7f, T9, release run |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 2d99a7f, S8, release run |
-| release 1.1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | 2d99a7f, T9 and S8 |
+| metal-only drills | base layers kept, equiv, rtl, routing, lvs, drc, slack, electrical pass | tile drill E3 and slice drill E4, routed with every other wire held: equiv, rtl, routing, lvs, drc, parasitics, corners, slack (+6.1/+8.6 ps, +14.5/+4.0 ps), electrical, placement and goals pass; base layers, pins, outline, ports and clock tree pass; **open**: the M1 item fails on the change's own nets alone (5 and 10), for their new V1 vias, of which 10 and 12 overhang a pin and change the M1 mask; the bench fails on the changed function, as it must; a moved and a swapped spare fail the base-layer item (`make eco-frozen-case`) | E3, E4 (`runs/eco_drill_02.rst`) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | 0c17254, T9, release run |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 0c17254, S8, release run |
+| release 1.1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | 0c17254, T9 and S8 |
 
 RTL freeze was declared at commit 53b5f06. The one change since is the
 slice's scan ports, widened by chain 5 (c92a6a6), so that the layout
@@ -79,7 +79,7 @@ rewires ports alone; the tile's RTL is unchanged.
     make tile-view-check # the tile's Liberty views against its extracted netlist
     make upf-check       # the UPF read by OpenROAD against both layouts
     make trunk-segment   # delay of a repeated M7 trunk stage on the kit's extraction
-    make handoff RUN=S7  # the hand-off views with a manifest naming the run
+    make handoff RUN=S8  # the hand-off views with a manifest naming the run
     make slice-pictures  # the routed slice: whole column, south end, one tile pitch
     make eco eco-signoff ECO_CASE=tests/cases/eco_tile_drill
                          # a metal-only change on a copy of the released tile (or
@@ -87,6 +87,9 @@ rewires ports alone; the tile's RTL is unchanged.
     make eco-frozen-case ECO_CASE=tests/cases/eco_tile_drill
                          # the same change with one cell moved and one swapped must
                          # fail the base-layer check
+    make eco-footprint-case ECO_CASE=tests/cases/eco_tile_drill
+                         # the change with an M1 wire added must fail the M1
+                         # footprint check of its splice step
 
 `make` rebuilds every result from committed files into `build/`. A stage
 runs again when the content of its inputs changes.
