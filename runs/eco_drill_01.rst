@@ -91,3 +91,7 @@ and the sign-off's frozen check fails on both:
 Open: a metal-only change that leaves M1 as sign-off reads it needs new V1
 vias to land inside the pins' M1 shapes and the router to leave untouched
 nets alone; neither holds here.
+
+The stages were changed after these runs: the touched nets are now routed
+with every other wire held, and drills E3 and E4 (``eco_drill_02.rst``)
+repeat both changes.

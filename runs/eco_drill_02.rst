@@ -118,6 +118,11 @@ wire 1``). ``make eco-frozen-case`` moves ``spare_r09_inv0`` by a site and
 swaps ``spare_f08_buf1`` to LVT in a copy of E3, and sign-off's base-layer
 item fails on both (``fail base_layers: 4 changes``).
 
-The tile's stages were run a second time after the last edit of their
-scripts (the finish step moved into a shared procedure), and the DEF and
-netlist of E3 came out identical, byte for byte.
+On E4 the same two cases fail as they must: an M1 wire added to
+``spare_s1_low0`` is reported, and a moved ``spare_s0_inv0`` and a swapped
+``spare_s0_buf0`` fail the base-layer item.
+
+Both drills' stages were run a second time after the last edit of their
+scripts (the finish step moved into a shared procedure), on 4 threads as
+before, and the DEF and netlist of E3 and of E4 came out identical, byte
+for byte, so the sign-off runs above stand for the committed scripts.

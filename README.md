@@ -53,7 +53,7 @@ T8's figures; its slice was not rebuilt.
 | slice IR drop | 1.8% a rail | VDD 1.71%, VDD_XB 1.59%, VSS 1.68% | 2d99a7f, S8 sign-off |
 | IR drop, both levels at 1.25 times the load | 3% a rail | at most VDD 2.85%, VDD_XB 2.46%, VSS 2.61% (each level's worst point added, then scaled) | T9, S8 sign-off |
 | tile DRC, LVS, routing | clean | pass; six DRC draws cover 71 of 72 windows with no judged marker (`runs/drc_review_01.rst`) | 33787ed, T9 |
-| slice DRC, LVS, routing | clean | pass; DRC on the 140 of 700 windows that sign-off draws (394,712 markers in 18 stock rules not judged); other draws not run | 2d99a7f, S8 sign-off |
+| slice DRC, LVS, routing | clean | pass; seven DRC draws (sign-off and seeds 2 to 7) cover 379 of 700 windows with no judged marker (about 390,000 markers a draw in 18 stock rules not judged); 321 windows have had no DRC run (`runs/drc_review_01.rst`) | 0c17254, S8 |
 | equivalence and RTL | pass | pass at both levels, compared with `scan_en` low | 2d99a7f, T9, S8 |
 | power at the workload | | tile 18.31 mW (VDD 9.77 mW, VDD_XB 8.54 mW), slice 164.27 mW | T9, S8 sign-off |
 | metal-only drills | base layers kept, equiv, rtl, routing, lvs, drc, slack, electrical pass | tile drill E3 and slice drill E4, routed with every other wire held: equiv, rtl, routing, lvs, drc, parasitics, corners, slack (+6.1/+8.6 ps, +14.5/+4.0 ps), electrical, placement and goals pass; base layers, pins, outline, ports and clock tree pass; **open**: the M1 item fails on the change's own nets alone (5 and 10), for their new V1 vias, of which 10 and 12 overhang a pin and change the M1 mask; the bench fails on the changed function, as it must; a moved and a swapped spare fail the base-layer item (`make eco-frozen-case`) | E3, E4 (`runs/eco_drill_02.rst`) |
