@@ -5,13 +5,20 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 NUM_CORES := 8
+
+# Grade 1 is the released 1.06 GHz slice, grade 2 the same slice at
+# 1.20 GHz. The grade picks the build folder, constraints and settings.
+GRADE ?= 1
+comma := ,
+include flow/grade$(GRADE).mk
+
 OPENROAD := /usr/bin/time -f 'elapsed %e s, peak memory %M kB' openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all ci FORCE
 all: tile-place
 
 # tile
-TILE_BUILD := build/tile
+TILE_BUILD := $(BUILD)/tile
 TILE_RESULTS := $(TILE_BUILD)/results
 TILE_REPORTS := $(TILE_BUILD)/reports
 TILE_LOGS := $(TILE_BUILD)/logs
@@ -28,20 +35,19 @@ TILE_RTL := $(addprefix rtl/, \
   eland_slot_seq.sv \
   eland_tile.sv)
 
-TILE_SDC := constraints/eland_tile_func.sdc
+TILE_SDC := $(CONSTRAINTS)/eland_tile_func.sdc
 
 # threshold voltages of synthesis: the first gives the flops
 TILE_VT ?= RVT LVT
 
-# Layout adds SLVT for the clock cells alone: the placer and repair must not
-# take it for logic.
+# Layout adds SLVT, which grade 1 leaves to the clock cells.
 TILE_LAYOUT_VT := $(TILE_VT) SLVT
 TILE_LIBS := $(foreach vt,$(TILE_LAYOUT_VT),$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 
 # the platform's list plus DFFHQx4, which has no scan twin; set here because
 # the platform overwrites a design's list
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-TILE_LAYOUT_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
+TILE_LAYOUT_DONT_USE := $(TILE_DONT_USE) $(TILE_LAYOUT_VT_DONT_USE)
 
 TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk \
@@ -51,6 +57,7 @@ TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(TILE_LOGS)) \
   OBJECTS_DIR=$(abspath $(TILE_BUILD)/objects) \
   TILE_SDC=$(abspath $(TILE_SDC)) \
+  ABC_CLOCK_PERIOD_IN_PS=$(CLOCK_PERIOD_PS) \
   ASAP7_USE_VT="$(TILE_VT)" \
   DONT_USE_CELLS="$(TILE_DONT_USE)" \
   NUM_CORES=$(NUM_CORES)
@@ -68,7 +75,7 @@ TILE_ENV := TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CL
 # not their dates: each stamp is rewritten only when its hash changes.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } > $(1).new
+	@{ sha256sum $(2) $(GRADE_FILES) | cut -c1-64; echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -195,15 +202,17 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 
 # ECO on the routed tile: threshold voltage swaps found on extracted wires
 # in each functional mode, then applied to the router's database
+TILE_ECO_ENV = $(TILE_BACKEND_ENV) TILE_ECO_VT_STEPS="$(TILE_ECO_VT_STEPS)"
+
 $(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) constraints/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,)
+	$(call stamp,$@,$< $(TILE_SDC) $(CONSTRAINTS)/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,$(TILE_ECO_VT_STEPS))
 
 $(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
 	rm -f $(TILE_REPORTS)/5_eco_swaps_*.txt
-	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco_func,$(TILE_BACKEND_ENV) TILE_ECO_MODE=func TILE_ECO_SWAPS=)
-	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco_func_xboff,$(TILE_BACKEND_ENV) TILE_ECO_MODE=func_xboff \
+	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco_func,$(TILE_ECO_ENV) TILE_ECO_MODE=func TILE_ECO_SWAPS=)
+	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco_func_xboff,$(TILE_ECO_ENV) TILE_ECO_MODE=func_xboff \
 	  TILE_ECO_SWAPS=5_eco_swaps_func.txt)
-	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco,$(TILE_BACKEND_ENV) TILE_ECO_MODE=apply \
+	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco,$(TILE_ECO_ENV) TILE_ECO_MODE=apply \
 	  TILE_ECO_SWAPS="5_eco_swaps_func.txt 5_eco_swaps_func_xboff.txt")
 
 # fill, final database, DEF and netlist; the GDS is streamed from the DEF by
@@ -251,7 +260,7 @@ tile-views: $(TILE_RESULTS)/6_final.gds
 # the tile's whole sign-off, about a quarter of an hour on 8 threads
 TILE_SIGNOFF_OUT ?= $(TILE_BUILD)/signoff
 tile-signoff: tile-final
-	signoff run signoff/eland_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/eland_tile$(SIGNOFF_SUFFIX).toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # delay per length of a repeated M7 trunk stage, on the kit's extraction
 .PHONY: trunk-segment
@@ -270,11 +279,11 @@ trunk-segment:
 
 # continuous integration: every step runs, prints 'ci step NAME: passed' or
 # 'failed', and a failed step fails make at the end
-CI_OUT := build/ci
-CI_TILE_SIGNOFF = signoff run signoff/eland_tile.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/eland_tile
-CI_SLICE_SIGNOFF = signoff run signoff/eland_rt.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/eland_rt
-CI_TILE_EARLY = signoff run signoff/eland_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/eland_tile.early
-CI_SLICE_EARLY = signoff run signoff/eland_rt.toml --early $(SLICE_BUILD)/results/1_synth.v -j $(NUM_CORES) --out $(CI_OUT)/eland_rt.early
+CI_OUT := $(BUILD)/ci
+CI_TILE_SIGNOFF = signoff run signoff/eland_tile$(SIGNOFF_SUFFIX).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/eland_tile
+CI_SLICE_SIGNOFF = signoff run signoff/eland_rt$(SIGNOFF_SUFFIX).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_OUT)/eland_rt
+CI_TILE_EARLY = signoff run signoff/eland_tile$(SIGNOFF_SUFFIX).toml --early $(TILE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/eland_tile.early
+CI_SLICE_EARLY = signoff run signoff/eland_rt$(SIGNOFF_SUFFIX).toml --early $(SLICE_BUILD)/results/1_synth.v -j $(NUM_CORES) --out $(CI_OUT)/eland_rt.early
 
 define ci_step
 	@echo "ci step $(1): started"
@@ -292,12 +301,27 @@ ci:
 	$(call ci_step,upf-check,$(MAKE) --no-print-directory upf-check-tile upf-check-case UPF_TILE_ODB=$(TILE_RESULTS)/3_place.odb)
 	$(call ci_step,slice-synth,$(MAKE) --no-print-directory slice-synth)
 	$(call ci_step,slice-early,$(MAKE) --no-print-directory slice-synth && $(CI_SLICE_EARLY))
+	@$(MAKE) --no-print-directory GRADE=2 ci-grade2 || touch $(CI_OUT)/failed
+	@test ! -e $(CI_OUT)/failed
+
+# Grade 2 shares grade 1's RTL, so its mutants and coverage are grade 1's.
+.PHONY: ci-grade2
+ci-grade2:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/failed
+	$(call ci_step,grade2-tile-signoff,$(subst $(comma)mutants$(comma)coverage,,$(CI_TILE_SIGNOFF)))
+	$(call ci_step,grade2-slice-signoff,$(subst $(comma)mutants$(comma)coverage,,$(CI_SLICE_SIGNOFF)))
+	$(call ci_step,grade2-tile-place,$(MAKE) --no-print-directory tile-place)
+	$(call ci_step,grade2-tile-early,$(MAKE) --no-print-directory tile-place && $(CI_TILE_EARLY))
+	$(call ci_step,grade2-tile-check,$(MAKE) --no-print-directory tile-check)
+	$(call ci_step,grade2-slice-synth,$(MAKE) --no-print-directory slice-synth)
+	$(call ci_step,grade2-slice-early,$(MAKE) --no-print-directory slice-synth && $(CI_SLICE_EARLY))
 	@test ! -e $(CI_OUT)/failed
 
 # Every level to GDS with its ECO, both whole sign-off runs, the own checks
 # and the hand-off views. Each step runs to its end; a failed one fails make
 # at the end. It takes hours and runs outside CI.
-SIGNOFF_ALL_OUT := build/signoff_all
+SIGNOFF_ALL_OUT := $(BUILD)/signoff_all
 
 define signoff_step
 	@echo "signoff step $(1): started"

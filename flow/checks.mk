@@ -1,6 +1,6 @@
 # simulation checks of the project's own: four-state reset, scan shift and
 # power-down, each with the bad input that it must reject
-CHECKS_SIM := build/checks_sim
+CHECKS_SIM := $(BUILD)/checks_sim
 CHECKS_SIM_THREADS := 2
 CHECKS_PYTHON ?= python3
 
@@ -9,8 +9,8 @@ CHECKS_PYTHON ?= python3
 # netlists unless given others (a netlist or a database).
 CHECKS_TILE_NETLIST ?=
 CHECKS_SLICE_NETLIST ?=
-CHECKS_TILE_SYNTH ?= build/tile/results/1_synth.v
-CHECKS_SLICE_SYNTH ?= build/slice/results/1_synth.v
+CHECKS_TILE_SYNTH ?= $(BUILD)/tile/results/1_synth.v
+CHECKS_SLICE_SYNTH ?= $(BUILD)/slice/results/1_synth.v
 
 checks_tile_netlist = $(if $(CHECKS_TILE_NETLIST),--tile-netlist $(CHECKS_TILE_NETLIST))
 checks_slice_netlist = $(if $(CHECKS_SLICE_NETLIST),--slice-netlist $(CHECKS_SLICE_NETLIST))
@@ -41,59 +41,59 @@ checks-sim-cases:
 
 # four-state reset simulation of the slice
 checks-four-state:
-	$(CHECKS_PYTHON) scripts/four_state_sim.py --level rtl --work $(CHECKS_SIM)/four_state
+	$(CHECKS_PYTHON) scripts/four_state_sim.py --build $(BUILD) --level rtl --work $(CHECKS_SIM)/four_state
 
 checks-four-state-netlist:
-	$(CHECKS_PYTHON) scripts/four_state_sim.py --level netlist --work $(CHECKS_SIM)/four_state \
+	$(CHECKS_PYTHON) scripts/four_state_sim.py --build $(BUILD) --level netlist --work $(CHECKS_SIM)/four_state \
 	  --threads $(CHECKS_SIM_THREADS) --slice-netlist $(CHECKS_SLICE_SYNTH) --tile-netlist $(CHECKS_TILE_SYNTH)
 
 # a reset removed from a copy of the RTL
 checks-four-state-case:
-	$(CHECKS_PYTHON) scripts/four_state_sim.py --level rtl --work $(CHECKS_SIM)/four_state \
+	$(CHECKS_PYTHON) scripts/four_state_sim.py --build $(BUILD) --level rtl --work $(CHECKS_SIM)/four_state \
 	  --case tests/cases/four_state_lost_reset.patch
 
 # scan shift through every chain of the tile
 checks-scan-tile:
-	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tile --work $(CHECKS_SIM)/scan_shift \
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --level tile --work $(CHECKS_SIM)/scan_shift \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist)
 
 # one chain link cut in a copy of the tile netlist
 checks-scan-tile-case:
-	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level tile --work $(CHECKS_SIM)/scan_shift \
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --level tile --work $(CHECKS_SIM)/scan_shift \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) --case tests/cases/scan_shift_cut_link.txt
 
 # slice chains traced through all eight tiles, and pwr_req held high in test
 # mode. The full flush of the slice chains takes about 30 minutes in Icarus.
 checks-scan-slice:
-	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level slice --work $(CHECKS_SIM)/scan_shift \
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --level slice --work $(CHECKS_SIM)/scan_shift \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist)
 
 checks-scan-slice-flush:
-	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --level slice --flush --work $(CHECKS_SIM)/scan_shift_flush \
+	$(CHECKS_PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --level slice --flush --work $(CHECKS_SIM)/scan_shift_flush \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist)
 
 # Power-down of the tile's VDD_XB domain, on the netlist written from the
 # tile's final database with its supply pins, and the same traced cycle by
 # cycle through the reference model
 checks-power-down:
-	$(CHECKS_PYTHON) scripts/power_down_sim.py --work $(CHECKS_SIM)/power_down \
+	$(CHECKS_PYTHON) scripts/power_down_sim.py --build $(BUILD) --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist)
 
 # one clamp bypassed in a copy of the tile netlist; the target passes only
 # when the bench fails on an unknown
 checks-power-down-case:
-	$(CHECKS_PYTHON) scripts/power_down_sim.py --work $(CHECKS_SIM)/power_down \
+	$(CHECKS_PYTHON) scripts/power_down_sim.py --build $(BUILD) --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) --case tests/cases/power_down_clamp_removed.txt
 
 # Power-down of VDD_XB in all eight tiles of the slice's final netlist,
 # sequenced through the slice's ports, with a core reset in every step of
 # the sequencer. About 40 minutes in Icarus.
 checks-power-down-slice:
-	$(CHECKS_PYTHON) scripts/power_down_sim.py --level slice --work $(CHECKS_SIM)/power_down \
+	$(CHECKS_PYTHON) scripts/power_down_sim.py --build $(BUILD) --level slice --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist)
 
 # one clamp of one tile bypassed in a copy of the slice netlist
 checks-power-down-slice-case:
-	$(CHECKS_PYTHON) scripts/power_down_sim.py --level slice --work $(CHECKS_SIM)/power_down \
+	$(CHECKS_PYTHON) scripts/power_down_sim.py --build $(BUILD) --level slice --work $(CHECKS_SIM)/power_down \
 	  --threads $(CHECKS_SIM_THREADS) $(checks_tile_netlist) $(checks_slice_netlist) \
 	  --case tests/cases/power_down_slice_clamp_removed.txt

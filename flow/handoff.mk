@@ -1,7 +1,7 @@
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist,
 # SPEF, SDC by mode, the UPF, the bump map and the pin orders
-HANDOFF ?= build/handoff
-HANDOFF_LOGS ?= build/handoff_logs
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LOGS ?= $(BUILD)/handoff_logs
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SLICE_VIEWS := $(SLICE_BUILD)/handoff_views
@@ -37,8 +37,8 @@ slice-abstract: $(HANDOFF_SLICE_VIEWS)/eland_rt.lef $(foreach corner,$(HANDOFF_C
 
 # delivered pin orders, committed under views/
 pin-orders: slice-views slice-abstract
-	$(PYTHON_EXE) scripts/pin_order.py $(SLICE_TILE_LEF) eland_tile views/eland_tile_pins.csv
-	$(PYTHON_EXE) scripts/pin_order.py $(HANDOFF_SLICE_VIEWS)/eland_rt.lef eland_rt views/eland_rt_pins.csv
+	$(PYTHON_EXE) scripts/pin_order.py $(SLICE_TILE_LEF) eland_tile $(VIEWS)/eland_tile_pins.csv
+	$(PYTHON_EXE) scripts/pin_order.py $(HANDOFF_SLICE_VIEWS)/eland_rt.lef eland_rt $(VIEWS)/eland_rt_pins.csv
 
 # The UPF read by OpenROAD against each level's layout. The databases are
 # named, not made: these targets never start a build, so they can run on
@@ -52,7 +52,7 @@ define upf_check
 	@mkdir -p $(HANDOFF_LOGS)
 	@test -e $(3) || { echo "no $(2) database $(3)"; exit 1; }
 	@echo "openroad scripts/check_upf.tcl $(1) $(2) > $(HANDOFF_LOGS)/$(4).log"
-	@UPF_FILE=$(1) UPF_LEVEL=$(2) UPF_ODB=$(3) UPF_BUMPS=views/eland_rt_bumps.csv \
+	@UPF_FILE=$(1) UPF_LEVEL=$(2) UPF_ODB=$(3) UPF_BUMPS=$(VIEWS)/eland_rt_bumps.csv \
 	  openroad -no_init -exit -threads 1 scripts/check_upf.tcl > $(HANDOFF_LOGS)/$(4).log 2>&1 \
 	  || { grep -v '^\[INFO' $(HANDOFF_LOGS)/$(4).log | tail -n 20; exit 1; }
 	@tail -n 1 $(HANDOFF_LOGS)/$(4).log
@@ -100,13 +100,13 @@ handoff-collect: upf-check
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/eland_tile/eland_tile.spef
 	cp $(SLICE_TILE_LEF) $(HANDOFF)/eland_tile/eland_tile.lef
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/eland_tile_$(corner).lib) $(HANDOFF)/eland_tile/
-	cp constraints/eland_tile_*.sdc $(HANDOFF)/eland_tile/
+	cp $(CONSTRAINTS)/eland_tile_*.sdc $(HANDOFF)/eland_tile/
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/eland_rt/eland_rt.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/eland_rt/eland_rt.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/eland_rt/eland_rt.spef
 	cp $(HANDOFF_SLICE_VIEWS)/eland_rt.lef $(HANDOFF)/eland_rt/eland_rt.lef
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/eland_rt_$(corner).lib) $(HANDOFF)/eland_rt/
-	cp constraints/eland_rt_*.sdc $(HANDOFF)/eland_rt/
-	cp rtl/eland.upf views/eland_rt_bumps.csv views/eland_rt_power_sources.toml $(HANDOFF)/
-	cp views/eland_tile_pins.csv views/eland_rt_pins.csv $(HANDOFF)/
+	cp $(CONSTRAINTS)/eland_rt_*.sdc $(HANDOFF)/eland_rt/
+	cp rtl/eland.upf $(VIEWS)/eland_rt_bumps.csv $(VIEWS)/eland_rt_power_sources.toml $(HANDOFF)/
+	cp $(VIEWS)/eland_tile_pins.csv $(VIEWS)/eland_rt_pins.csv $(HANDOFF)/
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) "$(RUN)"

@@ -2,7 +2,7 @@
 # channels, flat timing of the slice with its eight tiles
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-STATIC_OUT := build/checks_static
+STATIC_OUT := $(BUILD)/checks_static
 STATIC_THREADS := 2
 STATIC_OPENROAD := openroad -no_init -exit -threads $(STATIC_THREADS)
 STATIC_ODB_PYTHON := openroad -python -no_init -exit -threads $(STATIC_THREADS)
@@ -10,21 +10,21 @@ STATIC_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 STATIC_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # the latest database of each level
-STATIC_TILE_ODB ?= $(firstword $(wildcard build/tile/results/6_final.odb build/tile/results/3_place.odb))
-STATIC_TILE_START_ODB ?= build/tile/results/3_2_global_place.odb
-STATIC_TILE_PLACED_ODB ?= build/tile/results/3_place.odb
-STATIC_SLICE_ODB ?= $(firstword $(wildcard build/slice/results/6_final.odb build/slice/results/3_place.odb))
-STATIC_FLOORPLAN ?= $(firstword $(wildcard build/slice/floorplan.txt build/slice/reports/2_floorplan.rpt))
+STATIC_TILE_ODB ?= $(firstword $(wildcard $(BUILD)/tile/results/6_final.odb $(BUILD)/tile/results/3_place.odb))
+STATIC_TILE_START_ODB ?= $(BUILD)/tile/results/3_2_global_place.odb
+STATIC_TILE_PLACED_ODB ?= $(BUILD)/tile/results/3_place.odb
+STATIC_SLICE_ODB ?= $(firstword $(wildcard $(BUILD)/slice/results/6_final.odb $(BUILD)/slice/results/3_place.odb))
+STATIC_FLOORPLAN ?= $(firstword $(wildcard $(BUILD)/slice/floorplan.txt $(BUILD)/slice/reports/2_floorplan.rpt))
 
 # Netlists are the flow's final ones, or else written from the latest
 # database without tap, fill and decap cells.
-STATIC_TILE_NETLIST ?= $(firstword $(wildcard build/tile/results/6_final.v) $(STATIC_OUT)/netlists/eland_tile.v)
-STATIC_SLICE_NETLIST ?= $(firstword $(wildcard build/slice/results/6_final.v) $(STATIC_OUT)/netlists/eland_rt.v)
+STATIC_TILE_NETLIST ?= $(firstword $(wildcard $(BUILD)/tile/results/6_final.v) $(STATIC_OUT)/netlists/eland_tile.v)
+STATIC_SLICE_NETLIST ?= $(firstword $(wildcard $(BUILD)/slice/results/6_final.v) $(STATIC_OUT)/netlists/eland_rt.v)
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF
 # unless they are given apart
-STATIC_TILE_SPEF ?= $(wildcard build/tile/results/6_final.spef)
-STATIC_SLICE_SPEF ?= $(wildcard build/slice/results/6_final.spef)
+STATIC_TILE_SPEF ?= $(wildcard $(BUILD)/tile/results/6_final.spef)
+STATIC_SLICE_SPEF ?= $(wildcard $(BUILD)/slice/results/6_final.spef)
 STATIC_TILE_SPEF_SS ?= $(STATIC_TILE_SPEF)
 STATIC_TILE_SPEF_TT ?= $(STATIC_TILE_SPEF)
 STATIC_TILE_SPEF_FF ?= $(STATIC_TILE_SPEF)
@@ -70,24 +70,24 @@ static-netlists:
 # bump map and the IR analysis feed points, both committed under views/
 bump-map:
 	@test -n "$(STATIC_FLOORPLAN)" -a -n "$(STATIC_SLICE_ODB)" || { echo "no slice floorplan report or database"; exit 1; }
-	$(STATIC_ODB_PYTHON) scripts/bump_map.py --floorplan $(STATIC_FLOORPLAN) --map views/eland_rt_bumps.csv \
-	  --odb $(STATIC_SLICE_ODB) --sources views/eland_rt_power_sources.toml
+	$(STATIC_ODB_PYTHON) scripts/bump_map.py --floorplan $(STATIC_FLOORPLAN) --map $(VIEWS)/eland_rt_bumps.csv \
+	  --odb $(STATIC_SLICE_ODB) --sources $(VIEWS)/eland_rt_power_sources.toml
 
 bump-check:
 	@mkdir -p $(STATIC_OUT)
-	$(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map views/eland_rt_bumps.csv \
-	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff signoff/eland_rt.toml
+	$(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map $(VIEWS)/eland_rt_bumps.csv \
+	  --odb $(or $(STATIC_SLICE_ODB),$(BUILD)/slice/results/6_final.odb) --signoff signoff/eland_rt$(SIGNOFF_SUFFIX).toml
 
 bump-check-case:
 	@mkdir -p $(STATIC_OUT)
-	$(PYTHON_EXE) tests/cases/bump_map_swapped.py views/eland_rt_bumps.csv $(STATIC_OUT)/bumps_swapped.csv
+	$(PYTHON_EXE) tests/cases/bump_map_swapped.py $(VIEWS)/eland_rt_bumps.csv $(STATIC_OUT)/bumps_swapped.csv
 	@! $(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map $(STATIC_OUT)/bumps_swapped.csv \
-	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff signoff/eland_rt.toml \
+	  --odb $(or $(STATIC_SLICE_ODB),$(BUILD)/slice/results/6_final.odb) --signoff signoff/eland_rt$(SIGNOFF_SUFFIX).toml \
 	  > $(STATIC_OUT)/bump_case.log 2>&1
 	@grep "FAIL: every bump on the supply of its rule" $(STATIC_OUT)/bump_case.log
-	$(PYTHON_EXE) tests/cases/bump_feed_off_pad.py signoff/eland_rt.toml $(STATIC_OUT)/eland_rt_off_pad.toml
-	@! $(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map views/eland_rt_bumps.csv \
-	  --odb $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) --signoff $(STATIC_OUT)/eland_rt_off_pad.toml \
+	$(PYTHON_EXE) tests/cases/bump_feed_off_pad.py signoff/eland_rt$(SIGNOFF_SUFFIX).toml $(STATIC_OUT)/eland_rt_off_pad.toml
+	@! $(STATIC_ODB_PYTHON) scripts/check_bump_map.py --map $(VIEWS)/eland_rt_bumps.csv \
+	  --odb $(or $(STATIC_SLICE_ODB),$(BUILD)/slice/results/6_final.odb) --signoff $(STATIC_OUT)/eland_rt_off_pad.toml \
 	  > $(STATIC_OUT)/bump_off_pad_case.log 2>&1
 	@grep "FAIL: VDD_XB: every feed point on its M9 straps, wholly under a pad of its net" $(STATIC_OUT)/bump_off_pad_case.log
 
@@ -102,18 +102,18 @@ slvt-check-case: static-netlists
 
 channel-check:
 	$(STATIC_ODB_PYTHON) scripts/check_channels.py --tile-start $(STATIC_TILE_START_ODB) \
-	  --tile-end $(STATIC_TILE_PLACED_ODB) --slice $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb)
+	  --tile-end $(STATIC_TILE_PLACED_ODB) --slice $(or $(STATIC_SLICE_ODB),$(BUILD)/slice/results/6_final.odb)
 
 channel-check-case:
 	@mkdir -p $(STATIC_OUT)
 	@! $(STATIC_ODB_PYTHON) scripts/check_channels.py --tile-start $(STATIC_TILE_START_ODB) \
-	  --tile-end $(STATIC_TILE_PLACED_ODB) --slice $(or $(STATIC_SLICE_ODB),build/slice/results/6_final.odb) \
+	  --tile-end $(STATIC_TILE_PLACED_ODB) --slice $(or $(STATIC_SLICE_ODB),$(BUILD)/slice/results/6_final.odb) \
 	  --case tests/cases/slice_channel_widened.py > $(STATIC_OUT)/channel_case.log 2>&1
 	@grep "FAIL: every channel at most 10 um" $(STATIC_OUT)/channel_case.log
 
 # one OpenSTA session for each mode and corner: $(1) mode, $(2) corner, $(3) log, $(4) damage
 define flat_session
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_SLICE_NETLIST=$(STATIC_SLICE_NETLIST) \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CONSTRAINTS=$(CONSTRAINTS) FLAT_PERIOD=$(CLOCK_PERIOD_PS) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_SLICE_NETLIST=$(STATIC_SLICE_NETLIST) \
 	  FLAT_TILE_SPEF=$(STATIC_TILE_SPEF_$(2)) FLAT_SLICE_SPEF=$(STATIC_SLICE_SPEF_$(2)) FLAT_LIB_DIR=$(STATIC_LIB_DIR) \
 	  FLAT_CLOCK_TREE=$(STATIC_CLOCK_TREE) FLAT_CASE=$(4) \
 	  sta -no_init -exit -threads $(STATIC_THREADS) scripts/flat_timing.tcl > $(3) 2>&1
@@ -121,7 +121,7 @@ endef
 
 # the tile view step of scripts/flat_timing.tcl: $(1) corner, $(2) view, $(3) log
 define tile_view_session
-FLAT_MODE=tile_view FLAT_CORNER=$(1) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_TILE_SPEF=$(STATIC_TILE_SPEF_$(1)) \
+FLAT_MODE=tile_view FLAT_CORNER=$(1) FLAT_PERIOD=$(CLOCK_PERIOD_PS) FLAT_TILE_NETLIST=$(STATIC_TILE_NETLIST) FLAT_TILE_SPEF=$(STATIC_TILE_SPEF_$(1)) \
 	  FLAT_TILE_VIEW=$(2) FLAT_VIEW_CLOCK_SLEW=$(TILE_VIEW_CLOCK_SLEW_$(1)) FLAT_VIEW_INPUT_SLEW=$(TILE_VIEW_INPUT_SLEW_$(1)) \
 	  FLAT_LIB_DIR=$(STATIC_LIB_DIR) sta -no_init -exit -threads $(STATIC_THREADS) scripts/flat_timing.tcl > $(3) 2>&1
 endef

@@ -119,7 +119,7 @@ if {$mode eq "tile_view"} {
   set clock_slew $::env(FLAT_VIEW_CLOCK_SLEW)
   set input_slew $::env(FLAT_VIEW_INPUT_SLEW)
   set tolerance 5.0
-  set period 943.0
+  set period $::env(FLAT_PERIOD)
   puts "tile view: corner $corner, view $view, tile $tile_netlist, $tile_spef, clk slew $clock_slew ps, input slew $input_slew ps"
   foreach file [list $view $tile_netlist $tile_spef] {
     if {$file eq "" || ![file exists $file]} {
@@ -323,7 +323,7 @@ if {$mode eq "tile_view"} {
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 puts "flat timing: mode $mode, corner $corner, tile $tile_netlist, slice $slice_netlist"
-set sdc constraints/eland_rt_$mode.sdc
+set sdc $::env(FLAT_CONSTRAINTS)/eland_rt_$mode.sdc
 foreach file [list $tile_netlist $slice_netlist $sdc] {
   if {![file exists $file]} {
     check 0 "$file exists"
@@ -408,7 +408,7 @@ read_sdc $sdc
 
 # The tile's own holds of the mode, on its inner pins, apply in each tile.
 # Its port holds come from the slice ports that drive them.
-set tile_sdc constraints/eland_tile_$mode.sdc
+set tile_sdc $::env(FLAT_CONSTRAINTS)/eland_tile_$mode.sdc
 if {![file exists $tile_sdc]} {
   check 0 "$tile_sdc exists"
   finish

@@ -118,8 +118,9 @@ def patched_rtl(files, patch, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["rtl", "netlist"], required=True)
-    parser.add_argument("--slice-netlist", default=os.path.join(ROOT, "build/slice/results/1_synth.v"))
-    parser.add_argument("--tile-netlist", default=os.path.join(ROOT, "build/tile/results/1_synth.v"))
+    parser.add_argument("--build", default="build", help="build folder of the grade, from the root")
+    parser.add_argument("--slice-netlist")
+    parser.add_argument("--tile-netlist")
     parser.add_argument("--case", help="patch planted in a copy of the RTL; the bench must then fail")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks_sim/four_state"))
     parser.add_argument("--timeout", type=int, default=600)
@@ -128,6 +129,9 @@ def main():
                         help="longer rst_n and por_n, and presetn, pulses than the shortest")
     parser.add_argument("--no-explain", action="store_true", help="skip the trace of a netlist failure")
     args = parser.parse_args()
+    build = os.path.join(ROOT, args.build)
+    args.slice_netlist = args.slice_netlist or os.path.join(build, "slice/results/1_synth.v")
+    args.tile_netlist = args.tile_netlist or os.path.join(build, "tile/results/1_synth.v")
 
     work = os.path.join(args.work, args.level + ("_case" if args.case else ""))
     os.makedirs(work, exist_ok=True)

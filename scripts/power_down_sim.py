@@ -159,13 +159,13 @@ def plant_bypass(modules, design, case_path, level):
 def slice_netlists(args, work):
     """The tile's final database, written with its supply pins so that the
     VDD_XB cells are known by supply, and the slice's final netlist."""
-    tile = args.tile_netlist or tile_from_database(work, args.threads)
-    top = args.slice_netlist or os.path.join(ROOT, "build/slice/results/6_final.v")
+    tile = args.tile_netlist or tile_from_database(args.build, work, args.threads)
+    top = args.slice_netlist or os.path.join(ROOT, args.build, "slice/results/6_final.v")
     return sim.need_file(tile, "tile netlist"), sim.need_file(top, "slice netlist")
 
 
-def tile_from_database(work, threads):
-    return sim.odb_to_verilog(os.path.join(ROOT, "build/tile/results/6_final.odb"),
+def tile_from_database(build, work, threads):
+    return sim.odb_to_verilog(os.path.join(ROOT, build, "tile/results/6_final.odb"),
                               os.path.join(work, "tile_6_final.v"), threads)
 
 
@@ -225,6 +225,7 @@ def main():
     parser.add_argument("--tile-netlist", help="default: written from the tile's final database")
     parser.add_argument("--slice-netlist", help="default: the slice's final netlist")
     parser.add_argument("--case", help="a clamp bypassed in a copy; the bench must then fail")
+    parser.add_argument("--build", default="build", help="build folder of the grade, from the root")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks_sim/power_down"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, help="seconds for each tool; default 1800 for the tile, 5400 for the slice")
@@ -236,7 +237,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     models = sim.read_kit_models()
     if level == "tile":
-        paths = [sim.need_file(args.tile_netlist or tile_from_database(work, args.threads), "tile netlist")]
+        paths = [sim.need_file(args.tile_netlist or tile_from_database(args.build, work, args.threads), "tile netlist")]
         top = "eland_tile"
     else:
         paths = list(slice_netlists(args, work))
@@ -246,7 +247,7 @@ def main():
     if top not in modules or "eland_tile" not in modules:
         sim.fail(f"the netlists do not define both {top} and eland_tile")
     if not args.tile_netlist:
-        same_instances(modules, os.path.join(ROOT, "build/tile/results/6_final.v"))
+        same_instances(modules, os.path.join(ROOT, args.build, "tile/results/6_final.v"))
     design = sim.Design(modules, top, models)
     if args.case:
         plant_bypass(modules, design, args.case, level)

@@ -21,10 +21,10 @@ CHECK_CYCLES = 96
 SHIFT_CYCLES = 200
 
 
-def latest_netlist(level, work, threads):
+def latest_netlist(build, level, work, threads):
     """The netlist of the latest stage of a level's flow. Stage databases
     are named so that a later stage sorts after an earlier one."""
-    results = os.path.join(ROOT, "build", level, "results")
+    results = os.path.join(ROOT, build, level, "results")
     databases = sorted(glob.glob(os.path.join(results, "[1-6]_*.odb")), key=os.path.basename)
     if databases:
         odb = databases[-1]
@@ -261,7 +261,8 @@ def main():
     parser.add_argument("--tile-netlist", help="default: from the latest tile database")
     parser.add_argument("--slice-netlist", help="default: from the latest slice database")
     parser.add_argument("--flush", action="store_true", help="slice: shift a pattern through the full chains")
-    parser.add_argument("--chain-file", help="order file of the tile's chains; default build/tile/reports/scan_chains.txt")
+    parser.add_argument("--build", default="build", help="build folder of the grade, from the root")
+    parser.add_argument("--chain-file", help="order file of the tile's chains; default BUILD/tile/reports/scan_chains.txt")
     parser.add_argument("--case", help="a cut link planted in a copy; the shift simulation must then fail")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks_sim/scan_shift"))
     parser.add_argument("--threads", type=int, default=2)
@@ -272,10 +273,10 @@ def main():
     work = os.path.join(args.work, args.level + ("_case" if args.case else ""))
     os.makedirs(work, exist_ok=True)
     models = sim.read_kit_models()
-    tile_netlist = args.tile_netlist or latest_netlist("tile", work, args.threads)
+    tile_netlist = args.tile_netlist or latest_netlist(args.build, "tile", work, args.threads)
     paths = [sim.need_file(tile_netlist, "tile netlist")]
     if args.level == "slice":
-        slice_netlist = args.slice_netlist or latest_netlist("slice", work, args.threads)
+        slice_netlist = args.slice_netlist or latest_netlist(args.build, "slice", work, args.threads)
         paths.append(sim.need_file(slice_netlist, "slice netlist"))
     sim.say("netlists: " + ", ".join(os.path.relpath(path, ROOT) for path in paths))
     modules = sim.read_netlists(paths)
@@ -286,7 +287,7 @@ def main():
 
     results, off_chain, _ = trace_chains(design, chains)
     failures = report_chains(design, results, off_chain, chains, allowed)
-    chain_file = args.chain_file or os.path.join(ROOT, "build/tile/reports/scan_chains.txt")
+    chain_file = args.chain_file or os.path.join(ROOT, args.build, "tile/reports/scan_chains.txt")
     if args.level == "tile" and os.path.isfile(chain_file):
         failures += compare_chain_file(design, results, chain_file)
     elif args.level == "tile":

@@ -15,6 +15,34 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 check_setup -verbose >> $timing
 
+# worst path of each class
+proc report_class {channel label args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    puts $channel [format "%-26s no path" $label]
+    return
+  }
+  set path [lindex $paths 0]
+  puts $channel [format "%-26s %8.1f  %s -> %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set column_in [get_ports {n_in_* n_seg_in s_in_* s_seg_in chain_in_* resp_in_* tile_id*}]
+set column_out [get_ports {n_out_* n_seg_out s_out_* s_seg_out chain_out_* resp_out_*}]
+set side_in [get_ports {w_in_* w_seg_in e_in_* e_seg_in}]
+set side_out [get_ports {w_out_* w_seg_out e_out_* e_seg_out}]
+set classes [open $reports/${stage}_classes.rpt w]
+puts $classes "class                      slack_ps  worst path"
+report_class $classes "register to register" -from [all_registers] -to [all_registers]
+report_class $classes "column inputs" -from $column_in
+report_class $classes "side inputs" -from $side_in
+report_class $classes "column outputs" -to $column_out
+report_class $classes "side outputs" -to $side_out
+report_class $classes "clamp enables" -from [get_cells u_slot_seq/clamp_open*]
+report_class $classes "XB clock enable" -from [get_cells u_slot_seq/xb_clock_on*]
+report_class $classes "slot count" -from [get_ports chain_in_count*]
+close $classes
+
 # utilisation of the core, the fence and the ring
 proc box_area {box} {
   return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]

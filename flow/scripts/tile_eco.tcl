@@ -424,7 +424,7 @@ read_spef -corner slow $results/5_eco_$mode.spef
 read_spef -corner fast $results/5_eco_$mode.spef
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc constraints/eland_tile_$mode.sdc
+read_sdc [file dirname $::env(TILE_SDC)]/eland_tile_$mode.sdc
 if {$mode ne "shift"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
@@ -491,11 +491,14 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $set
 puts "ports buffered: [llength $buffered]"
 
 # threshold voltage swaps
-# The kit's RVT and LVT cells of one function and size share their outline
-# and pins, so a swap moves no cell and keeps the routed wires. Cells on
-# setup paths short of the target go from RVT to LVT. Cells on hold paths
-# short of the target go from LVT to RVT, unless that takes a path through
+# The kit's cells of one function and size share their outline and pins
+# across thresholds, so a swap moves no cell and keeps the routed wires.
+# Cells on setup paths short of the target take one step of the grade's
+# ladder a round (RVT to LVT, and in grade 2 LVT to SLVT). Cells on hold
+# paths short of the target step back, unless that takes a path through
 # them below the setup target.
+set setup_steps $::env(TILE_ECO_VT_STEPS)
+set hold_steps [lreverse $setup_steps]
 set wrappers [wrapper_cells]
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
@@ -504,11 +507,16 @@ for {set round 0} {$round < 4} {incr round} {
       -group_path_count 200 -endpoint_path_count 1] {
     foreach inst [dict keys [data_cells $path_end]] {
       if {$inst ni $wrappers} {
-        incr count [swap_vt $inst R L]
+        foreach {from to} $setup_steps {
+          if {[swap_vt $inst $from $to]} {
+            incr count
+            break
+          }
+        }
       }
     }
   }
-  puts "setup round $round: $count cells to LVT"
+  puts "setup round $round: $count cells one threshold faster"
   incr swapped $count
   if {$count == 0} {
     break
@@ -524,17 +532,24 @@ for {set round 0} {$round < 4} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
       -group_path_count 200 -endpoint_path_count 1] {
     dict for {inst pins} [data_cells $path_end] {
-      if {$inst ni $wrappers && [swap_vt $inst L R]} {
+      if {$inst in $wrappers} {
+        continue
+      }
+      foreach {from to} $hold_steps {
+        if {![swap_vt $inst $from $to]} {
+          continue
+        }
         if {[setup_slack $pins] < $setup_target} {
-          swap_vt $inst R L
+          swap_vt $inst $to $from
           set edits [lrange $edits 0 end-2]
         } else {
           incr count
         }
+        break
       }
     }
   }
-  puts "hold round $round: $count cells to RVT"
+  puts "hold round $round: $count cells one threshold slower"
   incr swapped $count
   if {$count == 0} {
     break

@@ -8,7 +8,7 @@ foreach corner {slow fast} {
 }
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc constraints/eland_tile_$mode.sdc
+read_sdc [file dirname $::env(TILE_SDC)]/eland_tile_$mode.sdc
 set_propagated_clock [all_clocks]
 stage_summary 6_eco_$mode $reports/6_eco_timing_$mode.txt
 report_checks -path_delay max -scenes slow -through [get_nets eco_*] -digits 1 > $reports/6_eco_paths_$mode.rpt

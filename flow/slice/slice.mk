@@ -1,5 +1,5 @@
 # slice
-SLICE_BUILD := build/slice
+SLICE_BUILD := $(BUILD)/slice
 SLICE_RESULTS := $(SLICE_BUILD)/results
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 SLICE_LOGS := $(SLICE_BUILD)/logs
@@ -11,7 +11,7 @@ SLICE_OPENROAD := openroad -no_init -exit -threads $(SLICE_THREADS)
 include flow/slice/rtl.mk
 SLICE_RTL := $(addprefix rtl/,$(SLICE_RTL_FILES))
 
-SLICE_SDC := constraints/eland_rt_func.sdc
+SLICE_SDC := $(CONSTRAINTS)/eland_rt_func.sdc
 SLICE_VT ?= RVT LVT
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -24,8 +24,8 @@ SLICE_CLOCK_LAYERS := M6-M7
 # one until it exists. Each corner is written in a session of its own, from
 # constraints without a driving cell, because write_timing_model adds the
 # driver into every arc.
-TILE_VIEW_ODB ?= $(firstword $(wildcard $(addprefix build/tile/results/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
-TILE_VIEW_SDC ?= constraints/eland_tile_func.sdc
+TILE_VIEW_ODB ?= $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
+TILE_VIEW_SDC ?= $(CONSTRAINTS)/eland_tile_func.sdc
 TILE_VIEW_VT ?= RVT LVT SLVT
 
 # Slew at the tile pins in ps, from flat timing of run S5: clk is the mean
@@ -41,7 +41,7 @@ TILE_VIEW_SLEWS = $(foreach corner,SS TT FF,$(TILE_VIEW_CLOCK_SLEW_$(corner)) $(
 SLICE_TILE_LEF ?= $(SLICE_VIEWS)/eland_tile.lef
 SLICE_TILE_LIB ?= $(SLICE_VIEWS)/eland_tile_SS.lib
 SLICE_TILE_LIB_FAST ?= $(SLICE_VIEWS)/eland_tile_FF.lib
-SLICE_TILE_GDS ?= build/tile/results/6_final.gds
+SLICE_TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
 
 SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/slice/config.mk \
@@ -51,13 +51,16 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(SLICE_LOGS)) \
   OBJECTS_DIR=$(abspath $(SLICE_BUILD)/objects) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
+  ABC_CLOCK_PERIOD_IN_PS=$(CLOCK_PERIOD_PS) \
   ASAP7_USE_VT="$(SLICE_VT)" \
   DONT_USE_CELLS="$(SLICE_DONT_USE)" \
   NUM_CORES=$(SLICE_THREADS)
 
 # settings of the own stages, read from the configuration, and the ones that
 # each stage depends on
-SLICE_SETTINGS = $(shell sed -n 's/^export \(SLICE_[A-Z0-9_]*\) ?= \(.*\)/\1=\2/p' flow/slice/config.mk)
+SLICE_CONFIG_SETTINGS = $(shell sed -n 's/^export \(SLICE_[A-Z0-9_]*\) ?= \(.*\)/\1=\2/p' flow/slice/config.mk)
+SLICE_SETTINGS = $(foreach setting,$(SLICE_CONFIG_SETTINGS), \
+  $(or $(filter $(firstword $(subst =, ,$(setting)))=%,$(GRADE_SLICE_SETTINGS)),$(setting)))
 SLICE_PDN_SETTINGS = $(filter SLICE_M%,$(SLICE_SETTINGS))
 SLICE_PLACE_SETTINGS = $(filter SLICE_PLACE_%,$(SLICE_SETTINGS))
 SLICE_CTS_SETTINGS = $(filter SLICE_CTS_%,$(SLICE_SETTINGS))
@@ -80,10 +83,10 @@ SLICE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(SLICE_SETTINGS)
 
 # From the clock tree on, the slow and the fast corner are timed together,
-# and SLVT is loaded for the clock cells alone.
+# and SLVT is loaded, in grade 1 for the clock cells alone.
 SLICE_LAYOUT_VT := $(SLICE_VT) SLVT
 SLICE_BACKEND_ENV = TILE_LIB_FAST=$(SLICE_TILE_LIB_FAST) ASAP7_USE_VT="$(SLICE_LAYOUT_VT)" \
-  DONT_USE_CELLS="$(SLICE_DONT_USE) *_ASAP7_75t_SL"
+  DONT_USE_CELLS="$(SLICE_DONT_USE) $(SLICE_LAYOUT_VT_DONT_USE)"
 
 SLICE_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SLICE_LAYOUT_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
@@ -271,4 +274,4 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 # tools' time-outs are stretched.
 SLICE_SIGNOFF_OUT ?= $(SLICE_BUILD)/signoff
 slice-signoff: slice-final
-	signoff run signoff/eland_rt.toml -j $(SLICE_THREADS) --out $(SLICE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/eland_rt$(SIGNOFF_SUFFIX).toml -j $(SLICE_THREADS) --out $(SLICE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -1,0 +1,17 @@
+# grade 1: 1.06 GHz at SS, the released design
+BUILD := build
+CONSTRAINTS := constraints
+VIEWS := views
+SIGNOFF_SUFFIX :=
+CLOCK_PERIOD_PS := 943
+
+# SLVT is left to the clock cells
+TILE_LAYOUT_VT_DONT_USE := *_ASAP7_75t_SL
+SLICE_LAYOUT_VT_DONT_USE := *_ASAP7_75t_SL
+
+# stage settings that differ from the flow's defaults
+GRADE_SLICE_SETTINGS :=
+GRADE_FILES :=
+
+# threshold steps of the tile's ECO on setup paths, from and to
+TILE_ECO_VT_STEPS := R L
