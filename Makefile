@@ -69,7 +69,7 @@ TILE_CLOCK_LAYERS := M4-M6
 TILE_ENV := TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CLOCK_LAYERS) \
   TILE_RESULTS=$(TILE_RESULTS) TILE_REPORTS=$(TILE_REPORTS) \
   TILE_SDC=$(TILE_SDC) TILE_LIBS="$(TILE_LIBS)" TILE_DONT_USE="$(TILE_LAYOUT_DONT_USE)" \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_VT="$(TILE_VT)"
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_VT="$(TILE_VT)" TILE_M5_PITCH=$(TILE_M5_PITCH)
 
 # A stage runs again when the content of its inputs or its settings change,
 # not their dates: each stamp is rewritten only when its hash changes.
@@ -107,7 +107,7 @@ TILE_SIZING_ENV := TILE_RESULTS=$(TILE_SIZING)/results TILE_REPORTS=$(TILE_SIZIN
 $(TILE_STAMPS)/sizing: $(TILE_RESULTS)/1_synth.v FORCE
 	$(call stamp,$@,$< $(TILE_RESULTS)/1_synth.odb $(TILE_SDC) $(TILE_LIBS) flow/scripts/tile_load.tcl \
 	  flow/scripts/tile_floorplan.tcl flow/scripts/tile_pdn.tcl flow/scripts/scan_swap.tcl \
-	  flow/scripts/tile_global_place.tcl flow/scripts/spares.tcl flow/scripts/tile_area.tcl,$(TILE_VT) $(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS))
+	  flow/scripts/tile_global_place.tcl flow/scripts/spares.tcl flow/scripts/tile_area.tcl,$(TILE_VT) $(TILE_SIGNAL_LAYERS) $(TILE_CLOCK_LAYERS) $(TILE_M5_PITCH))
 
 $(TILE_SIZING)/area.txt: $(TILE_STAMPS)/sizing
 	mkdir -p $(TILE_SIZING)/results
@@ -125,7 +125,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
 	$(call run_stage,flow/scripts/tile_floorplan.tcl,2_floorplan,TILE_AREA_FILE=$(TILE_SIZING)/area.txt)
 
 $(TILE_STAMPS)/pdn: $(TILE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< flow/scripts/tile_load.tcl flow/scripts/tile_pdn.tcl,)
+	$(call stamp,$@,$< flow/scripts/tile_load.tcl flow/scripts/tile_pdn.tcl,$(TILE_M5_PITCH))
 
 $(TILE_RESULTS)/2_pdn.odb: $(TILE_STAMPS)/pdn
 	$(call run_stage,flow/scripts/tile_pdn.tcl,2_pdn)

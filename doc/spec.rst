@@ -1140,6 +1140,213 @@ wholly inside the pad. With the grid of the section Static IR drop a pad has
 24 such points on VDD_XB, 14 on VDD and 9 on VSS. The generator writes them
 one line a bump, and the sign-off configuration carries them as written.
 
+Grade 2 (1.20 GHz)
+------------------
+
+Grade 2 is the same slice closed at 1.20 GHz at the slow corner (SS, 0.63 V,
+100 C), with the function, ports, modes, power intent and spare cells of
+grade 1. It is built from the same RTL and scripts with its own constraints,
+limits and build folder. The core period is 833 ps in ``func`` and
+``func_xboff``. The block-column ports take 333 ps, and the column-end
+links, ``slot_sync`` and the scan ports on ``clk`` 417 ps (grade 1 943, 377
+and 472 ps). Crossing and asynchronous paths are bounded by 833 ps. ``pclk``
+and scan shift stay at 100 MHz, APB at 5 ns, the uncertainties at 28 ps and
+8 ps, and every other limit as in grade 1.
+
+Port budgets
+~~~~~~~~~~~~
+
+The method of section Port budgets of the tile is kept. A path between two
+tiles, or between a tile and a column-end unit or the south region, has
+``833 - 28 - 50 = 755`` ps for its two halves, 380 ps for the receiving tile
+and 375 ps for the sending one.
+
+=========================================================== ====== ====== ====== ======
+tile ports                                                  input  output inside inside
+                                                            delay  delay  in     out
+=========================================================== ====== ====== ====== ======
+``n_*``, ``s_*``, ``chain_*``, ``resp_*``, ``tile_id``      425 ps 430 ps 380 ps 375 ps
+``w_*``, ``e_*``                                            405 ps 405 ps 400 ps 400 ps
+``scan_in``, ``scan_out``                                   487 ps 487 ps 318 ps 318 ps
+=========================================================== ====== ====== ====== ======
+
+A west or east pin meets a slice port at 333 ps, which leaves
+``833 - 28 - 333 = 472`` ps. The tile takes 400 ps, and the side channel's
+buffer and wire (21 ps in, 26 ps out, S8) and the tile's clock offset (at
+most the trunk mismatch of 30 ps) take 72 ps.
+
+The chains on ``clk`` enter tile 0 and leave tile 7 through one port buffer
+to slice ports at 417 ps, so the scan pins take 417 ps plus about 70 ps as
+the west and east pins do. The column figure would leave 375 ps plus 26 ps of
+buffer against ``833 - 28 - 417 = 388`` ps. In ``shift`` every tile port
+keeps these figures, and minimum delays stay 0.
+
+Timed at 833 ps against these budgets, with the scan pins at the column
+figure, the released tile fails in five classes (T9):
+
+=============================================================== ========= =========
+class                                                           endpoints worst
+=============================================================== ========= =========
+readback, ``chain_out_req_word`` to ``slot_data_q``              130       -86.7 ps
+segment inputs of the four sides, and ``chain_in_count``        261       -56.6 ps
+clamp enable to ``e_out_*``, ``w_out_*``, ``n_out_*``, scan      342       -45.9 ps
+clock-gate enables                                              12        -41.2 ps
+other register paths                                            3         -7.7 ps
+=============================================================== ========= =========
+
+WNS is -86.7 ps and TNS -20.2 ns in ``func``, -58.7 ps and -10.8 ns in
+``func_xboff``. The tile was repaired for 943 ps, with SLVT barred from logic.
+
+Clamp enables
+~~~~~~~~~~~~~
+
+In ``func`` the clamp enable is a single-cycle path from the ``clamp_open``
+register of ``u_slot_seq`` through an inverter and a buffer tree (fanout 8,
+23 and 30) to the 520 clamp AND gates and the port. It is held to the inside
+figure of that port, 400 ps on ``w_out_*`` and ``e_out_*``, 375 ps on
+``n_out_*`` and ``s_out_*`` and 318 ps on ``scan_out``. It has no multicycle
+path, because closing the clamps changes the output in the same cycle and a
+late edge would reach the neighbour's register. The flow restores the clamps
+to their kit master (``AND2x2`` in RVT) after each repair, so repair works on
+the tree.
+
+In ``func_xboff`` the power sequencer holds the clamps closed. Case analysis
+sets ``QN`` of ``clamp_open`` and ``xb_clock_on`` to 1 in every tile (and in
+the power sequencer), so every clamp output is 0, the enable tree is untimed
+and the fence registers are unclocked.
+
+Clock
+~~~~~
+
+The limits and aims of section Clock insertion and skew are kept (565 ps
+and 80 ps, with a trunk share of 20 ps in the skew aim). The 50 ps between
+registers of two tiles keeps its grade-1 split, 30 ps of trunk mismatch and
+20 ps of spread between the two tiles' trees, and flat timing holds the trunk
+to 30 ps. The taller tile adds about 1 ps to the trunk, so flat timing is
+expected at about 556 ps of insertion, 54 ps of skew and 8 ps of trunk
+mismatch at SS (estimate, from 554.3 ps, 53.7 ps and 7.8 ps in S8 on T9).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with frequency (943 / 833 = 1.132) and leakage does not.
+The figures are sign-off's TT power at the workload, with 18 uW a tile added
+for the SLVT logic of section Threshold voltages (110 uW at SS).
+
+================================ ================ =================
+power at the workload            T9, S8           grade 2, estimate
+================================ ================ =================
+tile, dynamic                    18.28 mW         20.70 mW
+tile, leakage                    0.029 mW         0.047 mW
+tile, VDD / VDD_XB               9.77 / 8.54 mW   11.08 / 9.67 mW
+tile, total                      18.31 mW         20.75 mW
+slice's own cells                17.77 mW         20.12 mW
+slice, total                     164.27 mW        186.1 mW
+================================ ================ =================
+
+A tile draws 15.8 mA from VDD and 13.8 mA from VDD_XB and returns 29.6 mA
+through VSS. Sign-off's slice analysis charges each tile's whole power to
+every supply it touches, 265.9 mA on VDD and VSS and 237.1 mA on VDD_XB. The
+grade-1 grids would read 0.65% (VDD), 0.43% (VDD_XB) and 0.47% (VSS) in the
+tile and 1.94%, 1.80% and 1.90% in the slice. These and the grid figures
+below are estimates, from the analysis of the T9 and S8 databases at
+grade-2 power.
+
+The split is tile 0.35% and slice 2.05% on each rail, 2.4% together and
+3.0% at 1.25 times the load, which leaves each level a margin of about 5%
+over its estimate below. The tile's M5 pairs repeat every 2.7 um in both
+grids instead of 5.4 um, and the tile then reads 0.27% (VDD), 0.20% (VDD_XB)
+and 0.30% (VSS). The ring's pairs alone leave VSS at 0.41% and VDD_XB at
+0.43%, and M6 pairs every 2.7 um in the ring take VDD only to 0.53%. Power
+then holds about 14% of M5's tracks instead of 7%, against about 22% that T9
+routes on M5, and the first grade-2 placement must route globally without
+overflow.
+
+The slice keeps the grid of section Static IR drop at up to 1.94%. A slice
+share of 1.7% cannot be met, because M8 and M9 (1.84 um straps 1.017 um
+apart) stand at the deck's 2 um width and 1 um spacing and M7 at its widest
+strap. Moving straps between supplies pays each gain on another rail:
+
+============================================================= ====== ====== ======
+slice grid at grade-2 power                                   VDD    VSS    VDD_XB
+============================================================= ====== ====== ======
+grade-1 grid                                                  1.94%  1.90%  1.80%
+M8 straps four VDD_XB and two VDD to three each               1.68%  1.90%  2.08%
+M7 sets of 12 straps in 7.68 um, no signal track, 4 of each   1.68%  1.75%  1.97%
+M7 sets of 12 straps in 7.68 um, VDD_XB 5, VSS 4, VDD 3       1.83%  1.75%  1.85%
+============================================================= ====== ====== ======
+
+The last row, which takes the signal track from every M7 gap over the
+column, is the fallback if the built slice draws more than 3% above the
+estimate. With the worst points of both levels added, the rails reach 2.76%
+(VDD), 2.50% (VDD_XB) and 2.75% (VSS) at 1.25 times the load.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Logic is synthesised in RVT and LVT as in grade 1. Repair at placement,
+clock tree and routing, and the tile ECO's ladder, may take SLVT for
+combinational cells and buffers. Flops and clock gates are never swapped,
+because scan flops and ICG cells are dont_use for repair and the ECO skips
+sequential cells. SLVT scan flops would take 15 scan links of T9 to a hold
+slack of -4.4 ps at FF.
+
+======== ===================== ===================== ====================== =======================
+cell     SS delay, R / L / SL  FF delay, R / L / SL  TT leakage, R / L / SL SS leakage, R / L / SL
+======== ===================== ===================== ====================== =======================
+INVx2    15.3 / 12.0 / 9.7 ps  8.8 / 6.9 / 5.7 ps    0.10 / 1.0 / 10.2 nW   1.4 / 9.7 / 61 nW
+BUFx4    41.9 / 32.5 / 27.2    23.3 / 19.6 / 17.4    0.24 / 2.3 / 23.8      3.3 / 22.6 / 144
+NAND2x1  24.7 / 19.2 / 15.8    13.6 / 11.0 / 9.2     0.09 / 0.85 / 8.5      1.0 / 7.2 / 46
+AO22x1   45.4 / 34.4 / 27.8    23.2 / 18.8 / 16.1    0.11 / 1.1 / 10.7      1.5 / 10.3 / 66
+DFFHQNx1 87.3 / 64.9 / 51.8    42.8 / 34.5 / 29.4    0.23 / 2.2 / 22.5      3.1 / 21.5 / 137
+======== ===================== ===================== ====================== =======================
+
+Delays (rise and fall mean, 20 ps slew, 2 fF) are from the kit's Liberty
+files. SLVT is about 19% faster than LVT at SS and 15% at FF, and leaks ten
+times as much at TT and six times at SS.
+
+One threshold step a round on every cell of a failing path, as the ECO
+takes them, closes the T9 database at 833 ps at +5.3 ps in ``func`` and
++3.3 ps in ``func_xboff``, and hold at FF stays at +8.7 ps. It moves 1,457
+cells from RVT to LVT and 1,321 to SLVT. Of those, 1,197 are in the fallback
+network (OR, AOI and OA gates of the segment muxes and their input buffers),
+98 in the slot tables' readback, 16 in the chain node and 10 are port
+buffers. The same steps take 12 of the slice's own cells to SLVT.
+
+A tile then holds 1,830 SLVT cells (509 clock cells) and the slice's own
+logic 134, 6.6% of the slice with each tile counted eight times (1.87% in S8
+on T9), or 12.3% with every cell of every failing path in SLVT, 2,930 a tile
+(estimates). ``make slvt-check`` holds the final netlists to 25%.
+
+Area
+~~~~
+
+The tile is sized as in section Tile size and the fence/ring split, under the
+grade-2 constraints. Synthesis gives the grade-1 netlist (21,861 cells), and
+global placement's repair adds 20 um2.
+
+=========================================== ================== ==================
+quantity                                    T9                 grade 2, estimate
+=========================================== ================== ==================
+cell area at the start, ``A`` (um2)         3,135.4            3,155.5
+fence group, ``A_X`` (um2)                  1,407.6            1,405.9
+fence (um)                                  52.056 x 51.840    51.948 x 51.840
+core (um)                                   77.976 x 77.760    78.300 x 78.300
+die (um)                                    80.136 x 79.920    80.460 x 80.460
+die area (um2)                              6,404.5            6,473.8
+ring width, gap included (um)               12.960             13.176
+start utilisation, core / fence / ring (%)  51.7 / 52.2 / 53.2 51.5 / 52.2 / 52.6
+final cell area (um2)                       3,420.8            3,490
+=========================================== ================== ==================
+
+The grade-2 die exceeds the 6,450 um2 bound of the grade-1 outline, so the
+grade-2 tile is held to 6,320 to 6,630 um2. Threshold swaps cost no area.
+The final cell area allows 50 um2 more upsizing and buffering than T9 on the
+classes above, and the hold buffers of grade 1, since hold at FF does not
+move. The slice grows with the tile pitch to about 93.1 x 699.0 um (65,100
+um2, estimate) against 64,475 um2 (S8) and the 68,000 um2 limit, and keeps
+its 2 x 17 bump array.
+
 Verification
 ------------
 

@@ -15,3 +15,6 @@ GRADE_FILES :=
 
 # threshold steps of the tile's ECO on setup paths, from and to
 TILE_ECO_VT_STEPS := R L
+
+# pitch of the tile's M5 strap pairs in um
+TILE_M5_PITCH := 5.4

@@ -17,3 +17,7 @@ GRADE_FILES := flow/grade2.mk
 
 # threshold steps of the tile's ECO on setup paths, from and to
 TILE_ECO_VT_STEPS := R L L SL
+
+# pitch of the tile's M5 strap pairs in um: half of grade 1's, for the
+# tile's share of the IR drop at 1.20 GHz
+TILE_M5_PITCH := 2.7

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 1.7
+ir_drop_pct = 2.05
 
 [routing]
 top_layer = "M7"

@@ -22,9 +22,18 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
-name = ["n_*", "s_*", "chain_*", "resp_*", "scan_in*", "scan_out*", "tile_id*"]
+name = ["n_*", "s_*", "chain_*", "resp_*", "tile_id*"]
 input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.43]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# The chains meet the slice's scan ports at tile 0 and tile 7 through one
+# port buffer, as the west and east pins meet the block-column ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.487]
+output_ns = [0.0, 0.487]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

@@ -24,12 +24,21 @@ set clk_mean [at_mean_arrival clk]
 # run tile to tile like the chain ports. Every path between two tiles, or
 # between a tile and a column end, has 833 - 28 - 50 = 755 ps for its two
 # halves at the functional period, and 425 + 430 leaves 380 + 375 of it.
-set column_in [get_ports {n_in_* n_seg_in s_in_* s_seg_in chain_in_* resp_in_* scan_in}]
-set column_out [get_ports {n_out_* n_seg_out s_out_* s_seg_out chain_out_* resp_out_* scan_out}]
+set column_in [get_ports {n_in_* n_seg_in s_in_* s_seg_in chain_in_* resp_in_*}]
+set column_out [get_ports {n_out_* n_seg_out s_out_* s_seg_out chain_out_* resp_out_*}]
 set_input_delay {*}$clk_mean -max 425 $column_in
 set_input_delay {*}$clk_mean -min 0 $column_in
 set_output_delay {*}$clk_mean -max 430 $column_out
 set_output_delay {*}$clk_mean -min 0 $column_out
+
+# The chains on clk enter tile 0 and leave tile 7 through one port buffer to
+# the slice's scan ports at 417 ps, so the scan pins take 417 ps plus about
+# 70 ps, as the west and east pins do. Between two tiles this leaves 318 +
+# 318 ps of the 755.
+set_input_delay {*}$clk_mean -max 487 [get_ports scan_in]
+set_input_delay {*}$clk_mean -min 0 [get_ports scan_in]
+set_output_delay {*}$clk_mean -max 487 [get_ports scan_out]
+set_output_delay {*}$clk_mean -min 0 [get_ports scan_out]
 
 # tile_id is tied to a different constant at the slice for each instance, so
 # no case analysis can stand for it here. It is timed as a chain input.

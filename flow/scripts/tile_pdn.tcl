@@ -14,7 +14,9 @@ puts "fence cells on VDD_XB: [connect_fence_supply]"
 
 # Two grids of the same pattern. The fence has its own rails and straps on
 # VDD_XB and VSS, the ring its own on VDD and VSS; pdngen keeps the ring's
-# straps off the fence. The M6 straps are the power pins.
+# straps off the fence. The M6 straps are the power pins. The pitch of the M5
+# pairs follows the grade's current.
+set m5_pitch $::env(TILE_M5_PITCH)
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name XB -region XB -power VDD_XB -ground VSS
 
@@ -22,7 +24,7 @@ foreach {grid domain} {ring CORE fence XB} {
   define_pdn_grid -name $grid -voltage_domains $domain -pins M6
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
