@@ -649,3 +649,68 @@ in scan, in the clamps and in timing.
      - The splice step counts the pads (E3: 47 inside a pin and 10
        overhanging; E4: 53 and 12) and fails on any M1 wire or pad off a
        pin (``make eco-footprint-case``).
+
+Review of the grade 2 plan
+--------------------------
+
+The section Grade 2 (1.20 GHz) of the specification was reviewed against the
+requirements and the grade's targets before the first grade-2 placement. The
+review re-timed the released tile (run T9) at 833 ps with the grade-2
+constraints, and looked for faults in the port budgets, in hold with SLVT
+cells, in the IR drop split and in the clamps' timing in ``func`` and
+``func_xboff``. SLVT on every cell of every near-failing setup path left the
+tile's hold at FF at +8.7 ps and its port holds at 12.2 ps or more, and the
+current budget, the IR split and the outline recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 31 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix as built
+     - covered by
+   * - 1
+     - With the scan pins at 487 ps (318 ps inside the tile), the clamp
+       enable from ``clamp_open`` through the scan-exit clamp to
+       ``scan_out[1]`` arrived at 607.2 ps against 513.5 ps on T9 (-93.6
+       ps), worse than the plan's stated worst path. SLVT on every cell of
+       it but the register and the clamp left -32.8 ps, since most of the
+       delay is the enable tree's wire and load, so the plan's closure by
+       threshold steps alone did not hold.
+     - serious
+     - No exception is taken. The path stays single-cycle, and the scan
+       pins are listed as a class of their own in the tile's reports.
+       Repair after the clock tree, which first sees the stitched chains,
+       gives the scan-exit clamps' OR gate a branch of its own off the
+       enable tree (grade-2 run T10: -0.7 ps after the tree, +0.2 ps at
+       global route).
+     - Sign-off's slack item of the grade-2 tile in ``func``; the class
+       report of each stage (``*_timing.rpt``, ``3_place_classes.rpt``).
+   * - 2
+     - The slice counts port budgets from the mean of early and late clock
+       arrival, so a tile launching on the late trunk is about 17 ps later
+       again. At the full 30 ps trunk mismatch that the split allows, a
+       west or east output needs 400 + 26 + 30 + 16.9 = 472.9 ps against
+       833 - 28 - 333 = 472 ps. Flat timing printed the trunk mismatch
+       against its 30 ps budget but did not fail on it.
+     - minor
+     - Flat timing fails a trunk mismatch over 30 ps and an end-region
+       offset over 20 ps, in both grades. The measured mismatch (7.8 ps at
+       SS in grade 1) leaves the 17 ps. Flat timing times the real port
+       paths, so a late tile shows as port slack.
+     - ``make flat-timing`` in each grade; ``make flat-timing-trunk-case``
+       (tile 3's clock behind six buffers, 152.0 ps) fails the trunk item.
+   * - 3
+     - The grade-2 slice configuration fed the IR analysis at the grade-1
+       bump sites, written for the 92.808 x 694.710 um outline. On the
+       grade-2 outline the pads move by up to 2.15 um, so feed points fall
+       off their pads.
+     - minor
+     - The bump map and the feed points of grade 2 are written from the
+       grade-2 slice floorplan into ``views/grade2`` and its
+       configuration.
+     - ``make bump-check GRADE=2`` (every feed point wholly under a pad of
+       its net).
+

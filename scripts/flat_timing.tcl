@@ -606,13 +606,12 @@ foreach tile $tiles {
 }
 if {[llength $tile_arrivals] == 8} {
   set trunk [expr {[tcl::mathfunc::max {*}$tile_arrivals] - [tcl::mathfunc::min {*}$tile_arrivals]}]
-  puts [format "trunk mismatch %.1f ps, budget %.0f ps: %s" $trunk $trunk_budget \
-    [expr {$trunk <= $trunk_budget ? "within" : "over"}]]
+  check [expr {$trunk <= $trunk_budget}] [format "trunk mismatch %.1f ps, budget %.0f ps" $trunk $trunk_budget]
 }
 if {$tile_count > 0 && $end_count > 0} {
   set offset [expr {$end_sum / $end_count - $tile_sum / $tile_count}]
-  puts [format "end-region offset %.1f ps (mean of %d end-region flops against %d tile flops), budget %.0f ps: %s" \
-    $offset $end_count $tile_count $end_budget [expr {abs($offset) <= $end_budget ? "within" : "over"}]]
+  check [expr {abs($offset) <= $end_budget}] [format "end-region offset %.1f ps (mean of %d end-region flops against %d tile flops), budget %.0f ps" \
+    $offset $end_count $tile_count $end_budget]
 } else {
   lappend not_done "end-region offset: $end_count end-region and $tile_count tile flops on clk"
 }

@@ -38,6 +38,8 @@ report_class $classes "column inputs" -from $column_in
 report_class $classes "side inputs" -from $side_in
 report_class $classes "column outputs" -to $column_out
 report_class $classes "side outputs" -to $side_out
+report_class $classes "scan pins in" -from [get_ports scan_in*]
+report_class $classes "scan pins out" -to [get_ports scan_out*]
 report_class $classes "clamp enables" -from [get_cells u_slot_seq/clamp_open*]
 report_class $classes "XB clock enable" -from [get_cells u_slot_seq/xb_clock_on*]
 report_class $classes "slot count" -from [get_ports chain_in_count*]
