@@ -75,7 +75,7 @@ TILE_ENV := TILE_SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) TILE_CLOCK_LAYERS=$(TILE_CL
 # not their dates: each stamp is rewritten only when its hash changes.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) $(GRADE_FILES) | cut -c1-64; echo '$(3)'; } > $(1).new
+	@{ sha256sum $(2) | cut -c1-64; echo '$(3)$(GRADE_STAMP)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -202,10 +202,10 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 
 # ECO on the routed tile: threshold voltage swaps found on extracted wires
 # in each functional mode, then applied to the router's database
-TILE_ECO_ENV = $(TILE_BACKEND_ENV) TILE_ECO_VT_STEPS="$(TILE_ECO_VT_STEPS)"
+TILE_ECO_ENV = $(TILE_BACKEND_ENV) TILE_ECO_VT_STEPS="$(TILE_ECO_VT_STEPS)" TILE_ECO_FLOP_VT_STEPS="$(TILE_ECO_FLOP_VT_STEPS)"
 
 $(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(CONSTRAINTS)/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,$(TILE_ECO_VT_STEPS))
+	$(call stamp,$@,$< $(TILE_SDC) $(CONSTRAINTS)/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,$(TILE_ECO_VT_STEPS) $(TILE_ECO_FLOP_VT_STEPS))
 
 $(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
 	rm -f $(TILE_REPORTS)/5_eco_swaps_*.txt

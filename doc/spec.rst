@@ -1286,10 +1286,14 @@ Threshold voltages
 
 Logic is synthesised in RVT and LVT as in grade 1. Repair at placement,
 clock tree and routing, and the tile ECO's ladder, may take SLVT for
-combinational cells and buffers. Flops and clock gates are never swapped,
-because scan flops and ICG cells are dont_use for repair and the ECO skips
-sequential cells. SLVT scan flops would take 15 scan links of T9 to a hold
-slack of -4.4 ps at FF.
+combinational cells and buffers. Flops never take SLVT, since SLVT scan
+flops would take 15 scan links of T9 to a hold slack of -4.4 ps at FF, and
+clock gates keep their threshold. The ECO may step the register that
+launches a path short of its target from RVT to LVT (about 25 ps less clock
+to output at SS). The clamp enable's register needs it: after the tree, the
+enable reaches ``scan_out`` through a long branch of its tree, and the
+extracted path stayed 1.4 ps short once every other cell on it was at its
+last step (run T10).
 
 ======== ===================== ===================== ====================== =======================
 cell     SS delay, R / L / SL  FF delay, R / L / SL  TT leakage, R / L / SL SS leakage, R / L / SL

@@ -9,12 +9,14 @@ CLOCK_PERIOD_PS := 943
 TILE_LAYOUT_VT_DONT_USE := *_ASAP7_75t_SL
 SLICE_LAYOUT_VT_DONT_USE := *_ASAP7_75t_SL
 
-# stage settings that differ from the flow's defaults
+# stage settings that differ from the flow's defaults, and the grade's mark
+# in every stage's stamp (none in grade 1)
 GRADE_SLICE_SETTINGS :=
-GRADE_FILES :=
+GRADE_STAMP :=
 
 # threshold steps of the tile's ECO on setup paths, from and to
 TILE_ECO_VT_STEPS := R L
+TILE_ECO_FLOP_VT_STEPS :=
 
 # pitch of the tile's M5 strap pairs in um
 TILE_M5_PITCH := 5.4

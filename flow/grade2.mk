@@ -9,14 +9,14 @@ CLOCK_PERIOD_PS := 833
 TILE_LAYOUT_VT_DONT_USE :=
 SLICE_LAYOUT_VT_DONT_USE :=
 
-# stage settings that differ from the flow's defaults
+# stage settings that differ from the flow's defaults, and the grade's mark
+# in every stage's stamp
 GRADE_SLICE_SETTINGS :=
-
-# every stage of this grade depends on this file
-GRADE_FILES := flow/grade2.mk
+GRADE_STAMP = ; grade 2 at $(CLOCK_PERIOD_PS) ps, SLVT barred from [$(TILE_LAYOUT_VT_DONT_USE)$(SLICE_LAYOUT_VT_DONT_USE)]
 
 # threshold steps of the tile's ECO on setup paths, from and to
 TILE_ECO_VT_STEPS := R L L SL
+TILE_ECO_FLOP_VT_STEPS := R L
 
 # pitch of the tile's M5 strap pairs in um: half of grade 1's, for the
 # tile's share of the IR drop at 1.20 GHz

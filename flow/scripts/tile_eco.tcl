@@ -500,6 +500,22 @@ puts "ports buffered: [llength $buffered]"
 set setup_steps $::env(TILE_ECO_VT_STEPS)
 set hold_steps [lreverse $setup_steps]
 set wrappers [wrapper_cells]
+
+# The register that launches a path short of the target may take the grade's
+# flop steps (grade 2: RVT to LVT, which saves about 25 ps of clock to
+# output at SS). Flops never go to SLVT, which broke hold on scan links.
+set flop_steps $::env(TILE_ECO_FLOP_VT_STEPS)
+proc launching_register {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[$start is_top_level_port]} {
+    return NULL
+  }
+  set inst [sta::sta_to_db_inst [$start instance]]
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
   set count 0
@@ -512,6 +528,15 @@ for {set round 0} {$round < 4} {incr round} {
             incr count
             break
           }
+        }
+      }
+    }
+    set register [launching_register $path_end]
+    if {$register ne "NULL"} {
+      foreach {from to} $flop_steps {
+        if {[swap_vt $register $from $to]} {
+          incr count
+          break
         }
       }
     }
