@@ -18,5 +18,8 @@ GRADE_STAMP :=
 TILE_ECO_VT_STEPS := R L
 TILE_ECO_FLOP_VT_STEPS :=
 
+# setup slack in ps that the tile ECO asks of its own timing
+TILE_ECO_SETUP_TARGET := 5.0
+
 # pitch of the tile's M5 strap pairs in um
 TILE_M5_PITCH := 5.4

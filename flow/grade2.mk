@@ -18,6 +18,9 @@ GRADE_STAMP = ; grade 2 at $(CLOCK_PERIOD_PS) ps, SLVT barred from [$(TILE_LAYOU
 TILE_ECO_VT_STEPS := R L L SL
 TILE_ECO_FLOP_VT_STEPS := R L
 
+# setup slack in ps that the tile ECO asks of its own timing
+TILE_ECO_SETUP_TARGET := 10.0
+
 # pitch of the tile's M5 strap pairs in um: half of grade 1's, for the
 # tile's share of the IR drop at 1.20 GHz
 TILE_M5_PITCH := 2.7

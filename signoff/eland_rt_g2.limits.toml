@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 2.05
+ir_drop_pct = 2.02
 
 [routing]
 top_layer = "M7"

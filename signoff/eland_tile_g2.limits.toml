@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-ir_drop_pct = 0.35
+ir_drop_pct = 0.38
 
 [routing]
 top_layer = "M6"

@@ -8,8 +8,10 @@ set mode $::env(TILE_ECO_MODE)
 # 5 ps of hold slack at sign-off, since hold inside the tile reads 4 to 6 ps
 # worse in the top's flat timing. This session, which loads both corners,
 # read port paths up to 2 ps away from sign-off's sessions of one corner
-# each, so 2 ps more is asked on both.
-set setup_target 5.0
+# each, so 2 ps more is asked on both. The grade may ask more on setup: in
+# grade 2 a port path came out 6 ps worse at sign-off than here, after the
+# swaps' routing (run T10).
+set setup_target $::env(TILE_ECO_SETUP_TARGET)
 set hold_target 7.0
 
 # The edits of one mode, each line a threshold voltage swap (instance and new

@@ -117,7 +117,11 @@ set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set fence_x [expr {$margin + [snap [expr {($core_width - $fence_width) / 2}] $site_width]}]
-set fence_y [expr {$margin + [snap [expr {($core_height - $fence_height) / 2}] $row_height]}]
+# The fence starts an even number of rows above the core's edge, so that its
+# edge rails are VSS, the rail it shares with the ring. An odd count puts
+# VDD_XB on the ring's VDD rail, and pdngen then drops that rail's vias
+# (PDN-0195), which cut the fence's edge rows off VDD_XB.
+set fence_y [expr {$margin + [snap [expr {($core_height - $fence_height) / 2}] [expr {2 * $row_height}]]}]
 set fence [list $fence_x $fence_y [expr {$fence_x + $fence_width}] [expr {$fence_y + $fence_height}]]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um, fence %.3f x %.3f um at (%.3f, %.3f), ring %.3f um" \
   $die_width $die_height $core_width $core_height $fence_width $fence_height $fence_x $fence_y \
