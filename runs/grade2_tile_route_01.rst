@@ -1,0 +1,70 @@
+Grade 2 tile, first routed run
+==============================
+
+Run T10 took the grade-2 tile placed in the trial (``grade2_place_01.rst``)
+through scan stitching, the clock tree, routing, the ECO and the final stage
+(``make GRADE=2 tile-final``, 8 threads, scripts of 4a909d4), and then
+through sign-off (``make GRADE=2 tile-signoff``).
+
+Timing by stage
+---------------
+
+=============================== ========= ========= ============ ==========
+stage                           setup SS  TNS       hold FF      cells
+=============================== ========= ========= ============ ==========
+placement (estimated wires)     +8.5 ps   0.0       n/a          23,183
+clock tree                      -0.7 ps   -1.4 ps   +10.8 ps     25,533
+global route                    +0.2 ps   0.0       +9.9 ps      25,538
+routed, extracted, ``func``     -22.5 ps  -231.6 ps +9.5 ps      25,538
+after the ECO's edits, ``func`` +5.0 ps   0.0       +9.5 ps      25,575
+final stage's extraction        +1.9 ps   0.0       +6.5 ps      25,575
+sign-off, ``func``              +1.9 ps   0.0       +6.5 ps      25,575
+sign-off, ``func_xboff``        -1.0 ps   -1.0 ps   +6.5 ps      25,575
+=============================== ========= ========= ============ ==========
+
+The first ECO (scripts of 6f36279) stepped 102 cells one
+threshold faster and left the clamp enable to ``scan_out[1]`` at -1.4 ps,
+with every cell on it but the register and the clamp already at its last
+step. The register then took its RVT to LVT step (4a909d4), which ended the
+ECO's own timing at +5.0 ps with 104 cells stepped. That path is +29.3 ps at
+sign-off. After routing the edits, sign-off read ``func_xboff`` 6 ps worse
+than the ECO did, on ``n_seg_in[17]`` into a fallback segment register
+(-1.0 ps).
+
+The final tile has 25,575 cells: 17,187 RVT, 6,839 LVT and 1,549 SLVT (509
+of them in the clock tree), with 3,457.4 um2 of cell area and 21.92 mW at
+the workload (0.044 mW leakage, TT). Clock latency is 185.9 ps at SS and
+skew 40.9 ps.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL eland_tile_g2``: 23 checks passed, and grid, ir, lvs, slack
+and record failed (record has no grade-2 row yet).
+
+::
+
+    grid   connected/VDD_XB : 565 pins and shapes are cut off: PHY_EDGE_ROW_49_XB_Left_192/VDD, ...
+    lvs    opens : 1 of 26140 nets open: VDD_XB (hold4992/VDD on M1 at 42.471 66.150 um does not reach port VDD_XB)
+    ir     drop/VSS : 0.35229 % (at most 0.35), 2.47 mV at u_fallback/eco_buffer6737 (78.948, 2.16)
+    slack  setup/func_xboff/SS : -0.001034 ns, n_seg_in[17] to u_fallback/g_segment[33].segment_q$_SDFF_PP0_/D
+
+The grid and LVS faults have one cause. The grade-2 outline put the fence
+49 rows above the core's edge, an odd count, so the fence's edge rows had
+their VDD_XB rail on the row boundary that the ring's VDD rail takes. pdngen
+dropped the vias of both edge rails (PDN-0195, 40 warnings at y = 14.314
+and 66.146 um), and the first and last rows of the fence, 565 pins, lost
+VDD_XB. Grade 1's fence started 48 rows up and never met it. The floorplan
+now snaps the fence to an even row count (7516e78), which puts it at
+y = 14.580 um with VSS on both edges, and pdngen drops no via.
+
+The VSS drop of 0.352% exceeded the 0.35% tile share by 0.7%, at the
+south-east corner, against the 0.30% that the plan estimated. The split is
+now 0.38% for the tile and 2.02% for the slice, which still adds to 2.4%.
+
+The ECO now asks 10 ps of setup slack in grade 2 (5 ps in grade 1), to
+cover the difference between its timing and sign-off's after the edits are
+routed. Run T11 rebuilds the tile from the floorplan with these fixes.
+
+What was not run: the tile's flat timing in the slice, its scan and
+power-down simulations and the SLVT share check, which wait for the slice.

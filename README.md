@@ -2,7 +2,8 @@
 
 Eland-RT is one routing slice of a datacenter FPGA: a column of eight
 hardened routing tiles (`eland_tile`) with shared logic at both ends
-(`eland_rt`), built on ASAP7 for 1.06 GHz at the slow corner. Each tile
+(`eland_rt`), built on ASAP7 in two grades: grade 1 at 1.06 GHz and grade 2
+at 1.20 GHz, both at the slow corner. Each tile
 switches eight 64-bit streams through a slot-scheduled crossbar in exactly
 three cycles and carries a registered fallback network of single-driver
 segments. The crossbars sit on their own switchable rail, VDD_XB, behind RTL
@@ -13,6 +14,14 @@ places the slice.
 ![routed slice of run S8, south end at the left: tiles outlined, the clock trunk and its buffers in purple, the M7 to M9 grid by supply; close-ups in runs/slice_south.png and runs/slice_pitch.png](runs/slice_column.png)
 
 ## Targets and results
+
+Both grades have one RTL and one flow. `GRADE=2` on make's command line
+selects grade 2's constraints (`constraints/grade2`), its sign-off
+configurations (`signoff/*_g2.toml` with their own limits), its settings
+(`flow/grade2.mk`) and its build folder (`build/grade2`); grade 1 is the
+default, and its inputs are those of release 1.1.
+
+### Grade 1 (1.06 GHz)
 
 Release 1.1 adds spare cells to both levels and a scripted metal-only change
 flow. Both levels were rebuilt with the spares from their floorplans (tile
@@ -26,6 +35,8 @@ the metal-only change stages, which `make signoff` does not run, and
 documents and records. Nothing is open in `signoff/pending`. Runs are
 recorded in `runs/README.rst` and sign-off figures in `runs/signoff.csv`.
 
+Release 1.1 is rebuilt at its own commit in the same way: `git checkout
+0c17254`, link `build/` to an empty folder and run `make signoff RUN=S8`.
 Release 1.0 (bed6767, runs T8 and S7, `runs/release_1.0.rst`) is rebuilt at
 its own commit: `git checkout bed6767`, link `build/` to an empty folder and
 run `make signoff RUN=S7`. The tile of that commit was rebuilt so on
