@@ -260,7 +260,7 @@ tile-views: $(TILE_RESULTS)/6_final.gds
 # the tile's whole sign-off, about a quarter of an hour on 8 threads
 TILE_SIGNOFF_OUT ?= $(TILE_BUILD)/signoff
 tile-signoff: tile-final
-	signoff run signoff/eland_tile$(SIGNOFF_SUFFIX).toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/eland_tile$(SIGNOFF_SUFFIX).toml $(TILE_SIGNOFF_VARS) -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # delay per length of a repeated M7 trunk stage, on the kit's extraction
 .PHONY: trunk-segment

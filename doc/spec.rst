@@ -716,8 +716,12 @@ cells. At a utilisation ``u = 0.52``:
 Half of the gap is added to the core, which puts the core (counted with the
 gap) a little under 52% and the ring a little over, each within a point.
 Each side is rounded to two sites (0.108 um) across and two rows (0.54 um)
-up, the fence is centred, and the die adds four rows (1.08 um) on every side
-of the core. The specification bounds the tile's die at 6,150 to 6,450 um2.
+up, and the die adds four rows (1.08 um) on every side of the core. The
+fence is centred to the site across and to an even number of rows up, so
+that its edge rails are VSS, which the ring shares. With an odd number the
+fence's edge rails are VDD_XB on the row boundary that the ring's VDD rail
+takes, the power grid drops their vias, and the fence's first and last rows
+are cut off VDD_XB (grade 2's run T10). The specification bounds the tile's die at 6,150 to 6,450 um2.
 
 ================================================ ============ ======================== ==========
 quantity                                         symbol       value                    source
@@ -1252,11 +1256,13 @@ tile and 1.94%, 1.80% and 1.90% in the slice. These and the grid figures
 below are estimates, from the analysis of the T9 and S8 databases at
 grade-2 power.
 
-The split is tile 0.35% and slice 2.05% on each rail, 2.4% together and
-3.0% at 1.25 times the load, which leaves each level a margin of about 5%
-over its estimate below. The tile's M5 pairs repeat every 2.7 um in both
+The split is tile 0.38% and slice 2.02% on each rail, 2.4% together and
+3.0% at 1.25 times the load. The tile's M5 pairs repeat every 2.7 um in both
 grids instead of 5.4 um, and the tile then reads 0.27% (VDD), 0.20% (VDD_XB)
-and 0.30% (VSS). The ring's pairs alone leave VSS at 0.41% and VDD_XB at
+and 0.30% (VSS) by estimate. The first built tile (run T10) read 0.352% on
+VSS at its south-east corner, so the tile's share was raised from 0.35% to
+0.38% and the slice's lowered from 2.05% to 2.02%, 4% over the slice's
+estimate. The ring's pairs alone leave VSS at 0.41% and VDD_XB at
 0.43%, and M6 pairs every 2.7 um in the ring take VDD only to 0.53%. Power
 then holds about 14% of M5's tracks instead of 7%, against about 22% that T9
 routes on M5, and the first grade-2 placement must route globally without

@@ -23,3 +23,6 @@ TILE_ECO_SETUP_TARGET := 5.0
 
 # pitch of the tile's M5 strap pairs in um
 TILE_M5_PITCH := 5.4
+
+# the tile's sign-off configuration names its folder itself
+TILE_SIGNOFF_VARS :=

@@ -24,3 +24,6 @@ TILE_ECO_SETUP_TARGET := 10.0
 # pitch of the tile's M5 strap pairs in um: half of grade 1's, for the
 # tile's share of the IR drop at 1.20 GHz
 TILE_M5_PITCH := 2.7
+
+# the tile's build folder for its sign-off configuration
+TILE_SIGNOFF_VARS = -D tile=$(TILE_BUILD)
