@@ -202,10 +202,10 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route
 
 # ECO on the routed tile: threshold voltage swaps found on extracted wires
 # in each functional mode, then applied to the router's database
-TILE_ECO_ENV = $(TILE_BACKEND_ENV) TILE_ECO_VT_STEPS="$(TILE_ECO_VT_STEPS)" TILE_ECO_FLOP_VT_STEPS="$(TILE_ECO_FLOP_VT_STEPS)" TILE_ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET)
+TILE_ECO_ENV = $(TILE_BACKEND_ENV) TILE_ECO_VT_STEPS="$(TILE_ECO_VT_STEPS)" TILE_ECO_FLOP_VT_STEPS="$(TILE_ECO_FLOP_VT_STEPS)" TILE_ECO_SETUP_TARGET=$(TILE_ECO_SETUP_TARGET) TILE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN)
 
 $(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TILE_SDC) $(CONSTRAINTS)/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,$(TILE_ECO_VT_STEPS) $(TILE_ECO_FLOP_VT_STEPS) $(TILE_ECO_SETUP_TARGET))
+	$(call stamp,$@,$< $(TILE_SDC) $(CONSTRAINTS)/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco.tcl flow/scripts/route_retry.tcl,$(TILE_ECO_VT_STEPS) $(TILE_ECO_FLOP_VT_STEPS) $(TILE_ECO_SETUP_TARGET) $(TILE_ECO_SLEW_MARGIN))
 
 $(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
 	rm -f $(TILE_REPORTS)/5_eco_swaps_*.txt

@@ -21,6 +21,9 @@ TILE_ECO_FLOP_VT_STEPS :=
 # setup slack in ps that the tile ECO asks of its own timing
 TILE_ECO_SETUP_TARGET := 5.0
 
+# share of each pin's slew limit above which the tile ECO mends a net
+TILE_ECO_SLEW_MARGIN := 0.95
+
 # pitch of the tile's M5 strap pairs in um
 TILE_M5_PITCH := 5.4
 

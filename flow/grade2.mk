@@ -21,6 +21,9 @@ TILE_ECO_FLOP_VT_STEPS := R L
 # setup slack in ps that the tile ECO asks of its own timing
 TILE_ECO_SETUP_TARGET := 10.0
 
+# share of each pin's slew limit above which the tile ECO mends a net
+TILE_ECO_SLEW_MARGIN := 0.90
+
 # pitch of the tile's M5 strap pairs in um: half of grade 1's, for the
 # tile's share of the IR drop at 1.20 GHz
 TILE_M5_PITCH := 2.7

@@ -88,12 +88,14 @@ proc write_edits {file} {
 # analysis only takes arcs away, so the flow's constraints, with scan_en and
 # test_mode free, bound the slews of all three. The typical corner, which
 # this session does not load, has lain between the slow and the fast one.
-# A pin above 95% of its limit at either corner is mended on its net: the
-# driver is upsized if a larger cell of its function brings every pin of the
-# net under that target, or else the loads nearer to the pins over it than to
-# the driver move to a new buffer at their middle. An edit that takes a pin of
-# the net below the setup or hold target, or further below it, is undone.
-set slew_margin 0.95
+# A pin above the grade's share of its limit (95% in grade 1) at either
+# corner is mended on its net: the driver is upsized if a larger cell of its
+# function brings every pin of the net under that target, or else the loads
+# nearer to the pins over it than to the driver move to a new buffer at their
+# middle. An edit that takes a pin of the net below the setup or hold target,
+# or further below it, is undone. Routing the edits moved one crossbar net of
+# grade 2 from under 95% to 101% at FF (run T11).
+set slew_margin $::env(TILE_ECO_SLEW_MARGIN)
 
 proc slew_rows {args} {
   sta::redirect_string_begin
