@@ -33,6 +33,12 @@ E1       (f)     tile  metal ECO     see    record n/a    n/a      n/a   n/a    
 E2       (f)     slice metal ECO     see    record n/a    n/a      n/a   n/a      eco_drill_01.rst
 E3       (g)     tile  metal ECO     +6.4   0.0    +8.6   n/a      0     3,421    eco_drill_02.rst
 E4       (g)     slice metal ECO     +12.4  0.0    +6.7   n/a      0     2,397    eco_drill_02.rst
+T10      6f36279 tile  placement     +8.5   0.0    +13.2  n/a      n/a   n/a      grade2_place_01.rst
+S9       6f36279 slice placement     -6.8   -6.8   +16.0  n/a      n/a   2,007    grade2_place_01.rst
+T10      4a909d4 tile  route, ECO    -1.0   -1.0   +6.5   0        0     3,457    grade2_tile_route_01.rst
+T11      7516e78 tile  route, ECO    +0.1   0.0    +8.1   0        0     3,464    grade2_tile_route_01.rst
+T12      a4945c5 tile  route, ECO    -0.5   -0.5   +8.6   0        0     3,464    grade2_tile_route_01.rst
+S9       6f36279 slice route, ECO    +14.8  0.0    +2.0   0        0     2,394    grade2_slice_route_01.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -93,3 +99,8 @@ and ``signoff run --release`` at both levels (release_1.1.rst).
 in a scratch database that holds every other wire, on the ECO stages of the
 commit that records them; WNS and hold are the stage's own timing (setup at
 SS, hold at FF), and area is the level's own cells.
+(h) T10 to T12 and S9 are grade 2 (833 ps, ``make GRADE=2``). Their
+figures are sign-off's, WNS the worse of ``func`` and ``func_xboff``; the
+placement rows are the stage's own estimate with ideal clocks, and the tile's
+placement area is not recorded. S9 is the slice on T10's views. T11 rebuilt
+the tile from the floorplan; T12 repeated T11's ECO and final stages.

@@ -68,3 +68,67 @@ routed. Run T11 rebuilds the tile from the floorplan with these fixes.
 
 What was not run: the tile's flat timing in the slice, its scan and
 power-down simulations and the SLVT share check, which wait for the slice.
+
+Run T11
+-------
+
+Run T11 rebuilt the tile from its floorplan on the scripts of 7516e78: the
+fence at y = 14.580 um (50 rows up), the ECO's setup target at 10 ps, and
+the IR split at 0.38% and 2.02%. pdngen dropped no via.
+
+=============================== ========= ========= ============
+stage                           setup SS  TNS       hold FF
+=============================== ========= ========= ============
+clock tree                      +4.6 ps   0.0       +10.9 ps
+global route                    -6.1 ps   -7.9 ps   +7.9 ps
+routed, extracted, ``func``     -21.1 ps  -364.0 ps +6.8 ps
+after the ECO's edits, ``func`` +10.1 ps  0.0       +8.7 ps
+sign-off, ``func``              +2.1 ps   0.0       +8.1 ps
+sign-off, ``func_xboff``        +0.1 ps   0.0       +8.1 ps
+=============================== ========= ========= ============
+
+The ECO stepped 242 cells one threshold faster (210 in ``func``, 32 in
+``func_xboff``). The tile has 25,585 cells: 17,253 RVT, 6,892 LVT and 1,440
+SLVT, with 3,463.8 um2 of cell area and 22.06 mW at the workload.
+
+``SIGNOFF FAIL eland_tile_g2``: 25 checks passed. Grid and LVS now pass.
+
+::
+
+    ir          drop/VSS : 0.38 % (at most 0.38), 2.66 mV at clock_ring_east_buffer (78.57, 2.16)
+    electrical  slew/func/FF : 6 pins over; worst u_xbar/_6812_/A1 0.322 ns (at most 0.32)
+
+The ECO had found the worst slew at 291 ps at FF (91% of the limit) before
+its edits were routed, and the routed net reached 322 ps. The ECO now mends
+nets above 90% of the limit in grade 2 (run T12). The VSS drop reaches the
+tile's share at the same south-east corner as in T10, 2.2 um above the
+die's edge. The grid there has not been analysed further.
+
+Run T12
+-------
+
+Run T12 repeated T11's ECO and final stages with the ECO's slew share at
+90% (a4945c5). The slew round mended 6 nets, and the worst slew before
+routing the edits was 285.8 ps (89.3%).
+
+``SIGNOFF FAIL eland_tile_g2``: 26 checks passed, electrical and ir among
+them, and slack and record failed.
+
+::
+
+    slack  setup/func_xboff/SS : -0.000542 ns (at least 0), w_seg_in[37] to u_fallback/g_segment[117].segment_q$_SDFF_PP0_/D; 1 of 3374 endpoints miss
+
+``func`` closes at +1.2 ps and hold at FF at +8.6 ps. The IR drop reads VDD
+0.36%, VDD_XB 0.22% and VSS 0.37% against 0.38%. The tile has 25,585 cells
+(17,253 RVT, 6,892 LVT, 1,440 SLVT), 3,463.9 um2 of cell area and 22.07 mW
+at the workload, and its clock latency is 183.6 ps with 45.1 ps of skew.
+
+Each run moved a west or east input path by a few ps between the ECO's own
+timing and sign-off, after the ECO's edits were routed (T10: -1.0 ps, T12:
+-0.5 ps, both on fallback segment inputs in ``func_xboff``). The threshold
+swaps keep every wire, so a last swap-only round on the routed and extracted
+database would not move them again. That round is the next step; it has
+not been written or run.
+
+.. image:: grade2_tile_final.png
+   :width: 400

@@ -72,6 +72,47 @@ T8's figures; its slice was not rebuilt.
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 0c17254, S8, release run |
 | release 1.1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | 0c17254, T9 and S8 |
 
+Grade 1 still passes at the head of this work: `make signoff RUN=S8` ran in
+the working tree from 6af6717 on 2026-12-23 and every step passed (tile
+SIGNOFF PASS with 28 checks, slice SIGNOFF PASS with 30, the record check
+included, checks-sim, static-check with the new trunk and end-region items,
+and the hand-off). The grade-selection commits reran grade 1's tile pdn,
+sizing, floorplan and ECO stages only where their scripts changed, and each
+gave a byte-identical database (pdn at 6af6717, floorplan and ECO at
+7516e78), so nothing after them ran again.
+
+### Grade 2 (1.20 GHz)
+
+Grade 2 is not signed off yet. The tile's best run, T12, fails one item of
+sign-off by 0.5 ps, and the slice has been routed and signed off only on
+the earlier tile run T10 (run S9). The plan is the specification's section
+Grade 2 (1.20 GHz), reviewed before the first layout
+(`doc/design_review.rst`).
+
+| target | limit | result | commit, run |
+| --- | --- | --- | --- |
+| benches at 833 ps | every run passes | tile 14 of 14, slice 16 of 16; gatesim 22 of 22 and 24 of 24 on T12's and S9's final netlists | a4945c5 T12, 6f36279 S9 |
+| placement trial | within about 5% of the period at SS | tile +8.5 ps, every class positive; slice -6.8 ps (0.8%) on `test_mode` to `pwr_req` alone (`runs/grade2_place_01.rst`) | 6f36279, T10 and S9 placement |
+| tile outline | near square at 52% (goal 6,320 to 6,630 um2) | 6,473.8 um2 (80.460 x 80.460 um); start utilisation core 52.3%, fence 52.2%, ring 54.3% | 6f36279, T10; the same in T12 |
+| tile setup at SS | WNS >= 0 | `func` +1.2 ps; **`func_xboff` -0.5 ps** (`w_seg_in[37]` to a fallback segment register, one endpoint) | a4945c5, T12 sign-off |
+| tile hold at FF | WNS >= 0 | +8.6 ps | a4945c5, T12 sign-off |
+| tile clock | 250 ps insertion, 50 ps skew (tile budget) | 183.6 ps latency, 45.1 ps skew | a4945c5, T12 sign-off |
+| tile IR drop | 0.38% a rail (grade 2's share) | VDD 0.36%, VDD_XB 0.22%, VSS 0.37% | a4945c5, T12 sign-off |
+| tile grid, LVS, DRC, electrical | clean | pass (T10's fence edge rows were cut off VDD_XB, fixed in 7516e78) | a4945c5, T12 sign-off |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (-0.5 ps, above) and record; 26 checks pass | a4945c5, T12 |
+| slice outline | at most 68,000 um2 | 65,001 um2 (93.132 x 697.950 um), 2 x 17 bumps | 6f36279, S9 sign-off |
+| slice setup and hold (tile views) | WNS >= 0 | +14.8 ps at SS, +2.0 ps at FF | 6f36279, S9 on T10, sign-off |
+| slice IR drop | 2.02% a rail (grade 2's share) | VDD 2.00%, VSS 2.00%, VDD_XB 1.93% | 6f36279, S9 on T10, sign-off |
+| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func`, `func_xboff` and `shift` at SS and FF: setup +6.6 ps at SS, hold +6.5 ps at FF, insertion 557.8 ps, skew 55.2 ps at SS and 48.5 ps at FF, trunk mismatch 10.1 and 15.4 ps | 6f36279, S9 on T10, `make GRADE=2 static-check` |
+| SLVT share | at most 25% | 5.74% of the slice, each tile counted eight times | 6f36279, S9 on T10 |
+| bump map, channels | own checks | pass | 6f36279, S9 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: levels (T10's own sign-off fails) and record; 28 checks pass, drc and lvs included | 6f36279, S9 on T10 |
+| power at the workload | | tile 22.07 mW (T12), slice 195.1 mW (S9) | a4945c5 T12, 6f36279 S9, sign-off |
+
+Open for grade 2: the tile's last 0.5 ps in `func_xboff`, the slice on
+T12's views, the scan and power-down simulations on grade-2 netlists, the
+hand-off, the records in `runs/signoff.csv` and the release runs.
+
 RTL freeze was declared at commit 53b5f06. The one change since is the
 slice's scan ports, widened by chain 5 (c92a6a6), so that the layout
 rewires ports alone; the tile's RTL is unchanged.
