@@ -685,7 +685,9 @@ current budget, the IR split and the outline recomputed.
        Repair after the clock tree, which first sees the stitched chains,
        gives the scan-exit clamps' OR gate a branch of its own off the
        enable tree (grade-2 run T10: -0.7 ps after the tree, +0.2 ps at
-       global route).
+       global route), and the tile ECO may step the enable's register from
+       RVT to LVT (T10: +29.3 ps at sign-off; T12: every output at
+       +39.1 ps or more).
      - Sign-off's slack item of the grade-2 tile in ``func``; the class
        report of each stage (``*_timing.rpt``, ``3_place_classes.rpt``).
    * - 2
