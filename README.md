@@ -79,7 +79,7 @@ included, checks-sim, static-check with the new trunk and end-region items,
 and the hand-off). The grade-selection commits reran grade 1's tile pdn,
 sizing, floorplan and ECO stages only where their scripts changed, and each
 gave a byte-identical database (pdn at 6af6717, floorplan and ECO at
-7516e78), so nothing after them ran again.
+7516e78, the ECO again at a4945c5), so nothing after them ran again.
 
 ### Grade 2 (1.20 GHz)
 
