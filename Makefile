@@ -215,6 +215,23 @@ $(TILE_RESULTS)/5_eco.odb: $(TILE_STAMPS)/eco
 	$(call run_stage,flow/scripts/tile_eco.tcl,5_eco,$(TILE_ECO_ENV) TILE_ECO_MODE=apply \
 	  TILE_ECO_SWAPS="5_eco_swaps_func.txt 5_eco_swaps_func_xboff.txt")
 
+# threshold trim of the routed ECO database: swaps only, timed on the
+# routed wires' extraction, in each functional mode, asking this setup slack
+# in ps
+TILE_TRIM_SETUP_TARGET ?= 3.0
+TILE_TRIM_ENV = $(TILE_BACKEND_ENV) TILE_ECO_VT_STEPS="$(TILE_ECO_VT_STEPS)" TILE_ECO_FLOP_VT_STEPS="$(TILE_ECO_FLOP_VT_STEPS)" TILE_TRIM_SETUP_TARGET=$(TILE_TRIM_SETUP_TARGET)
+
+$(TILE_STAMPS)/trim: $(TILE_RESULTS)/5_eco.odb FORCE
+	$(call stamp,$@,$< $(TILE_SDC) $(CONSTRAINTS)/eland_tile_func_xboff.sdc $(TILE_LIBS) $(TILE_FAST_LIBS) $(TILE_BACKEND_TCL) flow/scripts/tile_eco_trim.tcl,$(TILE_ECO_VT_STEPS) $(TILE_ECO_FLOP_VT_STEPS) $(TILE_TRIM_SETUP_TARGET))
+
+$(TILE_RESULTS)/5_trim.odb: $(TILE_STAMPS)/trim
+	rm -f $(TILE_REPORTS)/5_trim_swaps_*.txt $(TILE_RESULTS)/5_trim.spef
+	$(call run_stage,flow/scripts/tile_eco_trim.tcl,5_trim_func,$(TILE_TRIM_ENV) TILE_TRIM_MODE=func TILE_TRIM_SWAPS=)
+	$(call run_stage,flow/scripts/tile_eco_trim.tcl,5_trim_func_xboff,$(TILE_TRIM_ENV) TILE_TRIM_MODE=func_xboff \
+	  TILE_TRIM_SWAPS=5_trim_swaps_func.txt)
+	$(call run_stage,flow/scripts/tile_eco_trim.tcl,5_trim,$(TILE_TRIM_ENV) TILE_TRIM_MODE=apply \
+	  TILE_TRIM_SWAPS="5_trim_swaps_func.txt 5_trim_swaps_func_xboff.txt")
+
 # fill, final database, DEF and netlist; the GDS is streamed from the DEF by
 # KLayout with a run-time copy of the platform's .lyt whose LEF paths count
 # from the results folder, where the DEF is
@@ -224,8 +241,8 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS := $(foreach vt,$(TILE_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# the routed database that the final stage fills: the ECO's
-TILE_ROUTED ?= 5_eco
+# the routed database that the final stage fills: the ECO's (5_eco) or the
+# trim's (5_trim), by grade
 
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/$(TILE_ROUTED).odb FORCE
 	$(call stamp,$@,$< $(TILE_SDC) $(TILE_BACKEND_TCL) flow/scripts/tile_finish.tcl flow/scripts/spare_names.tcl flow/scripts/tile_final_picture.py,$(TILE_LAYOUT_VT) $(TILE_ROUTED))
@@ -248,11 +265,12 @@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
 # The views of the routed tile (LEF abstract and Liberty at SS, TT and FF,
 # one session a corner) are written by the slice's view rules, here pointed
 # at the final database.
-.PHONY: tile-scan-stitch tile-cts tile-route tile-eco tile-final tile-views tile-signoff
+.PHONY: tile-scan-stitch tile-cts tile-route tile-eco tile-trim tile-final tile-views tile-signoff
 tile-scan-stitch: $(TILE_RESULTS)/3_3_scan_stitch.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-eco: $(TILE_RESULTS)/5_eco.odb
+tile-trim: $(TILE_RESULTS)/5_trim.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
 tile-views: $(TILE_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory slice-views TILE_VIEW_ODB=$(TILE_RESULTS)/6_final.odb

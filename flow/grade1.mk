@@ -29,3 +29,6 @@ TILE_M5_PITCH := 5.4
 
 # the tile's sign-off configuration names its folder itself
 TILE_SIGNOFF_VARS :=
+
+# the routed database that the final stage fills: the ECO's, as released
+TILE_ROUTED ?= 5_eco

@@ -30,3 +30,8 @@ TILE_M5_PITCH := 2.7
 
 # the tile's build folder for its sign-off configuration
 TILE_SIGNOFF_VARS = -D tile=$(TILE_BUILD)
+
+# The routed database that the final stage fills: the ECO's after a
+# threshold trim on its own extracted wires (swaps only). Run T12 missed
+# sign-off by 0.5 ps on a port path after the ECO's routing.
+TILE_ROUTED ?= 5_trim
