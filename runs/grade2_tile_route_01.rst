@@ -127,8 +127,45 @@ Each run moved a west or east input path by a few ps between the ECO's own
 timing and sign-off, after the ECO's edits were routed (T10: -1.0 ps, T12:
 -0.5 ps, both on fallback segment inputs in ``func_xboff``). The threshold
 swaps keep every wire, so a last swap-only round on the routed and extracted
-database would not move them again. That round is the next step; it has
-not been written or run.
+database would not move them again. Run T13 adds that round.
+
+Run T13
+-------
+
+Run T13 is T12's database with the threshold trim stage of 171c5b7
+(``make GRADE=2 tile-trim``, flow/scripts/tile_eco_trim.tcl) between the ECO
+and the final stage. The trim extracts the routed ECO database once, with
+the platform's extraction rules, and times it in one session for each
+functional mode, both corners loaded. Each cell of a path under +3.0 ps at
+SS takes one step of the grade's ladder (RVT to LVT, LVT to SLVT); a step is
+undone if a pin of the cell or of a cell on its nets would fall below 7 ps
+of hold at FF, or below its own hold if that was less. Registers step only
+where no logic cell of the path can. No cell moves and no wire changes.
+
+::
+
+    session     paths under 3 ps   swaps   setup WNS at SS before, after
+    func        1                  5       +1.4 ps, +4.4 ps
+    func_xboff  4                  23      +1.2 ps, +6.1 ps   (func's 5 swaps applied first)
+
+All 28 swaps are logic cells; no register moved. The trim's own timing read
+``func_xboff`` 1.7 ps better than sign-off had on T12 (+1.2 against
+-0.5 ps), within the 2 ps that sessions with both corners have differed from
+sign-off's sessions of one corner each; the 3 ps asked of the trim cover
+that difference.
+
+``SIGNOFF FAIL eland_tile_g2``: 27 checks passed, slack, electrical, ir,
+grid, lvs, drc and routing among them. Only record failed, since
+``runs/signoff.csv`` has no grade-2 row before the release run.
+
+::
+
+    slack   setup +8.9 ps func/SS, +7.2 ps func_xboff/SS; hold +8.6 ps func/FF, +9.7 ps func_xboff/FF
+    ir      VDD 0.36 %, VDD_XB 0.22 %, VSS 0.37 % (at most 0.38)
+    figures cells 25,585, cell area 3,463.9 um2, power 22.07 mW, 20,940 timed endpoints
+
+The swaps left the cell area and the power at T12's figures (22.074 mW).
+T13's folder is grade 2's tile build (``build/grade2/tile``) from here on.
 
 .. image:: grade2_tile_final.png
    :width: 400
