@@ -40,6 +40,7 @@ T11      7516e78 tile  route, ECO    +0.1   0.0    +8.1   0        0     3,464  
 T12      a4945c5 tile  route, ECO    -0.5   -0.5   +8.6   0        0     3,464    grade2_tile_route_01.rst
 S9       6f36279 slice route, ECO    +14.8  0.0    +2.0   0        0     2,394    grade2_slice_route_01.rst
 T13      171c5b7 tile  trim          +7.2   0.0    +8.6   0        0     3,464    grade2_tile_route_01.rst
+S10      bb68902 slice route, ECO    +7.8   0.0    +5.1   0        0     2,326    grade2_slice_route_01.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -100,9 +101,9 @@ and ``signoff run --release`` at both levels (release_1.1.rst).
 in a scratch database that holds every other wire, on the ECO stages of the
 commit that records them; WNS and hold are the stage's own timing (setup at
 SS, hold at FF), and area is the level's own cells.
-(h) T10 to T13 and S9 are grade 2 (833 ps, ``make GRADE=2``). Their
+(h) T10 to T13, S9 and S10 are grade 2 (833 ps, ``make GRADE=2``). Their
 figures are sign-off's, WNS the worse of ``func`` and ``func_xboff``; the
 placement rows are the stage's own estimate with ideal clocks, and the tile's
-placement area is not recorded. S9 is the slice on T10's views. T11 rebuilt
-the tile from the floorplan; T12 repeated T11's ECO and final stages; T13
-is T12 with the threshold trim stage after the ECO.
+placement area is not recorded. S9 is the slice on T10's views, S10 on
+T13's. T11 rebuilt the tile from the floorplan; T12 repeated T11's ECO and
+final stages; T13 is T12 with the threshold trim stage after the ECO.
