@@ -8,6 +8,10 @@ tiles' crossbars are on their own switchable rail, VDD_XB, and everything
 else is on VDD. Port behaviour and registers are specified in the Eland-RT
 interface document, and the design in the Eland-RT specification.
 
+The slice comes in two grades with the same ports and function: grade 1 at
+1.06 GHz, which the sections below describe, and grade 2 at 1.20 GHz, whose
+differences are in section Grade 2 at the end.
+
 Measured figures depend on the run that made them and change from run to
 run. They are kept in one table under Figures and open items, each with its
 run, and the text refers to that table. Limits and budgets stated in the
@@ -744,3 +748,168 @@ draws about 137.0 mA from VDD (17.8 mW of its own logic and 8 x 9.77 mW),
 
 The trunk mismatch of the flat clock is 7.8 ps at SS (run S8), within its
 20 ps share, and the skew 53.7 ps against 100 ps.
+
+Grade 2
+-------
+
+Grade 2 is the same slice closed at 1.20 GHz at SS (``make GRADE=2``). Its
+function, port names, modes, power intent, scan chains and spare cells are
+grade 1's, and everything above holds for it except what this section
+states. Its views come from ``make GRADE=2 handoff`` (run S10 on tile run
+T13), with the constraints of ``constraints/grade2``.
+
+Port budgets
+~~~~~~~~~~~~
+
+``clk`` has a period of 0.833 ns in ``func`` and ``func_xboff``; ``pclk``
+and the scan shift keep 10 ns, and the uncertainties 28 ps and 8 ps.
+
+=================================== =================================== ======================
+interface                           ``func``, ``func_xboff``            ``shift``
+=================================== =================================== ======================
+block columns ``w_*``, ``e_*``      333 ps                              333 ps
+column ends ``n_*``, ``s_*``        417 ps                              417 ps
+``slot_sync``                       417 ps                              417 ps
+scan ports                          417 ps                              2.0 ns
+APB                                 5 ns                                5 ns
+asynchronous inputs                 833 ps to the first register        833 ps
+``pwr_req``                         833 ps to the pin                   held high
+=================================== =================================== ======================
+
+The slice's own part of a path is ``833 - 28 - 333 = 472`` ps on the block
+columns and ``833 - 28 - 417 = 388`` ps on the column ends. Between two
+stacked grade-2 slices the column-end bundle and the difference of their
+mean clock arrivals keep ``417 - 388 = 29`` ps, as in grade 1, when both
+use their full part.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The slice is 93.132 x 697.950 um (65,001 um2) with the same 2 x 17 bump
+array and supply pattern (bump map and feed points in
+``views/grade2``). The tile is 80.460 x 80.460 um, placed every 84.480 um at
+x = 6.336 um, with 4.020 um channels between tiles, 6.336 um at the sides,
+and end regions of 14.592 um (south) and 11.538 um (north). ``clk`` enters
+on the west edge, M4, at (0.000, 1.584) um (lower left of the pin).
+
+Pins keep their edges, layers and counts: 4,145 west, 4,144 east, 262
+north and 356 south on the slice, 1,738 on the tile. Their positions follow
+the grade's tile pitch. The order along the south edge differs from grade
+1's in 35 pins, where APB and control pins and ``s_seg_in`` interleave
+differently; the tile's order is the same. Each grade is placed from its
+own pin file (``eland_rt_pins.csv`` of its hand-off).
+
+Port slack at the slice pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack of each interface at the slice pins in flat timing of both
+final netlists (run S10 on T13, ``make GRADE=2 static-check``; lines in
+``runs/excerpts/flat_timing_S10.txt``), in ps. ``pwr_req`` has no hold path,
+and no timing in ``shift``, where ``test_mode`` holds it high.
+
+Setup:
+
+================================ ========= ========= ============= ============= ========= =========
+interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
+================================ ========= ========= ============= ============= ========= =========
+west block column in             28.7      213.6     28.7          213.6         9,195.7   9,380.6
+west block column out            82.7      255.0     82.7          283.5         9,249.7   9,422.0
+east block column in             28.1      224.1     28.1          224.1         9,195.1   9,391.1
+east block column out            109.2     247.2     136.7         298.8         9,276.2   9,414.2
+north column end in              10.1      189.1     10.1          189.1         9,177.1   9,356.1
+north column end out             194.3     310.1     194.3         310.1         9,361.3   9,477.1
+south column end in              42.7      210.8     42.7          210.8         9,209.7   9,377.8
+south column end out             148.2     290.3     148.2         290.3         9,315.2   9,457.3
+``slot_sync`` in                 119.1     244.8     119.1         244.8         9,286.1   9,411.8
+APB in                           4,479.3   4,722.2   4,479.3       4,722.2       4,479.3   4,722.2
+APB out                          4,664.4   4,831.6   4,664.4       4,831.6       4,664.4   4,831.6
+``pwr_req`` out                  470.5     654.7     470.5         654.7         none      none
+scan in                          91.2      234.3     91.2          234.3         7,675.2   7,818.3
+scan out                         78.1      209.7     156.0         295.3         7,709.3   7,851.2
+================================ ========= ========= ============= ============= ========= =========
+
+Hold:
+
+================================ ========= ========= ============= ============= ========= =========
+interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
+================================ ========= ========= ============= ============= ========= =========
+west block column in             56.0      10.0      56.0          10.2          56.0      10.0
+west block column out            140.3     60.5      140.3         60.5          140.3     60.5
+east block column in             51.3      9.2       51.3          12.1          51.3      9.2
+east block column out            135.9     56.7      135.9         56.7          135.9     56.7
+north column end in              50.7      15.2      50.7          15.2          50.7      15.2
+north column end out             127.8     44.0      127.8         44.0          127.8     44.0
+south column end in              60.2      11.8      60.2          11.8          60.2      11.8
+south column end out             128.0     52.2      128.0         52.2          128.0     52.2
+``slot_sync`` in                 71.3      16.7      71.3          16.7          71.3      16.7
+APB in                           35.0      5.2       35.0          5.2           35.0      5.2
+APB out                          154.4     73.3      154.4         73.3          154.4     73.3
+``pwr_req`` out                  none      none      none          none          none      none
+scan in                          71.2      11.3      71.2          14.9          71.2      11.3
+scan out                         149.4     52.4      149.4         52.4          149.4     52.4
+================================ ========= ========= ============= ============= ========= =========
+
+Supply current
+~~~~~~~~~~~~~~
+
+The tile's own IR analysis (run T13 sign-off) draws 12.4 mW from VDD and
+9.68 mW from VDD_XB, 17.7 mA and 13.8 mA at 0.7 V, and returns 31.6 mA
+through VSS. With the tiles' split, the slice (196.24 mW at the workload,
+run S10, of which 176.59 mW in the tiles and 19.65 mW in its own cells)
+draws about 169.8 mA from VDD (19.65 mW and 8 x 12.4 mW), 110.6 mA from
+VDD_XB (8 x 9.68 mW) and 280.3 mA through VSS.
+
+The IR drop is split 0.38% to the tile and 2.02% to the slice on each rail
+(grade 1: 0.6% and 1.8%), 2.4% together and 3% at 1.25 times the load.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 40 16
+
+   * - item
+     - limit
+     - figure
+     - run
+   * - tile setup and hold
+     - WNS at least 0
+     - setup +8.9 ps at SS in ``func`` and +7.2 ps in ``func_xboff``, hold +8.6 ps at FF
+     - T13 sign-off
+   * - tile insertion and skew, pin to flop
+     - 250 ps, 50 ps at SS
+     - 183.6 ps, 45.1 ps
+     - T13 sign-off
+   * - slice setup and hold with the tile views
+     - WNS at least 0
+     - +7.8 ps at SS, +5.1 ps at FF
+     - S10 sign-off
+   * - flat timing, both final netlists
+     - WNS at least 0
+     - setup +10.1 ps at SS and hold +5.2 ps at FF in every mode
+     - S10 on T13, ``make GRADE=2 flat-timing``
+   * - ``clk`` insertion and skew, flat
+     - 595 ps, 100 ps
+     - 561.8 ps at SS; skew 57.0 ps at SS and 52.3 ps at FF, trunk mismatch 6.9 ps (SS) and 16.8 ps (FF) against 30 ps
+     - S10 on T13, ``make GRADE=2 flat-timing``
+   * - static IR drop, tile
+     - 0.38% a rail
+     - VDD 0.36%, VDD_XB 0.22%, VSS 0.37%
+     - T13 sign-off
+   * - static IR drop, slice
+     - 2.02% a rail
+     - VDD 1.99%, VDD_XB 1.97%, VSS 2.01%
+     - S10 sign-off
+   * - IR drop, both levels at 1.25 times the load
+     - 3% a rail
+     - VDD 2.93%, VDD_XB 2.74%, VSS 2.97%
+     - T13, S10 sign-off
+   * - power at the workload
+     -
+     - tile 22.07 mW, slice 196.24 mW
+     - T13, S10 sign-off
+   * - SLVT share
+     - at most 25%
+     - 5.48% of the slice with each tile counted eight times (tile 5.70%)
+     - S10 on T13, ``make GRADE=2 slvt-check``

@@ -622,7 +622,12 @@ level, domain               islands area um2  farthest register from its nearest
 tile, fence (VDD_XB)        9       15.2      17.05 um (a crossbar output data bit)     T9
 tile, ring (VDD)            12      20.3      16.80 um (a fallback segment register)    T9
 slice (VDD)                 24      34.8      21.82 um (a north column-end FIFO bit)    S8
+tile, fence, grade 2        9       15.2      17.20 um (a crossbar input data bit)      T13
+tile, ring, grade 2         12      20.3      17.40 um (a chain request data register)  T13
+slice, grade 2              24      34.8      21.34 um (a north column-end FIFO bit)    S10
 =========================== ======= ========= ========================================= =====
+
+Grade 2 places the same islands by the same rules on its own outlines.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1327,6 +1332,18 @@ A tile then holds 1,830 SLVT cells (509 clock cells) and the slice's own
 logic 134, 6.6% of the slice with each tile counted eight times (1.87% in S8
 on T9), or 12.3% with every cell of every failing path in SLVT, 2,930 a tile
 (estimates). ``make slvt-check`` holds the final netlists to 25%.
+
+The ECO chooses its edits before it routes them, and routing them moved a
+west or east input path by a few ps between the ECO's own timing and
+sign-off (T10 -1.0 ps, T12 -0.5 ps in ``func_xboff``). Grade 2 therefore
+ends the tile's routing with a threshold trim (``make GRADE=2 tile-trim``):
+on the routed ECO database, extracted once with the kit's rules, every cell
+of a path under +3 ps at SS in ``func`` or ``func_xboff`` takes one more
+step of the ladder, unless that takes a pin near it below 7 ps of hold at
+FF. A swap moves no cell and no wire, so the extraction stays valid. On
+T12's database it swapped 28 logic cells, and sign-off then read +8.9 ps in
+``func`` and +7.2 ps in ``func_xboff`` (run T13). Grade 1's tile is
+finished from its ECO database as released.
 
 Area
 ~~~~

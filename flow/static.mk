@@ -184,3 +184,28 @@ static-check-case:
 	  $(MAKE) --no-print-directory $$target || exit 1; \
 	  echo "static case $$target: the check failed as it must"; \
 	done
+
+# Worst path of each class at both levels on the final databases and the
+# flow's extraction: setup at SS in func and func_xboff, hold at FF in func.
+# A report for the release record, not a check.
+CLASS_OUT := $(STATIC_OUT)/path_classes
+CLASS_RUNS := func:SS func_xboff:SS func:FF
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASS_OUT)
+	@for run in $(CLASS_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	  echo "openroad scripts/path_classes.tcl tile $$mode $$corner > $(CLASS_OUT)/tile_$${mode}_$$corner.log"; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLASS_LEVEL=tile CLASS_ODB=$(STATIC_TILE_ODB) \
+	    CLASS_SPEF=$(STATIC_TILE_SPEF) CLASS_SDC=$(CONSTRAINTS)/eland_tile_$$mode.sdc CLASS_CORNER=$$corner \
+	    CLASS_VT="$(TILE_VIEW_VT)" CLASS_OUT=$(CLASS_OUT)/tile_$${mode}_$$corner.rpt \
+	    $(STATIC_OPENROAD) scripts/path_classes.tcl > $(CLASS_OUT)/tile_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CLASS_OUT)/tile_$${mode}_$$corner.log; exit 1; }; \
+	  echo "openroad scripts/path_classes.tcl slice $$mode $$corner > $(CLASS_OUT)/slice_$${mode}_$$corner.log"; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLASS_LEVEL=slice CLASS_ODB=$(STATIC_SLICE_ODB) \
+	    CLASS_SPEF=$(STATIC_SLICE_SPEF) CLASS_SDC=$(CONSTRAINTS)/eland_rt_$$mode.sdc CLASS_CORNER=$$corner \
+	    CLASS_VT="$(TILE_VIEW_VT)" CLASS_TILE_LIB=$(SLICE_VIEWS)/eland_tile_$$corner.lib \
+	    CLASS_OUT=$(CLASS_OUT)/slice_$${mode}_$$corner.rpt \
+	    $(STATIC_OPENROAD) scripts/path_classes.tcl > $(CLASS_OUT)/slice_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CLASS_OUT)/slice_$${mode}_$$corner.log; exit 1; }; \
+	done
