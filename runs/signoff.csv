@@ -15,6 +15,22 @@ eland_rt,setup_slack_ns,0.014419
 eland_rt,synth_cells,8598
 eland_rt,timed_endpoints,46336
 eland_rt,wire_length_um,121196
+eland_rt_g2,bench_slice_bits_per_cycle,4096
+eland_rt_g2,bench_workload_end_ns,14334
+eland_rt_g2,bench_workload_start_ns,12666
+eland_rt_g2,cell_area_um2,2325.47
+eland_rt_g2,core_area_um2,64123.2
+eland_rt_g2,die_area_um2,65001.5
+eland_rt_g2,excepted_endpoints,526
+eland_rt_g2,exceptions,30
+eland_rt_g2,hold_slack_ns,0.005127
+eland_rt_g2,max_delays_ns,0.833
+eland_rt_g2,period_ns,0.833
+eland_rt_g2,power_mw,196.239
+eland_rt_g2,setup_slack_ns,0.007848
+eland_rt_g2,synth_cells,8598
+eland_rt_g2,timed_endpoints,46336
+eland_rt_g2,wire_length_um,120211
 eland_tile,bench_tile_bits_per_cycle,512
 eland_tile,bench_tile_crossing_cycles,3
 eland_tile,bench_workload_end_ns,3086
@@ -31,3 +47,19 @@ eland_tile,setup_slack_ns,0.006124
 eland_tile,synth_cells,21861
 eland_tile,timed_endpoints,20928
 eland_tile,wire_length_um,207310
+eland_tile_g2,bench_tile_bits_per_cycle,512
+eland_tile_g2,bench_tile_crossing_cycles,3
+eland_tile_g2,bench_workload_end_ns,2726
+eland_tile_g2,bench_workload_start_ns,227
+eland_tile_g2,cell_area_um2,3463.89
+eland_tile_g2,core_area_um2,6130.89
+eland_tile_g2,die_area_um2,6473.81
+eland_tile_g2,excepted_endpoints,0
+eland_tile_g2,exceptions,8
+eland_tile_g2,hold_slack_ns,0.008574
+eland_tile_g2,period_ns,0.833
+eland_tile_g2,power_mw,22.0735
+eland_tile_g2,setup_slack_ns,0.00722
+eland_tile_g2,synth_cells,21861
+eland_tile_g2,timed_endpoints,20940
+eland_tile_g2,wire_length_um,208780
