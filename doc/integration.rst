@@ -913,3 +913,11 @@ Figures
      - at most 25%
      - 5.48% of the slice with each tile counted eight times (tile 5.70%)
      - S10 on T13, ``make GRADE=2 slvt-check``
+   * - sign-off
+     - SIGNOFF PASS
+     - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks); with ``--release`` 28 and 30 checks, the record included
+     - T13, S10, release 1.2
+   * - hand-off views
+     - every view from one run of each level
+     - every view of the tile from T13 and of the slice from S10, UPF checked against both layouts
+     - ``make GRADE=2 handoff``, manifest of run S10

@@ -97,6 +97,9 @@ tile's valid in both end regions), run on the ECO stages of the release
 commit.
 Release 1.1 took runs T9 and S8 through ``make signoff`` from a clean clone
 and ``signoff run --release`` at both levels (release_1.1.rst).
+Release 1.2 took T9 and S8 (grade 1) and T13 and S10 (grade 2) through
+``make signoff`` from clean clones and ``signoff run --release`` for the four
+configurations (release_1.2.rst).
 (g) E3 and E4 repeat the drills of E1 and E2 with the touched nets routed
 in a scratch database that holds every other wire, on the ECO stages of the
 commit that records them; WNS and hold are the stage's own timing (setup at

@@ -71,47 +71,84 @@ T8's figures; its slice was not rebuilt.
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | 0c17254, T9, release run |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 0c17254, S8, release run |
 | release 1.1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | 0c17254, T9 and S8 |
+| release 1.2, grade 1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | b9e2d87, T9 and S8 |
 
-Grade 1 still passes at the head of this work: `make signoff RUN=S8` ran in
-the working tree from 6af6717 on 2026-12-23 and every step passed (tile
-SIGNOFF PASS with 28 checks, slice SIGNOFF PASS with 30, the record check
-included, checks-sim, static-check with the new trunk and end-region items,
-and the hand-off). The grade-selection commits reran grade 1's tile pdn,
-sizing, floorplan and ECO stages only where their scripts changed, and each
-gave a byte-identical database (pdn at 6af6717, floorplan and ECO at
-7516e78, the ECO again at a4945c5), so nothing after them ran again.
+Grade 1 still passes at the head of this work. For release 1.2, `make
+signoff RUN=S8 SIGNOFF_FLAGS=--record` ran in a clean clone of 171c5b7 on
+2026-12-23 (build linked to the cache, so that no flow stage ran again) and
+every step passed: tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29),
+checks-sim, static-check (flat timing +14.2 ps setup at SS, +8.2 ps hold at
+FF, insertion 554.3 ps, skew 53.7 ps, trunk mismatch 7.8 ps) and the
+hand-off, whose 25 files have release 1.1's SHA-256. The record it wrote
+equals release 1.1's. `signoff run --release` at b9e2d87 then gave
+SIGNOFF PASS for `eland_tile` (28 checks) and `eland_rt` (30 checks) (`runs/release_1.2.rst`). The grade-selection commits reran grade
+1's tile pdn, sizing, floorplan and ECO stages only where their scripts
+changed, and each gave a byte-identical database (pdn at 6af6717, floorplan
+and ECO at 7516e78, the ECO again at a4945c5), so nothing after them ran
+again.
 
 ### Grade 2 (1.20 GHz)
 
-Grade 2 is not signed off yet. The tile's best run, T12, fails one item of
-sign-off by 0.5 ps, and the slice has been routed and signed off only on
-the earlier tile run T10 (run S9). The plan is the specification's section
-Grade 2 (1.20 GHz), reviewed before the first layout
-(`doc/design_review.rst`).
+Release 1.2 signs grade 2 off with tile run T13 and slice run S10. The plan
+is the specification's section Grade 2 (1.20 GHz), reviewed before the
+first layout (`doc/design_review.rst`); the runs are recorded in
+`runs/grade2_tile_route_01.rst` and `runs/grade2_slice_route_01.rst`, the
+release in `runs/release_1.2.rst`, and the hand-off facts in the
+integration notes' section Grade 2.
+
+`make signoff GRADE=2 RUN=S10 SIGNOFF_FLAGS=--record` ran in a clean clone
+of 78ecd05 on 2026-12-23 (build linked to the cache) and passed every
+step: tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29), checks-sim
+(scan flush and power-down on the final netlists), static-check (bump map,
+SLVT, channels, flat timing) and the hand-off with the UPF check. Its
+records are committed in b9e2d87, and `signoff run --release` there gave
+SIGNOFF PASS for `eland_tile_g2` (28 checks) and `eland_rt_g2` (30 checks).
+A grade-2 build is `make signoff GRADE=2`.
 
 | target | limit | result | commit, run |
 | --- | --- | --- | --- |
-| benches at 833 ps | every run passes | tile 14 of 14, slice 16 of 16; gatesim 22 of 22 and 24 of 24 on T12's and S9's final netlists | a4945c5 T12, 6f36279 S9 |
+| benches at 833 ps | every run passes | tile 14 of 14, slice 16 of 16; gatesim 22 of 22 and 24 of 24 on the final netlists | 78ecd05, T13, S10, release run |
 | placement trial | within about 5% of the period at SS | tile +8.5 ps, every class positive; slice -6.8 ps (0.8%) on `test_mode` to `pwr_req` alone (`runs/grade2_place_01.rst`) | 6f36279, T10 and S9 placement |
-| tile outline | near square at 52% (goal 6,320 to 6,630 um2) | 6,473.8 um2 (80.460 x 80.460 um); start utilisation core 52.3%, fence 52.2%, ring 54.3% | 6f36279, T10; the same in T12 |
-| tile setup at SS | WNS >= 0 | `func` +1.2 ps; **`func_xboff` -0.5 ps** (`w_seg_in[37]` to a fallback segment register, one endpoint) | a4945c5, T12 sign-off |
-| tile hold at FF | WNS >= 0 | +8.6 ps | a4945c5, T12 sign-off |
-| tile clock | 250 ps insertion, 50 ps skew (tile budget) | 183.6 ps latency, 45.1 ps skew | a4945c5, T12 sign-off |
-| tile IR drop | 0.38% a rail (grade 2's share) | VDD 0.36%, VDD_XB 0.22%, VSS 0.37% | a4945c5, T12 sign-off |
-| tile grid, LVS, DRC, electrical | clean | pass (T10's fence edge rows were cut off VDD_XB, fixed in 7516e78) | a4945c5, T12 sign-off |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (-0.5 ps, above) and record; 26 checks pass | a4945c5, T12 |
-| slice outline | at most 68,000 um2 | 65,001 um2 (93.132 x 697.950 um), 2 x 17 bumps | 6f36279, S9 sign-off |
-| slice setup and hold (tile views) | WNS >= 0 | +14.8 ps at SS, +2.0 ps at FF | 6f36279, S9 on T10, sign-off |
-| slice IR drop | 2.02% a rail (grade 2's share) | VDD 2.00%, VSS 2.00%, VDD_XB 1.93% | 6f36279, S9 on T10, sign-off |
-| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func`, `func_xboff` and `shift` at SS and FF: setup +6.6 ps at SS, hold +6.5 ps at FF, insertion 557.8 ps, skew 55.2 ps at SS and 48.5 ps at FF, trunk mismatch 10.1 and 15.4 ps | 6f36279, S9 on T10, `make GRADE=2 static-check` |
-| SLVT share | at most 25% | 5.74% of the slice, each tile counted eight times | 6f36279, S9 on T10 |
-| bump map, channels | own checks | pass | 6f36279, S9 |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: levels (T10's own sign-off fails) and record; 28 checks pass, drc and lvs included | 6f36279, S9 on T10 |
-| power at the workload | | tile 22.07 mW (T12), slice 195.1 mW (S9) | a4945c5 T12, 6f36279 S9, sign-off |
+| tile outline | near square at 52% (goal 6,320 to 6,630 um2) | 6,473.8 um2 (80.460 x 80.460 um); start utilisation core 51.5%, fence 52.2%, ring 52.7% | 78ecd05, T13, `make GRADE=2 channel-check` |
+| tile setup at SS | WNS >= 0 | `func` +8.9 ps, `func_xboff` +7.2 ps, after the threshold trim (28 swaps; T12 without it: -0.5 ps) | 171c5b7, T13 sign-off |
+| tile hold at FF | WNS >= 0 | +8.6 ps | 171c5b7, T13 sign-off |
+| tile clock | 250 ps insertion, 50 ps skew (tile budget) | 183.6 ps latency, 45.1 ps skew | 171c5b7, T13 sign-off |
+| tile IR drop | 0.38% a rail (grade 2's share) | VDD 0.36%, VDD_XB 0.22%, VSS 0.37% | 171c5b7, T13 sign-off |
+| slice outline | at most 68,000 um2 | 65,001 um2 (93.132 x 697.950 um), 2 x 17 bumps | bb68902, S10 sign-off |
+| slice setup and hold (tile views) | WNS >= 0 | +7.8 ps at SS, +5.1 ps at FF | bb68902, S10 sign-off |
+| slice IR drop | 2.02% a rail (grade 2's share) | VDD 1.99%, VDD_XB 1.97%, VSS 2.01% | bb68902, S10 sign-off |
+| IR drop, both levels at 1.25 times the load | 3% a rail | VDD 2.93%, VDD_XB 2.74%, VSS 2.97% (each level's worst point added, then scaled) | T13, S10 sign-off |
+| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func`, `func_xboff` and `shift` at SS and FF: setup +10.1 ps at SS, hold +5.2 ps at FF, insertion 561.8 ps, skew 57.0 ps at SS and 52.3 ps at FF, trunk mismatch 6.9 and 16.8 ps against 30 ps | 78ecd05, S10 on T13, release run |
+| SLVT share | at most 25% | 5.48% of the slice, each tile counted eight times (tile 5.70%) | 78ecd05, S10 on T13, release run |
+| bump map, channels | own checks | pass | 78ecd05, S10, release run |
+| scan flush, power-down on the final netlists | pass | pass: six chains flushed; power-down tile 2,828 cycles, 7,078 always-on inputs, 2,203 words; slice 6,276 cycles, 64,812 inputs, 817 words | 78ecd05, T13, S10, release run |
+| UPF, hand-off | pass | UPF at both levels, 25 files (`runs/handoff_S10_manifest.txt`) | 78ecd05, S10, release run |
+| spare cells | the specification's plan | tile 21 islands, 357 cells, 35.5 um2 (1.13%); slice 24 islands, 392 cells, 34.8 um2 (1.74%); farthest register from an island of its domain 17.20 um (fence), 17.40 um (ring), 21.34 um (slice) | T13, S10 placement |
+| power at the workload | | tile 22.07 mW (VDD 12.4, VDD_XB 9.68 mW), slice 196.24 mW | T13, S10 sign-off |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | 78ecd05, T13 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 78ecd05, S10 |
+| release 1.2, grade 2 | `--release` at both levels | **SIGNOFF PASS** `eland_tile_g2` (28 checks) and `eland_rt_g2` (30 checks) | b9e2d87, T13 and S10 |
 
-Open for grade 2: the tile's last 0.5 ps in `func_xboff`, the slice on
-T12's views, the scan and power-down simulations on grade-2 netlists, the
-hand-off, the records in `runs/signoff.csv` and the release runs.
+Weaknesses of grade 2, as measured and as found by reasoning:
+
+- The slice's VSS drop is 2.007% against its 2.02% share (S10), and with the
+  tile's worst point added VSS reaches 2.97% of the 3% at 1.25 times the
+  load. A few percent more power at the workload would fail it; the
+  specification's section Grade 2 (1.20 GHz) names the M7 fallback grid.
+- Hold at FF is +5.1 ps at the slice with the tile views and +5.2 ps in
+  flat timing (column-end inputs); the tile keeps +8.6 ps.
+- The trim stage times both corners in one session, which has read port
+  paths up to 2 ps away from sign-off's sessions of one corner each (1.7 ps
+  on T12); its 3 ps target covers that, and sign-off is the judge.
+- Grade 1's tile is finished from its ECO database without the trim stage,
+  as released; the trim stage is grade 2's setting alone.
+- The slice's `func_xboff` timing at sign-off reads the tile views, which
+  are written in `func`; flat timing times `func_xboff` on the tiles'
+  netlists.
+- `flow/scripts/reports.tcl`, `flow/scripts/slice_place.tcl` and
+  `scripts/path_classes.tcl` each carry a path-report procedure of about ten
+  lines. They are kept apart so that grade 1's placement stages, whose
+  stamps hash those scripts, do not run again.
 
 RTL freeze was declared at commit 53b5f06. The one change since is the
 slice's scan ports, widened by chain 5 (c92a6a6), so that the layout
