@@ -61,7 +61,8 @@ set_output_delay {*}$pclk_mean -max 5000 $apb_out
 set_output_delay {*}$pclk_mean -min 0 $apb_out
 
 # clk and pclk are asynchronous and meet only in the APB bridge, a four-phase
-# handshake over two-stage synchronisers with the data held. One clk period
+# handshake over two-stage synchronisers with the data held, and a flag of the
+# core reset's extent synchronised to pclk. One clk period
 # bounds every crossing path, less than the two synchroniser stages that the
 # request or acknowledge takes, so the held data is settled when it is used.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -60,7 +60,8 @@ set_output_delay {*}$pclk_mean -max 5000 $apb_out
 set_output_delay {*}$pclk_mean -min 0 $apb_out
 
 # clk and pclk are asynchronous and meet only in the APB bridge, a four-phase
-# handshake over two-stage synchronisers with the data held. One clk period
+# handshake over two-stage synchronisers with the data held, and a flag of the
+# core reset's extent synchronised to pclk. One clk period
 # bounds every crossing path, less than the two synchroniser stages that the
 # request or acknowledge takes, so the held data is settled when it is used.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
@@ -69,8 +70,8 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets and pwr_ack are asynchronous, each taken by its own two-stage
-# synchroniser. One clk period bounds the wire between each pin and its
+# The resets and pwr_ack are asynchronous, each taken by two-stage
+# synchronisers of its own (rst_n by one on clk and one on pclk). One clk period bounds the wire between each pin and its
 # register. pwr_req is held high by test_mode, so it has no path in shift.
 set async_in [get_ports {rst_n presetn por_n pwr_ack}]
 set_max_delay 943 -ignore_clock_latency -from $async_in

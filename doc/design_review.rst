@@ -340,9 +340,12 @@ Eland-RT interface document.
        netlists.
    * - slice 20
      - first stage of the ``pwr_ack`` synchroniser on the wrong clock edge
-     - It only shortens the ``pwr_ack`` latency by a cycle. The interface
-       leaves that latency open, and no port answers ``pwr_ack`` within a
-       fixed number of cycles.
+     - It moves the sequencer's response to ``pwr_ack`` half a cycle earlier
+       than the interface gives it (the third or fourth ``clk`` edge). No
+       port shows the state within a cycle: STATUS is read over APB, whose
+       latency is not fixed, and the clamps open onto slot tables that read
+       zero until software reloads them, so every stream output stays
+       invalid across the change.
    * - slice 25
      - count of a north FIFO without reset
      - The FIFO drains during any reset of legal length, so the count is 0

@@ -442,8 +442,17 @@ A core reset alone never removes VDD_XB. It closes the clamps, resets the
 crossbars and stops their clocks, and the sequencer then resumes from the
 handshake that it finds. After a core reset, software reads STATUS, completes
 a power-up if it reads POWERED, and reloads the slot tables once STATUS reads
-ON. A COMMAND write in flight during the reset can be performed again after
-it, so software reads STATUS after a COMMAND that ends in PSLVERR.
+ON.
+
+An APB access in flight when ``rst_n`` falls can still end at the first four
+rising edges of ``pclk`` after the fall, and after those ``pready`` stays low
+until the core has left reset. A write answered in that window is performed
+again after the reset, before the next access and without a second response,
+so it is in effect after the reset although the reset may have reached the
+core first. A COMMAND repeated in this way can be refused, for example a
+power-up that finds the sequencer in WAIT_UP, so software reads STATUS after
+every core reset and after a COMMAND that ends in PSLVERR. The rules are in
+the Eland-RT interface document, section Resets.
 
 VDD_XB power-down and power-up
 ------------------------------
@@ -468,8 +477,8 @@ Software drives the sequence over APB through node 10: STATUS at address
 ``0xA00`` (bits 2:0 the state) and COMMAND at ``0xA04`` (1 power up, 2 power
 down). The states, their codes and the commands that each accepts are given
 in the Eland-RT interface document, section Power sequencer. Each step below
-is at least 16 ``clk`` cycles after the one before, and each tile follows the
-sequencer's controls up to nine cycles later.
+is at least 16 ``clk`` cycles after the one before, and tile k follows the
+sequencer's controls k + 1 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +524,7 @@ sequencer's controls up to nine cycles later.
    pwr_ack       ----------------------------------------------\_____________
 
    Handshake and sequencer controls at the sequencer, 16 cycles a step, not
-   to scale. Each tile follows the controls up to nine cycles later.
+   to scale. Tile k follows the controls k + 1 cycles later.
 
 A power-up command in POWERED, where the rail is already up, starts at step
 2. Slot-table accesses are refused with PSLVERR in every state except ON and

@@ -161,11 +161,27 @@ A core reset alone (``rst_n``):
 - leaves ``pwr_req`` unchanged, and the power sequencer resumes from the
   handshake it finds (see Power sequencer);
 - holds an APB access in flight, or one that starts during the reset, with
-  ``pready`` low until the reset has ended, and then performs it.
+  ``pready`` low until the reset has ended, and then performs it, within the
+  window below.
+
+The APB slave sees a core reset through its own synchroniser of ``rst_n`` on
+``pclk``, at the second or third rising edge of ``pclk`` after ``rst_n``
+falls, and holds its accesses from then until the core has left reset. An
+access in flight can therefore still end at the first four rising edges of
+``pclk`` after ``rst_n`` falls, which can be after the core has entered
+reset. From the fifth edge, ``pready`` stays low until the core is out of
+reset. An access that has not ended by then is performed after the reset,
+reads included, and ends with the response of that performance. A write that
+ends after ``rst_n`` falls is performed again after the reset, before any
+later access and without a second response, so every write answered after the
+core entered reset is in effect after it. A write that ended at the last
+rising edge of ``pclk`` before ``rst_n`` fell can be performed again too. A
+read that ends after ``rst_n`` falls returns data read before the reset.
 
 An APB reset alone (``presetn``) ends the APB side of an access in flight
-without a response. A write whose request had already reached the core
-domain completes there. Core state is not changed by ``presetn``.
+without a response, and drops the repeat of a write that a core reset has
+left pending. A write whose request had already reached the core domain
+completes there. Core state is not changed by ``presetn``.
 
 Crossbar
 --------
@@ -177,9 +193,12 @@ Slot phase. At a tile, the slot of a word presented at any stream input in
 cycle c is ``P(c) = chain_in_count(c - 1) + tile_id + 1`` (mod 16). At the
 slice, the phase is set by ``slot_sync``: a pulse in cycle c makes
 ``P(c + 16) = 0``, and words presented in cycles ``c + 1`` to ``c + 15`` may
-be switched by either the old or the new phase. A pulse that agrees with the
-phase changes nothing, so with pulses every 16 cycles the word presented at a
-block-column input in each pulse cycle is in slot 0. A pulse during a core
+be switched by either the old or the new phase. Pulses closer than 16 cycles
+act in turn: for each pulse in cycle c, words in cycles c+1 to c+15 may be
+switched by the phase before it or after it, and the last pulse sets the
+phase. A pulse that agrees with the phase changes nothing, so with pulses
+every 16 cycles the word presented at a block-column input in each pulse
+cycle is in slot 0. A pulse during a core
 reset is lost, so a pulse is needed after every reset. With ``slot_sync``
 low, the count runs from the reset: ``P = 0`` in the first cycle in which the
 nodes are out of reset, and every tile has the same phase from 9 cycles
@@ -274,7 +293,8 @@ The slave is APB3 with ``pready`` and ``pslverr``. A transfer starts with
 ``pready`` is high. The number of wait states is not fixed, because the
 request and the response cross between ``pclk`` and ``clk`` with a four-phase
 handshake. ``prdata`` and ``pslverr`` are zero except in the cycle in which
-``pready`` is high. A new transfer cannot start before the last has ended, so
+``pready`` is high, and ``prdata`` is zero in the cycle in which a write
+ends. A new transfer cannot start before the last has ended, so
 two accesses are never in flight.
 
 Column-end units
@@ -284,7 +304,9 @@ Each column end has an incoming link (``s_in_*``, ``n_in_*``), an outgoing
 link (``s_out_*``, ``n_out_*``) and segment retiming. The incoming link and
 incoming segments are registered once before the end tile. The end tile's
 segment outputs are registered once before the slice port, so
-``s_seg_out`` in cycle c+1 is tile 0's ``s_seg_out`` in cycle c.
+``s_seg_out`` in cycle c+1 is tile 0's ``s_seg_out`` in cycle c, and
+``n_seg_out`` in cycle c+1 is tile 7's ``n_seg_out`` in cycle c, in every
+cycle, in reset too.
 
 The outgoing link has two requesters, each with a 4-entry FIFO. Requester 0
 is the end tile's vertical stream output (tile 0 south, tile 7 north).
@@ -306,6 +328,8 @@ counts as 1. In each cycle, on the FIFO contents at the start of the cycle:
 3. else if the owner's FIFO is not empty, it is granted and the count is 1;
 4. else nothing is granted.
 
+Nothing is granted in a cycle in which the unit is in reset.
+
 The granted word is read from its FIFO and appears on the outgoing link in
 the next cycle. A cycle without a grant gives an invalid outgoing word with
 zero data. Each requester's words leave in the order they arrived. A word of
@@ -318,8 +342,10 @@ Power sequencer
 The sequencer holds the VDD_XB rail through a four-phase handshake:
 ``pwr_req`` rises, then ``pwr_ack`` rises, then ``pwr_req`` falls, then
 ``pwr_ack`` falls. ``pwr_ack`` is synchronised to ``clk`` and is never reset.
-Every tile follows the sequencer's controls through the control chain, up to
-nine cycles later, and every step waits at least 16 cycles.
+Tile k applies a control k + 1 cycles after the sequencer changes it, through
+the control chain, and every step waits at least 16 cycles. The sequencer
+acts on a change of ``pwr_ack`` at the third rising edge of ``clk`` after it,
+or at the fourth if the synchroniser resolves late.
 
 ============ ==== ========= ========== ========= ======== =============================================
 state        code pwr_req   XB clock   XB reset  clamps   leaves when
@@ -353,9 +379,12 @@ only once ``pwr_ack`` is high. After shifting, the ``pwr_req`` register holds
 test data, so ``por_n`` and ``rst_n`` are held low for 16 cycles with
 ``test_mode`` still high before ``test_mode`` falls.
 
-A COMMAND write in flight during a core reset is performed again after the
-reset (see Resets), and the repeat can end in PSLVERR although the first
-took effect. Software reads STATUS after a COMMAND error.
+A COMMAND write that meets a core reset is performed again after the reset
+(see Resets). The repeat can be refused although the first performance took
+effect: a write still in flight then ends in PSLVERR, and one that had already
+ended gets no second response. A power-up repeated while the sequencer waits
+in WAIT_UP is refused in this way and leaves it in POWERED. Software reads
+STATUS after a COMMAND error and after a core reset.
 
 Slot-table accesses are refused while a tile's domain is in reset or clamped,
 which includes every state but ON and the last 16 cycles of UP_RELEASE.

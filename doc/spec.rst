@@ -84,7 +84,7 @@ tile 7.
    * - clock crossing (``eland_apb_cdc``)
      - south
      - ``pclk``, ``clk``
-     - four-phase request and acknowledge with held data, both directions
+     - four-phase request and acknowledge with held data, both directions, and the hold of accesses across a core reset
    * - configuration master (``eland_cfg_master``)
      - south
      - ``clk``
@@ -104,7 +104,7 @@ tile 7.
    * - reset synchronisers
      - south
      - ``clk``, ``pclk``
-     - ``rst_n`` and ``presetn`` synchronisers with their retiming registers, ``por_n`` and ``pwr_ack`` synchronisers
+     - ``rst_n`` synchronisers on ``clk`` and on ``pclk`` and the ``presetn`` synchroniser, each with its retiming registers, ``por_n`` and ``pwr_ack`` synchronisers
 
 Kit cells that must survive synthesis stand behind one-cell wrappers:
 ``eland_iso_clamp`` (AND2x2), ``eland_clock_gate`` (ICGx1 with its test
@@ -164,7 +164,8 @@ The ``slot_sync`` input aligns the phase to the device's schedule. It is
 registered in the south region, and the counter then loads the value that
 makes ``P(c + 16) = 0`` for a pulse in cycle c. Tiles switch to the new phase
 in consecutive cycles as the load travels up the chain, so words presented in
-cycles c+1 to c+15 may be switched by either phase. A pulse that agrees with
+cycles c+1 to c+15 may be switched by either phase. Pulses closer than 16
+cycles act in turn, and the last one sets the phase. A pulse that agrees with
 the current phase changes nothing. A pulse that arrives while the core logic is
 in reset is lost, and the phase then runs from the reset until the next pulse.
 
@@ -224,17 +225,17 @@ The configuration master accepts no request before that cycle.
 
 Each node uses its own registered copy of the VDD_XB controls, which takes the
 reset values (reset asserted, clock off, clamps closed) under the node's local
-reset. A control change made by the power sequencer reaches tile k up to nine
+reset. A control change made by the power sequencer reaches tile k k + 1
 cycles later, and the sequencer waits at least 16 cycles between steps, so
 none of these controls needs to reach the tiles in one cycle.
 
 Configuration and readback
 --------------------------
 
-Software reaches every configuration bit over APB. The APB slave captures an
-access in the setup phase and hands it to the clock crossing, which holds the
-request fields stable and raises a request that ``clk`` synchronises with two
-flops. The configuration master sends a request up the chain (valid, write,
+Software reaches every configuration bit over APB. The APB slave starts an
+access in the setup phase and hands it to the clock crossing, which takes the
+request fields from the bus, holds them stable and raises a request that
+``clk`` synchronises with two flops. The configuration master sends a request up the chain (valid, write,
 node index, word index, 32 data bits), or serves it locally for nodes 9 and
 10. The node whose index matches answers three cycles after the request
 reaches its ``chain_in``, and the answer comes down the response chain to the
@@ -242,6 +243,23 @@ master. The response returns through the crossing with a synchronised
 acknowledge, and the slave raises ``pready`` with ``prdata`` and ``pslverr``.
 Only one request is in flight, so a node's answer never meets another on the
 response chain.
+
+A core reset can reach the core while an acknowledge is on its way to
+``pclk``, so the crossing does not rely on the core alone. The ``pclk`` side
+sees the reset through its own synchroniser of ``rst_n`` and through a flag
+that ``clk`` raises from the first retimed reset cycle until the south logic
+has left reset, synchronised to ``pclk``. While either is set it withdraws the
+request and gives no response, and it raises the request again once both have
+cleared. The ``clk`` side keeps a raised acknowledge through the reset until
+the request falls, so no acknowledge pulse is cut short, and a request still
+up when the reset ends is taken only after it has fallen and risen again, so
+the access is performed once after the reset. A write that ended in the four
+``pclk`` cycles up to the one in which the ``pclk`` side saw the reset may
+have ended after the core entered it, so it is sent again, without a
+response, before the next access. The next request waits three ``pclk``
+cycles after a write ends, which keeps that write's fields in place until the
+decision. The behaviour at the ports is given in the Eland-RT interface
+document, section Resets.
 
 A slot-table access is refused, with an error response and no change, unless
 the tile's node sees its VDD_XB domain out of reset with its clamps open. The
@@ -320,7 +338,7 @@ clock        port     period                 modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. The only
 paths between ``clk`` and ``pclk`` are those of the clock crossing, whose
-request and acknowledge pass two-flop synchronisers and whose data are held
+request, acknowledge and core reset flag pass two-flop synchronisers and whose data are held
 stable for at least one full cycle of the receiving clock before they are
 sampled. Every path across the crossing, and every path from an asynchronous
 input (``rst_n``, ``por_n``, ``presetn``, ``pwr_ack``) to its first flop, is
@@ -366,7 +384,7 @@ synchronised.
    * - reset alone
      - effect
    * - ``rst_n`` (at least 8 ``clk`` cycles)
-     - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls. The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset.
+     - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls. The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset, except that one in flight can still end at the first four rising edges of ``pclk`` after ``rst_n`` falls. A write that ends after ``rst_n`` falls is performed again after the reset, so every write answered after the core entered reset is in effect after it.
    * - ``presetn`` (at least 4 ``pclk`` cycles)
      - The APB side of an access in flight ends without a response. A write whose request had already reached the core domain completes there. Core state is unchanged.
    * - ``por_n`` (at power-on, with ``rst_n`` and ``presetn``, at least 8 ``pclk`` cycles)
@@ -1436,7 +1454,7 @@ In the tile bench, ``tile_id`` is the seed modulo 8 unless a run sets it.
    * - ``+test=power``
      - slot-table accesses within OFF, WAIT_UP, POWERED, ON and WAIT_DOWN, ``pwr_req`` held high by ``test_mode`` in OFF, a slow power-up, a power-down in mid-traffic, power-up refused while a stale ``pwr_ack`` is high, POWERED after a core reset with the rail on, and power-down and power-up from POWERED
    * - ``+test=core_reset``
-     - core reset in mid-traffic with full column-end FIFOs, a write to tile 7 started during the reset or in the first ``pclk`` cycle after ``rst_n`` rises and held until the nodes leave reset, then a write to node 8, with STATUS reading POWERED and the south CONTROL its reset value after the reset
+     - core reset in mid-traffic with full column-end FIFOs, a write to tile 7 started during the reset or in the first ``pclk`` cycle after ``rst_n`` rises and held until the nodes leave reset, then a write to node 8, with STATUS reading POWERED and the south CONTROL its reset value after the reset; then core resets of 8 and of 60 cycles swept one ``clk`` cycle at a time over a CONTROL write of node 9, a select write of tile 7 and a power-down COMMAND (about 500 trials), each checking that ``pready`` comes only at the first four ``pclk`` edges after ``rst_n`` falls until the core leaves reset, and that a write answered after the fall is in effect after the reset
    * - ``+test=apb_reset``
      - eight APB resets of 4 to 6 ``pclk`` cycles in the middle of a select write, a slot-table read or write or a column-end write, each followed at once by an access to another register
    * - ``+test=reset_power``

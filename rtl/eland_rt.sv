@@ -123,6 +123,14 @@ module eland_rt
   assign south_chain_reset = core_reset_delay[8];
   assign south_reset = core_reset_delay[9];
 
+  // from the first retimed cycle of a core reset to the last cycle of the
+  // south logic in it
+  logic core_reset_active;
+
+  always_ff @(posedge clk) begin
+    core_reset_active <= core_reset | (|core_reset_delay);
+  end
+
   // APB reset
   logic apb_reset_synced_n;
   logic [1:0] apb_reset_retime;
@@ -139,6 +147,23 @@ module eland_rt
   end
 
   assign apb_reset = apb_reset_retime[1];
+
+  // core reset as the APB slave sees it, through a synchroniser of its own
+  logic apb_core_reset_synced_n;
+  logic [1:0] apb_core_reset_retime;
+  logic apb_core_reset;
+
+  eland_reset_sync u_apb_core_reset_sync (
+    .clk(pclk),
+    .async_reset_n(rst_n),
+    .reset_n(apb_core_reset_synced_n)
+  );
+
+  always_ff @(posedge pclk) begin
+    apb_core_reset_retime <= {apb_core_reset_retime[0], ~apb_core_reset_synced_n};
+  end
+
+  assign apb_core_reset = apb_core_reset_retime[1];
 
   // power-on reset and power acknowledge
   logic power_on_reset_synced_n;
@@ -202,8 +227,10 @@ module eland_rt
   eland_apb_cdc u_apb_cdc (
     .pclk(pclk),
     .apb_reset(apb_reset),
+    .apb_core_reset(apb_core_reset),
     .clk(clk),
     .core_reset(south_reset),
+    .core_reset_active(core_reset_active),
     .apb_request_start(apb_request_start),
     .apb_request_write(apb_request_write),
     .apb_request_node(apb_request_node),

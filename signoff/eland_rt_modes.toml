@@ -63,7 +63,7 @@ load_ff = 5
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous resets, each cleared into a two-stage reset synchroniser"
+reason = "asynchronous resets, each cleared into two-stage reset synchronisers: rst_n on clk and on pclk, presetn on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -74,6 +74,11 @@ reason = "asynchronous pins from the board and the power manager"
 scheme = "synchroniser"
 from = ["u_apb_cdc.request", "u_apb_cdc.acknowledge"]
 reason = "four-phase handshake of the APB bridge between pclk and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_active"]
+reason = "core reset held to the APB slave until the core has left reset"
 
 [[crossing]]
 scheme = "qualified"
