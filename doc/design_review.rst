@@ -318,9 +318,9 @@ wires.
 Mutants that the benches do not catch
 -------------------------------------
 
-At commit 46c7b91 the benches catch 29 of the 30 mutants drawn from the
-whole tile and 20 of the 20 drawn from its control logic, and 27 of 30 and 19
-of 20 in the slice. Line and branch coverage is 100% at both levels with no
+At commit e135a5a the benches catch 29 of the 30 mutants drawn from the
+whole tile and 20 of the 20 drawn from its control logic, and 26 of 30 and 19
+of 20 in the slice, the same at both grades. Line and branch coverage is 100% at both levels with no
 exclusion. The survivors cannot be shown by a bench that keeps to the
 Eland-RT interface document.
 
@@ -338,19 +338,28 @@ Eland-RT interface document.
        clamp's output is always 0 and the mutant is equivalent at RTL. The
        term is exercised by the scan shift simulations on the stitched
        netlists.
-   * - slice 20
-     - first stage of the ``pwr_ack`` synchroniser on the wrong clock edge
+   * - slice 6
+     - second stage of the ``pwr_ack`` synchroniser on the wrong clock edge
      - It moves the sequencer's response to ``pwr_ack`` half a cycle earlier
        than the interface gives it (the third or fourth ``clk`` edge). No
        port shows the state within a cycle: STATUS is read over APB, whose
        latency is not fixed, and the clamps open onto slot tables that read
        zero until software reloads them, so every stream output stays
        invalid across the change.
-   * - slice 25
+   * - slice 9
+     - the retimed core reset left out of the flag that holds the APB side
+       until the core has left reset
+     - The flag then rises one cycle later. The APB side already holds from
+       the second or third ``pclk`` edge after ``rst_n`` falls through its own
+       synchroniser of ``rst_n``, which stays set for at least three
+       ``pclk`` cycles after ``rst_n`` rises, and the flag reaches ``pclk``
+       long before that for any ``rst_n`` pulse of the legal 8 cycles. The
+       term only widens that overlap.
+   * - slice 24
      - count of a north FIFO without reset
      - The FIFO drains during any reset of legal length, so the count is 0
        when the reset ends.
-   * - slice 97
+   * - slice 98
      - reset value of ``cross_valid_q`` inverted
      - The value is always overwritten while the clamps are still closed.
 

@@ -292,10 +292,16 @@ The slave is APB3 with ``pready`` and ``pslverr``. A transfer starts with
 ``psel`` high and ``penable`` low, and its access phase lasts until
 ``pready`` is high. The number of wait states is not fixed, because the
 request and the response cross between ``pclk`` and ``clk`` with a four-phase
-handshake. ``prdata`` and ``pslverr`` are zero except in the cycle in which
-``pready`` is high, and ``prdata`` is zero in the cycle in which a write
-ends. A new transfer cannot start before the last has ended, so
-two accesses are never in flight.
+handshake. At the rated clocks, with the core out of reset, an access ends by
+the tenth rising edge of ``pclk`` after its setup phase begins. A core reset
+lengthens an access by the time the core spends in reset and the repeat of a
+write that the reset left pending, and an access that follows an APB reset
+waits until the core has finished the request that the reset left behind.
+
+``prdata`` and ``pslverr`` are zero except in the cycle in which ``pready``
+is high, and ``prdata`` is zero in the cycle in which a write ends. A new
+transfer cannot start before the last has ended, so two accesses are never in
+flight.
 
 Column-end units
 ----------------

@@ -1497,7 +1497,7 @@ plants a fault in a copy of its input and must fail (``make checks-sim-cases``,
      - passes when
      - state
    * - scan shift, ``make checks-scan-tile``, ``make checks-scan-slice``, ``make checks-scan-slice-flush``
-     - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the four synchroniser stages is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
+     - In ``shift``, with ``pwr_ack`` high, a pattern shifted through each chain comes out after exactly the chain's length, with the inversions of the QN outputs accounted for. Every flop except the six stages of the three reset synchronisers is on exactly one chain, the tile's chains follow the order that its scan stage reports, and ``pwr_req`` stays high throughout.
      - On the final netlists of runs T9 and S8 (release 1.1) the slice's six chains shift 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, flushed in full (22 minutes in Icarus), and the tile's four chains shift 1,068, 1,068, 799 and 798. The 176 spare flops (21 in each tile, 8 in the slice) are off the chains by design. The slice's chains are traced from its netlist only and not held to the slice flow's scan report.
    * - four-state reset, ``make checks-four-state``, ``make checks-four-state-netlist``
      - In Icarus, from all flops unknown, with ``rst_n``, ``por_n`` and ``presetn`` low together for their shortest power-on pulse and both clocks running, no output except ``scan_out`` is unknown from the first cycle in which the chain nodes are out of reset, through a STATUS read, a power-up and a slot-table write and read.

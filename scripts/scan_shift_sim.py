@@ -13,7 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # chain index: power domain and clock, as the specification gives them
 TILE_CHAINS = {0: ("VDD_XB", "clk"), 1: ("VDD_XB", "clk"), 2: ("VDD", "clk"), 3: ("VDD", "clk")}
 SLICE_CHAINS = {**TILE_CHAINS, 4: ("VDD", "pclk"), 5: ("VDD", "clk")}
-SLICE_OFF_CHAIN = 4
+# the two stages of each reset synchroniser: rst_n on clk and on pclk, presetn
+SLICE_OFF_CHAIN = 6
 
 PASS_CELLS = ("BUF", "HB", "INV", "AND2")
 CHECK_CYCLES = 96
