@@ -148,13 +148,13 @@ Review of the plan
        asynchronously reset flop (1,024 fallback selects per tile among them)
        stays off the chains and full scan is lost.
      - serious
-     - Every flop resets synchronously with the clock running. Only the four
+     - Every flop resets synchronously with the clock running. Only the six
        DFFASRHQNx1 stages of the ``rst_n`` and ``presetn`` synchronisers
        (``eland_reset_sync``) are asynchronous and unscanned, with the
        reason in the specification.
      - ``make tile-check`` (every tile flop a scan flop),
        ``make checks-scan-tile`` (no tile flop off a chain),
-       ``make checks-scan-slice`` (only the four DFFASRHQNx1 stages off a
+       ``make checks-scan-slice`` (only the six DFFASRHQNx1 stages off a
        chain), and ``make checks-four-state`` and
        ``make checks-four-state-netlist`` (no output but ``scan_out``
        unknown after the shortest power-on reset from all flops unknown).
@@ -728,3 +728,73 @@ current budget, the IR split and the outline recomputed.
      - ``make bump-check GRADE=2`` (every feed point wholly under a pad of
        its net).
 
+
+Review of the APB crossing across a core reset
+----------------------------------------------
+
+A fault in the released slice (row 1) changed the clock crossing and the
+interface's reset rules. The new rules in the specification and the interface
+document were then reviewed against the requirements and the RTL, with a core
+reset of legal length placed at every point of reads and writes, back-to-back
+accesses, two resets close together, a core reset with an APB reset, COMMAND
+writes, a slow ``clk`` and power-on, worked cycle by cycle in both clocks with
+the synchronisers resolving early and late. The stated window of four
+``pclk`` edges, the repeat of writes that ended after ``rst_n`` fell, the bound
+of ten ``pclk`` edges on an access, the ``pwr_ack`` latency and the tiles'
+control latency hold against the RTL. The findings other than row 1 are in the
+documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 31 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix as built
+     - covered by
+   * - 1
+     - A CONTROL write of node 9 with ``rst_n`` low for 8 cycles from 22.3 ns
+       after its setup phase: the core performed the write, the reset cut
+       the acknowledge to a pulse that the ``pclk`` synchroniser caught, and
+       ``pready`` answered OKAY after the core had entered reset, while the
+       register read its reset value afterwards. A missed pulse instead
+       performed the request again after its own ``pready``.
+     - serious
+     - The APB side sees the core reset through its own synchroniser of
+       ``rst_n`` and a flag held until the core has left reset, withdraws
+       and later repeats the request, and repeats a write that ended after
+       ``rst_n`` fell. The ``clk`` side keeps a raised acknowledge until the
+       request falls (specification, section Configuration and readback).
+     - Slice bench ``+test=core_reset``: core resets of 8 and 60 cycles swept
+       one ``clk`` cycle at a time over three writes, at 0.943 and 0.833 ns,
+       and a check in every slice run on ``pready`` after the window.
+   * - 2
+     - The interface said that every write answered after the core entered
+       reset is in effect after it. A power-up COMMAND accepted in OFF and
+       answered just after the reset is repeated in WAIT_UP, refused, and
+       the sequencer stops in POWERED.
+     - minor
+     - The rule names the exception, as the Power sequencer section does.
+     - Not covered: the sweep repeats power-down commands only.
+   * - 3
+     - The interface gave no bound on an access held by a core reset.
+       A write to node 8 with an 8-cycle reset ended 45 ns after it would
+       have without the reset.
+     - minor
+     - The interface bounds it from the rise of ``rst_n``: the fourteenth
+       ``pclk`` edge, ten more with a repeat pending.
+     - Not covered by a bench check.
+   * - 4
+     - The interface and the specification said that ``pwr_req`` is set low
+       only by ``por_n``, but every power-down lowers it.
+     - minor
+     - Of the resets, only ``por_n`` clears it.
+     - Slice bench ``+test=power``.
+   * - 5
+     - The specification's reset table gave the entry edge of a core reset
+       without the case of a late synchroniser, and named four unscanned
+       flops where there are now six.
+     - minor
+     - Both corrected.
+     - ``make checks-scan-slice``.

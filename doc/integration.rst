@@ -24,7 +24,7 @@ Delivered views
 folder. ``make handoff-collect`` collects what the build folders already
 hold. Both first read the UPF against the layouts of both levels
 (``make upf-check``) and stop if it does not match them. The run name is
-given on the command line (``make handoff RUN=S8``) and is ``unnamed``
+given on the command line (``make handoff RUN=S11``) and is ``unnamed``
 otherwise.
 
 .. list-table::
@@ -90,21 +90,21 @@ to M7 and keeps M8 and M9 for its power grid.
 
 .. figure:: ../runs/slice_final.png
 
-   The routed slice of run S8, south end at the left.
+   The routed slice of run S11, south end at the left.
 
 .. figure:: ../runs/slice_column.png
 
-   The ``clk`` trunk of run S8 over the whole column, south end at the left
+   The ``clk`` trunk of run S11 over the whole column, south end at the left
    and west edge at the top, with its buffers named.
 
 .. figure:: ../runs/slice_south.png
 
-   The south region and tile 0 of run S8, with the ``clk`` entry, the trunk
+   The south region and tile 0 of run S11, with the ``clk`` entry, the trunk
    root and the south region's delay line.
 
 .. figure:: ../runs/slice_pitch.png
 
-   Tiles 3 and 4 of run S8 with the channel between them and the trunk's
+   Tiles 3 and 4 of run S11 with the channel between them and the trunk's
    middle split.
 
 .. list-table:: Slice pins by edge
@@ -113,7 +113,7 @@ to M7 and keeps M8 and M9 for its power grid.
 
    * - edge
      - layer
-     - pins (S8)
+     - pins (S11)
      - contents
    * - west
      - M4
@@ -202,7 +202,7 @@ the same x as the south pin that it meets in the slice above or below.
 The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
 test pins and the scan pins of the south region's chains 4 and 5
 (``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``). They lie
-west of ``s_seg_in`` and, in run S8, between its bits 0 to 36, with nothing
+west of ``s_seg_in`` and, in run S11, between its bits 0 to 36, with nothing
 above them on the north edge. They are placed in the order of their names as text
 (``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
 the APB buses are not in bit order.
@@ -253,7 +253,7 @@ bump (i, j)                  supply
 ============================ ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. For the outline of run S8 (92.808 x 694.710 um) the map has 2
+column. For the outline of run S11 (92.808 x 694.710 um) the map has 2
 columns at x = 26.404 and 66.404 um and 17 rows at y = 27.355 + 40j um,
 which give 17 VSS, 9 VDD and 8 VDD_XB bumps in the pattern below.
 
@@ -293,8 +293,8 @@ skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, insi
 =========================================== ========= ==========================================
 
 The region spine is designed against the 595 ps insertion at SS. Flat timing
-of run S8 on T9 measures at most 554.3 ps at SS, within that budget, and a
-skew of 53.7 ps over every ``clk`` flop (Figures and open items). Every port
+of run S11 on T9 measures at most 587.4 ps at SS, within that budget, and a
+skew of 52.0 ps over every ``clk`` flop (Figures and open items). Every port
 budget below counts from the mean ``clk`` arrival at the slice's registers,
 not from the ``clk`` pin, so the device's registers on the other side of a
 port must be clocked at that mean arrival, which is the spine's arrival at
@@ -591,11 +591,18 @@ in every cycle. Its power is under Figures and open items.
 Figures and open items
 ----------------------
 
-Both levels are signed off in release 1.1 (tile run T9, slice run S8, with
-spare cells). Its main figures are also in the project's README and release
-record. Each figure below names the run that made it, and runs are recorded
-in the project's run table. The own checks' figures are from ``make
-signoff`` of the release, run from a clean clone of 0c17254.
+The current hand-off is tile run T9 with slice run S11, which was laid out
+again after the change to the APB clock crossing. ``make signoff`` from a
+clean clone of e135a5a gives SIGNOFF PASS at both levels, but it ends in an
+error because some of its own checks fail on S11. The slice's power-down
+simulation fails, flat timing fails at FF on the end regions' clock offset,
+and the scan trace fails on the flops of the reset synchronisers, which the
+check of 6bb2463 allows (rows below). Release 1.1 was signed off on T9 and
+S8 (with spare cells), and its main figures are in the project's README and
+release record. Each figure below names the run that made it, and runs are
+recorded in the project's run table. The own checks' figures are from that
+``make signoff`` unless the row names another commit, or run S8 and release
+1.1 for a figure that was not measured again on S11.
 
 .. list-table::
    :header-rows: 1
@@ -608,63 +615,63 @@ signoff`` of the release, run from a clean clone of 0c17254.
    * - slice outline
      - at most 68,000 um2
      - 92.808 x 694.710 um (64,475 um2)
-     - S8
+     - S11
    * - tile outline and pitch
      -
      - 80.136 x 79.920 um, placed every 84.096 um at x = 6.336 um
-     - T9, S8
+     - T9, S11
    * - south and north region heights
      - at least 8 um
      - 14.592 um, 11.526 um
-     - S8, ``make channel-check``
+     - S11, ``make channel-check``
    * - channels
      - at most 10 um
      - 4.176 um between tiles, 6.336 um at the sides
-     - S8, ``make channel-check``
+     - S11, ``make channel-check``
    * - ``clk`` pin, centre
      -
      - west edge, M4, (0.042, 1.596) um
-     - S8
+     - S11
    * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
      -
-     - 499.9 ps at SS, 409.7 ps at TT, 361.8 ps at FF
-     - S8 sign-off
+     - 525.1 ps at SS, 431.3 ps at TT, 381.5 ps at FF
+     - S11 sign-off
    * - ``clk`` insertion, pin to any flop, flat
      - 595 ps at SS
-     - 500.6 to 554.3 ps at SS, 367.4 to 418.6 ps at FF
-     - S8 on T9, ``make flat-timing``
+     - 535.4 to 587.4 ps at SS, 394.7 to 447.8 ps at FF
+     - S11 on T9, ``make flat-timing``
    * - trunk, ``clk`` pin to tile clock pins, flat
      - 300 ps at SS
-     - 341.0 to 348.8 ps at SS (miss, within the total above), 260.8 to 277.3 ps at FF
-     - S8 on T9, ``make flat-timing``
+     - 374.7 to 379.1 ps at SS (miss, within the total above), 288.9 to 304.8 ps at FF
+     - S11 on T9, ``make flat-timing``
    * - tile insertion and skew, pin to flop
      - 250 ps, 50 ps at SS
      - 183.5 ps, 41.0 ps
      - T9 sign-off
    * - ``clk`` skew over every flop, flat
      - 100 ps
-     - 53.7 ps at SS, 51.2 ps at FF, with a trunk mismatch of 7.8 ps at SS (16.5 ps at FF) against 30 ps and the end regions 3.9 ps before the tile mean at SS (13.7 ps before it at FF) against 20 ps
-     - S8 on T9, ``make flat-timing``
+     - 52.0 ps at SS, 53.2 ps at FF, with a trunk mismatch of 4.5 ps at SS (15.9 ps at FF) against 30 ps and the end regions 11.8 ps before the tile mean at SS against 20 ps; at FF they are 21.7 ps before it in ``func`` and ``shift`` and 25.2 ps in ``func_xboff``, which fails the 20 ps
+     - S11 on T9, ``make flat-timing``
    * - setup with the tile views
      - WNS at least 0
-     - +14.4 ps at SS in ``func`` and ``func_xboff``
-     - S8 sign-off
+     - +4.3 ps at SS in ``func`` and ``func_xboff``
+     - S11 sign-off
    * - hold with the tile views
      - WNS at least 0
-     - +4.0 ps at FF in every mode
-     - S8 sign-off
+     - +4.1 ps at FF in every mode
+     - S11 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +14.2 ps at SS and hold +8.2 ps at FF in ``func``, +52.1 ps and +8.2 ps in ``func_xboff``, +583.8 ps and +8.2 ps in ``shift``
-     - S8 on T9, ``make flat-timing``
+     - setup +8.4 ps at SS and hold +8.7 ps at FF in ``func``, +14.6 ps and +8.8 ps in ``func_xboff``, +590.3 ps and +8.7 ps in ``shift``; every mode fails at FF on the end-region offset (row above)
+     - S11 on T9, ``make flat-timing``
    * - tile setup and hold
      - WNS at least 0
      - setup +8.2 ps at SS in ``func`` and +6.1 ps in ``func_xboff``, hold +8.7 ps at FF
      - T9 sign-off
    * - static IR drop, slice
      - 1.8% a rail
-     - VDD 1.71%, VDD_XB 1.59%, VSS 1.68%
-     - S8 sign-off
+     - VDD 1.72%, VDD_XB 1.59%, VSS 1.68%
+     - S11 sign-off
    * - static IR drop, tile
      - 0.6% a rail
      - VDD 0.57%, VDD_XB 0.38%, VSS 0.41%
@@ -675,28 +682,32 @@ signoff`` of the release, run from a clean clone of 0c17254.
      - T9 sign-off
    * - power at the workload, slice
      -
-     - 164.3 mW, of which 146.5 mW in the tiles, on 0.064 mm2
-     - S8 sign-off
+     - 164.2 mW, of which 146.5 mW in the tiles, on 0.064 mm2
+     - S11 sign-off
    * - scan chain lengths
      -
-     - 8,544, 8,544, 6,851, 6,842, 83 and 1,035 flops, six chains, traced through the final netlists, and a flush shifts through every chain; 176 spare flops (21 in each tile, 8 in the slice) are off the chains by design
-     - S8, ``make checks-scan-slice checks-scan-slice-flush``, release 1.1
+     - 8,544, 8,544, 6,851, 6,842, 95 and 1,037 flops, six chains, traced through the final netlists, and a flush shifts through every chain; 176 spare flops (21 in each tile, 8 in the slice) and the 6 flops of the reset synchronisers are off the chains by design
+     - S11, ``make checks-scan-slice checks-scan-slice-flush`` at 6bb2463 (the check at e135a5a allowed 4 flops off the chains and fails)
    * - power-down simulation, final netlists
      - no unknown at a port or always-on flop, and traffic after power-up
-     - pass, with a core reset in each step of both sequences: tile 2,828 cycles, 7,066 always-on inputs checked, 2,203 words after power-up; slice 6,276 cycles, 64,716 always-on inputs, 817 words
-     - T9 and S8, ``make checks-power-down checks-power-down-slice``, release 1.1
+     - tile pass, with a core reset in each step of both sequences, 2,828 cycles, 7,066 always-on inputs checked, 2,203 words after power-up
+     - T9, ``make checks-power-down``
+   * - power-down simulation, slice final netlist
+     - as above
+     - fail with 3 errors in 9,245 cycles, with 8 core resets each holding an APB access through it. After a core reset STATUS reads 0x175 (cycle 3,153) and 0x080 (cycle 6,101) after 16 polls where 0x0B2 is expected, and in the step with a core reset in UP_RELEASE with the clamps closed a write to node 2 ends without the expected PSLVERR (cycle 3,524). 64,780 always-on inputs are checked and 921 words after power-up, and the reference model passes. Run S8, before the change to the APB clock crossing, passed the same bench (6,276 cycles, 64,716 always-on inputs, 817 words)
+     - S11, ``make checks-power-down-slice``; S8, release 1.1
    * - UPF against both layouts
      - supplies, domains, fence and clamps match
      - pass, with the fence's spare cells counted apart from the domain split
-     - T9, S8, ``make upf-check``
+     - T9, S11, ``make upf-check``
    * - bump map rule
      - the rule above, 20 um pads
      - pass, 34 bumps, 471 feed points
-     - S8, ``make bump-check``
+     - S11, ``make bump-check``
    * - slice throughput
      - 4,096 bits a cycle
      - 4,096
-     - S8 sign-off
+     - S11 sign-off
    * - tile crossing latency
      - exactly 3 cycles
      - 3
@@ -708,40 +719,45 @@ signoff`` of the release, run from a clean clone of 0c17254.
    * - slice equivalence and RTL checks
      - checked by sign-off
      - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace and flush alone
-     - S8 sign-off
+     - S11 sign-off
    * - sign-off
      - SIGNOFF PASS
-     - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks); with ``--release`` 28 and 30 checks, the record included
+     - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks)
+     - T9, S11, ``make signoff`` at e135a5a
+   * - sign-off for release
+     - SIGNOFF PASS
+     - with ``--release`` tile 28 and slice 30 checks, the record included
      - T9, S8, release 1.1
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T9 and of the slice from S8
-     - ``make handoff``, manifest of run S8
+     - every view of the tile from T9 and of the slice from S11. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S8, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ, from the rebuild of T9 with the same netlist
+     - ``make handoff``, manifest of run S11
 
 Port slack at the slice pins
 ----------------------------
 
 Worst slack of each interface at the slice pins in flat timing of both
-final netlists, ``func`` at SS (run S8 on T9, ``make flat-timing``; each
-mode and corner prints its own table in its log):
+final netlists, ``func`` at SS (run S11 on T9, ``make flat-timing``; each
+mode and corner prints its own table in its log, and the lines are in
+``runs/excerpts/flat_timing_S11.txt``):
 
 ============================ ========== ==========
 interface                    setup ps   hold ps
 ============================ ========== ==========
-west block column in         24.6       69.9
-west block column out        54.7       141.0
-east block column in         28.3       73.7
-east block column out        52.1       143.5
-north column end in          53.6       68.2
-north column end out         244.7      115.5
-south column end in          103.6      65.3
-south column end out         170.4      124.5
-``slot_sync`` in             175.5      73.0
-APB in                       4,514.1    38.2
-APB out                      4,643.3    159.2
-``pwr_req`` out              595.2      no hold path
-``scan_in``                  57.7       104.6
-``scan_out``                 14.2       151.8
+west block column in         14.6       65.5
+west block column out        57.4       144.5
+east block column in         18.4       69.6
+east block column out        53.7       145.9
+north column end in          54.0       63.4
+north column end out         265.4      114.3
+south column end in          90.8       68.9
+south column end out         195.2      114.2
+``slot_sync`` in             151.6      89.7
+APB in                       4,711.9    39.9
+APB out                      4,658.9    131.5
+``pwr_req`` out              694.1      no hold path
+``scan_in``                  50.0       120.1
+``scan_out``                 8.4        135.3
 ============================ ========== ==========
 
 Supply current
@@ -751,12 +767,12 @@ The tile's own IR analysis (run T9 sign-off) draws 9.77 mW from VDD and
 8.54 mW from VDD_XB, 13.96 mA and 12.20 mA at 0.7 V, and returns 26.2 mA
 through VSS. The slice's analysis assigns each tile's whole power to every
 supply that the tile touches, so its drops are conservative and its
-totals are not a split. With the tiles' split, the slice (164.27 mW, run S8)
+totals are not a split. With the tiles' split, the slice (164.24 mW, run S11)
 draws about 137.0 mA from VDD (17.8 mW of its own logic and 8 x 9.77 mW),
-97.6 mA from VDD_XB (8 x 8.54 mW) and 234.7 mA through VSS.
+97.6 mA from VDD_XB (8 x 8.54 mW) and 234.6 mA through VSS.
 
-The trunk mismatch of the flat clock is 7.8 ps at SS (run S8), within its
-20 ps share, and the skew 53.7 ps against 100 ps.
+The trunk mismatch of the flat clock is 4.5 ps at SS (run S11), within its
+20 ps share, and the skew 52.0 ps against 100 ps.
 
 Grade 2
 -------
@@ -764,7 +780,7 @@ Grade 2
 Grade 2 is the same slice closed at 1.20 GHz at SS (``make GRADE=2``). Its
 function, port names, modes, power intent, scan chains and spare cells are
 grade 1's, and everything above holds for it except what this section
-states. Its views come from ``make GRADE=2 handoff`` (run S10 on tile run
+states. Its views come from ``make GRADE=2 handoff`` (run S12 on tile run
 T13), with the constraints of ``constraints/grade2``.
 
 Port budgets
@@ -794,11 +810,11 @@ use their full part.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The slice is 93.132 x 697.950 um (65,001 um2) with the same 2 x 17 bump
-array and supply pattern (bump map and feed points in
-``views/grade2``). The tile is 80.460 x 80.460 um, placed every 84.480 um at
-x = 6.336 um, with 4.020 um channels between tiles, 6.336 um at the sides,
-and end regions of 14.592 um (south) and 11.538 um (north). ``clk`` enters
+In run S12 the slice is 93.132 x 697.950 um (65,001 um2) with the same
+2 x 17 bump array and supply pattern (bump map and feed points in
+``views/grade2``). The tile is 80.460 x 80.460 um, placed every 84.480 um
+at x = 6.336 um, with 4.020 um channels between tiles, 6.336 um at the
+sides, and end regions of 14.592 um (south) and 11.538 um (north). ``clk`` enters
 on the west edge, M4, at (0.000, 1.584) um (lower left of the pin).
 
 Pins keep their edges, layers and counts: 4,145 west, 4,144 east, 262
@@ -812,29 +828,34 @@ Port slack at the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack of each interface at the slice pins in flat timing of both
-final netlists (run S10 on T13, ``make GRADE=2 static-check``; lines in
-``runs/excerpts/flat_timing_S10.txt``), in ps. ``pwr_req`` has no hold path,
+final netlists (run S12 on T13, ``make GRADE=2 static-check``; lines in
+``runs/excerpts/flat_timing_S12.txt``), in ps. ``pwr_req`` has no hold path,
 and no timing in ``shift``, where ``test_mode`` holds it high.
+
+In ``func_xboff`` the flat timing of run S12 reports no timed path at the
+``clk`` interfaces (none in the tables), although run S10 timed them in that
+mode, so the flat timing leaves them unchecked in ``func_xboff``. The
+sign-off of S12 times every port in ``func_xboff`` with the tile views.
 
 Setup:
 
 ================================ ========= ========= ============= ============= ========= =========
 interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
 ================================ ========= ========= ============= ============= ========= =========
-west block column in             28.7      213.6     28.7          213.6         9,195.7   9,380.6
-west block column out            82.7      255.0     82.7          283.5         9,249.7   9,422.0
-east block column in             28.1      224.1     28.1          224.1         9,195.1   9,391.1
-east block column out            109.2     247.2     136.7         298.8         9,276.2   9,414.2
-north column end in              10.1      189.1     10.1          189.1         9,177.1   9,356.1
-north column end out             194.3     310.1     194.3         310.1         9,361.3   9,477.1
-south column end in              42.7      210.8     42.7          210.8         9,209.7   9,377.8
-south column end out             148.2     290.3     148.2         290.3         9,315.2   9,457.3
-``slot_sync`` in                 119.1     244.8     119.1         244.8         9,286.1   9,411.8
-APB in                           4,479.3   4,722.2   4,479.3       4,722.2       4,479.3   4,722.2
-APB out                          4,664.4   4,831.6   4,664.4       4,831.6       4,664.4   4,831.6
-``pwr_req`` out                  470.5     654.7     470.5         654.7         none      none
-scan in                          91.2      234.3     91.2          234.3         7,675.2   7,818.3
-scan out                         78.1      209.7     156.0         295.3         7,709.3   7,851.2
+west block column in             25.8      215.2     none          none          9,192.8   9,382.2
+west block column out            81.8      254.2     none          none          9,248.8   9,421.2
+east block column in             34.1      224.4     none          none          9,201.1   9,391.4
+east block column out            107.7     246.5     none          none          9,274.7   9,413.5
+north column end in              15.9      194.7     none          none          9,182.9   9,361.7
+north column end out             191.8     306.6     none          none          9,358.8   9,473.6
+south column end in              53.0      212.4     none          none          9,220.0   9,379.4
+south column end out             128.2     286.8     none          none          9,295.2   9,453.8
+``slot_sync`` in                 110.0     237.1     none          none          9,277.0   9,404.1
+APB in                           4,714.2   4,854.9   4,714.2       4,854.9       4,714.2   4,854.9
+APB out                          4,680.1   4,837.5   4,680.1       4,837.5       4,680.1   4,837.5
+``pwr_req`` out                  595.4     719.0     595.4         719.0         none      none
+scan in                          105.4     240.4     9,373.9       9,470.5       7,689.4   7,824.4
+scan out                         82.1      209.6     9,348.3       9,456.7       7,713.3   7,851.1
 ================================ ========= ========= ============= ============= ========= =========
 
 Hold:
@@ -842,20 +863,20 @@ Hold:
 ================================ ========= ========= ============= ============= ========= =========
 interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
 ================================ ========= ========= ============= ============= ========= =========
-west block column in             56.0      10.0      56.0          10.2          56.0      10.0
-west block column out            140.3     60.5      140.3         60.5          140.3     60.5
-east block column in             51.3      9.2       51.3          12.1          51.3      9.2
-east block column out            135.9     56.7      135.9         56.7          135.9     56.7
-north column end in              50.7      15.2      50.7          15.2          50.7      15.2
-north column end out             127.8     44.0      127.8         44.0          127.8     44.0
-south column end in              60.2      11.8      60.2          11.8          60.2      11.8
-south column end out             128.0     52.2      128.0         52.2          128.0     52.2
-``slot_sync`` in                 71.3      16.7      71.3          16.7          71.3      16.7
-APB in                           35.0      5.2       35.0          5.2           35.0      5.2
-APB out                          154.4     73.3      154.4         73.3          154.4     73.3
+west block column in             54.0      2.9       none          none          54.0      2.9
+west block column out            139.3     63.1      none          none          139.3     63.1
+east block column in             48.3      2.4       none          none          48.3      2.4
+east block column out            134.1     59.5      none          none          134.1     59.5
+north column end in              44.4      8.1       none          none          44.4      8.1
+north column end out             132.3     50.0      none          none          132.3     50.0
+south column end in              43.0      5.9       none          none          43.0      5.9
+south column end out             130.4     50.4      none          none          130.4     50.4
+``slot_sync`` in                 76.3      22.3      none          none          76.3      22.3
+APB in                           40.1      12.0      40.1          12.0          40.1      12.0
+APB out                          129.4     58.0      129.4         58.0          129.4     58.0
 ``pwr_req`` out                  none      none      none          none          none      none
-scan in                          71.2      11.3      71.2          14.9          71.2      11.3
-scan out                         149.4     52.4      149.4         52.4          149.4     52.4
+scan in                          59.4      5.4       95.9          35.7          59.4      5.4
+scan out                         155.0     60.5      172.1         77.9          155.0     60.5
 ================================ ========= ========= ============= ============= ========= =========
 
 Supply current
@@ -863,16 +884,22 @@ Supply current
 
 The tile's own IR analysis (run T13 sign-off) draws 12.4 mW from VDD and
 9.68 mW from VDD_XB, 17.7 mA and 13.8 mA at 0.7 V, and returns 31.6 mA
-through VSS. With the tiles' split, the slice (196.24 mW at the workload,
-run S10, of which 176.59 mW in the tiles and 19.65 mW in its own cells)
-draws about 169.8 mA from VDD (19.65 mW and 8 x 12.4 mW), 110.6 mA from
-VDD_XB (8 x 9.68 mW) and 280.3 mA through VSS.
+through VSS. With the tiles' split, the slice (195.93 mW at the workload,
+run S12, of which 176.59 mW in the tiles and 19.34 mW in its own cells)
+draws about 169.3 mA from VDD (19.34 mW and 8 x 12.4 mW), 110.6 mA from
+VDD_XB (8 x 9.68 mW) and 279.9 mA through VSS.
 
 The IR drop is split 0.38% to the tile and 2.02% to the slice on each rail
 (grade 1: 0.6% and 1.8%), 2.4% together and 3% at 1.25 times the load.
 
 Figures
 ~~~~~~~
+
+``make GRADE=2 signoff`` from a clean clone of e135a5a gives SIGNOFF PASS at
+both levels, but it ends in an error because the slice's power-down
+simulation fails and the scan trace fails on the flops of the reset
+synchronisers, which the check of 6bb2463 allows (rows below). Flat timing
+passes in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -892,41 +919,53 @@ Figures
      - T13 sign-off
    * - slice setup and hold with the tile views
      - WNS at least 0
-     - +7.8 ps at SS, +5.1 ps at FF
-     - S10 sign-off
+     - +10.9 ps at SS, +1.5 ps at FF
+     - S12 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +10.1 ps at SS and hold +5.2 ps at FF in every mode
-     - S10 on T13, ``make GRADE=2 flat-timing``
+     - setup +15.9 ps at SS and hold +2.4 ps at FF in ``func``, +19.7 ps and +9.7 ps in ``func_xboff``, +488.9 ps and +2.4 ps in ``shift``
+     - S12 on T13, ``make GRADE=2 flat-timing``
    * - ``clk`` insertion and skew, flat
      - 595 ps, 100 ps
-     - 561.8 ps at SS; skew 57.0 ps at SS and 52.3 ps at FF, trunk mismatch 6.9 ps (SS) and 16.8 ps (FF) against 30 ps
-     - S10 on T13, ``make GRADE=2 flat-timing``
+     - 575.4 ps at SS; skew 60.6 ps at SS and 50.5 ps at FF, trunk mismatch 8.6 ps (SS) and 14.8 ps (FF) against 30 ps, end regions 6.2 ps after the tile mean at SS and 7.6 ps before it at FF against 20 ps
+     - S12 on T13, ``make GRADE=2 flat-timing``
    * - static IR drop, tile
      - 0.38% a rail
      - VDD 0.36%, VDD_XB 0.22%, VSS 0.37%
      - T13 sign-off
    * - static IR drop, slice
      - 2.02% a rail
-     - VDD 1.99%, VDD_XB 1.97%, VSS 2.01%
-     - S10 sign-off
+     - VDD 1.95%, VDD_XB 1.97%, VSS 1.97%
+     - S12 sign-off
    * - IR drop, both levels at 1.25 times the load
      - 3% a rail
-     - VDD 2.93%, VDD_XB 2.74%, VSS 2.97%
-     - T13, S10 sign-off
+     - VDD 2.89%, VDD_XB 2.73%, VSS 2.93%
+     - T13, S12 sign-off
    * - power at the workload
      -
-     - tile 22.07 mW, slice 196.24 mW
-     - T13, S10 sign-off
+     - tile 22.07 mW, slice 195.93 mW
+     - T13, S12 sign-off
+   * - scan chain lengths
+     -
+     - 8,544, 8,544, 6,851, 6,842, 95 and 1,037 flops, traced, and a flush shifts through every chain
+     - S12, ``make GRADE=2 checks-scan-slice checks-scan-slice-flush`` at 6bb2463
+   * - power-down simulation, final netlists
+     - as grade 1
+     - tile pass, 2,828 cycles, 7,078 always-on inputs, 2,203 words; slice fail with the 3 errors of grade 1 in 9,245 cycles, 64,876 always-on inputs checked, 921 words after power-up
+     - T13, S12, ``make GRADE=2 checks-power-down checks-power-down-slice``
    * - SLVT share
      - at most 25%
-     - 5.48% of the slice with each tile counted eight times (tile 5.70%)
-     - S10 on T13, ``make GRADE=2 slvt-check``
+     - 5.50% of the slice with each tile counted eight times (tile 5.70%)
+     - S12 on T13, ``make GRADE=2 slvt-check``
    * - sign-off
      - SIGNOFF PASS
-     - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks); with ``--release`` 28 and 30 checks, the record included
+     - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks)
+     - T13, S12, ``make GRADE=2 signoff`` at e135a5a
+   * - sign-off for release
+     - SIGNOFF PASS
+     - with ``--release`` tile 28 and slice 30 checks, the record included
      - T13, S10, release 1.2
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T13 and of the slice from S10, UPF checked against both layouts
-     - ``make GRADE=2 handoff``, manifest of run S10
+     - every view of the tile from T13 and of the slice from S12, UPF checked against both layouts. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S10, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ
+     - ``make GRADE=2 handoff``, manifest of run S12

@@ -174,7 +174,8 @@ reset. An access that has not ended by then is performed after the reset,
 reads included, and ends with the response of that performance. A write that
 ends after ``rst_n`` falls is performed again after the reset, before any
 later access and without a second response, so every write answered after the
-core entered reset is in effect after it. A write that ended at the last
+core entered reset is in effect after it, except a repeated COMMAND that the
+sequencer refuses (see Power sequencer). A write that ended at the last
 rising edge of ``pclk`` before ``rst_n`` fell can be performed again too. A
 read that ends after ``rst_n`` falls returns data read before the reset.
 
@@ -294,8 +295,9 @@ The slave is APB3 with ``pready`` and ``pslverr``. A transfer starts with
 request and the response cross between ``pclk`` and ``clk`` with a four-phase
 handshake. At the rated clocks, with the core out of reset, an access ends by
 the tenth rising edge of ``pclk`` after its setup phase begins. A core reset
-lengthens an access by the time the core spends in reset and the repeat of a
-write that the reset left pending, and an access that follows an APB reset
+holds an access until the fourteenth rising edge of ``pclk`` after ``rst_n``
+rises at the latest, or ten edges more if the reset left the repeat of a
+write pending, and an access that follows an APB reset
 waits until the core has finished the request that the reset left behind.
 
 ``prdata`` and ``pslverr`` are zero except in the cycle in which ``pready``
@@ -375,7 +377,7 @@ power down outside ON and POWERED) ends in PSLVERR and changes nothing. A
 power-up request while ``pwr_ack`` is still high after a power-down is
 therefore refused until the sequencer reaches OFF.
 
-``pwr_req`` is set low only by ``por_n``. A core reset keeps its value, and
+Of the resets, only ``por_n`` clears ``pwr_req``. A core reset keeps its value, and
 after the reset the sequencer starts from the pair (``pwr_req``, synchronised
 ``pwr_ack``): (0, 0) OFF, (1, 1) POWERED, (1, 0) WAIT_UP and then POWERED,
 (0, 1) WAIT_DOWN. A handshake in progress when the reset came is so finished

@@ -309,7 +309,7 @@ stale ``pwr_ack`` is still high is refused until OFF is reached. The states
 and their codes are given in the Eland-RT interface document, section Power
 sequencer.
 
-The request register is cleared only by the power-on reset ``por_n``. A core
+Of the resets, only the power-on reset ``por_n`` clears the request register. A core
 reset never changes ``pwr_req``, so it never removes the rail. While the core
 reset is asserted the sequencer's outputs to the chain take their reset values
 (XB reset asserted, clock off, clamps closed). When the reset ends, the
@@ -361,7 +361,8 @@ the power request alone. All three are asynchronous and active low, and the
 clocks run while they are low.
 
 ``rst_n`` and ``presetn`` each pass an asynchronous-clear synchroniser of two
-DFFASRHQNx1 stages and then two ordinary flops. The synchroniser clears at
+DFFASRHQNx1 stages and then two ordinary flops, ``rst_n`` one on ``clk`` for
+the core and one on ``pclk`` for the APB slave. The synchroniser clears at
 once on assertion and releases two edges after the input rises. The two
 ordinary flops that follow align the assertion to the clock as well. The first
 of them can go metastable when the clear arrives between edges, and the second
@@ -371,7 +372,8 @@ path, and every other flop of the design resets synchronously. ``por_n`` acts
 on one register only, so it passes an ordinary two-flop synchroniser
 (``eland_sync``), which aligns both its edges.
 
-The four DFFASRHQNx1 stages are the only flops outside the scan chains.
+The six DFFASRHQNx1 stages of the three synchronisers are the only flops
+outside the scan chains.
 ASAP7 has no scan flop with an asynchronous reset, and a synchroniser rebuilt
 from a scan flop would lose the asynchronous clear, which catches a reset
 pulse of any length and timing and holds it until the release is
@@ -384,7 +386,7 @@ synchronised.
    * - reset alone
      - effect
    * - ``rst_n`` (at least 8 ``clk`` cycles)
-     - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls. The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset, except that one in flight can still end at the first four rising edges of ``pclk`` after ``rst_n`` falls. A write that ends after ``rst_n`` falls is performed again after the reset, so every write answered after the core entered reset is in effect after it.
+     - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls (the 13th if the synchroniser resolves late). The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset, except that one in flight can still end at the first four rising edges of ``pclk`` after ``rst_n`` falls. A write that ends after ``rst_n`` falls is performed again after the reset, so every write answered after the core entered reset is in effect after it, except a repeated COMMAND that the sequencer refuses (interface, section Power sequencer).
    * - ``presetn`` (at least 4 ``pclk`` cycles)
      - The APB side of an access in flight ends without a response. A write whose request had already reached the core domain completes there. Core state is unchanged.
    * - ``por_n`` (at power-on, with ``rst_n`` and ``presetn``, at least 8 ``pclk`` cycles)

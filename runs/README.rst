@@ -41,6 +41,8 @@ T12      a4945c5 tile  route, ECO    -0.5   -0.5   +8.6   0        0     3,464  
 S9       6f36279 slice route, ECO    +14.8  0.0    +2.0   0        0     2,394    grade2_slice_route_01.rst
 T13      171c5b7 tile  trim          +7.2   0.0    +8.6   0        0     3,464    grade2_tile_route_01.rst
 S10      bb68902 slice route, ECO    +7.8   0.0    +5.1   0        0     2,326    grade2_slice_route_01.rst
+S11      e135a5a slice route, ECO    +4.3   0.0    +4.1   0        0     2,408    apb_reset_01.rst
+S12      e135a5a slice route, ECO    +10.9  0.0    +1.5   0        0     2,300    apb_reset_01.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -110,3 +112,10 @@ placement rows are the stage's own estimate with ideal clocks, and the tile's
 placement area is not recorded. S9 is the slice on T10's views, S10 on
 T13's. T11 rebuilt the tile from the floorplan; T12 repeated T11's ECO and
 final stages; T13 is T12 with the threshold trim stage after the ECO.
+(i) S11 (grade 1, on T9) and S12 (grade 2, on T13) rebuilt the slice from
+synthesis on the APB crossing of e135a5a with the scripts of S8 and S10; both
+tiles were rebuilt from synthesis on a new machine with byte-identical final
+netlists. Their figures are sign-off's, and area is sign-off's cell area of
+the own cells. Both pass sign-off; the power-down simulation of the slice
+fails at both grades and S11's flat timing misses the end-region offset at
+FF (apb_reset_01.rst).

@@ -11,7 +11,7 @@ clamps. The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` is written for the team that
 places the slice.
 
-![routed slice of run S8, south end at the left: tiles outlined, the clock trunk and its buffers in purple, the M7 to M9 grid by supply; close-ups in runs/slice_south.png and runs/slice_pitch.png](runs/slice_column.png)
+![routed slice of run S11, south end at the left: tiles outlined, the clock trunk and its buffers in purple, the M7 to M9 grid by supply; close-ups in runs/slice_south.png and runs/slice_pitch.png](runs/slice_column.png)
 
 ## Targets and results
 
@@ -19,129 +19,133 @@ Both grades have one RTL and one flow. `GRADE=2` on make's command line
 selects grade 2's constraints (`constraints/grade2`), its sign-off
 configurations (`signoff/*_g2.toml` with their own limits), its settings
 (`flow/grade2.mk`) and its build folder (`build/grade2`); grade 1 is the
-default, and its inputs are those of release 1.1.
+default.
+
+The current slices are runs S11 (grade 1) and S12 (grade 2), rebuilt from
+synthesis on the APB clock crossing that holds accesses across a core reset
+(e135a5a, `runs/apb_reset_01.rst`); the tiles are unchanged. On a new
+machine with an empty build folder, `make tile-final` rebuilt both tiles from
+synthesis, and their final netlists are byte-identical to those of runs T9
+and T13. `make signoff RUN=S11 SIGNOFF_FLAGS=--record` and `make signoff
+GRADE=2 RUN=S12 SIGNOFF_FLAGS=--record` then ran in clean clones of e135a5a
+(build linked to the cache, so that no flow stage ran again). In both
+grades the tile and the slice gave SIGNOFF PASS, but `make signoff` as a
+whole failed on two of the project's own checks, which stand in
+`signoff/pending`: the slice's power-down simulation fails at both grades,
+because the crossing repeats a COMMAND that was answered after the core had
+entered reset and the locked power-down bench does not expect the
+sequencer to move after the access has ended; and grade 1's flat timing
+finds the end regions' clock 21.7 to 25.2 ps before the tiles' at FF,
+against 20 ps. The next slice runs need a crossing in which no access ends
+after the core has entered reset (`runs/apb_reset_01.rst`). The scan
+shift checks of the slice failed too, because the new synchroniser adds
+two stages to the reset synchroniser stages that the check allows off the
+chains. The check's count was corrected at 6bb2463, and `make
+checks-scan-slice checks-scan-slice-flush` in clean clones of 6bb2463 then
+passed in both grades. `signoff run --release` has not been run on S11 and
+S12: release 1.1 below stands for run S8, and release 1.2 for S8 and S10,
+at their own commits. The records written are committed in `runs/signoff.csv`.
+
+Release 1.2 is rebuilt at its own commit: `git checkout f32a932`, link
+`build/` to an empty folder and run `make signoff RUN=S8` (or `make signoff
+GRADE=2 RUN=S10`). Release 1.1 is rebuilt the same way at 0c17254 and
+release 1.0 (bed6767, runs T8 and S7, `runs/release_1.0.rst`) at bed6767. The
+metal-only change drills E3 and E4 (`make eco eco-signoff
+ECO_CASE=tests/cases/eco_tile_drill` or `eco_slice_drill`, `runs/eco_drill_02.rst`)
+ran on T9 and S8 at 0c17254, where they are run. At the head their stages
+and patches are kept, outside the build and CI, and have not been run on
+S11.
 
 ### Grade 1 (1.06 GHz)
 
-Release 1.1 adds spare cells to both levels and a scripted metal-only change
-flow. Both levels were rebuilt with the spares from their floorplans (tile
-run T9, slice run S8). `make signoff RUN=S8 SIGNOFF_FLAGS=--record` ran
-from a clean clone of 0c17254 on 2026-12-22 and passed every step: SIGNOFF
-PASS for `eland_tile` and `eland_rt`, the own simulation and static checks
-(flat timing in every mode at SS and FF) and the hand-off. `signoff run
-signoff/NAME.toml --release` then gave SIGNOFF PASS at both levels, the
-record included (`runs/release_1.1.rst`). The commits after 0c17254 change
-the metal-only change stages, which `make signoff` does not run, and
-documents and records. Nothing is open in `signoff/pending`. Runs are
-recorded in `runs/README.rst` and sign-off figures in `runs/signoff.csv`.
-
-Release 1.1 is rebuilt at its own commit in the same way: `git checkout
-0c17254`, link `build/` to an empty folder and run `make signoff RUN=S8`.
-Release 1.0 (bed6767, runs T8 and S7, `runs/release_1.0.rst`) is rebuilt at
-its own commit: `git checkout bed6767`, link `build/` to an empty folder and
-run `make signoff RUN=S7`. The tile of that commit was rebuilt so on
-2026-12-22 and gave setup +0.7 ps at SS, hold +7.6 ps at FF and 3,380.1 um2,
-T8's figures; its slice was not rebuilt.
-
 | target | limit | result | commit, run |
 | --- | --- | --- | --- |
-| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | 2d99a7f, T9 sign-off |
-| tile throughput | 512 bits a cycle | 512 | 2d99a7f, T9 sign-off |
-| slice throughput | 4,096 bits a cycle | 4,096 | 2d99a7f, S8 sign-off |
-| benches, netlists | every run passes | bench 14 of 14 items (tile) and 16 of 16 (slice); gatesim 22 of 22 and 24 of 24 on the final netlists with spares | 2d99a7f, T9, S8 |
-| mutants, coverage | 85% / 70%; 90% | pass at both levels (survivors in `doc/design_review.rst`); coverage 100% | 2d99a7f, T9, S8 |
-| spare cells | about 1 to 2% of each level's cell area | tile 21 islands, 357 cells, 35.5 um2 (1.13%); slice 24 islands, 392 cells, 34.8 um2 (1.74%); farthest register from an island of its domain 17.05 um (fence), 16.80 um (ring), 21.82 um (slice) | 33787ed T9, 2d99a7f S8 |
-| tile outline | 6,150 to 6,450 um2 | 6,404.5 um2 (80.136 x 79.920 um), spares counted | 33787ed, T9 sign-off |
+| tile crossing latency | exactly 3 cycles | 3 (`FIGURE tile_crossing_cycles`) | e135a5a, T9 sign-off |
+| tile throughput | 512 bits a cycle | 512 | e135a5a, T9 sign-off |
+| slice throughput | 4,096 bits a cycle | 4,096 | e135a5a, S11 sign-off |
+| benches, netlists | every run passes | bench 14 of 14 items (tile) and 16 of 16 (slice, with the core reset sweep over writes); gatesim 22 of 22 and 24 of 24 on the final netlists | e135a5a, T9, S11 sign-off |
+| APB access across a core reset | interface, section Resets | 493 core resets swept over a CONTROL, a select and a COMMAND write: pready only in the four-edge window, every write answered after the fall in effect (the previous RTL fails with 217 errors) | e135a5a, bench `+test=core_reset` |
+| mutants, coverage | 85% / 70%; 90% | tile 29/30 and 20/20, slice 26/30 and 19/20 (survivors in `doc/design_review.rst`); coverage 100% | e135a5a, T9, S11 sign-off |
+| spare cells | about 1 to 2% of each level's cell area | tile 21 islands, 357 cells, 35.5 um2 (1.13%); slice 24 islands, 392 cells, 34.8 um2 (1.73%); farthest register from an island of its domain 17.05 um (fence), 16.80 um (ring), 21.66 um (slice) | T9, S11 placement |
+| tile outline | 6,150 to 6,450 um2 | 6,404.5 um2 (80.136 x 79.920 um), spares counted | e135a5a, T9 sign-off |
 | tile utilisation at the start | 52% | core 51.7%, fence 52.2%, ring 53.2% | 33787ed, T9, `make channel-check` |
-| slice outline | at most 68,000 um2 | 64,475 um2 (92.808 x 694.710 um) | 2d99a7f, S8 sign-off |
-| tile setup at SS | WNS >= 0 | +8.2 ps `func`, +6.1 ps `func_xboff` | 33787ed, T9 sign-off |
-| tile hold | WNS >= 0 | +8.7 ps at FF | 33787ed, T9 sign-off |
+| slice outline | at most 68,000 um2 | 64,475 um2 (92.808 x 694.710 um) | e135a5a, S11 sign-off |
+| tile setup at SS | WNS >= 0 | +8.2 ps `func`, +6.1 ps `func_xboff` | e135a5a, T9 sign-off |
+| tile hold | WNS >= 0 | +8.7 ps at FF | e135a5a, T9 sign-off |
 | tile clock at SS | 250 ps insertion, 50 ps skew (tile budget) | 183.5 ps latency, 41.0 ps skew | 33787ed, T9 sign-off |
-| slice setup and hold (tile views) | WNS >= 0 | +14.4 ps at SS, +4.0 ps at FF | 2d99a7f, S8 sign-off |
-| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func`, `func_xboff` and `shift` at SS and FF: setup +14.2 ps at SS, hold +8.2 ps at FF, insertion 554.3 ps at SS, skew 53.7 ps at SS and 51.2 ps at FF | 0c17254, S8 on T9, release run |
-| trunk mismatch | 20 ps share of the skew aim | 7.8 ps at SS and 16.5 ps at FF in flat timing, after the threshold swaps of the ECO's first round (24.1 ps before them on the ECO's extraction) | 0c17254, S8 on T9, release run |
-| tile IR drop | 0.6% a rail | VDD 0.57%, VDD_XB 0.38%, VSS 0.41% | 33787ed, T9 sign-off |
-| slice IR drop | 1.8% a rail | VDD 1.71%, VDD_XB 1.59%, VSS 1.68% | 2d99a7f, S8 sign-off |
-| IR drop, both levels at 1.25 times the load | 3% a rail | at most VDD 2.85%, VDD_XB 2.46%, VSS 2.61% (each level's worst point added, then scaled) | T9, S8 sign-off |
-| tile DRC, LVS, routing | clean | pass; six DRC draws cover 71 of 72 windows with no judged marker (`runs/drc_review_01.rst`) | 33787ed, T9 |
-| slice DRC, LVS, routing | clean | pass; seven DRC draws (sign-off and seeds 2 to 7) cover 379 of 700 windows with no judged marker (about 390,000 markers a draw in 18 stock rules not judged); 321 windows have had no DRC run (`runs/drc_review_01.rst`) | 0c17254, S8 |
-| equivalence and RTL | pass | pass at both levels, compared with `scan_en` low | 2d99a7f, T9, S8 |
-| power at the workload | | tile 18.31 mW (VDD 9.77 mW, VDD_XB 8.54 mW), slice 164.27 mW | T9, S8 sign-off |
-| metal-only drills | base layers kept, equiv, rtl, routing, lvs, drc, slack, electrical pass | tile drill E3 and slice drill E4, routed with every other wire held: equiv, rtl, routing, lvs, drc, parasitics, corners, slack (+6.1/+8.6 ps, +14.5/+4.0 ps), electrical, placement and goals pass; base layers, pins, outline, ports and clock tree pass; **open**: the M1 item fails on the change's own nets alone (5 and 10), for their new V1 vias, of which 10 and 12 overhang a pin and change the M1 mask; the bench fails on the changed function, as it must; a moved and a swapped spare fail the base-layer item (`make eco-frozen-case`) | E3, E4 (`runs/eco_drill_02.rst`) |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | 0c17254, T9, release run |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 0c17254, S8, release run |
-| release 1.1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | 0c17254, T9 and S8 |
-| release 1.2, grade 1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks) | b9e2d87, T9 and S8 |
-
-Grade 1 still passes at the head of this work. For release 1.2, `make
-signoff RUN=S8 SIGNOFF_FLAGS=--record` ran in a clean clone of 171c5b7 on
-2026-12-23 (build linked to the cache, so that no flow stage ran again) and
-every step passed: tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29),
-checks-sim, static-check (flat timing +14.2 ps setup at SS, +8.2 ps hold at
-FF, insertion 554.3 ps, skew 53.7 ps, trunk mismatch 7.8 ps) and the
-hand-off, whose 25 files have release 1.1's SHA-256. The record it wrote
-equals release 1.1's. `signoff run --release` at b9e2d87 then gave
-SIGNOFF PASS for `eland_tile` (28 checks) and `eland_rt` (30 checks) (`runs/release_1.2.rst`). The grade-selection commits reran grade
-1's tile pdn, sizing, floorplan and ECO stages only where their scripts
-changed, and each gave a byte-identical database (pdn at 6af6717, floorplan
-and ECO at 7516e78, the ECO again at a4945c5), so nothing after them ran
-again.
+| slice setup and hold (tile views) | WNS >= 0 | +4.3 ps at SS (tile 7's `scan_out[1]` to its port), +4.1 ps at FF | e135a5a, S11 sign-off |
+| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | setup +8.4 ps at SS and hold +8.7 ps at FF in `func` (`func_xboff` +14.6 and +8.8 ps); insertion 587.4 ps at SS; skew 52.0 ps at SS and 53.2 ps at FF; **miss**: the end regions' mean clock arrival is 21.7 ps (`func`) and 25.2 ps (`func_xboff`) before the tiles' at FF, against the 20 ps allowed (11.8 ps at SS); S8 had 13.7 ps | e135a5a, S11 on T9, `make static-check` |
+| trunk mismatch | 20 ps share of the skew aim | 4.5 ps at SS and 15.9 ps at FF in flat timing | e135a5a, S11 on T9, `make static-check` |
+| tile IR drop | 0.6% a rail | VDD 0.57%, VDD_XB 0.38%, VSS 0.41% | e135a5a, T9 sign-off |
+| slice IR drop | 1.8% a rail | VDD 1.72%, VDD_XB 1.59%, VSS 1.68% | e135a5a, S11 sign-off |
+| IR drop, both levels at 1.25 times the load | 3% a rail | at most VDD 2.87%, VDD_XB 2.46%, VSS 2.62% (each level's worst point added, then scaled) | T9, S11 sign-off |
+| tile DRC, LVS, routing | clean | pass; six DRC draws cover 71 of 72 windows with no judged marker (`runs/drc_review_01.rst`) | e135a5a, T9 |
+| slice DRC, LVS, routing | clean | pass at sign-off; the review of extra DRC draws (`runs/drc_review_01.rst`) covered S8 and has not been repeated on S11 | e135a5a, S11 |
+| equivalence and RTL | pass | pass at both levels, compared with `scan_en` low | e135a5a, T9, S11 |
+| scan shift, power-down on the final netlists | pass | scan: six chains traced and flushed through the final netlists (after the count fix); power-down: tile passes (2,828 cycles, 7,066 always-on inputs); **slice fails** with 3 errors (9,245 cycles, 64,780 always-on inputs, 921 words): a COMMAND answered after the core entered reset is repeated after it, which the power-down bench does not expect (`runs/apb_reset_01.rst`, `signoff/pending`) | e135a5a (power-down), 6bb2463 (scan), S11 and S12 on T9 and T13 |
+| UPF, hand-off | pass | UPF at both levels, 25 files (`runs/handoff_S11_manifest.txt`, which marks the tree dirty because the run had just rewritten `runs/signoff.csv`); pin orders, bump map, feed points and the slice abstract have S8's SHA-256 | e135a5a, S11 |
+| power at the workload | | tile 18.31 mW (VDD 9.77 mW, VDD_XB 8.54 mW), slice 164.24 mW | T9, S11 sign-off |
+| metal-only drills | base layers kept, equiv, rtl, routing, lvs, drc, slack, electrical pass | E3 (tile) and E4 (slice) on T9 and S8 at 0c17254: equiv, rtl, routing, lvs, drc, parasitics, corners, slack, electrical, placement and goals pass; **open**: the M1 item fails on the change's own nets alone (5 and 10), for their new V1 vias; not run on S11 | E3, E4 (`runs/eco_drill_02.rst`) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | e135a5a, T9 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | e135a5a, S11 |
+| release 1.2, grade 1 | `--release` at both levels | **SIGNOFF PASS** `eland_tile` (28 checks) and `eland_rt` (30 checks), on S8 | b9e2d87, T9 and S8 |
 
 ### Grade 2 (1.20 GHz)
 
-Release 1.2 signs grade 2 off with tile run T13 and slice run S10. The plan
-is the specification's section Grade 2 (1.20 GHz), reviewed before the
-first layout (`doc/design_review.rst`); the runs are recorded in
-`runs/grade2_tile_route_01.rst` and `runs/grade2_slice_route_01.rst`, the
-release in `runs/release_1.2.rst`, and the hand-off facts in the
-integration notes' section Grade 2.
-
-`make signoff GRADE=2 RUN=S10 SIGNOFF_FLAGS=--record` ran in a clean clone
-of 78ecd05 on 2026-12-23 (build linked to the cache) and passed every
-step: tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29), checks-sim
-(scan flush and power-down on the final netlists), static-check (bump map,
-SLVT, channels, flat timing) and the hand-off with the UPF check. Its
-records are committed in b9e2d87, and `signoff run --release` there gave
-SIGNOFF PASS for `eland_tile_g2` (28 checks) and `eland_rt_g2` (30 checks).
-A grade-2 build is `make signoff GRADE=2`.
+The plan is the specification's section Grade 2 (1.20 GHz), reviewed before
+the first layout (`doc/design_review.rst`); the runs are recorded in
+`runs/grade2_tile_route_01.rst`, `runs/grade2_slice_route_01.rst` and
+`runs/apb_reset_01.rst`, and the hand-off facts in the integration notes'
+section Grade 2. A grade-2 build is `make signoff GRADE=2`.
 
 | target | limit | result | commit, run |
 | --- | --- | --- | --- |
-| benches at 833 ps | every run passes | tile 14 of 14, slice 16 of 16; gatesim 22 of 22 and 24 of 24 on the final netlists | 78ecd05, T13, S10, release run |
+| benches at 833 ps | every run passes | tile 14 of 14, slice 16 of 16 (with the core reset sweep, 546 trials); gatesim 22 of 22 and 24 of 24 on the final netlists | e135a5a, T13, S12 sign-off |
 | placement trial | within about 5% of the period at SS | tile +8.5 ps, every class positive; slice -6.8 ps (0.8%) on `test_mode` to `pwr_req` alone (`runs/grade2_place_01.rst`) | 6f36279, T10 and S9 placement |
 | tile outline | near square at 52% (goal 6,320 to 6,630 um2) | 6,473.8 um2 (80.460 x 80.460 um); start utilisation core 51.5%, fence 52.2%, ring 52.7% | 78ecd05, T13, `make GRADE=2 channel-check` |
-| tile setup at SS | WNS >= 0 | `func` +8.9 ps, `func_xboff` +7.2 ps, after the threshold trim (28 swaps; T12 without it: -0.5 ps) | 171c5b7, T13 sign-off |
-| tile hold at FF | WNS >= 0 | +8.6 ps | 171c5b7, T13 sign-off |
+| tile setup at SS | WNS >= 0 | `func` +8.9 ps, `func_xboff` +7.2 ps, after the threshold trim (28 swaps) | e135a5a, T13 sign-off |
+| tile hold at FF | WNS >= 0 | +8.6 ps | e135a5a, T13 sign-off |
 | tile clock | 250 ps insertion, 50 ps skew (tile budget) | 183.6 ps latency, 45.1 ps skew | 171c5b7, T13 sign-off |
-| tile IR drop | 0.38% a rail (grade 2's share) | VDD 0.36%, VDD_XB 0.22%, VSS 0.37% | 171c5b7, T13 sign-off |
-| slice outline | at most 68,000 um2 | 65,001 um2 (93.132 x 697.950 um), 2 x 17 bumps | bb68902, S10 sign-off |
-| slice setup and hold (tile views) | WNS >= 0 | +7.8 ps at SS, +5.1 ps at FF | bb68902, S10 sign-off |
-| slice IR drop | 2.02% a rail (grade 2's share) | VDD 1.99%, VDD_XB 1.97%, VSS 2.01% | bb68902, S10 sign-off |
-| IR drop, both levels at 1.25 times the load | 3% a rail | VDD 2.93%, VDD_XB 2.74%, VSS 2.97% (each level's worst point added, then scaled) | T13, S10 sign-off |
-| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func`, `func_xboff` and `shift` at SS and FF: setup +10.1 ps at SS, hold +5.2 ps at FF, insertion 561.8 ps, skew 57.0 ps at SS and 52.3 ps at FF, trunk mismatch 6.9 and 16.8 ps against 30 ps | 78ecd05, S10 on T13, release run |
-| SLVT share | at most 25% | 5.48% of the slice, each tile counted eight times (tile 5.70%) | 78ecd05, S10 on T13, release run |
-| bump map, channels | own checks | pass | 78ecd05, S10, release run |
-| scan flush, power-down on the final netlists | pass | pass: six chains flushed; power-down tile 2,828 cycles, 7,078 always-on inputs, 2,203 words; slice 6,276 cycles, 64,812 inputs, 817 words | 78ecd05, T13, S10, release run |
-| UPF, hand-off | pass | UPF at both levels, 25 files (`runs/handoff_S10_manifest.txt`) | 78ecd05, S10, release run |
-| spare cells | the specification's plan | tile 21 islands, 357 cells, 35.5 um2 (1.13%); slice 24 islands, 392 cells, 34.8 um2 (1.74%); farthest register from an island of its domain 17.20 um (fence), 17.40 um (ring), 21.34 um (slice) | T13, S10 placement |
-| power at the workload | | tile 22.07 mW (VDD 12.4, VDD_XB 9.68 mW), slice 196.24 mW | T13, S10 sign-off |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | 78ecd05, T13 |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | 78ecd05, S10 |
-| release 1.2, grade 2 | `--release` at both levels | **SIGNOFF PASS** `eland_tile_g2` (28 checks) and `eland_rt_g2` (30 checks) | b9e2d87, T13 and S10 |
+| tile IR drop | 0.38% a rail (grade 2's share) | VDD 0.36%, VDD_XB 0.22%, VSS 0.37% | e135a5a, T13 sign-off |
+| slice outline | at most 68,000 um2 | 65,001 um2 (93.132 x 697.950 um), 2 x 17 bumps | e135a5a, S12 sign-off |
+| slice setup and hold (tile views) | WNS >= 0 | +10.9 ps at SS, +1.5 ps at FF (`s_seg_in[16]` into the south column end) | e135a5a, S12 sign-off |
+| slice IR drop | 2.02% a rail (grade 2's share) | VDD 1.95%, VDD_XB 1.97%, VSS 1.97% | e135a5a, S12 sign-off |
+| IR drop, both levels at 1.25 times the load | 3% a rail | VDD 2.89%, VDD_XB 2.73%, VSS 2.93% (each level's worst point added, then scaled) | T13, S12 sign-off |
+| flat timing, clock insertion and skew | WNS >= 0, 595 ps, 100 ps | pass in `func` and `func_xboff` at SS and FF: setup +15.9 ps at SS, hold +2.4 ps at FF; insertion 575.4 ps; skew 60.6 ps at SS and 50.5 ps at FF; trunk mismatch 8.6 and 14.8 ps against 30 ps; end-region offset at most 10.8 ps against 20 ps | e135a5a, S12 on T13, `make GRADE=2 static-check` |
+| SLVT share | at most 25% | 5.50% of the slice, each tile counted eight times | e135a5a, S12 on T13, `make GRADE=2 static-check` |
+| bump map, channels | own checks | pass | e135a5a, S12 |
+| scan flush, power-down on the final netlists | pass | scan: six chains traced and flushed (after the count fix); power-down: tile passes (2,828 cycles, 7,078 inputs); **slice fails** with 3 errors (9,245 cycles, 64,876 inputs, 921 words), as at grade 1 | e135a5a (power-down), 6bb2463 (scan), S11 and S12 on T9 and T13 |
+| UPF, hand-off | pass | UPF at both levels, 25 files (`runs/handoff_S12_manifest.txt`, tree dirty as at grade 1); pin orders, bump map and feed points have S10's SHA-256 | e135a5a, S12 |
+| spare cells | the specification's plan | tile 21 islands, 357 cells, 35.5 um2 (1.13%); slice 24 islands, 392 cells, 34.8 um2 (1.73%); farthest register from an island of its domain 17.20 um (fence), 17.40 um (ring), 20.02 um (slice) | T13, S12 placement |
+| power at the workload | | tile 22.07 mW (VDD 12.4, VDD_XB 9.68 mW), slice 195.93 mW | T13, S12 sign-off |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, record written) | e135a5a, T13 |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, record written) | e135a5a, S12 |
+| release 1.2, grade 2 | `--release` at both levels | **SIGNOFF PASS** `eland_tile_g2` (28 checks) and `eland_rt_g2` (30 checks), on S10 | b9e2d87, T13 and S10 |
 
-Weaknesses of grade 2, as measured and as found by reasoning:
+Weaknesses, as measured and as found by reasoning:
 
-- The slice's VSS drop is 2.007% against its 2.02% share (S10), and with the
-  tile's worst point added VSS reaches 2.97% of the 3% at 1.25 times the
-  load. A few percent more power at the workload would fail it; the
-  specification's section Grade 2 (1.20 GHz) names the M7 fallback grid.
-- Hold at FF is +5.1 ps at the slice with the tile views and +5.2 ps in
-  flat timing (column-end inputs); the tile keeps +8.6 ps.
+- Grade 2's slice hold at FF is +1.5 ps (S12, `s_seg_in[16]` into the
+  south column end), against +5.1 ps on S10; the rebuilt slice kept its
+  scripts, and the margin now rests on the ECO's second round.
+- Grade 1's slice setup is +4.3 ps (S11) against +14.4 ps on S8, on tile
+  7's `scan_out[1]` to its port, and its flat clock insertion is 587.4 ps
+  at SS against 595 ps (554.3 ps on S8).
+- At grade 2, flat timing finds no port path at the `clk` interfaces in
+  `func_xboff` and reports none where S10 gave figures; sign-off times them
+  with the tile views, and the cause has not been found.
+- Grade 2's VSS drop is 1.97% against its 2.02% share (S12), and 2.93% of
+  the 3% with the tile's worst point at 1.25 times the load.
+- The core reset sweep brings the slice bench's twelve runs to about 26 s
+  (grade 1) and 32 s (grade 2) of the 40 s that the sign-off command allows.
+- The sweep repeats power-down commands only; a repeated power-up that the
+  sequencer refuses after a reset (stated in the interface) is not tested,
+  and neither is the bound on an access held by a core reset.
+- A write answered before `rst_n` falls may be repeated only at the last
+  `pclk` edge before the fall; the sweep's trials all ended at that edge, so
+  an earlier write that is wrongly repeated would not be seen.
 - The trim stage times both corners in one session, which has read port
-  paths up to 2 ps away from sign-off's sessions of one corner each (1.7 ps
-  on T12); its 3 ps target covers that, and sign-off is the judge.
-- Grade 1's tile is finished from its ECO database without the trim stage,
-  as released; the trim stage is grade 2's setting alone.
+  paths up to 2 ps away from sign-off's sessions of one corner each; its
+  3 ps target covers that, and sign-off is the judge.
 - The slice's `func_xboff` timing at sign-off reads the tile views, which
   are written in `func`; flat timing times `func_xboff` on the tiles'
   netlists.
@@ -150,9 +154,10 @@ Weaknesses of grade 2, as measured and as found by reasoning:
   lines. They are kept apart so that grade 1's placement stages, whose
   stamps hash those scripts, do not run again.
 
-RTL freeze was declared at commit 53b5f06. The one change since is the
-slice's scan ports, widened by chain 5 (c92a6a6), so that the layout
-rewires ports alone; the tile's RTL is unchanged.
+RTL freeze was declared at commit 53b5f06. The changes since are the slice's
+scan ports, widened by chain 5 (c92a6a6), and the APB clock crossing's
+handling of a core reset (e135a5a), both in the slice's south region; the
+tile's RTL is unchanged.
 
 ## Use
 
@@ -168,7 +173,7 @@ rewires ports alone; the tile's RTL is unchanged.
     make tile-view-check # the tile's Liberty views against its extracted netlist
     make upf-check       # the UPF read by OpenROAD against both layouts
     make trunk-segment   # delay of a repeated M7 trunk stage on the kit's extraction
-    make handoff RUN=S8  # the hand-off views with a manifest naming the run
+    make handoff RUN=S11 # the hand-off views with a manifest naming the run
     make slice-pictures  # the routed slice: whole column, south end, one tile pitch
     make eco eco-signoff ECO_CASE=tests/cases/eco_tile_drill
                          # a metal-only change on a copy of the released tile (or
