@@ -73,6 +73,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The resets and pwr_ack are asynchronous, each taken by two-stage
 # synchronisers of its own (rst_n by one on clk and one on pclk). One clk period bounds the wire between each pin and its
 # register. pwr_req is held high by test_mode, so it has no path in shift.
+# rst_n also reaches the pready register through the asynchronous assertion
+# of its pclk synchroniser, which stops APB responses at once; the same bound
+# holds that path.
 set async_in [get_ports {rst_n presetn por_n pwr_ack}]
 set_max_delay 943 -ignore_clock_latency -from $async_in
 # no hold check against an asynchronous pin

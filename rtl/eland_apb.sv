@@ -24,10 +24,18 @@ module eland_apb (
   output logic [31:0] request_data,
   input  logic        response_valid,
   input  logic        response_error,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+
+  // low from the moment rst_n falls, through its synchroniser's asynchronous
+  // assertion
+  input  logic        response_allowed
 );
 
-  logic busy;
+  logic        busy;
+  logic        respond;
+  logic        ready;
+  logic        ready_error;
+  logic [31:0] ready_data;
 
   // A transfer starts in its setup phase, or in its access phase when the
   // setup phase fell in the last cycles of the APB reset. The cycle with
@@ -43,22 +51,32 @@ module eland_apb (
       busy <= 1'b0;
     end else if (request_start) begin
       busy <= 1'b1;
-    end else if (response_valid) begin
+    end else if (ready) begin
       busy <= 1'b0;
     end
   end
 
-  // one-cycle completion, read data and error only while pready is high
+  // One-cycle completion. pready is the only register that takes the
+  // asynchronous response_allowed, so no response is given from the first
+  // pclk edge after rst_n falls; if rst_n falls within its setup window the
+  // register has a whole cycle to settle, and the slave's state follows the
+  // settled value. Read data and error are shown only with pready.
+  assign respond = busy & response_valid & ~ready;
+
   always_ff @(posedge pclk) begin
     if (reset) begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
-      prdata <= '0;
+      ready <= 1'b0;
+      ready_error <= 1'b0;
+      ready_data <= '0;
     end else begin
-      pready <= busy & response_valid;
-      pslverr <= busy & response_valid & response_error;
-      prdata <= (busy & response_valid & ~response_error) ? response_data : '0;
+      ready <= respond & response_allowed;
+      ready_error <= respond & response_error;
+      ready_data <= (respond & ~response_error) ? response_data : '0;
     end
   end
+
+  assign pready = ready;
+  assign pslverr = ready & ready_error;
+  assign prdata = ready_data & {32{ready}};
 
 endmodule

@@ -15,6 +15,7 @@ module eland_apb_cdc (
   output logic        apb_response_valid,
   output logic        apb_response_error,
   output logic [31:0] apb_response_data,
+  input  logic        apb_response_taken,
 
   // clk side
   output logic        core_request_valid,
@@ -36,13 +37,8 @@ module eland_apb_cdc (
   logic        acknowledge_synced;
   logic        core_reset_synced;
   logic        core_held;
-  logic        core_held_seen;
   logic        request_raise;
-  logic        repeat_raise;
   logic        request_done;
-  logic        repeat_pending;
-  logic        request_repeat;
-  logic [3:0]  write_ended;
 
   logic        request_synced;
   logic        request_stale;
@@ -52,9 +48,11 @@ module eland_apb_cdc (
   logic        response_error;
   logic [31:0] response_data;
 
-  // The core can enter reset while an acknowledge is on its way to pclk, so
-  // the slave holds accesses from the time it sees rst_n until the core has
-  // left reset, and withdraws the request meanwhile.
+  // The slave gives no response from the first pclk edge after rst_n falls
+  // (see eland_apb), and the core enters reset more than one pclk period
+  // after it, so no access ends while the core is in reset. From the time the
+  // slave sees the reset until the core has left it, the slave withdraws its
+  // request and raises it again afterwards, and the access is performed then.
   eland_sync u_core_reset_sync (
     .clk(pclk),
     .data_in(core_reset_active),
@@ -63,13 +61,10 @@ module eland_apb_cdc (
 
   assign core_held = apb_core_reset | core_reset_synced;
 
-  // A write that ended at most three cycles before the slave saw the reset
-  // may have ended after the core entered it, so it is performed again. Its
-  // fields stay in place because the next request waits out those cycles.
-  assign repeat_raise = repeat_pending & ~request & ~acknowledge_synced & ~core_held;
-  assign request_raise = request_pending & ~repeat_pending & ~request & ~acknowledge_synced & ~core_held
-                         & ~|write_ended[2:0];
-  assign request_done = request & acknowledge_synced & ~core_held;
+  assign request_raise = request_pending & ~request & ~acknowledge_synced & ~core_held;
+
+  // the response is taken in the cycle in which pready is high
+  assign request_done = request & apb_response_taken;
 
   // fields taken from the bus, which holds them until pready
   always_ff @(posedge pclk) begin
@@ -86,33 +81,21 @@ module eland_apb_cdc (
     if (apb_reset) begin
       request_pending <= 1'b0;
       request <= 1'b0;
-      repeat_pending <= 1'b0;
-      request_repeat <= 1'b0;
-      write_ended <= '0;
-      core_held_seen <= 1'b0;
     end else begin
-      core_held_seen <= core_held;
-      write_ended <= {write_ended[2:0], request_done & ~request_repeat & request_write};
       if (apb_request_start)
         request_pending <= 1'b1;
-      if (core_held & ~core_held_seen & |write_ended)
-        repeat_pending <= 1'b1;
-      if (core_held) begin
+      if (request_done) begin
         request <= 1'b0;
-      end else if (request_done) begin
+        request_pending <= 1'b0;
+      end else if (core_held) begin
         request <= 1'b0;
-        if (request_repeat)
-          repeat_pending <= 1'b0;
-        else
-          request_pending <= 1'b0;
-      end else if (repeat_raise | request_raise) begin
+      end else if (request_raise) begin
         request <= 1'b1;
-        request_repeat <= repeat_raise;
       end
     end
   end
 
-  assign apb_response_valid = request_done & ~request_repeat;
+  assign apb_response_valid = request & acknowledge_synced & ~core_held;
   assign apb_response_error = response_error;
   assign apb_response_data = response_data;
 

@@ -92,9 +92,11 @@ module eland_rt
 
   logic [TILES:0][TILE_CHAINS-1:0] tile_scan;
 
-  // core reset: synchroniser, then two registers so that assertion is aligned too
+  // core reset: synchroniser, then four registers so that assertion is
+  // aligned too, and the core enters reset more than one pclk period after
+  // rst_n falls, later than the APB slave can take a response
   logic core_reset_synced_n;
-  logic [1:0] core_reset_retime;
+  logic [3:0] core_reset_retime;
   logic core_reset;
   logic [9:1] core_reset_delay;
   logic south_chain_reset;
@@ -107,10 +109,10 @@ module eland_rt
   );
 
   always_ff @(posedge clk) begin
-    core_reset_retime <= {core_reset_retime[0], ~core_reset_synced_n};
+    core_reset_retime <= {core_reset_retime[2:0], ~core_reset_synced_n};
   end
 
-  assign core_reset = core_reset_retime[1];
+  assign core_reset = core_reset_retime[3];
   assign chain_reset[0] = core_reset;
 
   // South logic takes the reset nine cycles late, as every chain node does,
@@ -221,7 +223,8 @@ module eland_rt
     .request_data(apb_request_data),
     .response_valid(apb_response_valid),
     .response_error(apb_response_error),
-    .response_data(apb_response_data)
+    .response_data(apb_response_data),
+    .response_allowed(apb_core_reset_synced_n)
   );
 
   eland_apb_cdc u_apb_cdc (
@@ -239,6 +242,7 @@ module eland_rt
     .apb_response_valid(apb_response_valid),
     .apb_response_error(apb_response_error),
     .apb_response_data(apb_response_data),
+    .apb_response_taken(pready),
     .core_request_valid(core_request_valid),
     .core_request_write(core_request_write),
     .core_request_node(core_request_node),

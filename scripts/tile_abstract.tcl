@@ -273,9 +273,17 @@ if {$::env(TILE_VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEW_LEF)
 }
 
+# The mean goes beside the view, since Liberty has no place for it: the
+# slice's ECO aims its end regions at the tiles' mean register, which lies
+# up to 6 ps from the midway between earliest and latest.
+set clock_file [open $view_dir/eland_tile_$corner.clock w]
 if {$tree_built && ($routed || $placed)} {
   puts [format "tile insertion %s: earliest %.1f ps, latest %.1f ps, mean %.1f ps over %d registers, with derates; clk slew %s ps" \
     $corner [dict get $timed min_clock_tree_path,clk,rise] [dict get $timed max_clock_tree_path,clk,rise] \
     [expr {$sum / $registers}] $registers $::env(TILE_VIEW_CLOCK_SLEW)]
+  puts $clock_file [format "mean_register_clock_ps %.2f registers %d" [expr {$sum / $registers}] $registers]
+} else {
+  puts $clock_file "mean_register_clock_ps none"
 }
+close $clock_file
 puts "tile views from [file tail $::env(TILE_VIEW_ODB)], placed cells: $placed, clock tree: $tree_built, routed: $routed"

@@ -80,6 +80,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The resets and pwr_ack are asynchronous, each taken by its own two-stage
 # synchroniser, and pwr_req is synchronised by the power manager. One clk
 # period bounds the wire between each pin and its register.
+# rst_n also reaches the pready register through the asynchronous assertion
+# of its pclk synchroniser, which stops APB responses at once; the same bound
+# holds that path.
 set async_in [get_ports {rst_n presetn por_n pwr_ack}]
 set_max_delay 833 -ignore_clock_latency -from $async_in
 set_max_delay 833 -ignore_clock_latency -to [get_ports pwr_req]

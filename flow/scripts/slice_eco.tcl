@@ -141,7 +141,7 @@ proc vt_twin {inst to} {
 # The clock stage sets each end region's delay line on estimated wires, and
 # on extracted ones run S6's south region came 53 ps after the tiles'
 # registers, which moved every port budget with it. In the first round each
-# line is set again on the extraction, at SS, in whole steps measured along
+# line is set again on the extraction, in whole steps measured along
 # the line itself. The steps stand at the root, so their nets are timed
 # without wires: the estimator stopped on a clock net here (signal 11).
 proc delay_line {region} {
@@ -215,25 +215,94 @@ if {$round == 1} {
   puts [format "trunk: tile pins spread %.1f ps at SS after the swaps" [spread $arrivals]]
 }
 
+# The tiles' registers are the target: the mean clock pin arrival at the
+# tiles plus the mean register latency that the tile's view session writes
+# beside each view. The line lengths of both regions are chosen together,
+# within two steps of the present ones, so that the end regions' mean
+# register arrival, taken over both, lies nearest the target at SS and FF
+# alike (the smallest worst offset of the two corners). The flat timing of
+# S11 and S12 read that mean 4 to 7 ps earlier than this session does, so
+# the offset aimed at is SLICE_ECO_END_REGION_SHIFT_PS.
+proc tile_register_latency {view} {
+  set name [file rootname $view].clock
+  if {![file exists $name]} {
+    utl::error FLW 52 "no mean register latency beside the view: $name"
+  }
+  set file [open $name]
+  set text [read $file]
+  close $file
+  if {![regexp {mean_register_clock_ps ([-0-9.]+)} $text -> value]} {
+    utl::error FLW 53 "no mean register latency in $name"
+  }
+  return $value
+}
+
 if {$round == 1} {
-  set insertion [tile_insertion]
-  set pin_means [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] slow}]
-  set target [expr {[mean $pin_means] + ([dict get $insertion slow min] + [dict get $insertion slow max]) / 2}]
+  set latency [dict create slow [tile_register_latency $::env(TILE_LIB)] fast [tile_register_latency $::env(TILE_LIB_FAST)]]
+  set shift $::env(SLICE_ECO_END_REGION_SHIFT_PS)
+  set targets [dict create]
+  foreach corner {slow fast} {
+    set pin_means [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] $corner}]
+    dict set targets $corner [expr {[mean $pin_means] + [dict get $latency $corner]}]
+  }
   set step_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(SLICE_CTS_CLOCK_VT)]
+  set arrivals [register_arrivals]
+  set total 0
   foreach region {south north} {
     set root [[[$block findNet clock_$region] getFirstOutput] getInst]
     set line [delay_line $region]
-    set mean [mean [dict get [register_arrivals] "clk $region slow"]]
-    set step 15.0
-    if {[llength $line] > 0} {
-      set first [dict get [pin_arrival [[lindex $line 0] getName]/A] slow]
-      set last [dict get [pin_arrival [$root getName]/A] slow]
-      set step [expr {($last - $first) / [llength $line]}]
+    dict set lines $region [llength $line]
+    dict set weights $region [llength [dict get $arrivals "clk $region slow"]]
+    incr total [dict get $weights $region]
+    foreach corner {slow fast} {
+      dict set means $region $corner [mean [dict get $arrivals "clk $region $corner"]]
+      if {[llength $line] > 0} {
+        set first [dict get [pin_arrival [[lindex $line 0] getName]/A] $corner]
+        set last [dict get [pin_arrival [$root getName]/A] $corner]
+        dict set steps $region $corner [expr {($last - $first) / [llength $line]}]
+      } else {
+        dict set steps $region $corner [expr {$corner eq "slow" ? 15.0 : 11.0}]
+      }
     }
-    set count [expr {max(0, [llength $line] + int(round(($target - $mean) / $step)))}]
-    puts [format "%s region: mean %.1f ps, target %.1f ps, %d steps of %.1f ps, now %d" \
-      $region $mean $target [llength $line] $step $count]
-    dict set record "${region}_region_offset_ps" [format %.1f [expr {$mean - $target}]]
+  }
+
+  # offset of the end regions' mean from the target at a corner, with the
+  # given line lengths
+  proc end_offset {corner counts} {
+    upvar 1 means means steps steps lines lines weights weights total total targets targets
+    set sum 0.0
+    foreach region {south north} {
+      set moved [expr {[dict get $means $region $corner] + ([dict get $counts $region] - [dict get $lines $region]) * [dict get $steps $region $corner]}]
+      set sum [expr {$sum + $moved * [dict get $weights $region]}]
+    }
+    return [expr {$sum / $total - [dict get $targets $corner]}]
+  }
+
+  set best {}
+  for {set south [expr {max(0, [dict get $lines south] - 2)}]} {$south <= [dict get $lines south] + 2} {incr south} {
+    for {set north [expr {max(0, [dict get $lines north] - 2)}]} {$north <= [dict get $lines north] + 2} {incr north} {
+      set counts [dict create south $south north $north]
+      set worst [expr {max(abs([end_offset slow $counts] - $shift), abs([end_offset fast $counts] - $shift))}]
+      set changes [expr {abs($south - [dict get $lines south]) + abs($north - [dict get $lines north])}]
+      if {$best eq "" || $worst < [lindex $best 0] - 0.05 || (abs($worst - [lindex $best 0]) <= 0.05 && $changes < [lindex $best 1])} {
+        set best [list $worst $changes $counts]
+      }
+    }
+  }
+  set counts [lindex $best 2]
+  set current [dict create south [dict get $lines south] north [dict get $lines north]]
+  foreach corner {slow fast} {
+    puts [format "end regions at %s: target %.1f ps (tile pins and mean register %.1f ps), offset %.1f ps, %.1f ps after the trim" \
+      $corner [dict get $targets $corner] [dict get $latency $corner] [end_offset $corner $current] [end_offset $corner $counts]]
+    dict set record "end_region_offset_${corner}_ps" [format "%.1f to %.1f" [end_offset $corner $current] [end_offset $corner $counts]]
+  }
+  foreach region {south north} {
+    set root [[[$block findNet clock_$region] getFirstOutput] getInst]
+    set line [delay_line $region]
+    set count [dict get $counts $region]
+    puts [format "%s region: mean %.1f / %.1f ps at SS / FF, %d steps of %.1f / %.1f ps, now %d" $region \
+      [dict get $means $region slow] [dict get $means $region fast] [llength $line] \
+      [dict get $steps $region slow] [dict get $steps $region fast] $count]
     dict set record "${region}_region_steps" "[llength $line] to $count"
     while {[llength $line] > $count} {
       set inst [lindex $line end]
@@ -261,8 +330,10 @@ if {$round == 1} {
       incr trimmed
     }
   }
-  puts [format "end regions after the trim: south %.1f ps, north %.1f ps, target %.1f ps" \
-    [mean [dict get [register_arrivals] "clk south slow"]] [mean [dict get [register_arrivals] "clk north slow"]] $target]
+  set arrivals [register_arrivals]
+  puts [format "end regions after the trim: south %.1f / %.1f ps, north %.1f / %.1f ps at SS / FF" \
+    [mean [dict get $arrivals "clk south slow"]] [mean [dict get $arrivals "clk south fast"]] \
+    [mean [dict get $arrivals "clk north slow"]] [mean [dict get $arrivals "clk north fast"]]]
 }
 dict set record delay_steps_changed $trimmed
 

@@ -56,4 +56,10 @@ export SLICE_CTS_CLOCK_VT ?= SL
 # routing: setup WNS in ps below which detailed routing does not start
 export SLICE_ROUTE_WNS_FLOOR ?= -30
 
+# ECO: offset in ps of the end regions' mean register clock from the tiles'
+# at which their delay lines aim, as the ECO session times it; flat timing
+# read the end regions 4.1 to 7.2 ps earlier than this session in runs S11
+# and S12 (SS and FF), so the aim is that much late
+export SLICE_ECO_END_REGION_SHIFT_PS ?= 5.5
+
 export NUM_CORES = 4
