@@ -2,6 +2,7 @@ module eland_apb_cdc (
   input  logic        pclk,
   input  logic        apb_reset,
   input  logic        apb_core_reset,
+  input  logic        apb_core_reset_async_n,
   input  logic        clk,
   input  logic        core_reset,
   input  logic        core_reset_active,
@@ -48,11 +49,15 @@ module eland_apb_cdc (
   logic        response_error;
   logic [31:0] response_data;
 
-  // The slave gives no response from the first pclk edge after rst_n falls
-  // (see eland_apb), and the core enters reset more than one pclk period
-  // after it, so no access ends while the core is in reset. From the time the
-  // slave sees the reset until the core has left it, the slave withdraws its
-  // request and raises it again afterwards, and the access is performed then.
+  // The slave gives no response and raises no request from the first pclk
+  // edge after rst_n falls, through the asynchronous output of its rst_n
+  // synchroniser, which request's register alone takes for the raise. The
+  // core enters reset more than one pclk period after the fall, so no access
+  // ends while the core is in reset, and no request raised before the slave
+  // sees the reset reaches the core after a short reset has ended. From the
+  // time the slave sees the reset until the core has left it, the slave
+  // withdraws its request and raises it again afterwards, and the access is
+  // performed then.
   eland_sync u_core_reset_sync (
     .clk(pclk),
     .data_in(core_reset_active),
@@ -90,7 +95,7 @@ module eland_apb_cdc (
       end else if (core_held) begin
         request <= 1'b0;
       end else if (request_raise) begin
-        request <= 1'b1;
+        request <= apb_core_reset_async_n;
       end
     end
   end

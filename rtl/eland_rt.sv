@@ -92,11 +92,11 @@ module eland_rt
 
   logic [TILES:0][TILE_CHAINS-1:0] tile_scan;
 
-  // core reset: synchroniser, then four registers so that assertion is
+  // core reset: synchroniser, then five registers so that assertion is
   // aligned too, and the core enters reset more than one pclk period after
-  // rst_n falls, later than the APB slave can take a response
+  // rst_n falls, later than the APB slave can give a response
   logic core_reset_synced_n;
-  logic [3:0] core_reset_retime;
+  logic [4:0] core_reset_retime;
   logic core_reset;
   logic [9:1] core_reset_delay;
   logic south_chain_reset;
@@ -109,10 +109,10 @@ module eland_rt
   );
 
   always_ff @(posedge clk) begin
-    core_reset_retime <= {core_reset_retime[2:0], ~core_reset_synced_n};
+    core_reset_retime <= {core_reset_retime[3:0], ~core_reset_synced_n};
   end
 
-  assign core_reset = core_reset_retime[3];
+  assign core_reset = core_reset_retime[4];
   assign chain_reset[0] = core_reset;
 
   // South logic takes the reset nine cycles late, as every chain node does,
@@ -231,6 +231,7 @@ module eland_rt
     .pclk(pclk),
     .apb_reset(apb_reset),
     .apb_core_reset(apb_core_reset),
+    .apb_core_reset_async_n(apb_core_reset_synced_n),
     .clk(clk),
     .core_reset(south_reset),
     .core_reset_active(core_reset_active),

@@ -12,10 +12,10 @@ module four_state_tb;
   localparam int APB_RESET_CYCLES = 8;
 
   // From the last clk edge with rst_n low, the chain nodes are out of reset
-  // after edge 13: two synchroniser stages, two retiming registers and the
+  // after edge 16: two synchroniser stages, five retiming registers and the
   // nine-cycle alignment of the chain. The APB logic is out of reset after
   // pclk edge 4: two synchroniser stages and two retiming registers.
-  localparam int CORE_RELEASE_EDGES = 13;
+  localparam int CORE_RELEASE_EDGES = 16;
   localparam int APB_RELEASE_EDGES = 4;
 
   // power manager answer, clk cycles
