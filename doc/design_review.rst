@@ -318,9 +318,9 @@ wires.
 Mutants that the benches do not catch
 -------------------------------------
 
-At commit e135a5a the benches catch 29 of the 30 mutants drawn from the
-whole tile and 20 of the 20 drawn from its control logic, and 26 of 30 and 19
-of 20 in the slice, the same at both grades. Line and branch coverage is 100% at both levels with no
+The benches catch 29 of the 30 mutants drawn from the whole tile and 20 of
+the 20 drawn from its control logic (commit e135a5a), and 26 of 30 and 19 of
+20 in the slice (commit ee4263b). Line and branch coverage is 100% at both levels with no
 exclusion. The survivors cannot be shown by a bench that keeps to the
 Eland-RT interface document.
 
@@ -338,7 +338,7 @@ Eland-RT interface document.
        clamp's output is always 0 and the mutant is equivalent at RTL. The
        term is exercised by the scan shift simulations on the stitched
        netlists.
-   * - slice 6
+   * - slice 5
      - second stage of the ``pwr_ack`` synchroniser on the wrong clock edge
      - It moves the sequencer's response to ``pwr_ack`` half a cycle earlier
        than the interface gives it (the third or fourth ``clk`` edge). No
@@ -346,7 +346,7 @@ Eland-RT interface document.
        latency is not fixed, and the clamps open onto slot tables that read
        zero until software reloads them, so every stream output stays
        invalid across the change.
-   * - slice 9
+   * - slice 8
      - the retimed core reset left out of the flag that holds the APB side
        until the core has left reset
      - The flag then rises one cycle later. The APB side already holds from
@@ -738,11 +738,13 @@ document were then reviewed against the requirements and the RTL, with a core
 reset of legal length placed at every point of reads and writes, back-to-back
 accesses, two resets close together, a core reset with an APB reset, COMMAND
 writes, a slow ``clk`` and power-on, worked cycle by cycle in both clocks with
-the synchronisers resolving early and late. The stated window of four
-``pclk`` edges, the repeat of writes that ended after ``rst_n`` fell, the bound
-of ten ``pclk`` edges on an access, the ``pwr_ack`` latency and the tiles'
-control latency hold against the RTL. The findings other than row 1 are in the
-documents alone.
+the synchronisers resolving early and late. The bound of ten ``pclk`` edges on
+an access, the ``pwr_ack`` latency and the tiles' control latency held against
+the RTL. Rows 2 to 5 were in the documents alone. The first mend repeated
+writes that ended after ``rst_n`` fell, which the power-down simulation on the
+final netlists failed (row 6), and the crossing was changed again. Rows 7 to
+10 come from a review of that second change, with ``rst_n`` placed at every
+phase of both clocks in RTL simulation steps of 0.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -761,30 +763,34 @@ documents alone.
        register read its reset value afterwards. A missed pulse instead
        performed the request again after its own ``pready``.
      - serious
-     - The APB side sees the core reset through its own synchroniser of
-       ``rst_n`` and a flag held until the core has left reset, withdraws
-       and later repeats the request, and repeats a write that ended after
-       ``rst_n`` fell. The ``clk`` side keeps a raised acknowledge until the
-       request falls (specification, section Configuration and readback).
+     - ``pready``'s register and the raise of a request stop at the fall of
+       ``rst_n``, through the asynchronous output of the slave's own
+       synchroniser of ``rst_n``, and the core enters reset more than one
+       ``pclk`` period later. From the
+       second ``pclk`` edge the slave withdraws its request until the core
+       has left reset, then performs the access. The ``clk`` side keeps a
+       raised acknowledge until the request falls (specification, section
+       Configuration and readback).
      - Slice bench ``+test=core_reset``: core resets of 8 and 60 cycles swept
        one ``clk`` cycle at a time over three writes, at 0.943 and 0.833 ns,
-       and a check in every slice run on ``pready`` after the window.
+       and a check in every slice run on ``pready`` after ``rst_n`` falls.
    * - 2
      - The interface said that every write answered after the core entered
        reset is in effect after it. A power-up COMMAND accepted in OFF and
-       answered just after the reset is repeated in WAIT_UP, refused, and
-       the sequencer stops in POWERED.
+       held by the reset is performed again in WAIT_UP, refused, and the
+       sequencer stops in POWERED.
      - minor
      - The rule names the exception, as the Power sequencer section does.
-     - Not covered: the sweep repeats power-down commands only.
+     - Not covered: the sweep uses power-down commands only.
    * - 3
      - The interface gave no bound on an access held by a core reset.
        A write to node 8 with an 8-cycle reset ended 45 ns after it would
        have without the reset.
      - minor
      - The interface bounds it from the rise of ``rst_n``: the fourteenth
-       ``pclk`` edge, ten more with a repeat pending.
-     - Not covered by a bench check.
+       ``pclk`` edge.
+     - Not covered by a bench check (at most the eleventh edge in the
+       twelve slice runs at either grade).
    * - 4
      - The interface and the specification said that ``pwr_req`` is set low
        only by ``por_n``, but every power-down lowers it.
@@ -798,3 +804,56 @@ documents alone.
      - minor
      - Both corrected.
      - ``make checks-scan-slice``.
+   * - 6
+     - The locked power-down simulation of the slice failed on S11 and S12
+       (3 errors). A COMMAND answered at the second or third ``pclk`` edge
+       after ``rst_n`` fell, before the core entered reset, was repeated
+       after the reset, so the sequencer left POWERED after the testbench
+       had seen the access end and read its state.
+     - serious
+     - No response from the first ``pclk`` edge after the fall and the core's
+       entry two cycles later (row 1), so an access ends either before the
+       core enters reset, and is not repeated, or after it has left reset.
+       The repeat is gone.
+     - ``make checks-power-down-slice`` on the final netlists; slice bench
+       ``+test=core_reset``, which expects a write answered before the core
+       entered reset to be undone by it.
+   * - 7
+     - A request raised at the second ``pclk`` edge after ``rst_n`` fell,
+       before the slave saw the reset, reached the core after an 8-cycle
+       reset had ended and was performed. The slave then withdrew it and
+       raised it again, so it was performed twice: a power-up from OFF
+       ended in PSLVERR at grade 2 when ``rst_n`` fell up to 2.25 ns after
+       the edge of the setup phase.
+     - serious
+     - The raise takes the synchroniser's asynchronous output, in the
+       request's register alone.
+     - Slice bench ``+test=core_reset``: 8-cycle core resets swept over a
+       power-up from OFF, which fails a PSLVERR when ``pwr_req`` stayed low
+       until the core entered reset (3 errors at 0.833 ns before the fix).
+   * - 8
+     - With the core's entry 13 ``clk`` periods after the fall (10.8 ns at
+       grade 2), a ``pready`` at the second edge could come after the entry
+       if the path from ``rst_n`` to ``pready``'s register were up to
+       0.8 ns longer than the one to the ``clk`` synchroniser, which the
+       constraints allow.
+     - minor
+     - A fifth retiming flop on ``clk``: the entry takes more than 14
+       periods (11.7 ns at grade 2).
+     - Not covered by simulation (zero-delay); the margin is derived in the
+       specification, section Configuration and readback.
+   * - 9
+     - The specification said that ``pready``'s register has a whole
+       ``pclk`` cycle to settle; the master samples it through the 5 ns
+       output budget.
+     - minor
+     - Text corrected.
+     - None needed.
+   * - 10
+     - The interface said that an APB reset ends an access without a
+       response; ``pready`` can still rise at the first two ``pclk`` edges
+       after ``presetn`` falls.
+     - minor
+     - The interface and the specification state the window.
+     - Not covered: slice bench ``+test=apb_reset`` places APB resets at
+       random points of accesses but does not check the window.

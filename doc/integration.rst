@@ -444,15 +444,17 @@ handshake that it finds. After a core reset, software reads STATUS, completes
 a power-up if it reads POWERED, and reloads the slot tables once STATUS reads
 ON.
 
-An APB access in flight when ``rst_n`` falls can still end at the first four
-rising edges of ``pclk`` after the fall, and after those ``pready`` stays low
-until the core has left reset. A write answered in that window is performed
-again after the reset, before the next access and without a second response,
-so it is in effect after the reset although the reset may have reached the
-core first. A COMMAND repeated in this way can be refused, for example a
-power-up that finds the sequencer in WAIT_UP, so software reads STATUS after
-every core reset and after a COMMAND that ends in PSLVERR. The rules are in
-the Eland-RT interface document, section Resets.
+An APB access in flight when ``rst_n`` falls can still end at the first
+rising edge of ``pclk`` after the fall (the second if the fall comes within
+the setup time of ``pready``'s register), and after that ``pready`` stays low
+until the core has left reset. The core enters reset more than 14 ``clk``
+periods after the fall, later than any such end, so an access answered then
+was performed before the reset, which undoes a write to a register that it
+clears. An access that has not ended is performed after the reset. A COMMAND
+that the core had already performed is then performed again and can be
+refused, for example a power-up that finds the sequencer in WAIT_UP, so
+software reads STATUS after every core reset and after a COMMAND that ends
+in PSLVERR. The rules are in the Eland-RT interface document, section Resets.
 
 VDD_XB power-down and power-up
 ------------------------------

@@ -140,15 +140,15 @@ before any is released, and ``por_n`` is released no later than ``rst_n``.
 With shorter pulses the APB side can still hold an unknown request when the
 core leaves reset, and ``pwr_req`` can load an unknown value. ``por_n`` only sets
 ``pwr_req`` low. ``rst_n`` and ``presetn`` each
-pass an asynchronous-clear synchroniser of two stages and then two ordinary
-registers, so both assertion and release reach the logic aligned to the
-clock.
+pass an asynchronous-clear synchroniser of two stages and then ordinary
+registers, five for ``rst_n`` on ``clk`` and two on ``pclk``, so both
+assertion and release reach the logic aligned to the clock.
 
 Every control chain node (tiles 0 to 7 and the north unit as node 8) and all
 core logic of the south region enter and leave reset in the same cycle. If
 ``rst_n`` is first sampled low at rising edge t, the first cycle in reset is
-the one that ends with edge t+11. If ``rst_n`` is first sampled high at edge
-t, the first cycle out of reset is the one that ends with edge t+13. A
+the one that ends with edge t+14. If ``rst_n`` is first sampled high at edge
+t, the first cycle out of reset is the one that ends with edge t+16. A
 tile delays ``chain_in_reset`` by ``9 - tile_id`` cycles: its local reset in
 cycle c is ``chain_in_reset`` in cycle ``c - 9 + tile_id``.
 
@@ -161,28 +161,34 @@ A core reset alone (``rst_n``):
 - leaves ``pwr_req`` unchanged, and the power sequencer resumes from the
   handshake it finds (see Power sequencer);
 - holds an APB access in flight, or one that starts during the reset, with
-  ``pready`` low until the reset has ended, and then performs it, within the
-  window below.
+  ``pready`` low until the reset has ended, and then performs it.
 
-The APB slave sees a core reset through its own synchroniser of ``rst_n`` on
-``pclk``, at the second or third rising edge of ``pclk`` after ``rst_n``
-falls, and holds its accesses from then until the core has left reset. An
-access in flight can therefore still end at the first four rising edges of
-``pclk`` after ``rst_n`` falls, which can be after the core has entered
-reset. From the fifth edge, ``pready`` stays low until the core is out of
-reset. An access that has not ended by then is performed after the reset,
-reads included, and ends with the response of that performance. A write that
-ends after ``rst_n`` falls is performed again after the reset, before any
-later access and without a second response, so every write answered after the
-core entered reset is in effect after it, except a repeated COMMAND that the
-sequencer refuses (see Power sequencer). A write that ended at the last
-rising edge of ``pclk`` before ``rst_n`` fell can be performed again too. A
-read that ends after ``rst_n`` falls returns data read before the reset.
+The APB slave has its own synchroniser of ``rst_n`` on ``pclk``, whose
+output falls as soon as ``rst_n`` does. It stops ``pready``'s register and
+the raising of a request, so neither a response nor a new request comes
+from the first rising edge of ``pclk`` after the fall. An access in flight
+can therefore still end at that first edge, with a response taken at the
+edge before the fall, or at the second edge if ``rst_n`` falls within the
+setup time of ``pready``'s register before the first. Either ends before the
+core enters reset, which takes more than 14 ``clk`` periods from the fall
+of ``rst_n`` (13.2 ns at grade 1, 11.7 ns at grade 2), longer than the 10 ns
+``pclk`` period. Such an access was performed before the core entered
+reset, which then undoes a write to a register that it clears, and a read
+returns data read before the reset.
 
-An APB reset alone (``presetn``) ends the APB side of an access in flight
-without a response, and drops the repeat of a write that a core reset has
-left pending. A write whose request had already reached the core domain
-completes there. Core state is not changed by ``presetn``.
+The slave sees the core reset through that synchroniser at the second or
+third rising edge of ``pclk`` after ``rst_n`` falls, and holds its accesses
+from then until the core has left reset. An access that has not ended by
+then is performed after the reset, reads included, and ends with the
+response of that performance. So ``pready`` does not end an access while the
+core is in reset, and every write answered after the core entered reset is
+in effect after it, except a COMMAND that the sequencer refuses when it is
+performed again (see Power sequencer).
+
+An APB reset alone (``presetn``) ends the APB side of an access in flight.
+``pready`` can still rise at the first two rising edges of ``pclk`` after
+``presetn`` falls (the third if its synchroniser resolves late). A write whose request had already reached
+the core domain completes there. Core state is not changed by ``presetn``.
 
 Crossbar
 --------
@@ -296,8 +302,7 @@ request and the response cross between ``pclk`` and ``clk`` with a four-phase
 handshake. At the rated clocks, with the core out of reset, an access ends by
 the tenth rising edge of ``pclk`` after its setup phase begins. A core reset
 holds an access until the fourteenth rising edge of ``pclk`` after ``rst_n``
-rises at the latest, or ten edges more if the reset left the repeat of a
-write pending, and an access that follows an APB reset
+rises at the latest, and an access that follows an APB reset
 waits until the core has finished the request that the reset left behind.
 
 ``prdata`` and ``pslverr`` are zero except in the cycle in which ``pready``
@@ -387,12 +392,14 @@ only once ``pwr_ack`` is high. After shifting, the ``pwr_req`` register holds
 test data, so ``por_n`` and ``rst_n`` are held low for 16 cycles with
 ``test_mode`` still high before ``test_mode`` falls.
 
-A COMMAND write that meets a core reset is performed again after the reset
-(see Resets). The repeat can be refused although the first performance took
-effect: a write still in flight then ends in PSLVERR, and one that had already
-ended gets no second response. A power-up repeated while the sequencer waits
-in WAIT_UP is refused in this way and leaves it in POWERED. Software reads
-STATUS after a COMMAND error and after a core reset.
+A COMMAND write that the core reset holds is performed after the reset (see
+Resets), and again if the core had performed it before the reset came. The
+second performance can be refused although the first took effect, and the
+write then ends in PSLVERR: a power-up performed again while the sequencer
+waits in WAIT_UP is refused in this way and leaves it in POWERED. A COMMAND
+answered before the core entered reset is not performed again, and the reset
+can leave the sequencer where the command had not yet taken it. Software
+reads STATUS after a COMMAND error and after a core reset.
 
 Slot-table accesses are refused while a tile's domain is in reset or clamped,
 which includes every state but ON and the last 16 cycles of UP_RELEASE.

@@ -245,21 +245,34 @@ Only one request is in flight, so a node's answer never meets another on the
 response chain.
 
 A core reset can reach the core while an acknowledge is on its way to
-``pclk``, so the crossing does not rely on the core alone. The ``pclk`` side
-sees the reset through its own synchroniser of ``rst_n`` and through a flag
+``pclk``, so the crossing does not rely on the core alone. The output of the
+slave's own synchroniser of ``rst_n`` falls as soon as ``rst_n`` does, and
+``pready``'s register takes it as an enable: no response is given from the
+first ``pclk`` edge after the fall. If ``rst_n`` falls within that
+register's setup time it can go metastable. It settles well within the
+5 ns that the APB output budget leaves before the master samples it, and the
+slave takes the response in the cycle in which ``pready`` is high, so the
+slave's state follows the settled value. The raise of a request takes the same signal, in
+the request's register alone, so no request raised after the fall reaches the
+core after a short reset has already ended. The core enters reset more than
+14 ``clk`` periods after ``rst_n`` falls (five retiming flops after the
+``clk`` synchroniser), 11.7 ns at grade 2. That covers the 10 ns ``pclk``
+period and the 833 ps by which the two paths from ``rst_n`` may differ
+under the constraints, so every access that ends after the fall ends before
+the core enters reset, and was performed before it.
+
+From the second or third ``pclk`` edge after the fall, the ``pclk`` side sees
+the reset through the retimed output of that synchroniser and through a flag
 that ``clk`` raises from the first retimed reset cycle until the south logic
 has left reset, synchronised to ``pclk``. While either is set it withdraws the
 request and gives no response, and it raises the request again once both have
 cleared. The ``clk`` side keeps a raised acknowledge through the reset until
 the request falls, so no acknowledge pulse is cut short, and a request still
 up when the reset ends is taken only after it has fallen and risen again, so
-the access is performed once after the reset. A write that ended in the four
-``pclk`` cycles up to the one in which the ``pclk`` side saw the reset may
-have ended after the core entered it, so it is sent again, without a
-response, before the next access. The next request waits three ``pclk``
-cycles after a write ends, which keeps that write's fields in place until the
-decision. The behaviour at the ports is given in the Eland-RT interface
-document, section Resets.
+the access is performed once after the reset. No access ends while the core
+is in reset, and no write is sent twice except one that the core performed
+before the reset and that had not ended. The behaviour at the ports is given
+in the Eland-RT interface document, section Resets.
 
 A slot-table access is refused, with an error response and no change, unless
 the tile's node sees its VDD_XB domain out of reset with its clamps open. The
@@ -341,8 +354,9 @@ paths between ``clk`` and ``pclk`` are those of the clock crossing, whose
 request, acknowledge and core reset flag pass two-flop synchronisers and whose data are held
 stable for at least one full cycle of the receiving clock before they are
 sampled. Every path across the crossing, and every path from an asynchronous
-input (``rst_n``, ``por_n``, ``presetn``, ``pwr_ack``) to its first flop, is
-bounded by a maximum delay of 0.943 ns without clock latency and has no hold
+input (``rst_n``, ``por_n``, ``presetn``, ``pwr_ack``) to its first flop, and
+from ``rst_n`` through the asynchronous assertion of its ``pclk``
+synchroniser to ``pready``'s register, is bounded by a maximum delay of 0.943 ns without clock latency and has no hold
 check. ``slot_sync`` is timed to ``clk`` with an input delay of 472 ps, the
 column-end figure, because it enters on the south edge beside the column-end
 link.
@@ -361,10 +375,13 @@ the power request alone. All three are asynchronous and active low, and the
 clocks run while they are low.
 
 ``rst_n`` and ``presetn`` each pass an asynchronous-clear synchroniser of two
-DFFASRHQNx1 stages and then two ordinary flops, ``rst_n`` one on ``clk`` for
-the core and one on ``pclk`` for the APB slave. The synchroniser clears at
-once on assertion and releases two edges after the input rises. The two
-ordinary flops that follow align the assertion to the clock as well. The first
+DFFASRHQNx1 stages and then ordinary flops, ``rst_n`` one on ``clk`` for
+the core, followed by five flops, and one on ``pclk`` for the APB slave,
+followed by two, as is the one of ``presetn``. The synchroniser clears at
+once on assertion and releases two edges after the input rises. The
+ordinary flops that follow align the assertion to the clock as well, and
+the three more on ``clk`` delay the core's entry into reset past one
+``pclk`` period (see Configuration and readback). The first
 of them can go metastable when the clear arrives between edges, and the second
 gives it a cycle to settle. The reset that reaches the logic therefore changes
 only on a clock edge, every reset net is an ordinary timed register-to-register
@@ -386,9 +403,9 @@ synchronised.
    * - reset alone
      - effect
    * - ``rst_n`` (at least 8 ``clk`` cycles)
-     - Every chain node and the south logic are first reset at the 12th rising edge of ``clk`` after ``rst_n`` falls (the 13th if the synchroniser resolves late). The first cycle out of reset ends with the 14th edge after ``rst_n`` rises (the 15th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset, except that one in flight can still end at the first four rising edges of ``pclk`` after ``rst_n`` falls. A write that ends after ``rst_n`` falls is performed again after the reset, so every write answered after the core entered reset is in effect after it, except a repeated COMMAND that the sequencer refuses (interface, section Power sequencer).
+     - Every chain node and the south logic are first reset at the 15th rising edge of ``clk`` after ``rst_n`` falls (the 16th if the synchroniser resolves late). The first cycle out of reset ends with the 17th edge after ``rst_n`` rises (the 18th if the synchroniser resolves late), the same cycle everywhere. Fallback selects and segment registers, column-end FIFOs, weights, turn-back enables and drop counters, and the slot counter are cleared. Every tile closes its clamps, asserts its XB reset and stops its XB clock, so every stream output is invalid with zero data. ``pwr_req`` keeps its value and the sequencer resumes from the handshake it finds. An APB access in flight or started during the reset is held with ``pready`` low and performed after the reset, except that one in flight can still end at the first rising edge of ``pclk`` after ``rst_n`` falls (the second if ``rst_n`` falls within the setup time of ``pready``'s register), before the core enters reset. No access ends while the core is in reset, so every write answered after the core entered reset is in effect after it, except a COMMAND that the sequencer refuses when it is performed again (interface, section Power sequencer).
    * - ``presetn`` (at least 4 ``pclk`` cycles)
-     - The APB side of an access in flight ends without a response. A write whose request had already reached the core domain completes there. Core state is unchanged.
+     - The APB side of an access in flight ends, with ``pready`` rising at the first two ``pclk`` edges after ``presetn`` falls at the latest (the third if the synchroniser resolves late). A write whose request had already reached the core domain completes there. Core state is unchanged.
    * - ``por_n`` (at power-on, with ``rst_n`` and ``presetn``, at least 8 ``pclk`` cycles)
      - ``pwr_req`` is cleared. Nothing else changes.
 
@@ -1456,7 +1473,7 @@ In the tile bench, ``tile_id`` is the seed modulo 8 unless a run sets it.
    * - ``+test=power``
      - slot-table accesses within OFF, WAIT_UP, POWERED, ON and WAIT_DOWN, ``pwr_req`` held high by ``test_mode`` in OFF, a slow power-up, a power-down in mid-traffic, power-up refused while a stale ``pwr_ack`` is high, POWERED after a core reset with the rail on, and power-down and power-up from POWERED
    * - ``+test=core_reset``
-     - core reset in mid-traffic with full column-end FIFOs, a write to tile 7 started during the reset or in the first ``pclk`` cycle after ``rst_n`` rises and held until the nodes leave reset, then a write to node 8, with STATUS reading POWERED and the south CONTROL its reset value after the reset; then core resets of 8 and of 60 cycles swept one ``clk`` cycle at a time over a CONTROL write of node 9, a select write of tile 7 and a power-down COMMAND (about 500 trials), each checking that ``pready`` comes only at the first four ``pclk`` edges after ``rst_n`` falls until the core leaves reset, and that a write answered after the fall is in effect after the reset
+     - core reset in mid-traffic with full column-end FIFOs, a write to tile 7 started during the reset or in the first ``pclk`` cycle after ``rst_n`` rises and held until the nodes leave reset, then a write to node 8, with STATUS reading POWERED and the south CONTROL its reset value after the reset; then core resets of 8 and of 60 cycles swept one ``clk`` cycle at a time over a CONTROL write of node 9, a select write of tile 7 and a power-down COMMAND (about 500 trials), each checking that ``pready`` comes after ``rst_n`` falls only at the first ``pclk`` edge and before the first cycle in reset, until the core leaves reset, that a write answered before the core entered reset is undone by it and one answered after is in effect after the reset
    * - ``+test=apb_reset``
      - eight APB resets of 4 to 6 ``pclk`` cycles in the middle of a select write, a slot-table read or write or a column-end write, each followed at once by an access to another register
    * - ``+test=reset_power``

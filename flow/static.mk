@@ -65,7 +65,7 @@ static-netlists:
 	$(call static_netlist,$(STATIC_SLICE_NETLIST),$(STATIC_SLICE_ODB),eland_rt)
 
 .PHONY: bump-map bump-check bump-check-case slvt-check slvt-check-case channel-check channel-check-case
-.PHONY: flat-timing flat-timing-case flat-timing-trunk-case tile-view-check tile-view-check-case static-check static-check-case
+.PHONY: flat-timing flat-timing-case flat-timing-trunk-case flat-timing-ports-case tile-view-check tile-view-check-case static-check static-check-case
 
 # bump map and the IR analysis feed points, both committed under views/
 bump-map:
@@ -163,6 +163,12 @@ flat-timing-case: static-netlists tile-view-check-case
 	@grep "FAIL: setup WNS" $(STATIC_OUT)/flat_timing/case.log
 	@grep -c "damaged_delay_.*/Y" $(STATIC_OUT)/flat_timing/case.log | sed 's/^/damaged buffers on the reported path: /'
 
+# the west inputs without a timed path must fail the port item
+flat-timing-ports-case: static-netlists
+	@mkdir -p $(STATIC_OUT)/flat_timing
+	@! $(call flat_session,func,SS,$(STATIC_OUT)/flat_timing/ports_case.log,tests/cases/flat_timing_untimed_ports.tcl)
+	@grep "FAIL: west block column in: timed paths" $(STATIC_OUT)/flat_timing/ports_case.log
+
 # one tile's clock pin behind six buffers must fail the trunk item
 flat-timing-trunk-case: static-netlists
 	@mkdir -p $(STATIC_OUT)/flat_timing
@@ -180,7 +186,7 @@ static-check:
 	@test ! -e $(STATIC_OUT)/failed
 
 static-check-case:
-	@for target in bump-check-case slvt-check-case channel-check-case flat-timing-case flat-timing-trunk-case; do \
+	@for target in bump-check-case slvt-check-case channel-check-case flat-timing-case flat-timing-trunk-case flat-timing-ports-case; do \
 	  $(MAKE) --no-print-directory $$target || exit 1; \
 	  echo "static case $$target: the check failed as it must"; \
 	done

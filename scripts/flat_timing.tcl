@@ -399,15 +399,11 @@ if {$mode eq "shift"} {
   }
 }
 
-# With the tree built, the SDC propagates the clocks and counts port budgets
-# from the mean arrival at the registers, as sign-off does. Before the tree,
-# setup and hold are timed with ideal clocks.
-set tree_built [expr {$::env(FLAT_CLOCK_TREE) eq "1"}]
-set ::clock_tree_built $tree_built
-read_sdc $sdc
-
 # The tile's own holds of the mode, on its inner pins, apply in each tile.
-# Its port holds come from the slice ports that drive them.
+# Its port holds come from the slice ports that drive them. They are set
+# before the SDC, whose port budgets count from a register chosen by its
+# clock arrival: with the holds set later, a chosen register on a gated
+# clock lost its clock in func_xboff and with it every port path (S12).
 set tile_sdc $::env(FLAT_CONSTRAINTS)/eland_tile_$mode.sdc
 if {![file exists $tile_sdc]} {
   check 0 "$tile_sdc exists"
@@ -435,6 +431,13 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+# With the tree built, the SDC propagates the clocks and counts port budgets
+# from the mean arrival at the registers, as sign-off does. Before the tree,
+# setup and hold are timed with ideal clocks.
+set tree_built [expr {$::env(FLAT_CLOCK_TREE) eq "1"}]
+set ::clock_tree_built $tree_built
+read_sdc $sdc
 
 if {$mode eq "shift"} {
   set not_high {}
@@ -510,8 +513,12 @@ if {$mode ne "tile_view"} {
     "scan in" from {scan_in*}
     "scan out" to {scan_out*}
   } {
-    puts [format "port slack %-24s setup %8s ps  hold %8s ps" $interface \
-      [port_slack max $direction $patterns] [port_slack min $direction $patterns]]
+    set setup [port_slack max $direction $patterns]
+    set hold [port_slack min $direction $patterns]
+    puts [format "port slack %-24s setup %8s ps  hold %8s ps" $interface $setup $hold]
+    if {[regexp {^(west|east|north|south) } $interface]} {
+      check [expr {$setup ne "none" && $hold ne "none"}] "$interface: timed paths at the slice pins"
+    }
   }
 }
 

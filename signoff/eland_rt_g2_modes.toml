@@ -63,7 +63,7 @@ load_ff = 5
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous resets, each cleared into two-stage reset synchronisers: rst_n on clk and on pclk, presetn on pclk"
+reason = "asynchronous resets, each cleared into two-stage reset synchronisers: rst_n on clk and on pclk, presetn on pclk; the pclk synchroniser of rst_n also stops pready and the raise of a request at once, each in a register of its own"
 
 [[crossing]]
 scheme = "synchroniser"
