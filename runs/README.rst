@@ -43,6 +43,8 @@ T13      171c5b7 tile  trim          +7.2   0.0    +8.6   0        0     3,464  
 S10      bb68902 slice route, ECO    +7.8   0.0    +5.1   0        0     2,326    grade2_slice_route_01.rst
 S11      e135a5a slice route, ECO    +4.3   0.0    +4.1   0        0     2,408    apb_reset_01.rst
 S12      e135a5a slice route, ECO    +10.9  0.0    +1.5   0        0     2,300    apb_reset_01.rst
+S13      ee4263b slice route, ECO    +14.7  0.0    +4.0   0        0     2,396    apb_reset_02.rst
+S14      ee4263b slice route, ECO    +6.0   0.0    +1.5   0        0     2,278    apb_reset_02.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -119,3 +121,8 @@ netlists. Their figures are sign-off's, and area is sign-off's cell area of
 the own cells. Both pass sign-off; the power-down simulation of the slice
 fails at both grades and S11's flat timing misses the end-region offset at
 FF (apb_reset_01.rst).
+(j) S13 (grade 1, on T9) and S14 (grade 2, on T13) rebuilt the slice from
+synthesis on the APB slave of ee4263b, with the end-region trim set at SS
+and FF. Their figures are sign-off's, and area is sign-off's cell area of
+the own cells. Both pass sign-off, and S13 every own check; S14's flat
+timing misses hold at FF by 3.1 ps in tile 0 (apb_reset_02.rst).

@@ -91,3 +91,103 @@ that records the pclk edges: an access out of reset ends by the eighth
 eleventh edge after ``rst_n`` rises (the interface gives the fourteenth). An
 access right after an APB reset took eleven edges, which the interface
 leaves open because it first waits for the request that the reset left.
+
+Layout
+------
+
+Both slices were rebuilt from synthesis at ee4263b on the tiles of T9 and
+T13 (unchanged), with the scripts of S11 and S12 and the new end-region
+trim. A first pair of runs on 58e33e1 was stopped at the clock tree when
+the review found the faults that ee4263b mends.
+
+================= ========== ========== ========== ==========
+stage             S13 setup  S13 hold   S14 setup  S14 hold
+================= ========== ========== ========== ==========
+clock tree        +3.9 ps    +7.6 ps    +14.3 ps   +10.9 ps
+global route      -8.0 ps    +6.9 ps    -26.0 ps   +7.7 ps
+routed, ECO input -7.4 ps    -14.3 ps   -27.5 ps   -9.2 ps
+ECO, final        +14.7 ps   +4.0 ps    +7.7 ps    +1.8 ps
+sign-off          +14.7 ps   +4.0 ps    +6.0 ps    +1.5 ps
+================= ========== ========== ========== ==========
+
+The ECO's first round mended 156 (S13) and 36 (S14) hold endpoints; the
+second found nothing left. The end-region trim, in the ECO's own session,
+against the tiles' pins plus their mean register latency:
+
+=============== ================= ================= ==================
+run             before the trim   after             flat timing, func
+=============== ================= ================= ==================
+S13 at SS       +27.8 ps          +9.3 ps           +9.5 ps
+S13 at FF       +4.4 ps           -6.7 ps           -7.5 ps
+S14 at SS       +49.1 ps          +12.4 ps          +14.3 ps
+S14 at FF       +19.2 ps          -2.7 ps           -2.5 ps
+=============== ================= ================= ==================
+
+Lines went from 4 and 3 steps (south, north) to 4 and 1 in S13, and from 5
+and 4 to 3 and 2 in S14. Flat timing agrees with the ECO's session within
+2 ps, so the 5.5 ps aim, estimated from S11 and S12, puts the regions late;
+the next run should aim at 0.
+
+Sign-off (``make signoff``, clean clones of cf023dd, build linked to the
+cache, record written):
+
+============================= ============ ============ ============ ============
+figure                        S13          S11          S14          S12
+============================= ============ ============ ============ ============
+verdict                       PASS, 29     PASS, 29     PASS, 29     PASS, 29
+setup at SS                   +14.7 ps     +4.3 ps      +6.0 ps      +10.9 ps
+hold at FF                    +4.0 ps      +4.1 ps      +1.5 ps      +1.5 ps
+IR VDD / VSS / VDD_XB         1.70 / 1.67  1.72 / 1.68  1.96 / 1.98  1.95 / 1.97
+                              / 1.59%      / 1.59%      / 1.97%      / 1.97%
+power at the workload         164.21 mW    164.24 mW    195.88 mW    195.93 mW
+own cell area                 2,396.4 um2  2,407.7 um2  2,277.5 um2  2,300.2 um2
+mutants (all, control)        26/30, 19/20 26/30, 19/20 26/30, 19/20 26/30, 19/20
+============================= ============ ============ ============ ============
+
+S13's worst setup path is tile 7's ``scan_out[1]`` to the slice port, and
+its worst hold path ``s_in_data[11]`` into the south column end. S14's are
+``w_seg_in[317]`` into tile 4 and ``s_in_data[7]`` into the south column end.
+
+Own checks
+----------
+
+Grade 1 passed every step of ``make signoff``: scan trace and flush, the
+power-down simulations of the tile and the slice on the final netlists
+(slice: 7,294 cycles, eight core resets each meeting its step, 64,764
+always-on inputs, 890 words after power-up), four-state, bump map, SLVT,
+channels, flat timing in every mode at SS and FF
+(``runs/excerpts/flat_timing_S13.txt``) and the hand-off
+(``runs/handoff_S13_manifest.txt``).
+
+Grade 2 passed the same steps except flat timing
+(``runs/excerpts/flat_timing_S14.txt``), which misses hold at FF::
+
+    FAIL: hold WNS -3.1 ps, TNS -32.0 ps          (func, shift)
+    FAIL: hold WNS -1.7 ps, TNS -1.7 ps           (func_xboff)
+
+The 47 failing endpoints of ``func`` lie in tile 0: ``scan_in[2]`` into its
+chain register, its crossbar input registers and one segment register. The
+trunk's threshold swaps in the ECO balance the tile pins at SS (12.0 ps of
+mismatch) but leave tile 0 21.5 ps after tile 4 at FF:
+
+============ ======== ======== ======== ======== ======== ======== ======== ========
+clk at tile  0        1        2        3        4        5        6        7
+============ ======== ======== ======== ======== ======== ======== ======== ========
+SS           356.2    353.4    349.2    344.2    344.3    345.3    349.1    355.0
+FF           285.4    282.7    278.1    272.9    263.9    265.2    268.0    273.9
+============ ======== ======== ======== ======== ======== ======== ======== ========
+
+Sign-off, which reads the tile views, passes with +1.5 ps. The next slice
+run should judge the trunk swaps at both corners, as the end-region trim
+now does.
+
+Flat timing now sets the tiles' case analysis before the slice SDC. Set
+after it, the register that the SDC chose for its port budgets sat on a
+gated VDD_XB clock in S12's ``func_xboff``, and every ``clk`` port path went
+untimed. On S12's netlists the corrected order gives the west inputs
++24.5 ps and the north column-end inputs +14.6 ps at SS; S14 times every
+interface in every mode, and ``make flat-timing-ports-case``, with the west
+inputs cut off, fails as it must.
+
+Not run on S13 and S14: ``signoff run --release``, the metal-only drills E3
+and E4, and the review of extra DRC draws.
