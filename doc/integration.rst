@@ -24,7 +24,7 @@ Delivered views
 folder. ``make handoff-collect`` collects what the build folders already
 hold. Both first read the UPF against the layouts of both levels
 (``make upf-check``) and stop if it does not match them. The run name is
-given on the command line (``make handoff RUN=S11``) and is ``unnamed``
+given on the command line (``make handoff RUN=S13``) and is ``unnamed``
 otherwise.
 
 .. list-table::
@@ -90,21 +90,21 @@ to M7 and keeps M8 and M9 for its power grid.
 
 .. figure:: ../runs/slice_final.png
 
-   The routed slice of run S11, south end at the left.
+   The routed slice of run S13, south end at the left.
 
 .. figure:: ../runs/slice_column.png
 
-   The ``clk`` trunk of run S11 over the whole column, south end at the left
+   The ``clk`` trunk of run S13 over the whole column, south end at the left
    and west edge at the top, with its buffers named.
 
 .. figure:: ../runs/slice_south.png
 
-   The south region and tile 0 of run S11, with the ``clk`` entry, the trunk
+   The south region and tile 0 of run S13, with the ``clk`` entry, the trunk
    root and the south region's delay line.
 
 .. figure:: ../runs/slice_pitch.png
 
-   Tiles 3 and 4 of run S11 with the channel between them and the trunk's
+   Tiles 3 and 4 of run S13 with the channel between them and the trunk's
    middle split.
 
 .. list-table:: Slice pins by edge
@@ -113,7 +113,7 @@ to M7 and keeps M8 and M9 for its power grid.
 
    * - edge
      - layer
-     - pins (S11)
+     - pins (S13)
      - contents
    * - west
      - M4
@@ -202,7 +202,7 @@ the same x as the south pin that it meets in the slice above or below.
 The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
 test pins and the scan pins of the south region's chains 4 and 5
 (``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``). They lie
-west of ``s_seg_in`` and, in run S11, between its bits 0 to 36, with nothing
+west of ``s_seg_in`` and, in run S13, between its bits 0 to 36, with nothing
 above them on the north edge. They are placed in the order of their names as text
 (``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
 the APB buses are not in bit order.
@@ -253,7 +253,7 @@ bump (i, j)                  supply
 ============================ ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. For the outline of run S11 (92.808 x 694.710 um) the map has 2
+column. For the outline of run S13 (92.808 x 694.710 um) the map has 2
 columns at x = 26.404 and 66.404 um and 17 rows at y = 27.355 + 40j um,
 which give 17 VSS, 9 VDD and 8 VDD_XB bumps in the pattern below.
 
@@ -278,11 +278,12 @@ Clock
 ``clk`` enters the slice on the west edge at its south end, on M4 (position
 under Figures and open items). From there a balanced trunk in the west side
 channel climbs to the middle of the column and splits in three levels to the
-eight tile clock pins, through five BUFx12f SLVT stages on every path. The
-branches to the south and north regions end in delay lines, which are set
-again on the extracted wires after routing so that the regions' flops see
-the tiles' mean insertion. ``pclk`` has its own local tree in the
-south region and enters on the south edge.
+eight tile clock pins, through five BUFx12f stages on every path. They are
+SLVT except the splits that the slice's ECO swaps to LVT or RVT to balance
+the tile pins. The branches to the south and north regions end in delay
+lines, which are set again on the extracted wires after routing so that the
+regions' flops see the tiles' mean insertion. ``pclk`` has its own local
+tree in the south region and enters on the south edge.
 
 =========================================== ========= ==========================================
 item                                        budget    split
@@ -293,8 +294,8 @@ skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, insi
 =========================================== ========= ==========================================
 
 The region spine is designed against the 595 ps insertion at SS. Flat timing
-of run S11 on T9 measures at most 587.4 ps at SS, within that budget, and a
-skew of 52.0 ps over every ``clk`` flop (Figures and open items). Every port
+of run S13 on T9 measures at most 567.8 ps at SS, within that budget, and a
+skew of 64.4 ps over every ``clk`` flop (Figures and open items). Every port
 budget below counts from the mean ``clk`` arrival at the slice's registers,
 not from the ``clk`` pin, so the device's registers on the other side of a
 port must be clocked at that mean arrival, which is the spine's arrival at
@@ -593,18 +594,15 @@ in every cycle. Its power is under Figures and open items.
 Figures and open items
 ----------------------
 
-The current hand-off is tile run T9 with slice run S11, which was laid out
-again after the change to the APB clock crossing. ``make signoff`` from a
-clean clone of e135a5a gives SIGNOFF PASS at both levels, but it ends in an
-error because some of its own checks fail on S11. The slice's power-down
-simulation fails, flat timing fails at FF on the end regions' clock offset,
-and the scan trace fails on the flops of the reset synchronisers, which the
-check of 6bb2463 allows (rows below). Release 1.1 was signed off on T9 and
-S8 (with spare cells), and its main figures are in the project's README and
-release record. Each figure below names the run that made it, and runs are
-recorded in the project's run table. The own checks' figures are from that
-``make signoff`` unless the row names another commit, or run S8 and release
-1.1 for a figure that was not measured again on S11.
+The current hand-off is tile run T9 with slice run S13, which was rebuilt
+from synthesis at ee4263b after the change to the APB slave's response at a
+core reset. ``make signoff`` from a clean clone of cf023dd gives SIGNOFF PASS
+at both levels, and all of its own checks pass on S13. Release 1.1
+was signed off on T9 and S8 (with spare cells), and its main figures are in
+the project's README and release record. Each figure below names the run
+that made it, and runs are recorded in the project's run table. The own
+checks' figures are from that ``make signoff``, or from run S8 and release
+1.1 for a figure that was not measured again on S13.
 
 .. list-table::
    :header-rows: 1
@@ -617,63 +615,63 @@ recorded in the project's run table. The own checks' figures are from that
    * - slice outline
      - at most 68,000 um2
      - 92.808 x 694.710 um (64,475 um2)
-     - S11
+     - S13
    * - tile outline and pitch
      -
      - 80.136 x 79.920 um, placed every 84.096 um at x = 6.336 um
-     - T9, S11
+     - T9, S13
    * - south and north region heights
      - at least 8 um
      - 14.592 um, 11.526 um
-     - S11, ``make channel-check``
+     - S13, ``make channel-check``
    * - channels
      - at most 10 um
      - 4.176 um between tiles, 6.336 um at the sides
-     - S11, ``make channel-check``
+     - S13, ``make channel-check``
    * - ``clk`` pin, centre
      -
      - west edge, M4, (0.042, 1.596) um
-     - S11
+     - S13
    * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
      -
-     - 525.1 ps at SS, 431.3 ps at TT, 381.5 ps at FF
-     - S11 sign-off
+     - 514.5 ps at SS, 418.7 ps at TT, 367.8 ps at FF
+     - S13 sign-off
    * - ``clk`` insertion, pin to any flop, flat
      - 595 ps at SS
-     - 535.4 to 587.4 ps at SS, 394.7 to 447.8 ps at FF
-     - S11 on T9, ``make flat-timing``
+     - 503.4 to 567.8 ps at SS, 368.6 to 418.6 ps at FF
+     - S13 on T9, ``make flat-timing``
    * - trunk, ``clk`` pin to tile clock pins, flat
      - 300 ps at SS
-     - 374.7 to 379.1 ps at SS (miss, within the total above), 288.9 to 304.8 ps at FF
-     - S11 on T9, ``make flat-timing``
+     - 343.4 to 348.0 ps at SS (miss, within the total above), 262.0 to 277.4 ps at FF
+     - S13 on T9, ``make flat-timing``
    * - tile insertion and skew, pin to flop
      - 250 ps, 50 ps at SS
      - 183.5 ps, 41.0 ps
      - T9 sign-off
    * - ``clk`` skew over every flop, flat
      - 100 ps
-     - 52.0 ps at SS, 53.2 ps at FF, with a trunk mismatch of 4.5 ps at SS (15.9 ps at FF) against 30 ps and the end regions 11.8 ps before the tile mean at SS against 20 ps; at FF they are 21.7 ps before it in ``func`` and ``shift`` and 25.2 ps in ``func_xboff``, which fails the 20 ps
-     - S11 on T9, ``make flat-timing``
+     - 64.4 ps at SS, 50.0 ps at FF, with a trunk mismatch of 4.6 ps at SS (15.4 ps at FF) against 30 ps and the end regions 9.5 ps after the tile mean at SS and 7.5 ps before it at FF against 20 ps (7.5 ps after it and 11.0 ps before it in ``func_xboff``)
+     - S13 on T9, ``make flat-timing``
    * - setup with the tile views
      - WNS at least 0
-     - +4.3 ps at SS in ``func`` and ``func_xboff``
-     - S11 sign-off
+     - +14.7 ps at SS in ``func`` and ``func_xboff``
+     - S13 sign-off
    * - hold with the tile views
      - WNS at least 0
-     - +4.1 ps at FF in every mode
-     - S11 sign-off
+     - +4.0 ps at FF in every mode
+     - S13 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +8.4 ps at SS and hold +8.7 ps at FF in ``func``, +14.6 ps and +8.8 ps in ``func_xboff``, +590.3 ps and +8.7 ps in ``shift``; every mode fails at FF on the end-region offset (row above)
-     - S11 on T9, ``make flat-timing``
+     - setup +10.2 ps at SS and hold +8.7 ps at FF in ``func``, +22.5 ps and +8.8 ps in ``func_xboff``, +582.3 ps and +8.7 ps in ``shift``
+     - S13 on T9, ``make flat-timing``
    * - tile setup and hold
      - WNS at least 0
      - setup +8.2 ps at SS in ``func`` and +6.1 ps in ``func_xboff``, hold +8.7 ps at FF
      - T9 sign-off
    * - static IR drop, slice
      - 1.8% a rail
-     - VDD 1.72%, VDD_XB 1.59%, VSS 1.68%
-     - S11 sign-off
+     - VDD 1.70%, VDD_XB 1.59%, VSS 1.67%
+     - S13 sign-off
    * - static IR drop, tile
      - 0.6% a rail
      - VDD 0.57%, VDD_XB 0.38%, VSS 0.41%
@@ -685,31 +683,31 @@ recorded in the project's run table. The own checks' figures are from that
    * - power at the workload, slice
      -
      - 164.2 mW, of which 146.5 mW in the tiles, on 0.064 mm2
-     - S11 sign-off
+     - S13 sign-off
    * - scan chain lengths
      -
-     - 8,544, 8,544, 6,851, 6,842, 95 and 1,037 flops, six chains, traced through the final netlists, and a flush shifts through every chain; 176 spare flops (21 in each tile, 8 in the slice) and the 6 flops of the reset synchronisers are off the chains by design
-     - S11, ``make checks-scan-slice checks-scan-slice-flush`` at 6bb2463 (the check at e135a5a allowed 4 flops off the chains and fails)
+     - 8,544, 8,544, 6,851, 6,842, 88 and 1,040 flops, six chains, traced through the final netlists, and a flush shifts through every chain; 176 spare flops (21 in each tile, 8 in the slice) and the 6 flops of the reset synchronisers are off the chains by design
+     - S13, ``make checks-scan-slice checks-scan-slice-flush``
    * - power-down simulation, final netlists
      - no unknown at a port or always-on flop, and traffic after power-up
      - tile pass, with a core reset in each step of both sequences, 2,828 cycles, 7,066 always-on inputs checked, 2,203 words after power-up
      - T9, ``make checks-power-down``
    * - power-down simulation, slice final netlist
      - as above
-     - fail with 3 errors in 9,245 cycles, with 8 core resets each holding an APB access through it. After a core reset STATUS reads 0x175 (cycle 3,153) and 0x080 (cycle 6,101) after 16 polls where 0x0B2 is expected, and in the step with a core reset in UP_RELEASE with the clamps closed a write to node 2 ends without the expected PSLVERR (cycle 3,524). 64,780 always-on inputs are checked and 921 words after power-up, and the reference model passes. Run S8, before the change to the APB clock crossing, passed the same bench (6,276 cycles, 64,716 always-on inputs, 817 words)
-     - S11, ``make checks-power-down-slice``; S8, release 1.1
+     - pass, with 8 core resets each holding an APB access through it (4 of them a COMMAND write), 7,294 cycles, 64,764 always-on inputs checked, 890 words after power-up, and the reference model passes
+     - S13, ``make checks-power-down-slice``
    * - UPF against both layouts
      - supplies, domains, fence and clamps match
      - pass, with the fence's spare cells counted apart from the domain split
-     - T9, S11, ``make upf-check``
+     - T9, S13, ``make upf-check``
    * - bump map rule
      - the rule above, 20 um pads
      - pass, 34 bumps, 471 feed points
-     - S11, ``make bump-check``
+     - S13, ``make bump-check``
    * - slice throughput
      - 4,096 bits a cycle
      - 4,096
-     - S11 sign-off
+     - S13 sign-off
    * - tile crossing latency
      - exactly 3 cycles
      - 3
@@ -721,45 +719,45 @@ recorded in the project's run table. The own checks' figures are from that
    * - slice equivalence and RTL checks
      - checked by sign-off
      - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace and flush alone
-     - S11 sign-off
+     - S13 sign-off
    * - sign-off
      - SIGNOFF PASS
      - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks)
-     - T9, S11, ``make signoff`` at e135a5a
+     - T9, S13, ``make signoff`` at cf023dd
    * - sign-off for release
      - SIGNOFF PASS
      - with ``--release`` tile 28 and slice 30 checks, the record included
      - T9, S8, release 1.1
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T9 and of the slice from S11. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S8, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ, from the rebuild of T9 with the same netlist
-     - ``make handoff``, manifest of run S11
+     - every view of the tile from T9 and of the slice from S13. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S8, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ, from the rebuild of T9 with the same netlist. Against run S11 only the slice's GDS, SPEF, netlist, timing views and constraints differ. The manifest marks the tree dirty because the run rewrote ``runs/signoff.csv``
+     - ``make handoff``, manifest of run S13
 
 Port slack at the slice pins
 ----------------------------
 
 Worst slack of each interface at the slice pins in flat timing of both
-final netlists, ``func`` at SS (run S11 on T9, ``make flat-timing``; each
+final netlists, ``func`` at SS (run S13 on T9, ``make flat-timing``; each
 mode and corner prints its own table in its log, and the lines are in
-``runs/excerpts/flat_timing_S11.txt``):
+``runs/excerpts/flat_timing_S13.txt``):
 
 ============================ ========== ==========
 interface                    setup ps   hold ps
 ============================ ========== ==========
-west block column in         14.6       65.5
-west block column out        57.4       144.5
-east block column in         18.4       69.6
-east block column out        53.7       145.9
-north column end in          54.0       63.4
-north column end out         265.4      114.3
-south column end in          90.8       68.9
-south column end out         195.2      114.2
-``slot_sync`` in             151.6      89.7
-APB in                       4,711.9    39.9
-APB out                      4,658.9    131.5
-``pwr_req`` out              694.1      no hold path
-``scan_in``                  50.0       120.1
-``scan_out``                 8.4        135.3
+west block column in         24.2       69.8
+west block column out        60.5       143.8
+east block column in         27.4       70.9
+east block column out        55.5       145.5
+north column end in          55.6       73.2
+north column end out         244.3      116.0
+south column end in          124.6      72.0
+south column end out         137.0      147.7
+``slot_sync`` in             133.2      95.1
+APB in                       4,724.8    38.2
+APB out                      4,493.0    152.6
+``pwr_req`` out              663.3      no hold path
+``scan_in``                  52.9       85.2
+``scan_out``                 10.2       179.0
 ============================ ========== ==========
 
 Supply current
@@ -769,12 +767,12 @@ The tile's own IR analysis (run T9 sign-off) draws 9.77 mW from VDD and
 8.54 mW from VDD_XB, 13.96 mA and 12.20 mA at 0.7 V, and returns 26.2 mA
 through VSS. The slice's analysis assigns each tile's whole power to every
 supply that the tile touches, so its drops are conservative and its
-totals are not a split. With the tiles' split, the slice (164.24 mW, run S11)
-draws about 137.0 mA from VDD (17.8 mW of its own logic and 8 x 9.77 mW),
+totals are not a split. With the tiles' split, the slice (164.21 mW, run S13)
+draws about 137.0 mA from VDD (17.7 mW of its own logic and 8 x 9.77 mW),
 97.6 mA from VDD_XB (8 x 8.54 mW) and 234.6 mA through VSS.
 
-The trunk mismatch of the flat clock is 4.5 ps at SS (run S11), within its
-20 ps share, and the skew 52.0 ps against 100 ps.
+The trunk mismatch of the flat clock is 4.6 ps at SS (run S13), within its
+20 ps share, and the skew 64.4 ps against 100 ps.
 
 Grade 2
 -------
@@ -782,7 +780,7 @@ Grade 2
 Grade 2 is the same slice closed at 1.20 GHz at SS (``make GRADE=2``). Its
 function, port names, modes, power intent, scan chains and spare cells are
 grade 1's, and everything above holds for it except what this section
-states. Its views come from ``make GRADE=2 handoff`` (run S12 on tile run
+states. Its views come from ``make GRADE=2 handoff`` (run S14 on tile run
 T13), with the constraints of ``constraints/grade2``.
 
 Port budgets
@@ -812,7 +810,7 @@ use their full part.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-In run S12 the slice is 93.132 x 697.950 um (65,001 um2) with the same
+In run S14 the slice is 93.132 x 697.950 um (65,001 um2) with the same
 2 x 17 bump array and supply pattern (bump map and feed points in
 ``views/grade2``). The tile is 80.460 x 80.460 um, placed every 84.480 um
 at x = 6.336 um, with 4.020 um channels between tiles, 6.336 um at the
@@ -830,34 +828,35 @@ Port slack at the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack of each interface at the slice pins in flat timing of both
-final netlists (run S12 on T13, ``make GRADE=2 static-check``; lines in
-``runs/excerpts/flat_timing_S12.txt``), in ps. ``pwr_req`` has no hold path,
+final netlists (run S14 on T13, ``make GRADE=2 static-check``; lines in
+``runs/excerpts/flat_timing_S14.txt``), in ps. ``pwr_req`` has no hold path,
 and no timing in ``shift``, where ``test_mode`` holds it high.
 
-In ``func_xboff`` the flat timing of run S12 reports no timed path at the
-``clk`` interfaces (none in the tables), although run S10 timed them in that
-mode, so the flat timing leaves them unchecked in ``func_xboff``. The
-sign-off of S12 times every port in ``func_xboff`` with the tile views.
+Hold is negative at FF at ``scan_in`` in every mode and at the west and east
+block-column inputs in ``func`` and ``shift``. These paths end in registers
+of tile 0, whose clock pin the trunk reaches last at FF (see Figures). The
+sign-off of S14, which times every port with the tile views, passes hold at
+FF.
 
 Setup:
 
 ================================ ========= ========= ============= ============= ========= =========
 interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
 ================================ ========= ========= ============= ============= ========= =========
-west block column in             25.8      215.2     none          none          9,192.8   9,382.2
-west block column out            81.8      254.2     none          none          9,248.8   9,421.2
-east block column in             34.1      224.4     none          none          9,201.1   9,391.4
-east block column out            107.7     246.5     none          none          9,274.7   9,413.5
-north column end in              15.9      194.7     none          none          9,182.9   9,361.7
-north column end out             191.8     306.6     none          none          9,358.8   9,473.6
-south column end in              53.0      212.4     none          none          9,220.0   9,379.4
-south column end out             128.2     286.8     none          none          9,295.2   9,453.8
-``slot_sync`` in                 110.0     237.1     none          none          9,277.0   9,404.1
-APB in                           4,714.2   4,854.9   4,714.2       4,854.9       4,714.2   4,854.9
-APB out                          4,680.1   4,837.5   4,680.1       4,837.5       4,680.1   4,837.5
-``pwr_req`` out                  595.4     719.0     595.4         719.0         none      none
-scan in                          105.4     240.4     9,373.9       9,470.5       7,689.4   7,824.4
-scan out                         82.1      209.6     9,348.3       9,456.7       7,713.3   7,851.1
+west block column in             26.2      213.0     22.8          209.4         9,193.2   9,380.0
+west block column out            77.6      250.3     81.0          283.4         9,244.6   9,417.3
+east block column in             34.1      220.4     30.7          216.8         9,201.1   9,387.4
+east block column out            103.6     242.4     134.3         297.7         9,270.6   9,409.4
+north column end in              23.7      195.7     20.3          192.1         9,190.7   9,362.7
+north column end out             172.8     301.1     176.2         304.7         9,339.8   9,468.1
+south column end in              44.9      212.2     41.5          208.6         9,211.9   9,379.2
+south column end out             138.9     282.8     142.3         286.4         9,305.9   9,449.8
+``slot_sync`` in                 125.9     248.3     122.5         244.8         9,292.9   9,415.3
+APB in                           4,726.8   4,859.7   4,726.8       4,859.7       4,726.8   4,859.7
+APB out                          4,445.2   4,701.5   4,445.2       4,701.5       4,445.2   4,701.5
+``pwr_req`` out                  529.8     689.5     529.8         689.5         none      none
+scan in                          65.2      222.3     61.8          218.7         7,649.2   7,806.3
+scan out                         73.1      205.5     145.0         291.6         7,704.4   7,847.1
 ================================ ========= ========= ============= ============= ========= =========
 
 Hold:
@@ -865,20 +864,20 @@ Hold:
 ================================ ========= ========= ============= ============= ========= =========
 interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
 ================================ ========= ========= ============= ============= ========= =========
-west block column in             54.0      2.9       none          none          54.0      2.9
-west block column out            139.3     63.1      none          none          139.3     63.1
-east block column in             48.3      2.4       none          none          48.3      2.4
-east block column out            134.1     59.5      none          none          134.1     59.5
-north column end in              44.4      8.1       none          none          44.4      8.1
-north column end out             132.3     50.0      none          none          132.3     50.0
-south column end in              43.0      5.9       none          none          43.0      5.9
-south column end out             130.4     50.4      none          none          130.4     50.4
-``slot_sync`` in                 76.3      22.3      none          none          76.3      22.3
-APB in                           40.1      12.0      40.1          12.0          40.1      12.0
-APB out                          129.4     58.0      129.4         58.0          129.4     58.0
+west block column in             53.4      -1.1      55.2          5.4           53.4      -1.1
+west block column out            135.3     59.4      133.5         58.0          135.3     59.4
+east block column in             48.4      -1.5      50.2          1.1           48.4      -1.5
+east block column out            130.5     55.7      128.7         54.3          130.5     55.7
+north column end in              58.1      16.0      59.9          17.4          58.1      16.0
+north column end out             132.1     48.3      130.3         46.9          132.1     48.3
+south column end in              39.8      1.0       41.6          2.4           39.8      1.0
+south column end out             139.4     59.5      137.6         58.1          139.4     59.5
+``slot_sync`` in                 64.0      11.9      65.8          13.3          64.0      11.9
+APB in                           36.6      8.0       36.6          8.0           36.6      8.0
+APB out                          145.3     67.2      145.3         67.2          145.3     67.2
 ``pwr_req`` out                  none      none      none          none          none      none
-scan in                          59.4      5.4       95.9          35.7          59.4      5.4
-scan out                         155.0     60.5      172.1         77.9          155.0     60.5
+scan in                          57.0      -3.1      58.8          -1.7          57.0      -3.1
+scan out                         156.6     59.1      154.8         57.8          156.6     59.1
 ================================ ========= ========= ============= ============= ========= =========
 
 Supply current
@@ -886,9 +885,9 @@ Supply current
 
 The tile's own IR analysis (run T13 sign-off) draws 12.4 mW from VDD and
 9.68 mW from VDD_XB, 17.7 mA and 13.8 mA at 0.7 V, and returns 31.6 mA
-through VSS. With the tiles' split, the slice (195.93 mW at the workload,
-run S12, of which 176.59 mW in the tiles and 19.34 mW in its own cells)
-draws about 169.3 mA from VDD (19.34 mW and 8 x 12.4 mW), 110.6 mA from
+through VSS. With the tiles' split, the slice (195.88 mW at the workload,
+run S14, of which 176.59 mW in the tiles and 19.29 mW in its own cells)
+draws about 169.3 mA from VDD (19.29 mW and 8 x 12.4 mW), 110.6 mA from
 VDD_XB (8 x 9.68 mW) and 279.9 mA through VSS.
 
 The IR drop is split 0.38% to the tile and 2.02% to the slice on each rail
@@ -897,11 +896,15 @@ The IR drop is split 0.38% to the tile and 2.02% to the slice on each rail
 Figures
 ~~~~~~~
 
-``make GRADE=2 signoff`` from a clean clone of e135a5a gives SIGNOFF PASS at
-both levels, but it ends in an error because the slice's power-down
-simulation fails and the scan trace fails on the flops of the reset
-synchronisers, which the check of 6bb2463 allows (rows below). Flat timing
-passes in every mode and corner.
+``make GRADE=2 signoff`` from a clean clone of cf023dd gives SIGNOFF PASS at
+both levels, but it ends in an error because flat timing misses hold at FF
+by 3.1 ps in ``func`` and ``shift`` and 1.7 ps in ``func_xboff``. The 47
+failing endpoints lie in tile 0, among them ``scan_in[2]`` into its chain
+register and the crossbar input registers. The clock trunk's threshold
+swaps balance the tile clock pins at SS (trunk mismatch 12.0 ps) but leave
+tile 0 21.5 ps after tile 4 at FF. Sign-off of the slice with the tile views
+passes hold at +1.5 ps, and the miss is listed among the sign-off's pending
+items. The other own checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -921,53 +924,53 @@ passes in every mode and corner.
      - T13 sign-off
    * - slice setup and hold with the tile views
      - WNS at least 0
-     - +10.9 ps at SS, +1.5 ps at FF
-     - S12 sign-off
+     - +6.0 ps at SS, +1.5 ps at FF
+     - S14 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +15.9 ps at SS and hold +2.4 ps at FF in ``func``, +19.7 ps and +9.7 ps in ``func_xboff``, +488.9 ps and +2.4 ps in ``shift``
-     - S12 on T13, ``make GRADE=2 flat-timing``
+     - setup +19.7 ps at SS and hold -3.1 ps at FF in ``func``, +19.7 ps and -1.7 ps in ``func_xboff``, +477.6 ps and -3.1 ps in ``shift``, so hold fails at FF in every mode
+     - S14 on T13, ``make GRADE=2 flat-timing``
    * - ``clk`` insertion and skew, flat
      - 595 ps, 100 ps
-     - 575.4 ps at SS; skew 60.6 ps at SS and 50.5 ps at FF, trunk mismatch 8.6 ps (SS) and 14.8 ps (FF) against 30 ps, end regions 6.2 ps after the tile mean at SS and 7.6 ps before it at FF against 20 ps
-     - S12 on T13, ``make GRADE=2 flat-timing``
+     - 569.6 ps at SS; skew 65.7 ps at SS and 58.3 ps at FF, trunk mismatch 12.0 ps (SS) and 21.5 ps (FF, tile 0 after tile 4) against 30 ps, end regions 14.3 ps after the tile mean at SS and 2.5 ps before it at FF against 20 ps
+     - S14 on T13, ``make GRADE=2 flat-timing``
    * - static IR drop, tile
      - 0.38% a rail
      - VDD 0.36%, VDD_XB 0.22%, VSS 0.37%
      - T13 sign-off
    * - static IR drop, slice
      - 2.02% a rail
-     - VDD 1.95%, VDD_XB 1.97%, VSS 1.97%
-     - S12 sign-off
+     - VDD 1.96%, VDD_XB 1.97%, VSS 1.98%
+     - S14 sign-off
    * - IR drop, both levels at 1.25 times the load
      - 3% a rail
-     - VDD 2.89%, VDD_XB 2.73%, VSS 2.93%
-     - T13, S12 sign-off
+     - VDD 2.90%, VDD_XB 2.73%, VSS 2.94%
+     - T13, S14 sign-off
    * - power at the workload
      -
-     - tile 22.07 mW, slice 195.93 mW
-     - T13, S12 sign-off
+     - tile 22.07 mW, slice 195.88 mW
+     - T13, S14 sign-off
    * - scan chain lengths
      -
-     - 8,544, 8,544, 6,851, 6,842, 95 and 1,037 flops, traced, and a flush shifts through every chain
-     - S12, ``make GRADE=2 checks-scan-slice checks-scan-slice-flush`` at 6bb2463
+     - 8,544, 8,544, 6,851, 6,842, 88 and 1,040 flops, traced, and a flush shifts through every chain
+     - S14, ``make GRADE=2 checks-scan-slice checks-scan-slice-flush``
    * - power-down simulation, final netlists
      - as grade 1
-     - tile pass, 2,828 cycles, 7,078 always-on inputs, 2,203 words; slice fail with the 3 errors of grade 1 in 9,245 cycles, 64,876 always-on inputs checked, 921 words after power-up
-     - T13, S12, ``make GRADE=2 checks-power-down checks-power-down-slice``
+     - tile pass, 2,828 cycles, 7,078 always-on inputs, 2,203 words; slice pass, 7,294 cycles, 64,860 always-on inputs checked, 890 words after power-up
+     - T13, S14, ``make GRADE=2 checks-power-down checks-power-down-slice``
    * - SLVT share
      - at most 25%
-     - 5.50% of the slice with each tile counted eight times (tile 5.70%)
-     - S12 on T13, ``make GRADE=2 slvt-check``
+     - 5.49% of the slice with each tile counted eight times (tile 5.70%)
+     - S14 on T13, ``make GRADE=2 slvt-check``
    * - sign-off
      - SIGNOFF PASS
      - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks)
-     - T13, S12, ``make GRADE=2 signoff`` at e135a5a
+     - T13, S14, ``make GRADE=2 signoff`` at cf023dd
    * - sign-off for release
      - SIGNOFF PASS
      - with ``--release`` tile 28 and slice 30 checks, the record included
      - T13, S10, release 1.2
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T13 and of the slice from S12, UPF checked against both layouts. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S10, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ
-     - ``make GRADE=2 handoff``, manifest of run S12
+     - every view of the tile from T13 and of the slice from S14, UPF checked against both layouts. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S10, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ. Against run S12 only the slice's GDS, SPEF, netlist, timing views and constraints differ. The manifest marks the tree dirty because the run rewrote ``runs/signoff.csv``
+     - ``make GRADE=2 handoff``, manifest of run S14
