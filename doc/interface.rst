@@ -302,8 +302,9 @@ request and the response cross between ``pclk`` and ``clk`` with a four-phase
 handshake. At the rated clocks, with the core out of reset, an access ends by
 the tenth rising edge of ``pclk`` after its setup phase begins. A core reset
 holds an access until the fourteenth rising edge of ``pclk`` after ``rst_n``
-rises at the latest, and an access that follows an APB reset
-waits until the core has finished the request that the reset left behind.
+rises at the latest. The first access after an APB reset, whose setup phase
+can begin in the cycle in which ``presetn`` rises, ends by the thirteenth
+rising edge of ``pclk`` after its setup phase begins.
 
 ``prdata`` and ``pslverr`` are zero except in the cycle in which ``pready``
 is high, and ``prdata`` is zero in the cycle in which a write ends. A new

@@ -133,6 +133,16 @@ Weaknesses, as measured and as found by reasoning:
   again in WAIT_UP and refused (stated in the interface) is allowed but not
   checked, and the bound on an access held by a core reset (the fourteenth
   `pclk` edge, measured at most the eleventh) is not a bench check.
+- Nor is the bound on the first access after an APB reset, the thirteenth
+  `pclk` edge. It is derived from the RTL: 12 edges at grade 1 and 11 at
+  grade 2 for a setup phase in the cycle in which `presetn` rises, one more
+  if the `presetn` synchroniser resolves late on the rise. A sweep of
+  `presetn` pulses of 1 to 8 cycles over select, slot-table, column-end and
+  STATUS accesses, run on a copy of the slice bench at 9040f89 (41,968
+  trials at 0.943 ns, 46,668 at 0.833 ns), reached exactly 12 and 11. The
+  same sweep showed that a `presetn` pulse of one `pclk` cycle, shorter than
+  the four that the interface requires, can end the next access at its
+  second edge with the interrupted access's response.
 - The ECO aims the end regions 5.5 ps late, a difference between its own
   session and flat timing that was estimated from S11 and S12. On S13 and
   S14 flat timing read the end regions within 2 ps of the ECO's session, so
