@@ -979,6 +979,18 @@ holds each view against the tile's netlist and SPEF at SS, TT and FF
 (``make tile-view-check``) and fails when the clock tree path or any setup,
 hold or clock-to-output arc differs by more than 5 ps.
 
+The views are written for one clock slew at the ``clk`` pin, while the
+trunk gives the tile pins 37 to 80 ps at grade 2 (run S14). Hold into tile
+0, whose pin sees the slowest edge, therefore read up to 6.9 ps worse in
+flat timing than in the slice's session with the views at FF in run S14
+(``scan_in[2]``: -3.1 ps flat, +3.8 ps with the views). The slice ECO
+therefore gives every path that ends at a tile pin an allowance on top of
+its 5 ps hold target, 7 ps at grade 2. At grade 1 flat timing read hold into
+the tiles better than the views (run S13), and the allowance is 0. The
+rerouting that follows the hold buffers took up to 3.2 ps from their paths
+in S14, so an ECO round runs while any hold path is more than 3 ps short of
+its target.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -11,7 +11,9 @@ SLICE_LAYOUT_VT_DONT_USE :=
 
 # stage settings that differ from the flow's defaults, and the grade's mark
 # in every stage's stamp
-GRADE_SLICE_SETTINGS :=
+# flat timing read hold into tile 0 at FF up to 6.9 ps worse than the tile
+# views (run S14)
+GRADE_SLICE_SETTINGS := SLICE_ECO_TILE_HOLD_ALLOWANCE_PS=7.0
 GRADE_STAMP = ; grade 2 at $(CLOCK_PERIOD_PS) ps, SLVT barred from [$(TILE_LAYOUT_VT_DONT_USE)$(SLICE_LAYOUT_VT_DONT_USE)]
 
 # threshold steps of the tile's ECO on setup paths, from and to

@@ -25,11 +25,28 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 stage_summary 5_eco_${round}_before $reports/5_eco_${round}_before.txt
 
-# Targets in ps at either corner. The hold target covers the 4 ps by which
-# flat timing reads the port paths into the tiles worse than the tile views.
+# Targets in ps at either corner. The tile views take one clock slew for
+# every tile's clk pin, so hold into a tile whose pin sees a slower edge
+# reads worse in flat timing than here: by up to 6.9 ps into tile 0 at FF in
+# run S14 (scan_in[2], 3.8 ps here). A path that ends at a tile pin
+# therefore has SLICE_ECO_TILE_HOLD_ALLOWANCE_PS on top of the hold target.
+# The hold buffers are chosen on estimated wires, and the reroute after them
+# took up to 3.2 ps from their paths in S14, so a hold path counts as a miss
+# once it is more than 3 ps short of its target.
 set setup_target 5.0
 set hold_target 5.0
+set hold_reroute_loss 3.0
+set tile_allowance $::env(SLICE_ECO_TILE_HOLD_ALLOWANCE_PS)
 set record [dict create round $round input $input]
+
+proc hold_goal {pin base} {
+  global tile_allowance
+  if {[$pin is_top_level_port]} {
+    return $base
+  }
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  return [expr {[$master getType] eq "BLOCK" ? $base + $tile_allowance : $base}]
+}
 
 proc write_record {} {
   global record started reports round
@@ -58,11 +75,19 @@ proc finish {result} {
 # reroute for an endpoint that the last one left 0.1 ps under its target.
 set worst_setup [expr {min([worst_slack -max -scene slow], [worst_slack -max -scene fast])}]
 set worst_hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+set hold_misses 0
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_target - $hold_reroute_loss + max(0.0, $tile_allowance)}] \
+    -group_path_count 5000 -endpoint_path_count 1] {
+  if {[sta::time_sta_ui [$path_end slack]] < [hold_goal [$path_end pin] [expr {$hold_target - $hold_reroute_loss}]]} {
+    incr hold_misses
+  }
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 dict set record worst_setup_ps [format %.1f $worst_setup]
 dict set record worst_hold_ps [format %.1f $worst_hold]
+dict set record hold_misses $hold_misses
 dict set record electrical_misses $electrical
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+if {$worst_setup >= 0 && $hold_misses == 0 && $electrical == 0} {
   finish "nothing left to mend"
 }
 
@@ -165,7 +190,9 @@ set trimmed 0
 # trunk's share of 20 ps. In the first round the quad and pair splits take
 # the threshold voltage, one buffer at a time, that narrows the spread of
 # the tile pins at SS without making the latest pin later. A swap keeps the
-# footprint, so the routed wires and their extraction hold.
+# footprint, so the routed wires and their extraction hold. At FF the spread
+# is mostly the detour's wire delay, which no swap narrows: judged at both
+# corners on S14's routed slice, the swaps left 20.5 ps at FF against 20.6.
 proc tile_pin_arrivals {} {
   return [lmap tile [tile_instances] {dict get [pin_arrival [$tile getName]/clk] slow}]
 }
@@ -220,9 +247,8 @@ if {$round == 1} {
 # beside each view. The line lengths of both regions are chosen together,
 # within two steps of the present ones, so that the end regions' mean
 # register arrival, taken over both, lies nearest the target at SS and FF
-# alike (the smallest worst offset of the two corners). The flat timing of
-# S11 and S12 read that mean 4 to 7 ps earlier than this session does, so
-# the offset aimed at is SLICE_ECO_END_REGION_SHIFT_PS.
+# alike (the smallest worst offset of the two corners), less
+# SLICE_ECO_END_REGION_SHIFT_PS.
 proc tile_register_latency {view} {
   set name [file rootname $view].clock
   if {![file exists $name]} {
@@ -371,7 +397,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 dict set record swaps_to_lvt $swaps
 
 # hold buffers
-# An endpoint short of the hold target gets a buffer or delay cell in front
+# An endpoint short of its hold target gets a buffer or delay cell in front
 # of it, the smallest that reaches the target without taking its nets below
 # the setup target; up to three in a row. A buffer before a tile pin is
 # placed 1 um outside the tile's edge, in the channel beside the pin. The
@@ -415,8 +441,8 @@ proc remove_buffer {inst} {
   est::estimate_parasitic_net [get_nets [$input getName]]
 }
 
-proc add_hold_buffer {end} {
-  global delay_cells setup_target hold_target round
+proc add_hold_buffer {end target} {
+  global delay_cells setup_target round
   set pin [get_pins $end]
   set driver_net [get_nets -of_objects $pin]
   lassign [worst_slacks [net_pins $driver_net]] setup_before
@@ -435,7 +461,7 @@ proc add_hold_buffer {end} {
       break
     }
     set best [list $cell $hold]
-    if {$hold >= $hold_target} {
+    if {$hold >= $target} {
       break
     }
   }
@@ -447,21 +473,26 @@ proc add_hold_buffer {end} {
   return [lindex $best 0]
 }
 
-set ends {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
-  lappend ends [get_full_name [$path_end pin]]
+set ends [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_target + max(0.0, $tile_allowance)}] \
+    -group_path_count 5000 -endpoint_path_count 1] {
+  set goal [hold_goal [$path_end pin] $hold_target]
+  if {[sta::time_sta_ui [$path_end slack]] < $goal} {
+    dict set ends [get_full_name [$path_end pin]] $goal
+  }
 }
 set hold_buffers [dict create]
 set short {}
-foreach end [lsort -unique $ends] {
+foreach end [lsort [dict keys $ends]] {
+  set goal [dict get $ends $end]
   if {[llength [get_pins -quiet $end]] == 0} {
     puts "$end: a port, left"
     lappend short $end
     continue
   }
   set added {}
-  while {[llength $added] < 3 && [get_property [get_pins $end] slack_min] < $hold_target} {
-    set cell [add_hold_buffer $end]
+  while {[llength $added] < 3 && [get_property [get_pins $end] slack_min] < $goal} {
+    set cell [add_hold_buffer $end $goal]
     if {$cell eq {}} {
       break
     }
@@ -471,14 +502,14 @@ foreach end [lsort -unique $ends] {
   set slack [get_property [get_pins $end] slack_min]
   puts [format "%s: %s, hold %.1f ps, setup %.1f ps" $end [expr {$added eq {} ? "no buffer" : [join $added {, }]}] \
     $slack [get_property [get_pins $end] slack_max]]
-  if {$slack < $hold_target} {
+  if {$slack < $goal} {
     lappend short $end
   }
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 set buffer_count [tcl::mathop::+ 0 {*}[dict values $hold_buffers]]
-puts "hold endpoints below $hold_target ps: [llength [lsort -unique $ends]], buffers added: $buffer_count, still short: [llength $short]"
-dict set record hold_endpoints [llength [lsort -unique $ends]]
+puts "hold endpoints short of their target: [dict size $ends], buffers added: $buffer_count, still short: [llength $short]"
+dict set record hold_endpoints [dict size $ends]
 dict set record hold_buffers $buffer_count
 dict for {cell count} $hold_buffers {
   dict set record "hold_buffers $cell" $count

@@ -58,8 +58,12 @@ export SLICE_ROUTE_WNS_FLOOR ?= -30
 
 # ECO: offset in ps of the end regions' mean register clock from the tiles'
 # at which their delay lines aim, as the ECO session times it; flat timing
-# read the end regions 4.1 to 7.2 ps earlier than this session in runs S11
-# and S12 (SS and FF), so the aim is that much late
-export SLICE_ECO_END_REGION_SHIFT_PS ?= 5.5
+# read the offset within 2 ps of this session in runs S13 and S14
+export SLICE_ECO_END_REGION_SHIFT_PS ?= 0
+
+# ECO: hold allowance in ps of a path that ends at a tile pin, for the clock
+# slew at the tile's clk pin that the tile views leave out; at grade 1 flat
+# timing read hold into the tiles better than the views (run S13)
+export SLICE_ECO_TILE_HOLD_ALLOWANCE_PS ?= 0
 
 export NUM_CORES = 4
