@@ -24,7 +24,7 @@ Delivered views
 folder. ``make handoff-collect`` collects what the build folders already
 hold. Both first read the UPF against the layouts of both levels
 (``make upf-check``) and stop if it does not match them. The run name is
-given on the command line (``make handoff RUN=S13``) and is ``unnamed``
+given on the command line (``make handoff RUN=S15``) and is ``unnamed``
 otherwise.
 
 .. list-table::
@@ -90,21 +90,21 @@ to M7 and keeps M8 and M9 for its power grid.
 
 .. figure:: ../runs/slice_final.png
 
-   The routed slice of run S13, south end at the left.
+   The routed slice of run S15, south end at the left.
 
 .. figure:: ../runs/slice_column.png
 
-   The ``clk`` trunk of run S13 over the whole column, south end at the left
+   The ``clk`` trunk of run S15 over the whole column, south end at the left
    and west edge at the top, with its buffers named.
 
 .. figure:: ../runs/slice_south.png
 
-   The south region and tile 0 of run S13, with the ``clk`` entry, the trunk
+   The south region and tile 0 of run S15, with the ``clk`` entry, the trunk
    root and the south region's delay line.
 
 .. figure:: ../runs/slice_pitch.png
 
-   Tiles 3 and 4 of run S13 with the channel between them and the trunk's
+   Tiles 3 and 4 of run S15 with the channel between them and the trunk's
    middle split.
 
 .. list-table:: Slice pins by edge
@@ -113,7 +113,7 @@ to M7 and keeps M8 and M9 for its power grid.
 
    * - edge
      - layer
-     - pins (S13)
+     - pins (S15)
      - contents
    * - west
      - M4
@@ -202,7 +202,7 @@ the same x as the south pin that it meets in the slice above or below.
 The south edge also carries the clock, reset, APB, power, ``slot_sync`` and
 test pins and the scan pins of the south region's chains 4 and 5
 (``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``). They lie
-west of ``s_seg_in`` and, in run S13, between its bits 0 to 36, with nothing
+west of ``s_seg_in`` and, in run S15, between its bits 0 to 36, with nothing
 above them on the north edge. They are placed in the order of their names as text
 (``paddr[0]``, ``paddr[10]``, ``paddr[11]``, ``paddr[1]`` and so on), so
 the APB buses are not in bit order.
@@ -253,7 +253,7 @@ bump (i, j)                  supply
 ============================ ==========
 
 Every other bump is VSS, and VDD and VDD_XB alternate along every row and
-column. For the outline of run S13 (92.808 x 694.710 um) the map has 2
+column. For the outline of run S15 (92.808 x 694.710 um) the map has 2
 columns at x = 26.404 and 66.404 um and 17 rows at y = 27.355 + 40j um,
 which give 17 VSS, 9 VDD and 8 VDD_XB bumps in the pattern below.
 
@@ -294,8 +294,8 @@ skew, any two ``clk`` flops of the slice    100 ps    trunk mismatch 30 ps, insi
 =========================================== ========= ==========================================
 
 The region spine is designed against the 595 ps insertion at SS. Flat timing
-of run S13 on T9 measures at most 567.8 ps at SS, within that budget, and a
-skew of 64.4 ps over every ``clk`` flop (Figures and open items). Every port
+of run S15 on T9 measures at most 571.0 ps at SS, within that budget, and a
+skew of 67.6 ps over every ``clk`` flop (Figures and open items). Every port
 budget below counts from the mean ``clk`` arrival at the slice's registers,
 not from the ``clk`` pin, so the device's registers on the other side of a
 port must be clocked at that mean arrival, which is the spine's arrival at
@@ -594,15 +594,16 @@ in every cycle. Its power is under Figures and open items.
 Figures and open items
 ----------------------
 
-The current hand-off is tile run T9 with slice run S13, which was rebuilt
-from synthesis at ee4263b after the change to the APB slave's response at a
-core reset. ``make signoff`` from a clean clone of cf023dd gives SIGNOFF PASS
-at both levels, and all of its own checks pass on S13. Release 1.1
+The current hand-off is tile run T9 with slice run S15, which shares the
+routed database of S13 (rebuilt from synthesis at ee4263b after the change
+to the APB slave's response at a core reset) and repeats its ECO with the
+hold rules of 0ca28b8. ``make signoff`` from a clean clone of 0ca28b8 gives
+SIGNOFF PASS at both levels, and all of its own checks pass on S15. Release 1.1
 was signed off on T9 and S8 (with spare cells), and its main figures are in
 the project's README and release record. Each figure below names the run
 that made it, and runs are recorded in the project's run table. The own
 checks' figures are from that ``make signoff``, or from run S8 and release
-1.1 for a figure that was not measured again on S13.
+1.1 for a figure that was not measured again on S15.
 
 .. list-table::
    :header-rows: 1
@@ -615,63 +616,63 @@ checks' figures are from that ``make signoff``, or from run S8 and release
    * - slice outline
      - at most 68,000 um2
      - 92.808 x 694.710 um (64,475 um2)
-     - S13
+     - S15
    * - tile outline and pitch
      -
      - 80.136 x 79.920 um, placed every 84.096 um at x = 6.336 um
-     - T9, S13
+     - T9, S15
    * - south and north region heights
      - at least 8 um
      - 14.592 um, 11.526 um
-     - S13, ``make channel-check``
+     - S15, ``make channel-check``
    * - channels
      - at most 10 um
      - 4.176 um between tiles, 6.336 um at the sides
-     - S13, ``make channel-check``
+     - S15, ``make channel-check``
    * - ``clk`` pin, centre
      -
      - west edge, M4, (0.042, 1.596) um
-     - S13
+     - S15
    * - mean ``clk`` arrival at the slice's own registers, from which port budgets count
      -
-     - 514.5 ps at SS, 418.7 ps at TT, 367.8 ps at FF
-     - S13 sign-off
+     - 513.3 ps at SS, 417.8 ps at TT, 367.1 ps at FF
+     - S15 sign-off
    * - ``clk`` insertion, pin to any flop, flat
      - 595 ps at SS
-     - 503.4 to 567.8 ps at SS, 368.6 to 418.6 ps at FF
-     - S13 on T9, ``make flat-timing``
+     - 503.4 to 571.0 ps at SS, 368.6 to 418.4 ps at FF
+     - S15 on T9, ``make flat-timing``
    * - trunk, ``clk`` pin to tile clock pins, flat
      - 300 ps at SS
-     - 343.4 to 348.0 ps at SS (miss, within the total above), 262.0 to 277.4 ps at FF
-     - S13 on T9, ``make flat-timing``
+     - 343.4 to 348.0 ps at SS (miss, within the total above), 262.0 to 277.3 ps at FF
+     - S15 on T9, ``make flat-timing``
    * - tile insertion and skew, pin to flop
      - 250 ps, 50 ps at SS
      - 183.5 ps, 41.0 ps
      - T9 sign-off
    * - ``clk`` skew over every flop, flat
      - 100 ps
-     - 64.4 ps at SS, 50.0 ps at FF, with a trunk mismatch of 4.6 ps at SS (15.4 ps at FF) against 30 ps and the end regions 9.5 ps after the tile mean at SS and 7.5 ps before it at FF against 20 ps (7.5 ps after it and 11.0 ps before it in ``func_xboff``)
-     - S13 on T9, ``make flat-timing``
+     - 67.6 ps at SS, 49.8 ps at FF, with a trunk mismatch of 4.6 ps at SS (15.3 ps at FF) against 30 ps and the end regions 8.2 ps after the tile mean at SS and 8.3 ps before it at FF against 20 ps (6.2 ps after it and 11.8 ps before it in ``func_xboff``)
+     - S15 on T9, ``make flat-timing``
    * - setup with the tile views
      - WNS at least 0
-     - +14.7 ps at SS in ``func`` and ``func_xboff``
-     - S13 sign-off
+     - +12.3 ps at SS in ``func`` and ``func_xboff``
+     - S15 sign-off
    * - hold with the tile views
      - WNS at least 0
-     - +4.0 ps at FF in every mode
-     - S13 sign-off
+     - +3.7 ps at FF in every mode
+     - S15 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +10.2 ps at SS and hold +8.7 ps at FF in ``func``, +22.5 ps and +8.8 ps in ``func_xboff``, +582.3 ps and +8.7 ps in ``shift``
-     - S13 on T9, ``make flat-timing``
+     - setup +10.0 ps at SS and hold +8.7 ps at FF in ``func``, +20.6 ps and +8.8 ps in ``func_xboff``, +582.5 ps and +8.7 ps in ``shift``
+     - S15 on T9, ``make flat-timing``
    * - tile setup and hold
      - WNS at least 0
      - setup +8.2 ps at SS in ``func`` and +6.1 ps in ``func_xboff``, hold +8.7 ps at FF
      - T9 sign-off
    * - static IR drop, slice
      - 1.8% a rail
-     - VDD 1.70%, VDD_XB 1.59%, VSS 1.67%
-     - S13 sign-off
+     - VDD 1.69%, VDD_XB 1.59%, VSS 1.67%
+     - S15 sign-off
    * - static IR drop, tile
      - 0.6% a rail
      - VDD 0.57%, VDD_XB 0.38%, VSS 0.41%
@@ -682,12 +683,12 @@ checks' figures are from that ``make signoff``, or from run S8 and release
      - T9 sign-off
    * - power at the workload, slice
      -
-     - 164.2 mW, of which 146.5 mW in the tiles, on 0.064 mm2
-     - S13 sign-off
+     - 164.1 mW, of which 146.5 mW in the tiles, on 0.064 mm2
+     - S15 sign-off
    * - scan chain lengths
      -
      - 8,544, 8,544, 6,851, 6,842, 88 and 1,040 flops, six chains, traced through the final netlists, and a flush shifts through every chain; 176 spare flops (21 in each tile, 8 in the slice) and the 6 flops of the reset synchronisers are off the chains by design
-     - S13, ``make checks-scan-slice checks-scan-slice-flush``
+     - S15, ``make checks-scan-slice checks-scan-slice-flush``
    * - power-down simulation, final netlists
      - no unknown at a port or always-on flop, and traffic after power-up
      - tile pass, with a core reset in each step of both sequences, 2,828 cycles, 7,066 always-on inputs checked, 2,203 words after power-up
@@ -695,19 +696,19 @@ checks' figures are from that ``make signoff``, or from run S8 and release
    * - power-down simulation, slice final netlist
      - as above
      - pass, with 8 core resets each holding an APB access through it (4 of them a COMMAND write), 7,294 cycles, 64,764 always-on inputs checked, 890 words after power-up, and the reference model passes
-     - S13, ``make checks-power-down-slice``
+     - S15, ``make checks-power-down-slice``
    * - UPF against both layouts
      - supplies, domains, fence and clamps match
      - pass, with the fence's spare cells counted apart from the domain split
-     - T9, S13, ``make upf-check``
+     - T9, S15, ``make upf-check``
    * - bump map rule
      - the rule above, 20 um pads
      - pass, 34 bumps, 471 feed points
-     - S13, ``make bump-check``
+     - S15, ``make bump-check``
    * - slice throughput
      - 4,096 bits a cycle
      - 4,096
-     - S13 sign-off
+     - S15 sign-off
    * - tile crossing latency
      - exactly 3 cycles
      - 3
@@ -719,45 +720,45 @@ checks' figures are from that ``make signoff``, or from run S8 and release
    * - slice equivalence and RTL checks
      - checked by sign-off
      - pass, 6 of 6 each, compared with ``scan_en`` low, so the six ``scan_out`` ports are covered by the chain trace and flush alone
-     - S13 sign-off
+     - S15 sign-off
    * - sign-off
      - SIGNOFF PASS
      - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks)
-     - T9, S13, ``make signoff`` at cf023dd
+     - T9, S15, ``make signoff`` at 0ca28b8
    * - sign-off for release
      - SIGNOFF PASS
      - with ``--release`` tile 28 and slice 30 checks, the record included
      - T9, S8, release 1.1
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T9 and of the slice from S13. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S8, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ, from the rebuild of T9 with the same netlist. Against run S11 only the slice's GDS, SPEF, netlist, timing views and constraints differ. The manifest marks the tree dirty because the run rewrote ``runs/signoff.csv``
-     - ``make handoff``, manifest of run S13
+     - every view of the tile from T9 and of the slice from S15. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S8, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ, from the rebuild of T9 with the same netlist. Against run S13 only the slice's GDS, SPEF, netlist and timing views differ. The manifest marks the tree dirty because the run rewrote ``runs/signoff.csv``
+     - ``make handoff``, manifest of run S15
 
 Port slack at the slice pins
 ----------------------------
 
 Worst slack of each interface at the slice pins in flat timing of both
-final netlists, ``func`` at SS (run S13 on T9, ``make flat-timing``; each
+final netlists, ``func`` at SS (run S15 on T9, ``make flat-timing``; each
 mode and corner prints its own table in its log, and the lines are in
-``runs/excerpts/flat_timing_S13.txt``):
+``runs/excerpts/flat_timing_S15.txt``):
 
 ============================ ========== ==========
 interface                    setup ps   hold ps
 ============================ ========== ==========
-west block column in         24.2       69.8
-west block column out        60.5       143.8
-east block column in         27.4       70.9
-east block column out        55.5       145.5
-north column end in          55.6       73.2
-north column end out         244.3      116.0
-south column end in          124.6      72.0
-south column end out         137.0      147.7
-``slot_sync`` in             133.2      95.1
-APB in                       4,724.8    38.2
-APB out                      4,493.0    152.6
-``pwr_req`` out              663.3      no hold path
-``scan_in``                  52.9       85.2
-``scan_out``                 10.2       179.0
+west block column in         24.3       69.8
+west block column out        60.2       143.8
+east block column in         36.6       70.9
+east block column out        55.4       145.5
+north column end in          81.7       41.7
+north column end out         213.4      144.8
+south column end in          100.5      50.8
+south column end out         168.2      120.6
+``slot_sync`` in             162.9      84.3
+APB in                       4,723.9    38.2
+APB out                      4,493.5    154.6
+``pwr_req`` out              660.4      no hold path
+``scan_in``                  55.3       116.7
+``scan_out``                 10.0       204.7
 ============================ ========== ==========
 
 Supply current
@@ -767,12 +768,12 @@ The tile's own IR analysis (run T9 sign-off) draws 9.77 mW from VDD and
 8.54 mW from VDD_XB, 13.96 mA and 12.20 mA at 0.7 V, and returns 26.2 mA
 through VSS. The slice's analysis assigns each tile's whole power to every
 supply that the tile touches, so its drops are conservative and its
-totals are not a split. With the tiles' split, the slice (164.21 mW, run S13)
-draws about 137.0 mA from VDD (17.7 mW of its own logic and 8 x 9.77 mW),
-97.6 mA from VDD_XB (8 x 8.54 mW) and 234.6 mA through VSS.
+totals are not a split. With the tiles' split, the slice (164.15 mW, run S15)
+draws about 136.9 mA from VDD (17.7 mW of its own logic and 8 x 9.77 mW),
+97.6 mA from VDD_XB (8 x 8.54 mW) and 234.5 mA through VSS.
 
-The trunk mismatch of the flat clock is 4.6 ps at SS (run S13), within its
-20 ps share, and the skew 64.4 ps against 100 ps.
+The trunk mismatch of the flat clock is 4.6 ps at SS (run S15), within its
+20 ps share, and the skew 67.6 ps against 100 ps.
 
 Grade 2
 -------
@@ -780,7 +781,7 @@ Grade 2
 Grade 2 is the same slice closed at 1.20 GHz at SS (``make GRADE=2``). Its
 function, port names, modes, power intent, scan chains and spare cells are
 grade 1's, and everything above holds for it except what this section
-states. Its views come from ``make GRADE=2 handoff`` (run S14 on tile run
+states. Its views come from ``make GRADE=2 handoff`` (run S16 on tile run
 T13), with the constraints of ``constraints/grade2``.
 
 Port budgets
@@ -810,7 +811,7 @@ use their full part.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-In run S14 the slice is 93.132 x 697.950 um (65,001 um2) with the same
+In run S16 the slice is 93.132 x 697.950 um (65,001 um2) with the same
 2 x 17 bump array and supply pattern (bump map and feed points in
 ``views/grade2``). The tile is 80.460 x 80.460 um, placed every 84.480 um
 at x = 6.336 um, with 4.020 um channels between tiles, 6.336 um at the
@@ -828,35 +829,34 @@ Port slack at the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Worst slack of each interface at the slice pins in flat timing of both
-final netlists (run S14 on T13, ``make GRADE=2 static-check``; lines in
-``runs/excerpts/flat_timing_S14.txt``), in ps. ``pwr_req`` has no hold path,
+final netlists (run S16 on T13, ``make GRADE=2 static-check``; lines in
+``runs/excerpts/flat_timing_S16.txt``), in ps. ``pwr_req`` has no hold path,
 and no timing in ``shift``, where ``test_mode`` holds it high.
 
-Hold is negative at FF at ``scan_in`` in every mode and at the west and east
-block-column inputs in ``func`` and ``shift``. These paths end in registers
-of tile 0, whose clock pin the trunk reaches last at FF (see Figures). The
-sign-off of S14, which times every port with the tile views, passes hold at
-FF.
+Hold is thinnest at FF on the inputs: 3.7 ps on the south column end and
+5.7 to 8.8 ps on the block columns and ``scan_in``, whose paths end in
+registers of tile 0, the tile that the trunk reaches last at FF (see
+Figures).
 
 Setup:
 
 ================================ ========= ========= ============= ============= ========= =========
 interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
 ================================ ========= ========= ============= ============= ========= =========
-west block column in             26.2      213.0     22.8          209.4         9,193.2   9,380.0
-west block column out            77.6      250.3     81.0          283.4         9,244.6   9,417.3
-east block column in             34.1      220.4     30.7          216.8         9,201.1   9,387.4
-east block column out            103.6     242.4     134.3         297.7         9,270.6   9,409.4
-north column end in              23.7      195.7     20.3          192.1         9,190.7   9,362.7
-north column end out             172.8     301.1     176.2         304.7         9,339.8   9,468.1
-south column end in              44.9      212.2     41.5          208.6         9,211.9   9,379.2
-south column end out             138.9     282.8     142.3         286.4         9,305.9   9,449.8
-``slot_sync`` in                 125.9     248.3     122.5         244.8         9,292.9   9,415.3
-APB in                           4,726.8   4,859.7   4,726.8       4,859.7       4,726.8   4,859.7
-APB out                          4,445.2   4,701.5   4,445.2       4,701.5       4,445.2   4,701.5
-``pwr_req`` out                  529.8     689.5     529.8         689.5         none      none
-scan in                          65.2      222.3     61.8          218.7         7,649.2   7,806.3
-scan out                         73.1      205.5     145.0         291.6         7,704.4   7,847.1
+west block column in             25.0      212.8     21.9          210.8         9,192.0   9,379.8
+west block column out            78.4      250.3     81.5          281.7         9,245.4   9,417.3
+east block column in             33.4      220.2     30.3          218.2         9,200.4   9,387.2
+east block column out            104.8     242.4     135.2         296.1         9,271.8   9,409.4
+north column end in              23.6      196.6     20.5          194.6         9,190.6   9,363.6
+north column end out             174.3     300.9     177.3         302.9         9,341.3   9,467.9
+south column end in              43.2      211.9     40.2          210.0         9,210.2   9,378.9
+south column end out             141.5     283.2     144.5         285.2         9,308.5   9,450.2
+``slot_sync`` in                 126.8     249.2     123.7         247.2         9,293.8   9,416.2
+APB in                           4,728.6   4,859.7   4,728.6       4,859.7       4,728.6   4,859.7
+APB out                          4,450.1   4,704.1   4,450.1       4,704.1       4,450.1   4,704.1
+``pwr_req`` out                  530.1     689.7     530.1         689.7         none      none
+scan in                          64.2      223.0     61.2          221.0         7,648.2   7,807.0
+scan out                         73.9      205.3     146.0         289.6         7,705.2   7,846.8
 ================================ ========= ========= ============= ============= ========= =========
 
 Hold:
@@ -864,20 +864,20 @@ Hold:
 ================================ ========= ========= ============= ============= ========= =========
 interface                        func SS   func FF   func_xboff SS func_xboff FF shift SS  shift FF
 ================================ ========= ========= ============= ============= ========= =========
-west block column in             53.4      -1.1      55.2          5.4           53.4      -1.1
-west block column out            135.3     59.4      133.5         58.0          135.3     59.4
-east block column in             48.4      -1.5      50.2          1.1           48.4      -1.5
-east block column out            130.5     55.7      128.7         54.3          130.5     55.7
-north column end in              58.1      16.0      59.9          17.4          58.1      16.0
-north column end out             132.1     48.3      130.3         46.9          132.1     48.3
-south column end in              39.8      1.0       41.6          2.4           39.8      1.0
-south column end out             139.4     59.5      137.6         58.1          139.4     59.5
-``slot_sync`` in                 64.0      11.9      65.8          13.3          64.0      11.9
-APB in                           36.6      8.0       36.6          8.0           36.6      8.0
-APB out                          145.3     67.2      145.3         67.2          145.3     67.2
+west block column in             52.5      6.8       54.7          10.2          52.5      6.8
+west block column out            136.4     59.2      134.3         56.2          136.4     59.2
+east block column in             47.3      5.7       49.5          9.9           47.3      5.7
+east block column out            131.8     55.5      129.7         52.5          131.8     55.5
+north column end in              57.1      17.1      59.2          20.1          57.1      17.1
+north column end out             133.5     48.5      131.4         45.5          133.5     48.5
+south column end in              43.9      3.7       46.0          6.7           43.9      3.7
+south column end out             139.9     58.8      137.8         55.8          139.9     58.8
+``slot_sync`` in                 60.8      11.0      63.0          14.0          60.8      11.0
+APB in                           35.9      7.3       35.9          7.3           35.9      7.3
+APB out                          145.1     67.1      145.1         67.1          145.1     67.1
 ``pwr_req`` out                  none      none      none          none          none      none
-scan in                          57.0      -3.1      58.8          -1.7          57.0      -3.1
-scan out                         156.6     59.1      154.8         57.8          156.6     59.1
+scan in                          81.9      8.8       84.0          11.8          81.9      8.8
+scan out                         158.6     60.0      156.5         57.0          158.6     60.0
 ================================ ========= ========= ============= ============= ========= =========
 
 Supply current
@@ -885,10 +885,10 @@ Supply current
 
 The tile's own IR analysis (run T13 sign-off) draws 12.4 mW from VDD and
 9.68 mW from VDD_XB, 17.7 mA and 13.8 mA at 0.7 V, and returns 31.6 mA
-through VSS. With the tiles' split, the slice (195.88 mW at the workload,
-run S14, of which 176.59 mW in the tiles and 19.29 mW in its own cells)
-draws about 169.3 mA from VDD (19.29 mW and 8 x 12.4 mW), 110.6 mA from
-VDD_XB (8 x 9.68 mW) and 279.9 mA through VSS.
+through VSS. With the tiles' split, the slice (196.01 mW at the workload,
+run S16, of which 176.59 mW in the tiles and 19.43 mW in its own cells)
+draws about 169.5 mA from VDD (19.43 mW and 8 x 12.4 mW), 110.6 mA from
+VDD_XB (8 x 9.68 mW) and 280.0 mA through VSS.
 
 The IR drop is split 0.38% to the tile and 2.02% to the slice on each rail
 (grade 1: 0.6% and 1.8%), 2.4% together and 3% at 1.25 times the load.
@@ -896,15 +896,10 @@ The IR drop is split 0.38% to the tile and 2.02% to the slice on each rail
 Figures
 ~~~~~~~
 
-``make GRADE=2 signoff`` from a clean clone of cf023dd gives SIGNOFF PASS at
-both levels, but it ends in an error because flat timing misses hold at FF
-by 3.1 ps in ``func`` and ``shift`` and 1.7 ps in ``func_xboff``. The 47
-failing endpoints lie in tile 0, among them ``scan_in[2]`` into its chain
-register and the crossbar input registers. The clock trunk's threshold
-swaps balance the tile clock pins at SS (trunk mismatch 12.0 ps) but leave
-tile 0 21.5 ps after tile 4 at FF. Sign-off of the slice with the tile views
-passes hold at +1.5 ps, and the miss is listed among the sign-off's pending
-items. The other own checks pass.
+``make GRADE=2 signoff`` from a clean clone of 0ca28b8 gives SIGNOFF PASS at
+both levels, and all of its own checks pass on S16, flat timing included.
+S16 shares the routed database of S14 and repeats its ECO with the hold
+rules of 0ca28b8.
 
 .. list-table::
    :header-rows: 1
@@ -924,53 +919,53 @@ items. The other own checks pass.
      - T13 sign-off
    * - slice setup and hold with the tile views
      - WNS at least 0
-     - +6.0 ps at SS, +1.5 ps at FF
-     - S14 sign-off
+     - +6.0 ps at SS, +2.4 ps at FF
+     - S16 sign-off
    * - flat timing, both final netlists
      - WNS at least 0
-     - setup +19.7 ps at SS and hold -3.1 ps at FF in ``func``, +19.7 ps and -1.7 ps in ``func_xboff``, +477.6 ps and -3.1 ps in ``shift``, so hold fails at FF in every mode
-     - S14 on T13, ``make GRADE=2 flat-timing``
+     - setup +19.7 ps at SS and hold +3.7 ps at FF in ``func``, +19.7 ps and +6.7 ps in ``func_xboff``, +476.6 ps and +3.7 ps in ``shift``
+     - S16 on T13, ``make GRADE=2 flat-timing``
    * - ``clk`` insertion and skew, flat
      - 595 ps, 100 ps
-     - 569.6 ps at SS; skew 65.7 ps at SS and 58.3 ps at FF, trunk mismatch 12.0 ps (SS) and 21.5 ps (FF, tile 0 after tile 4) against 30 ps, end regions 14.3 ps after the tile mean at SS and 2.5 ps before it at FF against 20 ps
-     - S14 on T13, ``make GRADE=2 flat-timing``
+     - 569.6 ps at SS; skew 65.7 ps at SS and 58.4 ps at FF, trunk mismatch 12.1 ps (SS) and 21.6 ps (FF, tile 0 after tile 4) against 30 ps, end regions 14.2 ps after the tile mean at SS and 2.5 ps before it at FF against 20 ps
+     - S16 on T13, ``make GRADE=2 flat-timing``
    * - static IR drop, tile
      - 0.38% a rail
      - VDD 0.36%, VDD_XB 0.22%, VSS 0.37%
      - T13 sign-off
    * - static IR drop, slice
      - 2.02% a rail
-     - VDD 1.96%, VDD_XB 1.97%, VSS 1.98%
-     - S14 sign-off
+     - VDD 1.97%, VDD_XB 1.97%, VSS 1.99%
+     - S16 sign-off
    * - IR drop, both levels at 1.25 times the load
      - 3% a rail
-     - VDD 2.90%, VDD_XB 2.73%, VSS 2.94%
-     - T13, S14 sign-off
+     - VDD 2.91%, VDD_XB 2.73%, VSS 2.95%
+     - T13, S16 sign-off
    * - power at the workload
      -
-     - tile 22.07 mW, slice 195.88 mW
-     - T13, S14 sign-off
+     - tile 22.07 mW, slice 196.01 mW
+     - T13, S16 sign-off
    * - scan chain lengths
      -
      - 8,544, 8,544, 6,851, 6,842, 88 and 1,040 flops, traced, and a flush shifts through every chain
-     - S14, ``make GRADE=2 checks-scan-slice checks-scan-slice-flush``
+     - S16, ``make GRADE=2 checks-scan-slice checks-scan-slice-flush``
    * - power-down simulation, final netlists
      - as grade 1
      - tile pass, 2,828 cycles, 7,078 always-on inputs, 2,203 words; slice pass, 7,294 cycles, 64,860 always-on inputs checked, 890 words after power-up
-     - T13, S14, ``make GRADE=2 checks-power-down checks-power-down-slice``
+     - T13, S16, ``make GRADE=2 checks-power-down checks-power-down-slice``
    * - SLVT share
      - at most 25%
      - 5.49% of the slice with each tile counted eight times (tile 5.70%)
-     - S14 on T13, ``make GRADE=2 slvt-check``
+     - S16 on T13, ``make GRADE=2 slvt-check``
    * - sign-off
      - SIGNOFF PASS
      - tile SIGNOFF PASS (27 checks), slice SIGNOFF PASS (29 checks)
-     - T13, S14, ``make GRADE=2 signoff`` at cf023dd
+     - T13, S16, ``make GRADE=2 signoff`` at 0ca28b8
    * - sign-off for release
      - SIGNOFF PASS
      - with ``--release`` tile 28 and slice 30 checks, the record included
      - T13, S10, release 1.2
    * - hand-off views
      - every view from one run of each level
-     - every view of the tile from T13 and of the slice from S14, UPF checked against both layouts. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S10, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ. Against run S12 only the slice's GDS, SPEF, netlist, timing views and constraints differ. The manifest marks the tree dirty because the run rewrote ``runs/signoff.csv``
-     - ``make GRADE=2 handoff``, manifest of run S14
+     - every view of the tile from T13 and of the slice from S16, UPF checked against both layouts. The pin orders, bump map, feed points and slice abstract have the same SHA-256 as in run S10, and so have the tile's netlist, abstract and timing views, while the tile's GDS and SPEF differ. Against run S14 only the slice's GDS, SPEF, netlist and timing views differ. The manifest marks the tree dirty because the run rewrote ``runs/signoff.csv``
+     - ``make GRADE=2 handoff``, manifest of run S16

@@ -45,6 +45,8 @@ S11      e135a5a slice route, ECO    +4.3   0.0    +4.1   0        0     2,408  
 S12      e135a5a slice route, ECO    +10.9  0.0    +1.5   0        0     2,300    apb_reset_01.rst
 S13      ee4263b slice route, ECO    +14.7  0.0    +4.0   0        0     2,396    apb_reset_02.rst
 S14      ee4263b slice route, ECO    +6.0   0.0    +1.5   0        0     2,278    apb_reset_02.rst
+S15      0ca28b8 slice route, ECO    +12.3  0.0    +3.7   0        0     2,384    apb_reset_03.rst
+S16      0ca28b8 slice route, ECO    +6.0   0.0    +2.4   0        0     2,299    apb_reset_03.rst
 ======== ======= ===== ============= ====== ====== ====== ======== ===== ======== ===========================
 
 The SEGMENTS choice is recorded in segments.rst. Area is the placed standard
@@ -126,3 +128,9 @@ synthesis on the APB slave of ee4263b, with the end-region trim set at SS
 and FF. Their figures are sign-off's, and area is sign-off's cell area of
 the own cells. Both pass sign-off, and S13 every own check; S14's flat
 timing misses hold at FF by 3.1 ps in tile 0 (apb_reset_02.rst).
+(k) S15 (grade 1, on T9) and S16 (grade 2, on T13) repeat the slice ECO of
+S13 and S14 on their routed databases with the hold rules of 0ca28b8: an
+allowance on paths into the tiles at grade 2, and rounds until no hold path
+is 3 ps short of its target. Their figures are sign-off's, and area is
+sign-off's cell area of the own cells. Both pass sign-off and every own
+check, flat timing included (apb_reset_03.rst).

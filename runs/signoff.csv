@@ -2,35 +2,35 @@ name,figure,value
 eland_rt,bench_slice_bits_per_cycle,4096
 eland_rt,bench_workload_end_ns,14684
 eland_rt,bench_workload_start_ns,12796
-eland_rt,cell_area_um2,2396.41
+eland_rt,cell_area_um2,2384.27
 eland_rt,core_area_um2,63600.3
 eland_rt,die_area_um2,64474.6
 eland_rt,excepted_endpoints,544
 eland_rt,exceptions,30
-eland_rt,hold_slack_ns,0.004014
+eland_rt,hold_slack_ns,0.003717
 eland_rt,max_delays_ns,0.943
 eland_rt,period_ns,0.943
-eland_rt,power_mw,164.21
-eland_rt,setup_slack_ns,0.01473
+eland_rt,power_mw,164.145
+eland_rt,setup_slack_ns,0.012255
 eland_rt,synth_cells,8607
 eland_rt,timed_endpoints,46405
-eland_rt,wire_length_um,121050
+eland_rt,wire_length_um,120795
 eland_rt_g2,bench_slice_bits_per_cycle,4096
 eland_rt_g2,bench_workload_end_ns,14364
 eland_rt_g2,bench_workload_start_ns,12696
-eland_rt_g2,cell_area_um2,2277.51
+eland_rt_g2,cell_area_um2,2299.38
 eland_rt_g2,core_area_um2,64123.2
 eland_rt_g2,die_area_um2,65001.5
 eland_rt_g2,excepted_endpoints,544
 eland_rt_g2,exceptions,30
-eland_rt_g2,hold_slack_ns,0.001543
+eland_rt_g2,hold_slack_ns,0.002411
 eland_rt_g2,max_delays_ns,0.833
 eland_rt_g2,period_ns,0.833
-eland_rt_g2,power_mw,195.881
-eland_rt_g2,setup_slack_ns,0.006043
+eland_rt_g2,power_mw,196.015
+eland_rt_g2,setup_slack_ns,0.006012
 eland_rt_g2,synth_cells,8607
 eland_rt_g2,timed_endpoints,46405
-eland_rt_g2,wire_length_um,119333
+eland_rt_g2,wire_length_um,119535
 eland_tile,bench_tile_bits_per_cycle,512
 eland_tile,bench_tile_crossing_cycles,3
 eland_tile,bench_workload_end_ns,3086
